@@ -25,44 +25,44 @@ is not listed reads 0 and ignores writes.
 
 The top-level ports are listed below, grouped by interface.
 
-======================  =====  ======  ==========  =============================================
-Port                    Dir    Width   Clock       Function
-======================  =====  ======  ==========  =============================================
-``clk``                 in     1                   core clock, 108 MHz
-``rst_n``               in     1       async       subsystem reset, active low
-``axi_clk``             in     1                   register port clock, ``clk`` divided by 2
-``axi_rst_n``           in     1       async       register port reset, active low
-``samp_valid``          in     1       ``clk``     sample valid
-``samp_data``           in     128     ``clk``     sample, one bit per channel
-``trig_strobe``         out    1       ``clk``     one-cycle trigger report strobe
-``trig_engine``         out    2       ``clk``     engine that triggered
-``trig_timestamp``      out    48      ``clk``     timestamp of the report
-``arm_in``              in     4       ``clk``     arm pins from other chips
-``arm_out``             out    4       ``clk``     engine arm outputs
-``s_axi_awvalid``       in     1       ``axi_clk`` write address valid
-``s_axi_awready``       out    1       ``axi_clk`` write address ready
-``s_axi_awaddr``        in     16      ``axi_clk`` write byte address
-``s_axi_awprot``        in     3       ``axi_clk`` ignored
-``s_axi_wvalid``        in     1       ``axi_clk`` write data valid
-``s_axi_wready``        out    1       ``axi_clk`` write data ready
-``s_axi_wdata``         in     32      ``axi_clk`` write data
-``s_axi_wstrb``         in     4       ``axi_clk`` byte strobes (tables only)
-``s_axi_bvalid``        out    1       ``axi_clk`` write response valid
-``s_axi_bready``        in     1       ``axi_clk`` write response ready
-``s_axi_bresp``         out    2       ``axi_clk`` OKAY (0) or SLVERR (2)
-``s_axi_arvalid``       in     1       ``axi_clk`` read address valid
-``s_axi_arready``       out    1       ``axi_clk`` read address ready
-``s_axi_araddr``        in     16      ``axi_clk`` read byte address
-``s_axi_arprot``        in     3       ``axi_clk`` ignored
-``s_axi_rvalid``        out    1       ``axi_clk`` read data valid
-``s_axi_rready``        in     1       ``axi_clk`` read data ready
-``s_axi_rdata``         out    32      ``axi_clk`` read data
-``s_axi_rresp``         out    2       ``axi_clk`` OKAY (0) or SLVERR (2)
-``scan_en``             in     1       ``clk``     scan shift enable, 0 in function
-``test_mode``           in     1       ``clk``     test mode, 0 in function
-``scan_in``             in     8       ``clk``     scan chain inputs
-``scan_out``            out    8       ``clk``     scan chain outputs
-======================  =====  ======  ==========  =============================================
+======================  =====  ======  ===========  =============================================
+Port                    Dir    Width   Clock        Function
+======================  =====  ======  ===========  =============================================
+``clk``                 in     1                    core clock, 108 MHz
+``rst_n``               in     1       async        subsystem reset, active low
+``axi_clk``             in     1                    register port clock, ``clk`` divided by 2
+``axi_rst_n``           in     1       async        register port reset, active low
+``samp_valid``          in     1       ``clk``      sample valid
+``samp_data``           in     128     ``clk``      sample, one bit per channel
+``trig_strobe``         out    1       ``clk``      one-cycle trigger report strobe
+``trig_engine``         out    2       ``clk``      engine that triggered
+``trig_timestamp``      out    48      ``clk``      timestamp of the report
+``arm_in``              in     4       ``clk``      arm pins from other chips
+``arm_out``             out    4       ``clk``      engine arm outputs
+``s_axi_awvalid``       in     1       ``axi_clk``  write address valid
+``s_axi_awready``       out    1       ``axi_clk``  write address ready
+``s_axi_awaddr``        in     16      ``axi_clk``  write byte address
+``s_axi_awprot``        in     3       ``axi_clk``  ignored
+``s_axi_wvalid``        in     1       ``axi_clk``  write data valid
+``s_axi_wready``        out    1       ``axi_clk``  write data ready
+``s_axi_wdata``         in     32      ``axi_clk``  write data
+``s_axi_wstrb``         in     4       ``axi_clk``  byte strobes (tables only)
+``s_axi_bvalid``        out    1       ``axi_clk``  write response valid
+``s_axi_bready``        in     1       ``axi_clk``  write response ready
+``s_axi_bresp``         out    2       ``axi_clk``  OKAY (0) or SLVERR (2)
+``s_axi_arvalid``       in     1       ``axi_clk``  read address valid
+``s_axi_arready``       out    1       ``axi_clk``  read address ready
+``s_axi_araddr``        in     16      ``axi_clk``  read byte address
+``s_axi_arprot``        in     3       ``axi_clk``  ignored
+``s_axi_rvalid``        out    1       ``axi_clk``  read data valid
+``s_axi_rready``        in     1       ``axi_clk``  read data ready
+``s_axi_rdata``         out    32      ``axi_clk``  read data
+``s_axi_rresp``         out    2       ``axi_clk``  OKAY (0) or SLVERR (2)
+``scan_en``             in     1       ``clk``      scan shift enable, 0 in function
+``test_mode``           in     1       ``clk``      test mode, 0 in function
+``scan_in``             in     8       ``clk``      scan chain inputs
+``scan_out``            out    8       ``clk``      scan chain outputs
+======================  =====  ======  ===========  =============================================
 
 Every rising edge of ``axi_clk`` coincides with a rising edge of ``clk``.
 ``scan_out`` is 0 in the RTL; the chains are stitched in the layout.
@@ -119,8 +119,9 @@ synchronous system. There is no asynchronous clock.
 synchronizer in each clock domain. It clears both domains: every configuration
 register reads 0 afterwards, every engine is disarmed at level 0, the report
 unit holds no pending report and the timestamp is 0. The SRAM tables are not
-cleared. Its minimum length is 16 ``clk`` cycles (8 ``axi_clk`` cycles) with
-both clocks running.
+cleared. Because the assertion clears both domains at once, an access in
+progress is abandoned without a response. The minimum length is 16 ``clk``
+cycles (8 ``axi_clk`` cycles) with both clocks running.
 
 While ``rst_n`` is low, ``s_axi_awready``, ``s_axi_wready`` and
 ``s_axi_arready`` are 0, ``s_axi_bvalid`` and ``s_axi_rvalid`` are 0, and
@@ -178,6 +179,8 @@ while a response waits.
   first, so the read returns the value after the write.
 * ``s_axi_bvalid`` and ``s_axi_rvalid`` stay high until the master takes the
   response. The slave takes the next request only after that.
+* ``s_axi_rdata``, ``s_axi_rresp`` and ``s_axi_bresp`` keep the values of the
+  last response while their valid is low, and are 0 after ``rst_n``.
 
 The address is a byte address. Bits [1:0] are ignored. ``s_axi_awprot`` and
 ``s_axi_arprot`` are ignored. ``s_axi_wstrb`` is used as a byte mask for table
@@ -218,19 +221,19 @@ Range              Block              Notes
 The global registers are listed below. Each ``ARM_SOURCE`` register resets to
 0.
 
-========  ==============  ====  ==========================================================
-Offset    Name            Acc   Bits
-========  ==============  ====  ==========================================================
-0x0000    ``ID``          RO    0x54524701
-0x0004    ``PARAM``       RO    [3:0] ``NUM_PAIRS``, [7:4] number of engines (4)
-0x0010    ``ARM``         WO    [k] 1 requests arming of engine k; reads 0
-0x0014    ``DISARM``      WO    [k] 1 disarms engine k; reads 0
-0x0018    ``STATUS``      RO    [3:0] engine armed, [7:4] report pending for engine k
-0x0020+4k ``ARM_SOURCE``  RW    engine k: [3:0] arm on ``arm_in[j]``, [7:4] arm on the arm
-                                output of engine j (its own included)
-0x0040    ``TIME_LO``     RO    timestamp [31:0]; the read also copies [47:32] to TIME_HI
-0x0044    ``TIME_HI``     RO    [15:0] timestamp [47:32] as copied by the last TIME_LO read
-========  ==============  ====  ==========================================================
+===========  ==============  ====  ==========================================================
+Offset       Name            Acc   Bits
+===========  ==============  ====  ==========================================================
+0x0000       ``ID``          RO    0x54524701
+0x0004       ``PARAM``       RO    [3:0] ``NUM_PAIRS``, [7:4] number of engines (4)
+0x0010       ``ARM``         WO    [k] 1 requests arming of engine k; reads 0
+0x0014       ``DISARM``      WO    [k] 1 disarms engine k; reads 0
+0x0018       ``STATUS``      RO    [3:0] engine armed, [7:4] report pending for engine k
+0x0020+4k    ``ARM_SOURCE``  RW    engine k: [3:0] arm on ``arm_in[j]``, [7:4] arm on the
+                                   arm output of engine j (its own included)
+0x0040       ``TIME_LO``     RO    timestamp [31:0]; the read also copies [47:32] to TIME_HI
+0x0044       ``TIME_HI``     RO    [15:0] timestamp [47:32] as copied by the last TIME_LO read
+===========  ==============  ====  ==========================================================
 
 6.2 Range recognizers
 ---------------------
@@ -342,8 +345,10 @@ condition is ``source XOR INVERT``.
 Pair p has a 40-bit counter and a 40-bit timer, each with a running state.
 Both count modulo 2^40 and advance only while the engine is armed.
 
-* The counter adds 1 in a cycle in which it runs and the event selected by
-  its ``EVENT`` register is 1 on an eligible sample.
+* The counter adds 1 in a cycle in which it runs, the sample is valid and
+  eligible by the rule for events 0 to 43 (section 7.5), and the event
+  selected by its ``EVENT`` register is 1. This holds for every event,
+  ``arm_in`` events included. ``EVENT`` values 48 to 63 never count.
 * The timer adds 1 in every cycle in which it runs.
 
 The actions that a taken branch gives each counter and each timer are listed
@@ -374,8 +379,9 @@ f     Flag            True when
 3     ``WITHIN``      ``ABOVE`` and ``BELOW``
 ====  ==============  =====================================
 
-A write to ``LIMIT``, ``LOW`` or ``HIGH`` changes the flags from the cycle
-after the write takes effect.
+The flags are computed in every cycle, also while the engine is disarmed, so
+a write to ``LIMIT``, ``LOW`` or ``HIGH`` changes them from the cycle after
+the write takes effect. After reset ``LIMIT`` is 0, so ``REACHED`` reads 1.
 
 7.4 Arming and disarming
 ------------------------
@@ -384,33 +390,48 @@ Engine k is armed by an arm request from the arm matrix. The sources of arm
 requests are listed below, with the cycle R in which the arm matrix sees
 the request.
 
-=========================================  ===================================
-Source                                     Request cycle R
-=========================================  ===================================
-``ARM`` write, bit k                       the cycle in which the register bus
-                                           executes the write
-``arm_in[j]`` with ``ARM_SOURCE[k]`` bit j the cycle after the edge at which the
-                                           pin is seen high
-engine j arm output with bit 4+j set       the cycle in which ``eng_arm_out``
-                                           of engine j is high
-=========================================  ===================================
+==========================================  ======================================
+Source                                      Request cycle R
+==========================================  ======================================
+``ARM`` write, bit k                        the cycle in which the register bus
+                                            executes the write
+``arm_in[j]``, ``ARM_SOURCE[k]`` bit j      the cycle that follows the edge at
+                                            which the pin is seen high
+engine j arm output, ``ARM_SOURCE[k]``      the cycle in which ``eng_arm_out`` of
+bit 4+j                                     engine j is high
+==========================================  ======================================
 
-A request in cycle R reaches the engine, which is armed at edge R+3 (edge A).
-At edge A the engine goes to level 0, every counter and timer is set to 0
-and stopped, and every flag is loaded with its value for a zero count under
-the present limits and bounds (``REACHED`` = ``LIMIT`` is 0, ``ABOVE`` = 0,
-``BELOW`` = ``HIGH`` is not 0, ``WITHIN`` = 0). Its first decision is
-registered at edge A+1, so a trigger on constant 1 at level 0 raises
-``eng_trigger`` in cycle A+1 and ``trig_strobe`` in cycle A+2.
+The arm matrix judges a request in cycle R by the engine's outputs in that
+cycle. It takes one of three outcomes.
 
-* A request for an engine that is armed is dropped. This holds also in the
-  cycle in which the engine triggers.
-* A request for an engine whose trigger report has not yet been sent (its
-  ``eng_trigger`` is high or its report is pending) is held, and delivered
-  in the cycle after the report has been sent.
-* A disarm request (``DISARM`` bit k) disarms the engine at edge R+3 with no
-  trigger and no report. Disarm wins over an arm request in the same cycle.
-* A trigger disarms the engine at the edge that registers it.
+* Dropped, when ``eng_armed`` is high, or when an earlier request for the
+  same engine was delivered from cycle R-1 or R-2 and so has not yet shown
+  as armed. An
+  engine that triggers at edge e is still armed in cycle e-1, so a request in
+  that cycle is dropped.
+* Held, when ``eng_trigger`` is high or the engine's report is pending
+  (section 8). A held request is taken again as a new request in the cycle
+  in which that engine's report strobe is high.
+* Delivered otherwise, as a one-cycle pulse on ``xarm_arm`` at the engine's
+  pins in cycle R+1.
+
+A pulse on ``xarm_arm`` at the engine's pins in cycle c arms a disarmed
+engine at edge c+2, so a request in cycle R arms the engine at edge R+3
+(edge A). At edge A the engine goes to level 0, every counter and timer is
+set to 0 and stopped, and every flag is loaded with its value for a zero
+count under the present limits and bounds (``REACHED`` = ``LIMIT`` is 0,
+``ABOVE`` = 0, ``BELOW`` = ``HIGH`` is not 0, ``WITHIN`` = 0). Its first
+decision is registered at edge A+1, so a trigger on constant 1 at level 0
+raises ``eng_trigger`` in cycle A+1 and ``trig_strobe`` in cycle A+2. An
+``xarm_arm`` pulse that reaches an armed engine is ignored.
+
+A ``DISARM`` write with bit k set in cycle R gives a pulse on ``xarm_disarm``
+in cycle R+1, and the engine is disarmed at edge R+3. At that edge nothing
+else changes: the decision of the cycle is dropped, with no level change,
+action, count, trigger or arm output. Disarm wins over an arm pulse in the
+same cycle. A trigger disarms the engine at the edge that registers it.
+Running states are kept through a trigger or disarm and cleared by the next
+arming.
 
 Arming latencies, from the source to ``eng_trigger`` of a constant-1 branch,
 are therefore:
@@ -460,7 +481,7 @@ Offset              Name                 Acc   Bits
 0x428 + 64p         ``TIME_LO``          RO    timer [31:0]
 0x42C + 64p         ``TIME_HI``          RO    [7:0] timer [39:32]
 0x430 + 64p         ``PAIR_STATUS``      RO    [0] counter running, [1] timer running,
-                                               [7:4] flags REACHED, ABOVE, BELOW, WITHIN
+                                               [4+f] flag f (REACHED is bit 4)
 0xF00               ``ENGINE_STATUS``    RO    [0] armed, [6:4] level
 0xF04               ``ENGINE_PARAM``     RO    [3:0] ``NUM_PAIRS``
 ==================  ===================  ====  ================================================
@@ -489,6 +510,9 @@ the pointer then moves to the engine after it. A report sent later than
 its uncontended cycle keeps the timestamp of that uncontended cycle. An
 engine cannot trigger again before its report has been sent (section 7.4),
 so no report is lost.
+
+``trig_engine`` and ``trig_timestamp`` keep the values of the last report
+while ``trig_strobe`` is low, and are 0 after reset until the first report.
 
 ``arm_out[k]`` is high for one cycle, in the cycle after ``eng_arm_out`` of
 engine k is high.

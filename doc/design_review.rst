@@ -1,0 +1,166 @@
+.. ============================================================================
+.. design_review.rst: design review findings and their fixes
+.. ============================================================================
+
+=============================
+Eskolaite-TRG design review
+=============================
+
+1 Findings
+==========
+
+The architecture was reviewed against the requirements by working concrete
+cases through it. Findings DR1 to DR9 were raised against the first plan,
+and cases R1 to R6 against the revised plan. Every fix below is part of
+specification.rst and interface.rst. Testbench runs are named by their
+``+test`` plusarg, and layout runs by their record in runs/. The findings,
+their fixes and the runs that cover them are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - The gaps between macros were bare keep-out channels and the outer
+       macro edges met the core edge, so no register could be placed within
+       160 to 560 um of a read-data pin that may drive only 27.6 fF.
+     - high
+     - Placement strips face every read-data edge, all 64 read-data bits of
+       each macro are registered at E3 beside the pins, and the AND across
+       the bank moves to the E3 to E4 cycle.
+     - runs/top_place.rst (net length and capacitance of every read-data
+       net, E2 to E3 slack at the slow corner)
+   * - DR2
+     - After reset no engine is armed, so the recognizer gate was closed and
+       a table, range or edge write got no clock edge and was lost with an
+       OKAY response.
+     - high
+     - SRAM ``clk0`` has its own gate, also enabled for a table access. The
+       configuration registers are gated by their write strobes. A table
+       access while an engine is armed is refused with SLVERR.
+     - ``test=tables``
+   * - DR3
+     - Samples held by a closed gate kept their valid bits and were
+       evaluated after a later re-arming, with a current timestamp. The edge
+       recognizers compared against a stale sample.
+     - high
+     - Valid bits are on ungated clocks, and stages behind a closing gate
+       load valid 0. The edge recognizers' previous sample is marked
+       invalid.
+     - ``test=rearm``
+   * - DR4
+     - A disarmed engine's stopped clock hid arm requests from the pins and
+       from other engines, and the gate closed on the trigger edge with the
+       trigger and arm outputs still high.
+     - medium
+     - The top enables each engine gate from its pending arm request one
+       cycle ahead, register accesses, its armed state and 2 cycles after it
+       disarms.
+     - ``test=arm_paths``
+   * - DR5
+     - Each register read opened a disarmed engine's gate for a few cycles,
+       and a timer left running counted them.
+     - medium
+     - Counters and timers advance only while the engine is armed, and no
+       function depends on a gate.
+     - ``test=disarmed``
+   * - DR6
+     - A flag of another engine reached a branch one cycle late, and moving
+       its register would put up to 1.8 mm of top-level wire into the
+       critical loop.
+     - high
+     - Engines interact only through the arm matrix. The branch sources are
+       the events, the engine's own flags and a constant, and the latency of
+       each arming path is specified.
+     - ``test=arm_paths`` (arming latency), ``test=flags`` (flag seen in the
+       next cycle)
+   * - DR7
+     - A trigger on a counter or timer flag needs all 8 cycles, so the spare
+       cycle that the first plan claimed for the SRAM read or the event
+       crossing did not exist.
+     - medium
+     - The latency is specified as 7 cycles for event triggers and 8 for
+       flag triggers. No stage can be added.
+     - ``test=flags``, ``test=workload`` (``FIGURE latency_cycles`` at most
+       8)
+   * - DR8
+     - An ``axi_rst_n`` during an access could change the configuration with
+       no response, clear the request register inside the ``clk`` capture
+       window, or raise a response after the reset ended.
+     - medium
+     - The request and handshake registers are reset on ``axi_clk`` edges. A
+       request already taken completes with its response lost, and a
+       completion with no outstanding request is discarded.
+     - ``test=axi_reset``
+   * - DR9
+     - Utilization was measured without the macros, which disagreed with the
+       sign-off measure (73% for the same outline), and the outline could
+       not hold the placement strips of DR1.
+     - medium
+     - Utilization counts the cells of both levels plus the macros over the
+       core. The derived core is 5.90 mm2 and the die 5.95 mm2, within
+       6 mm2 while the cells stay below about 1.0 mm2.
+     - runs/top_place.rst (utilization), README
+   * - R1
+     - An inverted sample condition was true with no sample, so an engine
+       triggered on NOT word event 5 in its first armed cycle, before any
+       sample reached it, and again at any gap in ``samp_valid``.
+     - high
+     - For sample events the inversion is applied first and the result is
+       ANDed with the eligible valid. Flags, arm events and the constant are
+       not qualified.
+     - ``test=rearm``
+   * - R2
+     - Arming cleared only the level. A ``REACHED`` flag from the previous run
+       fired at once, and a ``BELOW`` flag stayed wrong after its bound was
+       written while the engine was disarmed.
+     - high
+     - Arming resets and stops every counter and timer and loads every flag
+       with its value for a zero count under the present limits and bounds.
+     - ``test=disarmed``, ``test=flags``
+   * - R3
+     - With 6.0 ns of clock insertion, outputs timed from the ``clk`` pin
+       miss the 4.6 ns report and 5.0 ns arm output delays by 0.84 and
+       1.24 ns. Cascaded chips with different insertion delays can also
+       break hold on the arm pins.
+     - medium
+     - Port budgets count from the mean clock arrival at the port
+       registers, as the specification's limits define them. Chip
+       integration gives the neighbours the same reference and aligns the
+       clocks of cascaded chips (integration.rst).
+     - sign-off timing check (port budgets, spread of port registers). The
+       hold between chips lies outside the subsystem's sign-off.
+   * - R4
+     - Four engines triggering together, or engines re-arming and
+       triggering every two cycles, produced more reports than the port can
+       send. Reports were lost, and the timestamp of a delayed report was
+       not defined.
+     - high
+     - Each engine has one pending report with its stored timestamp, served
+       in round-robin order. An arm request is held while the engine's
+       report is pending.
+     - ``test=reports``
+   * - R5
+     - An asynchronous ``axi_rst_n`` inside the setup window of an
+       ``axi_clk`` edge could clear some request registers and not others,
+       and the ``clk`` domain then executed a write with a corrupted address
+       or value.
+     - medium
+     - ``axi_rst_n`` passes through a two-stage synchronizer on ``axi_clk``,
+       which clears the request registers and their sources. Only the ready
+       and valid outputs are forced low at once.
+     - ``test=axi_reset``. Zero-delay simulation cannot show the uneven
+       reset, so that part rests on the synchronizer in the RTL.
+   * - R6
+     - The first sample that an engine evaluated after arming depended on
+       whether another engine kept the recognizer pipeline running.
+     - medium
+     - The first eligible sample, and the first eligible edge event, are
+       defined from the engine's own arm request, and older samples are
+       masked in each engine.
+     - ``test=arm_paths``

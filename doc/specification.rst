@@ -1,0 +1,522 @@
+.. ============================================================================
+.. specification.rst: architecture, floorplan, clocking and budgets
+.. ============================================================================
+
+===================================
+Eskolaite-TRG design specification
+===================================
+
+1 Design
+========
+
+Eskolaite-TRG is the trigger subsystem of the logic analyzer acquisition ASIC.
+It receives one 128-channel sample per core cycle from the deskew block,
+derives 48 events from each sample and evaluates them in four identical
+trigger engines. When an engine meets its trigger condition, the subsystem
+sends a strobe, the engine number and a 48-bit timestamp to the acquisition
+memory controller. All configuration is written over a 32-bit AXI4-Lite
+register port that runs at half the core clock. Up to four chips can be
+cascaded through the arm pins.
+
+The core clock is 108 MHz, and every engine evaluates every sample with no
+stall (108 Msample/s). The process is sky130 with the ``sky130_fd_sc_hd``
+cells and eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. Ports,
+registers and cycle timing are specified in interface.rst. This document
+gives the architecture, floorplan, clocking and budgets behind them.
+
+2 Levels and units
+==================
+
+The design is built in two levels. The top level ``trg_top`` contains the
+capture, the recognizers, the SRAM macros, event distribution, the arm
+matrix, the report unit and the register port. The partition ``trg_engine``
+is hardened once and placed four times. The RTL has one module per file, and
+the SRAMs, clock gates and synchronizers are instantiated through wrappers.
+
+The units are listed below.
+
+==========================  =========  ===================================================
+Unit                        Level      Function
+==========================  =========  ===================================================
+``trg_capture``             top        sample and valid input registers, pipeline valid
+``trg_word``                top        SRAM wrappers, table access path, read-data
+                                       registers, AND across the bank
+``trg_range``               top        8 range compares on selectable 32-bit groups
+``trg_edge``                top        4 edge recognizers with rising and falling masks
+``trg_event_hub``           top        event registers and fan-out to the engines
+``trg_arm_matrix``          top        arm requests of each engine, ``arm_out``
+``trg_report``              top        pending reports, arbitration, timestamp, outputs
+``trg_axil``                top        AXI4-Lite slave on ``axi_clk``
+``trg_regs``                top        register bus on ``clk``, global registers,
+                                       clock-gate enables
+``trg_engine``              partition  sequencer, ``NUM_PAIRS`` counter-timer pairs,
+                                       engine registers
+``trg_sram``                top        wrapper of one SRAM macro
+``trg_clock_gate``          top        wrapper of the test-enable clock gate
+``trg_sync``                top        two-stage synchronizer of ``axi_rst_n``
+``trg_reset_sync``          top        reset synchronizer of ``rst_n``, one per domain
+==========================  =========  ===================================================
+
+Every port of the partition is registered next to its pin inside the
+partition, so no combinational path crosses the boundary. The engines
+interact only through the arm matrix. No flag of one engine is a branch
+source of another, because a flag from another engine would arrive a cycle
+late and would put top-level wire into the engine's critical loop.
+
+3 Clocks, resets and modes
+==========================
+
+3.1 Clocks and modes
+--------------------
+
+The design has two clocks and two modes. The clock periods in each mode are
+listed below, and the constraints use exactly these names.
+
+===========  ==========================================  ==============  ==============
+Clock        Source                                      Mode ``func``   Mode ``scan``
+===========  ==========================================  ==============  ==============
+``clk``      port ``clk``                                9.259 ns        50 ns
+``axi_clk``  port ``axi_clk``, ``clk`` divided by 2,     18.518 ns       50 ns, same
+             edge-aligned at the boundary                                source and
+                                                                         phase as ``clk``
+===========  ==========================================  ==============  ==============
+
+Setup uncertainty is 0.3 ns and hold uncertainty 0.05 ns in both modes, with
+5% on-chip variation. The target corner is ss, 1.60 V, 100 C, and hold is
+also met at ff. There is no asynchronous clock. Because the rising edges of
+``axi_clk``
+coincide with every second rising edge of ``clk`` at the boundary, paths
+between the two domains are timed as synchronous paths. A register access is
+handed to the ``clk`` domain as a request held for one full ``axi_clk``
+cycle, and executed there on the register bus.
+
+Mode ``func`` has ``scan_en`` and ``test_mode`` at 0. Mode ``scan`` is scan
+shift, with both at 1. Every clock gate is the test-enable cell
+``sky130_fd_sc_hd__sdlclkp``, so every gated register shifts, and
+``test_mode`` bypasses the reset synchronizers.
+
+3.2 Resets
+----------
+
+``rst_n`` resets the whole subsystem. It is asserted asynchronously and
+released through a reset synchronizer in each clock domain. The engines
+receive the synchronized reset and use it synchronously, so each engine's
+clock gate is held open while the reset is active. ``axi_rst_n`` resets only
+the AXI4-Lite slave, and the configuration, tables, engines and reports keep
+running.
+
+``axi_rst_n`` passes through a two-stage synchronizer on ``axi_clk``. The
+synchronized reset clears the request and handshake registers and all state
+that feeds them, on ``axi_clk`` edges only. Only the AXI ready and valid
+outputs are forced low at once. A reset that falls close to an ``axi_clk``
+edge therefore cannot clear the request valid and the request address or
+data on different edges, which would turn a write into a write of a
+corrupted address or value. An access already handed to the ``clk`` domain
+completes and only its response is lost.
+
+The behaviour at the ports, the release timing and the minimum length of
+each reset are given in interface.rst section 4.
+
+4 Pipeline
+==========
+
+Every valid sample passes the same register stages, one per cycle, with no
+stall. The stages are listed below by the clock edge that registers them,
+with E1 the edge that captures the sample at the boundary.
+
+==========  ====================================================  ==================
+Edge        Stage                                                 Region
+==========  ====================================================  ==================
+E1          sample and valid captured                             west strip
+E2          SRAM addresses latched in the macros, range and       SRAM bank,
+            edge compares registered                              west strip
+E2 + half   SRAM read data valid after the falling edge           SRAM bank
+E3          all 64 read-data bits of each macro registered        bank strips
+            beside the macro pins
+E4          32 word events (AND across the bank), range, edge     spine
+            and arm events registered in the event hub
+E5          events registered at the engine inputs                engines
+E6          level, counter, timer and flag registers, trigger     engines
+E7          report arbitration, timestamp, output registers       east strip
+==========  ====================================================  ==================
+
+The 48 events are 32 word-pattern matches, 8 range matches, 4 edge matches
+and the 4 registered ``arm_in`` pins. The sample events are qualified by the
+sample's valid bit, and the arm events are not. A pattern matches when the
+table bits of all 16 slices for that pattern are 1, so the reduction across
+the bank is a 16-input AND per pattern.
+
+A trigger on an event leaves 7 cycles after its sample enters. A trigger that
+waits for a counter or timer flag takes 8 cycles, because the flag is
+registered at E6 and the branch reads it in the following cycle. The
+requirement is at most 8 cycles, so no stage can be added anywhere in the
+pipeline. The half-cycle SRAM read and the one-cycle crossing of the events
+from the spine to four engines spread over the die must both close in the
+stages above. The cycle-exact latencies are given in interface.rst section 9.
+
+5 Engine
+========
+
+5.1 Levels and branches
+-----------------------
+
+An engine has 8 levels with two branches each, and makes one decision per
+armed cycle. Branch 0 has priority over branch 1. A branch that is taken
+sets the next level, can raise the trigger and the arm output, and gives
+every counter and every timer one of four actions (none, start, stop,
+reset). A trigger disarms the engine.
+
+5.2 Sources and conditions
+--------------------------
+
+Each branch selects its condition from 48 + 4 x ``NUM_PAIRS`` + 1 sources
+(97 at the planned 12 pairs): the 48 events, the four flags of each of the
+engine's own pairs and a constant 1. The condition can be inverted.
+
+An inverted sample event must not be true for a missing sample. For the
+sample events, the inversion is therefore applied first and the result is
+ANDed with the eligible valid of the sample. A condition on NOT word event 5
+is then true only for an eligible sample in which event 5 is false, and is
+never true in a gap of ``samp_valid`` or while the pipeline behind a newly
+armed engine is still empty. Conditions on flags, arm events and the
+constant do not depend on valid. The exact rule is in interface.rst
+section 7.2.
+
+5.3 Counter-timer pairs
+-----------------------
+
+Each pair holds a 40-bit occurrence counter with a limit and a 40-bit timer
+with a low and a high bound. The counter counts eligible samples on which its
+selected event is true while it runs. The timer counts core cycles while it
+runs. The counter flag ``REACHED`` and the timer flags ``ABOVE``, ``BELOW``
+and ``WITHIN`` are registered, and each is computed from the value that its
+counter or timer will hold after the current cycle, so a branch sees every
+update through the previous cycle. Counters and timers advance only while
+the engine is armed, independent of the clock gates, so register reads of a
+disarmed engine cannot move them.
+
+5.4 Critical loop
+-----------------
+
+The level update closes in one cycle and sets the clock. The level register
+and the registered flags select the taken branch, and the branch's actions
+reach every counter and timer bit in the same cycle. The RTL keeps this loop
+short by three rules.
+
+1. The conditions of all 16 branches are selected from their sources in
+   parallel, from registered state. The level register only chooses between
+   finished conditions.
+2. The next value of each flag is computed for every possible action (hold,
+   count, reset) from registered state, and the taken branch only selects
+   among them. No adder or comparator follows the branch decision.
+3. The level register and the decoded action of the current level are
+   duplicated per group of pairs, so that no single net fans out to all
+   80 bits of every pair.
+
+5.5 Arming
+----------
+
+An engine is armed by software, by an ``arm_in`` pin or by the arm output of
+an engine (its own included), as its ``ARM_SOURCE`` register selects. The
+latency of each path in cycles is given in interface.rst section 7.4.
+
+An arming starts a fresh run. On the arming edge the engine goes to level 0,
+every counter and timer is reset and stopped, and every flag is loaded with
+its value for a zero count under the limits and bounds that are set at that
+moment. A ``REACHED`` flag left from the previous run therefore cannot fire
+at once, and a ``BELOW`` flag is correct in the first armed cycle after its
+bound has been written while the engine was disarmed. The flag values are
+given in interface.rst section 7.4.
+
+The samples that an engine evaluates after arming are defined from its arm
+request alone. Samples captured before a fixed edge after the request are
+not eligible, and the first edge event is eligible one sample later, because
+the previous sample of the first eligible one may not have been captured.
+The result is then the same whether or not another engine kept the
+recognizer pipeline running. The edges are given in interface.rst
+section 7.5.
+
+5.6 Trigger reports
+-------------------
+
+The report port carries one report per cycle, and up to four engines can
+trigger in the same cycle. Each engine therefore has one pending report in
+the report unit, which stores the timestamp of the engine's uncontended
+report cycle. Waiting reports are sent in round-robin order, and a report
+sent late keeps its stored timestamp. An arm request for an engine whose
+report has not been sent is held and delivered after the report has been
+sent. An engine can therefore never trigger with a report still pending,
+and the pending storage can never overflow, even when engines re-arm and
+trigger every few cycles. The order and timing are given in interface.rst
+sections 7.4 and 8.
+
+6 Memories
+==========
+
+The word tables are held in eight ``sky130_sram_2kbyte_1rw1r_32x512_8``
+macros of 683.1 x 416.54 um each, 2.28 mm2 together. Macro m holds the
+tables of slices 2m and 2m+1. Port 0 (read-write) reads the first slice at
+addresses 0 to 255, and port 1 (read-only) reads the second at addresses
+256 to 511. The address of each port is its slice's 8 channels, and each
+32-bit word holds one bit per pattern. The register port reads and writes
+the tables through port 0, and only while every engine is disarmed.
+Otherwise the access is refused (interface.rst section 5.2).
+
+The macro latches its inputs on the rising clock edge and drives read data
+after the falling edge, so the read data has half a cycle to reach its E3
+register. Port 0's read data leaves the macro's south edge and port 1's its
+north edge, in orientation R0. Each read-data pin can drive only 27.6 fF,
+less than the wire capacitance of 350 um of met3 (about 30 fF). Every E3
+register is therefore placed in the rows directly beside its pin, and every
+macro edge that carries read data faces placement rows.
+
+The macros have typical timing and power views only. Their timing arcs
+carry a 10% derate, and every figure that rests on them is an estimate. This
+applies to the E2 to E3 paths, the SRAM share of the IR drop and every
+power figure that includes the macros.
+
+7 Floorplan
+===========
+
+7.1 Outline
+-----------
+
+Starting utilization is the area of all standard cells of both levels (taps
+included, fill excluded, after scan insertion and the first global
+placement) plus the area of the SRAM macros, over the core area. The
+partitions count by their cells, not by their outlines. The core is the 4:3
+rectangle that gives 55% by this measure, and the die adds a 5 um margin on
+every side.
+
+The first outline follows from the cell-area estimate as below.
+
+====================================  ======================================
+Quantity                              Value
+====================================  ======================================
+standard cells, 4 engines             4 x 0.196 = 0.784 mm2
+standard cells, top                   0.183 mm2
+standard cells, total                 0.97 mm2
+SRAM macros                           8 x 0.2845 = 2.28 mm2
+core at 55%                           (0.97 + 2.28) / 0.55 = 5.90 mm2
+core, 4:3                             2805 x 2104 um
+die, 5 um margin                      2815 x 2114 um = 5.95 mm2
+====================================  ======================================
+
+The die limit is 6 mm2. Solving the same relations for a 6 mm2 die gives a
+core of 2817 x 2113 um and a largest cell area of about 1.0 mm2, so the
+outline has only about 0.03 mm2 of cell area in reserve. The cell area is
+tracked from the first synthesis and recovered in the RTL and in synthesis,
+never by removing function. The outline is fixed from the measured area at
+RTL freeze. The measured figures are recorded in runs/ and the README.
+
+7.2 Regions
+-----------
+
+The data flows from west to east, and the regions follow it. Their widths
+are listed below.
+
+==================  =============================================  ==============
+Region              Contents                                       Width
+==================  =============================================  ==============
+west strip          sample input registers, range and edge         120 um
+                    recognizers
+SRAM bank           2 x 4 macros, read-data registers in the       1426.2 um
+                    strips
+spine               AND across the bank, event hub, register       400 um
+                    port (north end), arm matrix and scan (south
+                    end), clock gates
+engine column       four ``trg_engine`` copies                     750 um
+east strip          report unit, timestamp, output registers       100 um
+==================  =============================================  ==============
+
+The regions add up to 2796.2 um, which leaves 8.8 um of the 2805 um core
+width spare.
+
+7.3 SRAM bank
+-------------
+
+The bank has two columns and four rows of macros. Its width is
+2 x 683.1 + 60 = 1426.2 um, with a 60 um gap between the columns. Its height
+is 4 x 416.54 = 1666.16 um of macros plus five horizontal strips, one
+between each pair of rows and one along each of the bank's north and south
+sides. The strips share the remaining 2104 - 1666.16 = 437.84 um, which gives
+87.57 um each. Each strip has a 10 um keep-out on each macro side and
+67.57 um between them for placement, room for 24 rows of the 2.72 um cell
+height.
+
+The macro rows are mirrored in pairs, with R0 and MX rows alternating. The
+two macro edges that face an inner strip then carry the read data of the same
+port, so each strip holds the E3 registers of one port. The 60 um column gap
+and the keep-outs carry no logic apart from the strips' rows.
+
+7.4 Engine column
+-----------------
+
+The four engines are stacked in one column, all in orientation R0, with a
+40 um channel between neighbours. The column height is
+4 x 490 + 3 x 40 = 2080 um, which leaves 24 um of the 2104 um core height.
+Each engine outline is 750 x 490 um = 0.3675 mm2, so the estimated
+0.196 mm2 of cells fills it to 53%. Event, register and arm-request pins are
+on the west edge of each engine, facing the spine, and trigger pins on its
+east edge, facing the east strip.
+
+7.5 Layers
+----------
+
+The partition routes on met1 to met4 and brings its supply out on met4. The
+top routes signals on met1 to met4, and uses met5 for power only. Its met5
+straps join the partitions' met4 supply. No top-level signal crosses a
+partition, so the top blocks signal routing over the engines apart from
+their pins.
+
+8 Clock tree and power
+======================
+
+8.1 Clock gates
+---------------
+
+The ``clk`` tree enters at the south edge and runs up the spine. Every gate
+is a ``trg_clock_gate`` in the spine or the strips. The gates and their
+enables are listed below.
+
+===============  ===========================================  =========================================
+Gate             Drives                                       Enabled while
+===============  ===========================================  =========================================
+engine k         clock pin of engine k                        engine k armed, an arm request for it
+                                                              pending one cycle ahead, a register
+                                                              access to it, ``rst_n`` active, or
+                                                              within 2 cycles after it disarms
+recognizer       capture, range, edge and read-data           any engine armed or about to be armed,
+                 registers, SRAM ``clk1``                     or within the pipeline depth after the
+                                                              last one disarms
+table            SRAM ``clk0``                                as the recognizer, or a table access
+                                                              in progress
+register words   configuration registers of the top           a write to that word
+===============  ===========================================  =========================================
+
+Function never depends on a gate. Every register that a gate stops is also
+held by its own enable, so the design behaves the same with every gate open.
+The valid bits are on ungated clocks. While a gate's enable winds down, the
+stages behind it load valid 0, so a stage that opens again holds no old
+sample, and the edge recognizers' previous sample is marked invalid.
+
+8.2 Insertion delay and skew
+----------------------------
+
+Insertion delay is at most 6.8 ns and skew at most 0.8 ns across both
+levels, measured on the flat design. The first budget is 2.0 ns inside the
+partition and 4.0 ns at the top, which leaves 0.8 ns of the insertion limit
+in reserve. The SRAM clock pins are balanced against the top's registers,
+and each engine's clock pin is driven earlier by the partition's own
+insertion delay, so that the engine registers are clocked with the top's.
+
+8.3 Power
+---------
+
+Idle is all engines disarmed with the register port active. The engine and
+recognizer gates are then closed, and most of the remaining power is in the
+top's clock tree. Idle standard-cell power must be at most 15% of full-load
+standard-cell power, measured on the final netlists of both levels with the
+activity of the testbench's idle and workload runs.
+
+The static IR-drop limit is 3% per rail. The drops of the two levels add, so
+the limit is shared as 2% at the top and 1% inside the partition. Each SRAM
+macro is taken at 5 mW (40 mW for the bank), which is an estimate
+(section 6).
+
+9 Budgets and scan
+==================
+
+9.1 Partition budgets
+---------------------
+
+Each engine gives 60% of the period to the top's side of every port. The
+input delay is 0.6 x 9.259 = 5.56 ns, rounded down to 5.5 ns, and the
+output delay is also 5.5 ns. The partition's side then has
+9.259 - 0.3 - 5.5 = 3.46 ns for a pin-to-register or register-to-pin path,
+which holds easily because every port is registered next to its pin. The
+budgets must be met at the farthest of the four positions, and flat timing
+checks them at every position.
+
+9.2 Top-level port budgets
+--------------------------
+
+The external delays of the top-level ports are the specification's limits
+and are listed below with the time that remains inside the subsystem after
+the 0.3 ns setup uncertainty.
+
+================  ============  ==============  ==============  ========
+Ports             Clock         Input delay     Output delay    Inside
+================  ============  ==============  ==============  ========
+``samp_*``        ``clk``       3.7 ns                          5.26 ns
+``trig_*``        ``clk``                       4.6 ns          4.36 ns
+``arm_*``         ``clk``       5.0 ns          5.0 ns          3.96 ns
+``s_axi_*``       ``axi_clk``   8.3 ns          8.3 ns          9.92 ns
+``scan_*``        ``clk``       20% of period   20% of period
+all, mode scan    ``clk``       10 ns           10 ns
+================  ============  ==============  ==============  ========
+
+The minimum input and output delay is 0 ns for every port. Each port is
+driven by a ``sky130_fd_sc_hd__buf_4`` and loaded with 20 fF.
+
+All port budgets, at both levels, count from the mean clock arrival at the
+port registers, as the specification's limits define them. The clock tree's
+insertion delay is therefore not taken from the output budgets. The port
+registers of each interface must be clocked close to that mean, and the
+sign-off timing check measures their spread. Chip integration must give the
+neighbouring blocks the same reference, so that the neighbours' registers on
+these paths are clocked at that mean arrival. Between cascaded chips the arm
+paths also depend on the difference between the chips' clocks, which no chip's
+own constraints cover, and hold is the risk there. The integration rules for
+both are in integration.rst.
+
+9.3 Scan
+--------
+
+Both levels are full scan. Each engine has two chains of about 1,900 flops.
+The top stitches its own flops into eight chains, and chain k (k = 0 to 7)
+passes through chain k mod 2 of engine k/2 (integer division). The chains are
+ordered by placement. The flops of the ``axi_clk`` domain form their own
+sections of the chains, joined to ``clk`` sections through lockup latches.
+Shift runs at 20 MHz (mode ``scan``).
+
+10 Sign-off
+===========
+
+The design is signed off in two levels, ``trg_engine`` and ``trg_top``, in
+the modes ``func`` and ``scan``. The sign-off command is configured in
+``signoff/trg_engine.toml`` and ``signoff/trg_top.toml``, which include the
+locked limits in ``signoff/trg_engine.limits.toml`` and
+``signoff/trg_top.limits.toml``. The engine has no testbench of its own and
+is tested where it stands, by the top's testbench.
+
+The testbench checks the design against a reference model written from
+interface.rst, and prints two figures from its workload run, listed below.
+
+============================  =========================================================  ========
+Figure                        Meaning                                                    Goal
+============================  =========================================================  ========
+``FIGURE throughput_msps``    samples evaluated by all four engines, per microsecond     >= 108
+                              of simulated time
+``FIGURE latency_cycles``     longest time from a sample at the boundary to its          <= 8
+                              trigger strobe without contention, flag triggers
+                              included
+============================  =========================================================  ========
+
+The project's own scripts cover what the sign-off command does not measure:
+utilization, clock insertion delay and skew across both levels, flat timing
+across the hierarchy, the idle power ratio, a scan shift simulation through
+every chain, and a four-state simulation in which no control output is unknown
+after reset. The measured figures are recorded in runs/ and the README, each
+with the run that produced it. A limit that is not met yet is listed in
+``signoff/pending`` with its figure.
+
+11 Parameter NUM_PAIRS
+======================
+
+``NUM_PAIRS`` sets the number of counter-timer pairs per engine. It accepts
+4 to 14, and 12 are planned. The estimate at 12 pairs is about 19,000 cells
+per engine and 19,000 at the top, 95,000 placed cells in all. The value is
+set from the first synthesis, to the one for which the four engines and the
+top together come nearest 95,000 placed cells, and is held in
+``rtl/trg_params.vh``. Both levels are always built at this full size.
