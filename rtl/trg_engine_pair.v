@@ -1,6 +1,7 @@
 // ============================================================================
 // trg_engine_pair.v: one counter-timer pair of the engine
 // ============================================================================
+
 module trg_engine_pair (
     input  wire        clk,
     input  wire        rst_n_q,
