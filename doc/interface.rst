@@ -151,7 +151,9 @@ An access that has been handed to the ``clk`` domain before the synchronized
 reset reaches the request registers is executed in full. Its response is
 lost, and a completion that arrives with no outstanding request is discarded,
 so no response appears after the reset. An access whose handshake had not
-completed is not executed. The minimum length of ``axi_rst_n`` is 16
+completed is not executed. An access whose handshake completed in the last
+two ``axi_clk`` cycles before ``axi_rst_n`` fell may or may not be executed;
+that order is free, but a write is executed whole or not at all. The minimum length of ``axi_rst_n`` is 16
 ``axi_clk`` cycles, which covers the longest access.
 
 4.4 First transfer after a reset
@@ -410,8 +412,10 @@ cycle. It takes one of three outcomes.
   engine that triggers at edge e is still armed in cycle e-1, so a request in
   that cycle is dropped.
 * Held, when ``eng_trigger`` is high or the engine's report is pending
-  (section 8). A held request is taken again as a new request in the cycle
-  in which that engine's report strobe is high.
+  (section 8). A report is pending from the cycle after ``eng_trigger`` up to
+  and including the cycle in which its strobe is high. A held request is
+  taken again as a new request in the cycle after that strobe. A ``DISARM``
+  write for the engine cancels a held request.
 * Delivered otherwise, as a one-cycle pulse on ``xarm_arm`` at the engine's
   pins in cycle R+1.
 
