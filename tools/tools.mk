@@ -1,0 +1,58 @@
+# ============================================================================
+# tools.mk: tool commands, versions and thread counts
+# ============================================================================
+
+THREADS ?= 4
+
+SYNTH   := gatesyn
+PNR     := laypnr
+SIM     := poppy
+EQUIV   := eqcheck
+
+# ----------------------------------------------------------------------------
+# Command lines
+# ----------------------------------------------------------------------------
+
+SYNTH_CMD := $(SYNTH) tools/synth.tcl
+SYNTH_REF := $(SYNTH) ref --threads $(THREADS)
+PNR_CMD   := $(PNR) -exit -no_init -no_splash -threads $(THREADS)
+SIM_CMD   := $(SIM) sim --threads $(THREADS)
+EQUIV_CMD := $(EQUIV) --config
+
+# ----------------------------------------------------------------------------
+# Synthesis of one level
+# ----------------------------------------------------------------------------
+# $(call run_synthesis,TOP,RTL_FILES,SDC,LIBERTY,LEF,BLACKBOXES,OUT_DIR)
+# LIBERTY names the cells' slow corner first and the macros' views after it,
+# because the first file sets the time unit.
+
+define run_synthesis
+mkdir -p $(7) && start=$$(date +%s) && \
+SYNTH_TOP='$(1)' SYNTH_FILES='$(2)' SYNTH_INCLUDE='$(RTL_INCLUDE)' \
+SYNTH_SDC='$(3)' SYNTH_LIBS='$(4)' SYNTH_LEFS='$(5)' SYNTH_BLACKBOXES='$(6)' \
+SYNTH_OUT='$(7)' THREADS=$(THREADS) \
+$(SYNTH_CMD) > $(7)/synth.log 2>&1 || { tail -30 $(7)/synth.log; exit 1; }; \
+echo "synthesis $$(( $$(date +%s) - start )) s" > $(7)/time.txt; \
+cat $(7)/summary.txt $(7)/time.txt
+endef
+
+# ----------------------------------------------------------------------------
+# Equivalence of a level's netlist with its RTL
+# ----------------------------------------------------------------------------
+# $(call run_equivalence,TOP,RTL_FILES,NETLIST,STAGES_DIR,LIBERTY,BLACKBOXES,WORK_DIR,CLOCKS,CONSTANTS)
+# CONSTANTS holds input=value words, such as scan_en=0 once scan is stitched.
+# The checker refuses inputs in its working folder and any path through a
+# symbolic link, so it runs in the real folder with its inputs one level down.
+
+define run_equivalence
+rm -rf $(7) && mkdir -p $(7)/in
+cp $(3) $(7)/in/netlist.v
+cp -r $(4) $(7)/in/stages
+$(SYNTH_REF) --top $(1) $(foreach lib,$(5),--lib $(lib)) $(foreach box,$(6),--blackbox $(box)) \
+	-I $(RTL_INCLUDE) --findings $(7)/in/findings.txt -o $(7)/in/reference.v $(2) \
+	> $(7)/reference.log 2>&1 || { tail -30 $(7)/reference.log; exit 1; }
+sh tools/equiv/job.sh '$(1)' '$(5)' '$(8)' '$(9)' $(THREADS) $(7)/in/findings.txt > $(7)/job.yaml
+cd $$(realpath $(7)) && $(EQUIV_CMD) job.yaml > equiv.log 2>&1; \
+	status=$$?; tail -20 equiv.log; \
+	if [ $$status -ne 0 ]; then echo "equivalence: exit $$status, not proved"; exit 1; fi
+endef
