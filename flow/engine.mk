@@ -1,0 +1,70 @@
+# ============================================================================
+# engine.mk: synthesis, layout and views of trg_engine
+# ============================================================================
+
+include flow/stage.mk
+
+ENGINE       := trg_engine
+ENGINE_BUILD := $(BUILD)/$(ENGINE)
+ENGINE_SDC   := constraints/$(ENGINE).sdc
+ENGINE_RTL   := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(ENGINE).json"))["files"]))')
+ENGINE_NET   := $(ENGINE_BUILD)/synth/netlist.v
+ENGINE_PLACE := $(ENGINE_BUILD)/place.odb
+
+.PHONY: synth-engine floorplan-engine place-engine abstract-engine early-engine equiv-engine
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+$(eval $(call stamp,$(ENGINE_BUILD)/synth.stamp,$(ENGINE_RTL) $(wildcard $(RTL_INCLUDE)/*.vh) $(ENGINE_SDC) tools/synth.tcl,$(SYNTH_CMD) $(KIT_LIB_ss)))
+
+$(ENGINE_NET): $(ENGINE_BUILD)/synth.stamp
+	@echo "[$(ENGINE)] synthesis"
+	@$(call run_synthesis,$(ENGINE),$(ENGINE_RTL),$(ENGINE_SDC),$(KIT_LIB_ss),$(KIT_TECH_LEF) $(KIT_CELL_LEF),,$(ENGINE_BUILD)/synth)
+
+synth-engine: $(ENGINE_NET)
+
+# ----------------------------------------------------------------------------
+# Floorplan, power grid and placement
+# ----------------------------------------------------------------------------
+
+ENGINE_SETTINGS := flow/$(ENGINE)/settings.tcl flow/load.tcl $(ENGINE_SDC) flow/scan/swap.tcl flow/scan/stitch.tcl
+
+$(eval $(call stage,$(ENGINE),floorplan,flow/$(ENGINE)/floorplan.tcl,$(ENGINE_NET),$(ENGINE_SETTINGS)))
+$(eval $(call stage,$(ENGINE),pdn,flow/$(ENGINE)/pdn.tcl,$(ENGINE_BUILD)/floorplan.odb,$(ENGINE_SETTINGS)))
+$(eval $(call stage,$(ENGINE),place,flow/$(ENGINE)/place.tcl,$(ENGINE_BUILD)/pdn.odb,$(ENGINE_SETTINGS),$(ENGINE_PLACE) $(ENGINE_BUILD)/place.def $(ENGINE_BUILD)/place.v $(ENGINE_BUILD)/scan_chains.txt))
+
+floorplan-engine: $(ENGINE_BUILD)/pdn.odb
+place-engine: $(ENGINE_PLACE)
+
+# ----------------------------------------------------------------------------
+# Abstract for the top
+# ----------------------------------------------------------------------------
+# One session for each corner: with several corners loaded, every view would
+# take the slow corner's clock-to-output. The views are written from the
+# constraints without their driving cells, which would else be counted into
+# every arc.
+
+ENGINE_ABSTRACT_SDC := $(ENGINE_BUILD)/abstract.sdc
+
+$(ENGINE_ABSTRACT_SDC): $(ENGINE_SDC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(eval $(call stage,$(ENGINE),abstract,flow/$(ENGINE)/abstract_lef.tcl,$(ENGINE_PLACE),flow/load.tcl $(ENGINE_ABSTRACT_SDC),$(ENGINE_BUILD)/abstract.lef,STAGE_SDC=$(ENGINE_ABSTRACT_SDC)))
+$(foreach corner,ss tt ff,$(eval $(call stage,$(ENGINE),abstract_$(corner),flow/$(ENGINE)/abstract_lib.tcl,$(ENGINE_PLACE),flow/load.tcl $(ENGINE_ABSTRACT_SDC),$(ENGINE_BUILD)/abstract_$(corner).lib,STAGE_SDC=$(ENGINE_ABSTRACT_SDC) CORNERS=$(corner))))
+
+ENGINE_VIEWS := $(ENGINE_BUILD)/abstract.lef $(foreach corner,ss tt ff,$(ENGINE_BUILD)/abstract_$(corner).lib)
+
+abstract-engine: $(ENGINE_VIEWS)
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+early-engine: $(ENGINE_BUILD)/place.def
+	signoff run signoff/$(ENGINE).toml --early $< --out $(BUILD)/signoff/$(ENGINE).early
+
+equiv-engine: $(ENGINE_NET)
+	$(call run_equivalence,$(ENGINE),$(ENGINE_RTL),$(ENGINE_NET),$(ENGINE_BUILD)/synth/stages,$(KIT_LIB_ss),,$(ENGINE_BUILD)/equiv,clk,)

@@ -1,0 +1,45 @@
+# ============================================================================
+# trg_engine.toml: sign-off configuration of the engine partition
+# ============================================================================
+
+include = "signoff/trg_engine.limits.toml"
+design  = "designs/trg_engine.json"
+
+[files]
+synth = "build/trg_engine/synth/netlist.v"
+def   = "build/trg_engine/place.def"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/trg_engine.sdc"]
+
+[[mode]]
+name = "scan"
+sdc  = ["constraints/trg_engine.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# The top's side of every port, driven by buf_4 and loaded with 20 fF, in
+# both modes.
+
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 5.5]
+output_ns = [0.0, 5.5]
+driver    = "sky130_fd_sc_hd__buf_4"
+load_ff   = 20
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the scan chains are stitched in the layout; the RTL ties scan_out low"

@@ -1,0 +1,69 @@
+# ============================================================================
+# trg_top.toml: sign-off configuration of the top level
+# ============================================================================
+
+include = "signoff/trg_top.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/trg_top/synth/netlist.v"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/trg_top.sdc"]
+
+[[mode]]
+name = "scan"
+sdc  = ["constraints/trg_top.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# The flow's copies of the kit views: Liberty without the 0.04 ns pin slew
+# limit, LEF with gate areas on the input pins (flow/trg_top/sram_views.tcl).
+[[macro]]
+name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef   = "build/trg_top/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+gds   = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds"
+lib   = { typical = "build/trg_top/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib" }
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[macro]]
+name = "trg_engine"
+lef  = "build/trg_engine/abstract.lef"
+lib  = { slow = "build/trg_engine/abstract_ss.lib", typical = "build/trg_engine/abstract_tt.lib", fast = "build/trg_engine/abstract_ff.lib" }
+
+# ----------------------------------------------------------------------------
+# Timing
+# ----------------------------------------------------------------------------
+
+[[timing.macro_pin]]
+name   = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "the kit's view limits these pins to 0.04 ns of slew, which no cell of the library drives at the slow corner, so they are held to the SDC's limit"
+
+# ----------------------------------------------------------------------------
+# Scan and resets
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the scan chains are stitched in the layout, and the RTL ties scan_out low"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "axi_rst_n"]
+modes  = ["func"]
+reason = "both resets are asserted asynchronously and released through reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "axi_rst_n"]
+modes  = ["scan"]
+reason = "test_mode bypasses the reset synchronizers, so the raw resets reach the registers in test"
