@@ -39,8 +39,10 @@ endef
 # ----------------------------------------------------------------------------
 # Equivalence of a level's netlist with its RTL
 # ----------------------------------------------------------------------------
-# $(call run_equivalence,TOP,RTL_FILES,NETLIST,STAGES_DIR,LIBERTY,BLACKBOXES,WORK_DIR,CLOCKS,CONSTANTS)
+# $(call run_equivalence,TOP,RTL_FILES,NETLIST,STAGES_DIR,LIBERTY,BLACKBOXES,WORK_DIR,CLOCKS,CONSTANTS,DROPPED)
 # CONSTANTS holds input=value words, such as scan_en=0 once scan is stitched.
+# DROPPED names outputs that only the stitched netlist drives (scan_out):
+# they are taken off the reference and off the copy of the netlist.
 # The checker refuses inputs in its working folder and any path through a
 # symbolic link, so it runs in the real folder with its inputs one level down.
 
@@ -48,7 +50,8 @@ define run_equivalence
 rm -rf $(7) && mkdir -p $(7)/in
 cp $(3) $(7)/in/netlist.v
 cp -r $(4) $(7)/in/stages
-$(SYNTH_REF) --top $(1) $(foreach lib,$(5),--lib $(lib)) $(foreach box,$(6),--blackbox $(box)) \
+$(if $(10),python3 tools/equiv/drop_ports.py $(7)/in/netlist.v $(1) $(10))
+$(SYNTH_REF) --top $(1) $(foreach lib,$(5),--lib $(lib)) $(foreach box,$(6),--blackbox $(box)) $(foreach port,$(10),--remove-port $(port)) \
 	-I $(RTL_INCLUDE) --findings $(7)/in/findings.txt -o $(7)/in/reference.v $(2) \
 	> $(7)/reference.log 2>&1 || { tail -30 $(7)/reference.log; exit 1; }
 sh tools/equiv/job.sh '$(1)' '$(5)' '$(8)' '$(9)' $(THREADS) $(7)/in/findings.txt > $(7)/job.yaml
