@@ -16,3 +16,84 @@ include flow/top.mk
 
 .PHONY: all
 all: place-top
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan checks
+# ----------------------------------------------------------------------------
+
+ENGINE_LEFS  := $(KIT_TECH_LEF) $(KIT_CELL_LEF)
+TOP_LEFS     := $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(SRAM_LEF) $(ENGINE_VIEW_LEF)
+SYNC_FIRST   := u_reset_core.stage1* u_axil.u_reset_*.stage1* u_axil.u_sync_*.stage1*
+
+FLOORPLAN_ENGINE = python3 scripts/check_floorplan.py --level engine --def $(1) \
+	$(foreach lef,$(ENGINE_LEFS),--lef $(lef)) \
+	$(foreach file,$(wildcard flow/trg_engine/*.tcl),--settings $(file))
+FLOORPLAN_TOP = python3 scripts/check_floorplan.py --level top --def $(1) \
+	$(foreach lef,$(TOP_LEFS),--lef $(lef)) --engine-def $(BUILD)/trg_engine/place.def \
+	$(foreach file,$(wildcard flow/trg_top/*.tcl),--settings $(file))
+SCAN_TOP = python3 scripts/check_scan.py --netlist $(1) --chains 8 \
+	--partition $(BUILD)/trg_engine/place.v --partition-chains 2 \
+	$(foreach pattern,$(SYNC_FIRST),--sync-first '$(pattern)') \
+	$(foreach lef,$(KIT_CELL_LEF) $(SRAM_LEF) $(ENGINE_VIEW_LEF),--lef $(lef))
+
+.PHONY: check-floorplan check-scan check-faults
+
+check-floorplan: $(ENGINE_PLACE) $(TOP_PLACE)
+	$(call FLOORPLAN_ENGINE,$(BUILD)/trg_engine/place.def)
+	$(call FLOORPLAN_TOP,$(BUILD)/trg_top/place.def)
+
+check-scan: $(ENGINE_PLACE) $(TOP_PLACE)
+	python3 scripts/check_scan.py --netlist $(BUILD)/trg_engine/place.v --chains 2 --lef $(KIT_CELL_LEF)
+	$(call SCAN_TOP,$(BUILD)/trg_top/place.v)
+
+# Each own check must fail on a deliberately damaged copy
+check-faults: $(ENGINE_PLACE) $(TOP_PLACE)
+	@mkdir -p $(BUILD)/faults
+	python3 tests/faults/floorplan_fault.py $(BUILD)/trg_top/place.def $(BUILD)/faults/place.def
+	@if $(call FLOORPLAN_TOP,$(BUILD)/faults/place.def) > $(BUILD)/faults/floorplan.log 2>&1; then \
+		echo "check_floorplan.py passed a damaged floorplan"; exit 1; fi
+	@grep FAIL $(BUILD)/faults/floorplan.log
+	python3 tests/faults/scan_fault.py $(BUILD)/trg_top/place.v $(BUILD)/faults/place.v
+	@if $(call SCAN_TOP,$(BUILD)/faults/place.v) > $(BUILD)/faults/scan.log 2>&1; then \
+		echo "check_scan.py passed a broken chain"; exit 1; fi
+	@grep -i "fault\|error\|no chain\|broken" $(BUILD)/faults/scan.log | head -3
+	sed -E 's/^(setup WNS ss \(ns\) +).*/\1-0.100/' $(BUILD)/trg_engine/place.summary.txt > $(BUILD)/faults/place.summary.txt
+	@if python3 scripts/check_slack.py trg_engine $(BUILD)/faults/place.summary.txt > $(BUILD)/faults/slack.log 2>&1; then \
+		echo "check_slack.py passed a negative slack"; exit 1; fi
+	@grep FAIL $(BUILD)/faults/slack.log
+
+.PHONY: check-slack
+check-slack: $(ENGINE_PLACE) $(TOP_PLACE)
+	python3 scripts/check_slack.py trg_engine $(BUILD)/trg_engine/place.summary.txt
+	python3 scripts/check_slack.py trg_top $(BUILD)/trg_top/place.summary.txt
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+# The function checks and the layout flow are independent, so .ci/run lets
+# make run them side by side.
+
+SIGNOFF     := signoff
+SIGNOFF_OUT := $(BUILD)/signoff
+CI_TOOLS    := $(SIGNOFF) $(SYNTH) $(PNR) $(SIM) $(EQUIV) verilator openroad
+
+.PHONY: ci ci-tools ci-function ci-mutants ci-flow
+
+ci: ci-function ci-mutants ci-flow
+
+ci-tools:
+	@for tool in $(CI_TOOLS); do \
+		command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+
+ci-function: ci-tools sram-views
+	$(SIGNOFF) run signoff/trg_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/trg_top.function
+	$(SIGNOFF) run signoff/trg_engine.toml --only lock,design,bench --out $(SIGNOFF_OUT)/trg_engine.function
+
+ci-mutants: ci-function
+	$(SIGNOFF) run signoff/trg_top.toml --only mutants --out $(SIGNOFF_OUT)/trg_top.mutants
+
+ci-flow: ci-tools
+	$(MAKE) place-engine abstract-engine place-top
+	$(MAKE) early-engine early-top equiv-engine equiv-top
+	$(MAKE) check-floorplan check-scan check-slack check-faults

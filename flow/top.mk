@@ -94,5 +94,5 @@ early-top: $(TOP_BUILD)/place.def
 
 # The checker runs in its own folder and refuses paths through the build
 # link, so the SRAM view is named by its real path.
-equiv-top: $(TOP_NET) $(SRAM_LIB)
-	$(call run_equivalence,$(TOP),$(TOP_RTL),$(TOP_NET),$(TOP_BUILD)/synth/stages,$(KIT_LIB_ss) $(realpath $(SRAM_LIB)),trg_engine,$(TOP_BUILD)/equiv,clk axi_clk,)
+equiv-top: $(TOP_PLACE) $(SRAM_LIB)
+	$(call run_equivalence,$(TOP),$(TOP_RTL),$(TOP_BUILD)/place.v,$(TOP_BUILD)/synth/stages,$(KIT_LIB_ss) $(realpath $(SRAM_LIB)),trg_engine,$(TOP_BUILD)/equiv,clk axi_clk,scan_en=0 test_mode=0,scan_out)

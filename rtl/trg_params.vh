@@ -6,6 +6,6 @@
 `define TRG_PARAMS_VH
 
 // counter-timer pairs per engine, 4 to 14
-`define TRG_NUM_PAIRS 12
+`define TRG_NUM_PAIRS 10
 
 `endif

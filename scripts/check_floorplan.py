@@ -1,0 +1,287 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_floorplan.py: placed design against floorplan and layer targets
+# ============================================================================
+
+import argparse
+import fnmatch
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import defread
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+ASPECT            = 4.0 / 3.0
+ASPECT_TOLERANCE  = 0.01
+DIE_AREA_MAX_UM2  = 6.0e6
+CORE_MARGIN_UM    = 5.0
+UTILIZATION_PCT   = 55.0
+UTILIZATION_BAND  = 2.0
+MACRO_KEEPOUT_UM  = 10.0
+CHANNEL_MAX_UM    = 40.0
+SRAM_MASTER       = "sky130_sram_2kbyte_1rw1r_32x512_8"
+ENGINE_MASTER     = "trg_engine"
+SRAM_COUNT        = 8
+ENGINE_COUNT      = 4
+EDGE_TOLERANCE_UM = 2.0
+
+TOP_PIN_SIDES = [
+    ("samp_*", "west"),
+    ("trig_*", "east"),
+    ("s_axi_*", "north"),
+    ("axi_clk", "north"),
+    ("axi_rst_n", "north"),
+    ("arm_*", "south"),
+    ("scan_*", "south"),
+    ("test_mode", "south"),
+    ("clk", "south"),
+    ("rst_n", "south"),
+]
+
+ENGINE_PIN_SIDES = [
+    ("evt_*", "west"),
+    ("reg_*", "west"),
+    ("xarm_*", "west"),
+    ("eng_*", "east"),
+]
+
+SIGNAL_LAYERS = {"met1", "met2", "met3", "met4"}
+
+
+# ----------------------------------------------------------------------------
+# Common checks
+# ----------------------------------------------------------------------------
+
+class Findings:
+    def __init__(self, pending):
+        self.pending = pending
+        self.failed = set()
+        self.checked = set()
+        self.errors = 0
+
+    def check(self, key, passed, text):
+        self.checked.add(key)
+        if passed:
+            print(f"PASS  {key}: {text}")
+            return
+        self.failed.add(key)
+        if key in self.pending:
+            print(f"OPEN  {key}: {text} (pending: {self.pending[key]})")
+        else:
+            print(f"FAIL  {key}: {text}")
+            self.errors += 1
+
+
+def read_pending(path):
+    pending = {}
+    if not os.path.exists(path):
+        return pending
+    with open(path) as stream:
+        for line in stream:
+            line = line.strip()
+            if not line or line.startswith("#"):
+                continue
+            key, _, reason = line.partition(" ")
+            if ":" not in key:
+                pending[key] = reason.strip()
+    return pending
+
+
+def area(component, macros):
+    master = macros[component["master"]]
+    return master["width"] * master["height"]
+
+
+def is_standard_cell(master):
+    kind = master["class"] or ""
+    return kind.startswith("CORE") and kind != "CORE SPACER"
+
+
+def is_fill(name):
+    return "__decap_" in name or "__fill_" in name or "__fakediode" in name
+
+
+def standard_cell_area(design, macros):
+    total = 0.0
+    for component in design["components"]:
+        if component["master"] not in macros:
+            raise defread.ReadError(f"master {component['master']} is in no LEF given")
+        master = macros[component["master"]]
+        if is_standard_cell(master) and not is_fill(component["master"]):
+            total += area(component, macros)
+    return total
+
+
+def side_of(pin, die):
+    x0, y0, x1, y1 = die
+    if pin["x"] is None:
+        return "unplaced"
+    if abs(pin["x"] - x0) <= EDGE_TOLERANCE_UM:
+        return "west"
+    if abs(pin["x"] - x1) <= EDGE_TOLERANCE_UM:
+        return "east"
+    if abs(pin["y"] - y0) <= EDGE_TOLERANCE_UM:
+        return "south"
+    if abs(pin["y"] - y1) <= EDGE_TOLERANCE_UM:
+        return "north"
+    return "inside"
+
+
+def check_pins(findings, design, rules, level):
+    signal_pins = [pin for pin in design["pins"] if pin["use"] not in ("POWER", "GROUND")]
+    for pattern, side in rules:
+        matched = [pin for pin in signal_pins if fnmatch.fnmatchcase(pin["name"].split("[")[0], pattern)]
+        wrong = [f"{pin['name']} ({side_of(pin, design['die'])})" for pin in matched if side_of(pin, design["die"]) != side]
+        findings.check(f"floorplan_pins", bool(matched) and not wrong,
+                       f"{level} {pattern} on the {side} edge: {len(matched)} pins" + (f", wrong: {', '.join(wrong[:5])}" if wrong else ""))
+    layers = {layer for pin in signal_pins for layer in pin["layers"]}
+    findings.check("floorplan_layers", layers <= SIGNAL_LAYERS, f"{level} signal pins on {sorted(layers)}")
+
+
+def check_settings(findings, paths, level, top_signal, top_power):
+    text = ""
+    for path in paths:
+        with open(path) as stream:
+            text += stream.read()
+    variables = dict(re.findall(r"^\s*set\s+(\w+)\s+(\S+)\s*$", text, re.M))
+    signal = []
+    for value in re.findall(r"set_routing_layers\s+.*-signal\s+(\S+)", text):
+        if value.startswith("$"):
+            value = variables.get(value[1:], value)
+        signal.append(tuple(value.split("-")))
+    findings.check("floorplan_layers", bool(signal) and all(pair == ("met1", top_signal) for pair in signal),
+                   f"{level} router signal layers {signal}")
+    power_layers = set(re.findall(r"-layer\s+(met\d)", text))
+    findings.check("floorplan_layers", top_power in power_layers and all(int(l[3]) <= int(top_power[3]) for l in power_layers),
+                   f"{level} supply layers {sorted(power_layers)}, top {top_power}")
+
+
+# ----------------------------------------------------------------------------
+# Levels
+# ----------------------------------------------------------------------------
+
+def check_top(findings, design, macros, engine_cells_area):
+    x0, y0, x1, y1 = design["die"]
+    width, height = x1 - x0, y1 - y0
+    die_area = width * height
+    findings.check("floorplan_outline", abs(width / height - ASPECT) <= ASPECT * ASPECT_TOLERANCE,
+                   f"die {width:.1f} x {height:.1f} um, aspect {width / height:.4f} against 4:3")
+    findings.check("floorplan_outline", die_area <= DIE_AREA_MAX_UM2, f"die area {die_area:.0f} um2 against {DIE_AREA_MAX_UM2:.0f}")
+    cx0, cy0, cx1, cy1 = defread.core_box(design)
+    margins = (cx0 - x0, cy0 - y0, x1 - cx1, y1 - cy1)
+    findings.check("floorplan_outline", all(abs(m - CORE_MARGIN_UM) <= 1.0 for m in margins),
+                   f"core margins {', '.join(f'{m:.2f}' for m in margins)} um against {CORE_MARGIN_UM}")
+
+    srams = [c for c in design["components"] if c["master"] == SRAM_MASTER]
+    engines = [c for c in design["components"] if c["master"] == ENGINE_MASTER]
+    findings.check("floorplan_macros", len(srams) == SRAM_COUNT and all(c["status"] == "FIXED" for c in srams),
+                   f"{len(srams)} SRAM macros, all FIXED: {all(c['status'] == 'FIXED' for c in srams)}")
+    findings.check("floorplan_macros", len(engines) == ENGINE_COUNT and all(c["orient"] == "N" for c in engines),
+                   f"{len(engines)} engines, orientations {sorted({c['orient'] for c in engines})} against R0 (N)")
+
+    # rows of macros mirrored in pairs, so that read-data edges share a strip
+    rows = sorted({c["y"] for c in srams})
+    orient_by_row = [sorted({c["orient"] for c in srams if c["y"] == y}) for y in rows]
+    expected = [["N"], ["FS"], ["N"], ["FS"]]
+    findings.check("floorplan_macros", orient_by_row == expected,
+                   f"SRAM rows from south {orient_by_row} against {expected}")
+
+    # keep-out ring around each macro
+    sram_w = macros[SRAM_MASTER]["width"]
+    sram_h = macros[SRAM_MASTER]["height"]
+    rings = [(c["x"] - MACRO_KEEPOUT_UM, c["y"] - MACRO_KEEPOUT_UM, c["x"] + sram_w + MACRO_KEEPOUT_UM, c["y"] + sram_h + MACRO_KEEPOUT_UM) for c in srams]
+    intruders = []
+    for component in design["components"]:
+        master = macros[component["master"]]
+        if not is_standard_cell(master) or component["x"] is None:
+            continue
+        cx, cy = component["x"], component["y"]
+        for rx0, ry0, rx1, ry1 in rings:
+            if rx0 < cx + master["width"] and cx < rx1 and ry0 < cy + master["height"] and cy < ry1:
+                intruders.append(component["name"])
+                break
+    findings.check("floorplan_keepout", not intruders,
+                   f"standard cells inside the {MACRO_KEEPOUT_UM} um macro keep-out: {len(intruders)}" + (f" ({', '.join(intruders[:3])})" if intruders else ""))
+
+    # channels between partitions
+    engine_w = macros[ENGINE_MASTER]["width"]
+    engine_h = macros[ENGINE_MASTER]["height"]
+    stacked = sorted(engines, key=lambda c: c["y"])
+    gaps = [round(upper["y"] - (lower["y"] + engine_h), 2) for lower, upper in zip(stacked, stacked[1:])]
+    aligned = len({c["x"] for c in engines}) == 1
+    findings.check("floorplan_channels", aligned and all(0 <= g <= CHANNEL_MAX_UM for g in gaps),
+                   f"engine column aligned {aligned}, channels {gaps} um against at most {CHANNEL_MAX_UM}")
+
+    # starting utilization by the plan's measure
+    top_cells = standard_cell_area(design, macros)
+    macro_area = len(srams) * sram_w * sram_h
+    core_area = (cx1 - cx0) * (cy1 - cy0)
+    utilization = 100.0 * (top_cells + ENGINE_COUNT * engine_cells_area + macro_area) / core_area
+    print(f"FIGURE top_cell_area_um2 {top_cells:.0f}")
+    print(f"FIGURE engine_cell_area_um2 {engine_cells_area:.0f}")
+    print(f"FIGURE total_cell_area_um2 {top_cells + ENGINE_COUNT * engine_cells_area:.0f}")
+    print(f"FIGURE core_area_um2 {core_area:.0f}")
+    print(f"FIGURE die_area_um2 {die_area:.0f}")
+    print(f"FIGURE utilization_pct {utilization:.2f}")
+    findings.check("floorplan_utilization", abs(utilization - UTILIZATION_PCT) <= UTILIZATION_BAND,
+                   f"starting utilization {utilization:.2f}% against {UTILIZATION_PCT} +- {UTILIZATION_BAND}")
+
+
+def check_engine(findings, design, macros):
+    x0, y0, x1, y1 = design["die"]
+    print(f"FIGURE engine_outline_um {x1 - x0:.2f} x {y1 - y0:.2f}")
+    findings.check("floorplan_outline", abs((x1 - x0) - 750.0) <= 1.0 and abs((y1 - y0) - 490.0) <= 1.0,
+                   f"engine outline {x1 - x0:.2f} x {y1 - y0:.2f} um against 750 x 490")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", choices=["top", "engine"], required=True)
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--engine-def")
+    parser.add_argument("--engine-lef", action="append", default=[])
+    parser.add_argument("--settings", action="append", default=[])
+    parser.add_argument("--pending", default="signoff/pending")
+    args = parser.parse_args()
+
+    try:
+        findings = Findings(read_pending(args.pending))
+        macros = defread.read_lef_macros(args.lef)
+        design = defread.read_def(args.def_path)
+        missing = sorted({c["master"] for c in design["components"]} - macros.keys())
+        if missing:
+            defread.fail(f"masters in no LEF: {', '.join(missing[:5])}")
+        if args.level == "top":
+            if not args.engine_def:
+                defread.fail("--engine-def is needed at the top, for the partition's cell area")
+            engine_design = defread.read_def(args.engine_def)
+            engine_macros = defread.read_lef_macros(args.engine_lef or args.lef)
+            engine_area = standard_cell_area(engine_design, engine_macros)
+            check_top(findings, design, macros, engine_area)
+            check_pins(findings, design, TOP_PIN_SIDES, "top")
+            check_settings(findings, args.settings, "top", "met4", "met5")
+        else:
+            check_engine(findings, design, macros)
+            check_pins(findings, design, ENGINE_PIN_SIDES, "engine")
+            check_settings(findings, args.settings, "engine", "met4", "met4")
+    except (defread.ReadError, OSError, ValueError, KeyError, IndexError) as error:
+        defread.fail(str(error))
+
+    # a pending row of this script under which nothing fails is stale
+    stale = sorted((findings.pending.keys() & findings.checked) - findings.failed)
+    for key in stale:
+        print(f"FAIL  {key}: listed as pending but passes")
+    if findings.errors or stale:
+        print("FLOORPLAN CHECK FAIL")
+        sys.exit(1)
+    print("FLOORPLAN CHECK PASS")
+
+
+if __name__ == "__main__":
+    main()
