@@ -97,3 +97,12 @@ ci-flow: ci-tools
 	$(MAKE) place-engine abstract-engine place-top
 	$(MAKE) early-engine early-top equiv-engine equiv-top
 	$(MAKE) check-floorplan check-scan check-slack check-faults
+
+# ----------------------------------------------------------------------------
+# Layout picture
+# ----------------------------------------------------------------------------
+# Generates the small picture in runs/ that the README shows.
+
+.PHONY: runs-picture
+runs-picture: picture-top
+	convert $(TOP_BUILD)/place.png -resize 800x -colors 64 runs/trg_top_place.png
