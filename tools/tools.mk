@@ -59,3 +59,27 @@ cd $$(realpath $(7)) && $(EQUIV_CMD) job.yaml > equiv.log 2>&1; \
 	status=$$?; tail -20 equiv.log; \
 	if [ $$status -ne 0 ]; then echo "equivalence: exit $$status, not proved"; exit 1; fi
 endef
+
+# ----------------------------------------------------------------------------
+# Short self-checking simulations
+# ----------------------------------------------------------------------------
+# $(call run_simulation,BENCH,FILES,OPTIONS,LOG,PASS_TEXT)
+# Four states from X with a fixed seed. A run passes only when it exits 0
+# and its log holds the bench's own PASS_TEXT, so a bench that stops early,
+# crashes or runs past SIM_TIMEOUT seconds fails. SIM_NETLIST is added for
+# netlists: the kit's functional cell models with zero delay and no timing.
+
+SIM_TIMEOUT := 300
+SIM_OPTIONS := --timescale 1ns/1ps --seed 1
+SIM_NETLIST := -DFUNCTIONAL -DUNIT_DELAY= -nospecify
+
+define run_simulation
+mkdir -p $(dir $(4)) && start=$$(date +%s); \
+timeout $(SIM_TIMEOUT) $(SIM_CMD) $(SIM_OPTIONS) --top $(1) $(3) $(2) > $(4) 2>&1; \
+status=$$?; \
+grep -v 'warning: a port without net type' $(4) | grep -v '^poppy: warning: .* more like'; \
+echo "$(1): exit $$status, $$(( $$(date +%s) - start )) s, log $(4)"; \
+if [ $$status -eq 124 ]; then echo "$(1): stopped after $(SIM_TIMEOUT) s"; exit 1; fi; \
+if [ $$status -ne 0 ]; then exit 1; fi; \
+grep -q '$(5)' $(4) || { echo "$(1): no pass line in the log"; exit 1; }
+endef
