@@ -13,6 +13,7 @@ include tools/tools.mk
 -include tb/bench.mk
 include flow/engine.mk
 include flow/top.mk
+include tb/checks.mk
 
 .PHONY: all
 all: place-top
@@ -97,6 +98,7 @@ ci-flow: ci-tools
 	$(MAKE) place-engine abstract-engine place-top
 	$(MAKE) early-engine early-top equiv-engine equiv-top
 	$(MAKE) check-floorplan check-scan check-slack check-faults
+	$(MAKE) scan-shift xcheck checks-faults
 
 # ----------------------------------------------------------------------------
 # Layout picture
