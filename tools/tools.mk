@@ -61,6 +61,14 @@ cd $$(realpath $(7)) && $(EQUIV_CMD) job.yaml > equiv.log 2>&1; \
 endef
 
 # ----------------------------------------------------------------------------
+# Router hooks of the engine
+# ----------------------------------------------------------------------------
+# The engine's layout stages take the router's own commands and options from
+# this file.
+
+export PNR_HOOKS := tools/pnr_hooks.tcl
+
+# ----------------------------------------------------------------------------
 # Short self-checking simulations
 # ----------------------------------------------------------------------------
 # $(call run_simulation,BENCH,FILES,OPTIONS,LOG,PASS_TEXT)
@@ -83,3 +91,10 @@ if [ $$status -eq 124 ]; then echo "$(1): stopped after $(SIM_TIMEOUT) s"; exit 
 if [ $$status -ne 0 ]; then exit 1; fi; \
 grep -q '$(5)' $(4) || { echo "$(1): no pass line in the log"; exit 1; }
 endef
+
+# ----------------------------------------------------------------------------
+# Router hooks of the top level
+# ----------------------------------------------------------------------------
+# The top's layout stages take the router's own commands from this file.
+
+export TOP_PNR_HOOKS := tools/pnr_top_hooks.tcl

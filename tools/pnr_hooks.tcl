@@ -1,0 +1,33 @@
+# ============================================================================
+# pnr_hooks.tcl: laypnr commands behind the layout stages
+# ============================================================================
+# The stages under flow/ keep to OpenROAD's commands. Where laypnr has a
+# command or option of its own for a step, the stage calls the proc of that
+# step here, so that another router needs only a new copy of this file.
+
+# ----------------------------------------------------------------------------
+# Repair settings
+# ----------------------------------------------------------------------------
+
+# laypnr's repairs also buffer nets against crosstalk, which no limit of the
+# design asks for, so that cure is turned off. It is kept in the database.
+proc pnr_repair_settings {} {
+    set_signoff_parts -noise_cures 0
+}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Without -max_skew the tree builder spends skew on timing.
+proc pnr_clock_tree {root_buffer max_skew} {
+    clock_tree_synthesis -root_buf $root_buffer -max_skew $max_skew
+}
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+proc pnr_write_gds {technology cells gds} {
+    write_gds -tech $technology -cells $cells $gds
+}
