@@ -33,7 +33,7 @@ their fixes and the runs that cover them are listed below.
      - Placement strips face every read-data edge, all 64 read-data bits of
        each macro are registered at E3 beside the pins, and the AND across
        the bank moves to the E3 to E4 cycle.
-     - runs/top_place.rst (net length and capacitance of every read-data
+     - runs/place_p1.rst (net length and capacitance of every read-data
        net, E2 to E3 slack at the slow corner)
    * - DR2
      - After reset no engine is armed, so the recognizer gate was closed and
@@ -105,7 +105,7 @@ their fixes and the runs that cover them are listed below.
      - Utilization counts the cells of both levels plus the macros over the
        core. The derived core is 5.90 mm2 and the die 5.95 mm2, within
        6 mm2 while the cells stay below about 1.0 mm2.
-     - runs/top_place.rst (utilization), README
+     - runs/place_p1.rst (utilization), README
    * - R1
      - An inverted sample condition was true with no sample, so an engine
        triggered on NOT word event 5 in its first armed cycle, before any

@@ -11,7 +11,7 @@ ENGINE_RTL   := $(shell python3 -c 'import json; print(" ".join(json.load(open("
 ENGINE_NET   := $(ENGINE_BUILD)/synth/netlist.v
 ENGINE_PLACE := $(ENGINE_BUILD)/place.odb
 
-.PHONY: synth-engine floorplan-engine place-engine abstract-engine early-engine equiv-engine
+.PHONY: synth-engine floorplan-engine place-engine cts-engine groute-engine route-engine final-engine abstract-engine early-engine equiv-engine
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -39,10 +39,45 @@ floorplan-engine: $(ENGINE_BUILD)/pdn.odb
 place-engine: $(ENGINE_PLACE)
 
 # ----------------------------------------------------------------------------
+# Clock tree and routing
+# ----------------------------------------------------------------------------
+
+ENGINE_ROUTE_SETTINGS := $(ENGINE_SETTINGS) flow/$(ENGINE)/summary.tcl $(PNR_HOOKS)
+
+$(eval $(call stage,$(ENGINE),cts,flow/$(ENGINE)/cts.tcl,$(ENGINE_PLACE),$(ENGINE_ROUTE_SETTINGS)))
+$(eval $(call stage,$(ENGINE),groute,flow/$(ENGINE)/groute.tcl,$(ENGINE_BUILD)/cts.odb,$(ENGINE_ROUTE_SETTINGS)))
+$(eval $(call stage,$(ENGINE),route,flow/$(ENGINE)/route.tcl,$(ENGINE_BUILD)/groute.odb,$(ENGINE_ROUTE_SETTINGS)))
+
+# ----------------------------------------------------------------------------
+# Final database, netlist, parasitics and layout
+# ----------------------------------------------------------------------------
+
+ENGINE_FINAL := $(ENGINE_BUILD)/final.odb
+ENGINE_FINAL_OUTPUTS := $(ENGINE_FINAL) $(ENGINE_BUILD)/final.def $(ENGINE_BUILD)/final.v \
+	$(foreach corner,ss tt ff,$(ENGINE_BUILD)/final_$(corner).spef) $(ENGINE_BUILD)/final.router.gds
+
+$(eval $(call stage,$(ENGINE),final,flow/$(ENGINE)/final.tcl,$(ENGINE_BUILD)/route.odb,$(ENGINE_ROUTE_SETTINGS),$(ENGINE_FINAL_OUTPUTS)))
+
+# The router streams the pin shapes on datatype 16 alone, where the top's
+# wires can stop short of them. KLayout copies them to the drawing layers.
+ENGINE_GDS := $(ENGINE_BUILD)/final.gds
+
+$(ENGINE_GDS): $(ENGINE_BUILD)/final.router.gds flow/$(ENGINE)/pin_shapes.py
+	@echo "[$(ENGINE)] pin shapes"
+	@klayout -b -r flow/$(ENGINE)/pin_shapes.py -rd input=$< -rd output=$@ > $(ENGINE_BUILD)/pin_shapes.log 2>&1 \
+		|| { cat $(ENGINE_BUILD)/pin_shapes.log; rm -f $@; exit 1; }
+
+cts-engine: $(ENGINE_BUILD)/cts.odb
+groute-engine: $(ENGINE_BUILD)/groute.odb
+route-engine: $(ENGINE_BUILD)/route.odb
+final-engine: $(ENGINE_FINAL) $(ENGINE_GDS)
+
+# ----------------------------------------------------------------------------
 # Abstract for the top
 # ----------------------------------------------------------------------------
-# One session for each corner: with several corners loaded, every view would
-# take the slow corner's clock-to-output. The views are written from the
+# The views are taken from the routed engine with its extracted parasitics,
+# one session for each corner: with several corners loaded, every view would
+# take the slow corner's clock-to-output. They are written from the
 # constraints without their driving cells, which would else be counted into
 # every arc.
 
@@ -52,8 +87,8 @@ $(ENGINE_ABSTRACT_SDC): $(ENGINE_SDC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(eval $(call stage,$(ENGINE),abstract,flow/$(ENGINE)/abstract_lef.tcl,$(ENGINE_PLACE),flow/load.tcl $(ENGINE_ABSTRACT_SDC),$(ENGINE_BUILD)/abstract.lef,STAGE_SDC=$(ENGINE_ABSTRACT_SDC)))
-$(foreach corner,ss tt ff,$(eval $(call stage,$(ENGINE),abstract_$(corner),flow/$(ENGINE)/abstract_lib.tcl,$(ENGINE_PLACE),flow/load.tcl $(ENGINE_ABSTRACT_SDC),$(ENGINE_BUILD)/abstract_$(corner).lib,STAGE_SDC=$(ENGINE_ABSTRACT_SDC) CORNERS=$(corner))))
+$(eval $(call stage,$(ENGINE),abstract,flow/$(ENGINE)/abstract_lef.tcl,$(ENGINE_FINAL),flow/load.tcl $(ENGINE_ABSTRACT_SDC),$(ENGINE_BUILD)/abstract.lef,STAGE_SDC=$(ENGINE_ABSTRACT_SDC)))
+$(foreach corner,ss tt ff,$(eval $(call stage,$(ENGINE),abstract_$(corner),flow/$(ENGINE)/abstract_lib.tcl,$(ENGINE_FINAL),flow/load.tcl $(ENGINE_ABSTRACT_SDC) $(ENGINE_BUILD)/final_$(corner).spef,$(ENGINE_BUILD)/abstract_$(corner).lib,STAGE_SDC=$(ENGINE_ABSTRACT_SDC) STAGE_SPEF=$(ENGINE_BUILD)/final_$(corner).spef CORNERS=$(corner))))
 
 ENGINE_VIEWS := $(ENGINE_BUILD)/abstract.lef $(foreach corner,ss tt ff,$(ENGINE_BUILD)/abstract_$(corner).lib)
 

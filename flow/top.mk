@@ -11,7 +11,7 @@ TOP_RTL   := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 TOP_NET   := $(TOP_BUILD)/synth/netlist.v
 TOP_PLACE := $(TOP_BUILD)/place.odb
 
-.PHONY: sram-views synth-top floorplan-top place-top picture-top sram-nets-top early-top equiv-top
+.PHONY: sram-views synth-top floorplan-top place-top cts-top groute-top route-top final-top final-sram-nets-top picture-top sram-nets-top early-top equiv-top
 
 # ----------------------------------------------------------------------------
 # SRAM views
@@ -96,3 +96,44 @@ early-top: $(TOP_BUILD)/place.def
 # link, so the SRAM view is named by its real path.
 equiv-top: $(TOP_PLACE) $(SRAM_LIB)
 	$(call run_equivalence,$(TOP),$(TOP_RTL),$(TOP_BUILD)/place.v,$(TOP_BUILD)/synth/stages,$(KIT_LIB_ss) $(realpath $(SRAM_LIB)),trg_engine,$(TOP_BUILD)/equiv,clk axi_clk,scan_en=0 test_mode=0,scan_out)
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and final views
+# ----------------------------------------------------------------------------
+# The stages after placement need the routed engine's views, whose Liberty
+# states the insertion delay of the engine's own tree. The top's tree drives
+# each engine clock pin early by that delay.
+#
+# The router writes the layout with the cells, the SRAMs and the engine,
+# whose pins already stand on the drawing layers. It streams the top's own
+# pin shapes on datatype 16 alone, so KLayout copies them afterwards.
+
+TOP_ROUTE_SETTINGS := $(TOP_SETTINGS) flow/$(TOP)/clocks.tcl $(TOP_PNR_HOOKS)
+TOP_FINAL          := $(TOP_BUILD)/final.odb
+TOP_FINAL_OUTPUTS  := $(TOP_FINAL) $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v \
+                      $(foreach corner,ss tt ff,$(TOP_BUILD)/final_$(corner).spef) $(TOP_BUILD)/final.router.gds
+TOP_GDS            := $(TOP_BUILD)/final.gds
+TOP_GDS_CELLS      := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+                      $(SRAM_KIT)/gds/$(SRAM).gds $(BUILD)/trg_engine/final.gds
+
+$(eval $(call stage,$(TOP),cts,flow/$(TOP)/cts.tcl,$(TOP_PLACE),$(TOP_ROUTE_SETTINGS),,$(TOP_ENV)))
+$(eval $(call stage,$(TOP),groute,flow/$(TOP)/groute.tcl,$(TOP_BUILD)/cts.odb,$(TOP_ROUTE_SETTINGS),,$(TOP_ENV)))
+$(eval $(call stage,$(TOP),route,flow/$(TOP)/route.tcl,$(TOP_BUILD)/groute.odb,$(TOP_ROUTE_SETTINGS),,$(TOP_ENV)))
+$(eval $(call stage,$(TOP),final,flow/$(TOP)/finish.tcl,$(TOP_BUILD)/route.odb,$(TOP_ROUTE_SETTINGS) $(TOP_GDS_CELLS),$(TOP_FINAL_OUTPUTS),$(TOP_ENV) TOP_GDS_CELLS="$(TOP_GDS_CELLS)"))
+
+$(TOP_GDS): $(TOP_BUILD)/final.router.gds flow/trg_engine/pin_shapes.py
+	@echo "[$(TOP)] pin shapes"
+	@klayout -b -r flow/trg_engine/pin_shapes.py -rd input=$< -rd output=$@ > $(TOP_BUILD)/pin_shapes.log 2>&1 \
+		|| { cat $(TOP_BUILD)/pin_shapes.log; rm -f $@; exit 1; }
+
+# SRAM read-data nets on the routed design, with their wires and extracted
+# capacitance
+$(eval $(call stage,$(TOP),final_sram_nets,flow/$(TOP)/report_sram_nets.tcl,$(TOP_FINAL),$(TOP_SETTINGS) $(TOP_BUILD)/final_ss.spef,$(TOP_BUILD)/final_sram_nets.txt,$(TOP_ENV) CORNERS=ss STAGE_SPEF=$(TOP_BUILD)/final_ss.spef))
+
+cts-top: $(TOP_BUILD)/cts.odb
+groute-top: $(TOP_BUILD)/groute.odb
+route-top: $(TOP_BUILD)/route.odb
+final-top: $(TOP_FINAL) $(TOP_GDS)
+
+final-sram-nets-top: $(TOP_BUILD)/final_sram_nets.txt
+	@tail -7 $<

@@ -7,7 +7,8 @@ design  = "designs/trg_engine.json"
 
 [files]
 synth = "build/trg_engine/synth/netlist.v"
-def   = "build/trg_engine/place.def"
+def   = "build/trg_engine/final.def"
+gds   = "build/trg_engine/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

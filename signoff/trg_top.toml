@@ -7,6 +7,8 @@ design  = "design.json"
 
 [files]
 synth = "build/trg_top/synth/netlist.v"
+def   = "build/trg_top/final.def"
+gds   = "build/trg_top/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

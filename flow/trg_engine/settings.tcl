@@ -69,3 +69,71 @@ set strap_offset   60.0
 # ----------------------------------------------------------------------------
 
 set place_density  0.62
+
+# ----------------------------------------------------------------------------
+# Legalization after placement
+# ----------------------------------------------------------------------------
+# conb_1 and and2_0 break npc.2 beside some of their neighbours (and2_0 beside
+# ten of the engine's cell types, o21ai_0 and a32oi_1 among them), so every
+# later legalization keeps one site free on each side of them.
+
+set padded_cells            {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The engine's share of the clock budget is 2.0 ns of insertion delay at ss,
+# counted from the clock pin with its driving cell. The tree builder picks
+# its own buffers and inverters below the root: a tree of clkbuf_16 alone
+# took four levels of about 0.45 ns and missed the budget at global route.
+# The skew bound keeps the port registers well inside 0.3 ns of the mean.
+
+set clock_root_buffer       sky130_fd_sc_hd__clkbuf_16
+set clock_insertion_budget  2.0
+set clock_skew_bound        0.15
+
+# Hold is repaired at ff with this margin, which leaves room for the hold
+# that flat timing loses against the engine's own view.
+set hold_margin             0.1
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+# Share of each layer's tracks kept back for the detailed router. With 0.6,
+# 0.45, 0.2 and 0.15 the global router stopped with overflow on several
+# hundred edges around the sequencer's source selects, where free tracks
+# remained. These shares route without overflow, and the detailed router
+# still finishes clean.
+
+set route_adjustments {
+    met1  0.3
+    met2  0.25
+    met3  0.1
+    met4  0.1
+}
+
+set diode_cell              sky130_fd_sc_hd__diode_2
+set antenna_margin          30
+
+# ----------------------------------------------------------------------------
+# Detailed route and finish
+# ----------------------------------------------------------------------------
+
+set route_layer_bottom      met1
+set route_layer_top         met4
+set fill_cells              {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+
+# The cells' layouts come from the PDK: the flow platform's copy of some
+# breaks licon.8a under Magic's rules.
+set gds_technology          $::env(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+set gds_cells               $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+# The kit's rules fitted to its reference extractor, maximum for ss and
+# minimum for ff, nominal for the typical views
+
+set extraction_rules(ss) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+set extraction_rules(tt) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+set extraction_rules(ff) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre

@@ -152,6 +152,16 @@ foreach sram $srams {
     create_blockage -soft -region [list $x1 [um [$box yMin]] $x2 [um [$box yMax]]]
 }
 
+# The strips between and around the macro rows carry the read-data nets and
+# every wire between the west strip and the spine. Global placement is kept
+# out of them, so that the readback and match logic moves to the spine and
+# leaves the strips to the wires. The read-data registers are placed beside
+# their pins before global placement and stay where they are.
+for {set row 0} {$row <= $sram_rows} {incr row} {
+    set y1 [expr {$core_y + $row * ($sram_h + $strip_h)}]
+    create_blockage -soft -region [list $bank_x0 $y1 $bank_x1 [expr {$y1 + $strip_h}]]
+}
+
 for {set index 1} {$index < $engine_count} {incr index} {
     set y1 [expr {$engine_y0 + ($index - 1) * $engine_pitch + $engine_h + $macro_halo}]
     set y2 [expr {$engine_y0 + $index * $engine_pitch - $macro_halo}]

@@ -11,12 +11,26 @@ set load_limit_pf 0.02756
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 
-# Each net is measured by the half perimeter of its pins, which for a pin
-# and the one register beside it is the length of the shortest route.
-estimate_parasitics -placement
+# On a placed design each net is measured by the half perimeter of its
+# pins, which for a pin and the one register beside it is the length of the
+# shortest route. On a routed design its wire and extracted parasitics are
+# read instead (STAGE_SPEF).
+set routed [info exists ::env(STAGE_SPEF)]
+if {$routed} {
+    set_propagated_clock [all_clocks]
+    read_spef $::env(STAGE_SPEF)
+} else {
+    estimate_parasitics -placement
+}
 
 proc net_length {net} {
     set dbu [[ord::get_db_block] getDefUnits]
+    if {$::routed} {
+        if {[$net getWire] eq "NULL"} {
+            error "report_sram_nets: [$net getName] has no routed wire"
+        }
+        return [expr {[[$net getWire] getLength] / double($dbu)}]
+    }
     set xs {}
     set ys {}
     foreach iterm [$net getITerms] {
@@ -65,7 +79,7 @@ if {![llength $rows]} {
 
 set limit_ff [expr {$load_limit_pf * 1000}]
 set out [open $::env(STAGE_OUTPUT).txt w]
-puts $out "SRAM read-data nets of the placed design, slack at the slow corner"
+puts $out "SRAM read-data nets of the [expr {$routed ? "routed" : "placed"}] design, slack at the slow corner"
 puts $out [format "%-48s %5s %10s %9s %9s %9s" pin loads length_um cap_fF margin_fF slack_ns]
 set over 0
 set worst_margin 1e9

@@ -83,3 +83,73 @@ set strap5_offset       17.0
 
 set place_density       0.60
 set place_seed          1
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set cts_buffers         {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set cts_root_buffer     sky130_fd_sc_hd__clkbuf_16
+
+# Skew that the tree may spend at the top. The partition's own skew adds to
+# it within the 0.8 ns across both levels.
+set cts_max_skew        0.15
+
+# Sign-off holds the register clock pins to 150 ps of slew at tt, about
+# 270 ps at ss. The tree aims at 0.2 ns at ss, since routed leaves across
+# the bank came out up to 158 ps at tt against the builder's stock aim.
+set cts_max_slew        0.20
+
+# axi_clk enters on the north edge and has a short tree of its own. A chain
+# of these buffers at its root delays it to the mean latency of clk, so that
+# the two clocks stay edge-aligned at the registers.
+set axi_delay_buffer    sky130_fd_sc_hd__clkbuf_4
+set axi_delay_max       40
+
+set setup_margin        0.05
+set hold_margin         0.10
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# The bank strips and engine channels are kept free of logic and carry the
+# traffic between the west strip, the spine and the east strip. With 0.45
+# held back on met1 the middle strip and the middle engine channel
+# overflowed, and with 0.30 upper layers were still routed off their tracks.
+set route_adjustments {
+    met1  0.15
+    met2  0.10
+    met3  0.05
+    met4  0.05
+}
+
+set diode_cell          sky130_fd_sc_hd__diode_2
+set antenna_margin      30
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+set route_layer_bottom  met1
+set route_layer_top     met4
+set antenna_rounds      2
+
+# The routed repair reads a single extraction, with the maximum rules, and
+# its hold slack at ff came out 40 ps above that with the minimum rules. The
+# margin covers that and leaves 50 ps.
+set routed_hold_margin  0.10
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+
+set fill_cells          {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+set gds_technology      $::env(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+
+# The kit's rules fitted to its reference extractor: maximum for ss,
+# nominal for tt and minimum for ff.
+set rules_folder        $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set extraction_rules(ss) $rules_folder/rules.openrcx.sky130A.max.calibre
+set extraction_rules(tt) $rules_folder/rules.openrcx.sky130A.nom.calibre
+set extraction_rules(ff) $rules_folder/rules.openrcx.sky130A.min.calibre
