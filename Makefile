@@ -64,9 +64,9 @@ check-faults: $(ENGINE_PLACE) $(TOP_PLACE)
 	@grep FAIL $(BUILD)/faults/slack.log
 
 .PHONY: check-slack
-check-slack: $(ENGINE_PLACE) $(TOP_PLACE)
-	python3 scripts/check_slack.py trg_engine $(BUILD)/trg_engine/place.summary.txt
-	python3 scripts/check_slack.py trg_top $(BUILD)/trg_top/place.summary.txt
+check-slack: $(BUILD)/trg_engine/final.odb $(BUILD)/trg_top/final.odb
+	python3 scripts/check_slack.py trg_engine $(BUILD)/trg_engine/final.summary.txt
+	python3 scripts/check_slack.py trg_top $(BUILD)/trg_top/final.summary.txt
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -95,10 +95,12 @@ ci-mutants: ci-function
 	$(SIGNOFF) run signoff/trg_top.toml --only mutants --out $(SIGNOFF_OUT)/trg_top.mutants
 
 ci-flow: ci-tools
-	$(MAKE) place-engine abstract-engine place-top
+	$(MAKE) final-engine abstract-engine final-top
 	$(MAKE) early-engine early-top equiv-engine equiv-top
 	$(MAKE) check-floorplan check-scan check-slack check-faults
 	$(MAKE) scan-shift xcheck checks-faults
+	$(SIGNOFF) run signoff/trg_engine.toml --only macros,grid,routing,antenna --out $(SIGNOFF_OUT)/trg_engine.layout
+	$(SIGNOFF) run signoff/trg_top.toml --only macros,grid,routing,antenna --out $(SIGNOFF_OUT)/trg_top.layout
 
 # ----------------------------------------------------------------------------
 # Layout picture

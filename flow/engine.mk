@@ -102,5 +102,5 @@ early-engine: $(ENGINE_BUILD)/place.def
 	signoff run signoff/$(ENGINE).toml --early $< --out $(BUILD)/signoff/$(ENGINE).early
 
 # The last netlist of the flow, stitched, against the RTL in function mode
-equiv-engine: $(ENGINE_PLACE)
-	$(call run_equivalence,$(ENGINE),$(ENGINE_RTL),$(ENGINE_BUILD)/place.v,$(ENGINE_BUILD)/synth/stages,$(KIT_LIB_ss),,$(ENGINE_BUILD)/equiv,clk,scan_en=0 test_mode=0,scan_out)
+equiv-engine: $(ENGINE_BUILD)/final.odb
+	$(call run_equivalence,$(ENGINE),$(ENGINE_RTL),$(ENGINE_BUILD)/final.v,$(ENGINE_BUILD)/synth/stages,$(KIT_LIB_ss),,$(ENGINE_BUILD)/equiv,clk,scan_en=0 test_mode=0,scan_out)

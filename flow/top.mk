@@ -94,8 +94,8 @@ early-top: $(TOP_BUILD)/place.def
 
 # The checker runs in its own folder and refuses paths through the build
 # link, so the SRAM view is named by its real path.
-equiv-top: $(TOP_PLACE) $(SRAM_LIB)
-	$(call run_equivalence,$(TOP),$(TOP_RTL),$(TOP_BUILD)/place.v,$(TOP_BUILD)/synth/stages,$(KIT_LIB_ss) $(realpath $(SRAM_LIB)),trg_engine,$(TOP_BUILD)/equiv,clk axi_clk,scan_en=0 test_mode=0,scan_out)
+equiv-top: $(TOP_BUILD)/final.odb $(SRAM_LIB)
+	$(call run_equivalence,$(TOP),$(TOP_RTL),$(TOP_BUILD)/final.v,$(TOP_BUILD)/synth/stages,$(KIT_LIB_ss) $(realpath $(SRAM_LIB)),trg_engine,$(TOP_BUILD)/equiv,clk axi_clk,scan_en=0 test_mode=0,scan_out)
 
 # ----------------------------------------------------------------------------
 # Clock tree, routing and final views

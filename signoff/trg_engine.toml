@@ -44,3 +44,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the scan chains are stitched in the layout; the RTL ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the partition's reset arrives synchronized from the top, whose reset synchronizers take test_mode, and its clock gates are at the top, so nothing inside reads the pin; it stays in the fixed port list of the partition"

@@ -38,6 +38,7 @@ model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 [[macro]]
 name = "trg_engine"
 lef  = "build/trg_engine/abstract.lef"
+gds  = "build/trg_engine/final.gds"
 lib  = { slow = "build/trg_engine/abstract_ss.lib", typical = "build/trg_engine/abstract_tt.lib", fast = "build/trg_engine/abstract_ff.lib" }
 
 # ----------------------------------------------------------------------------
