@@ -10,7 +10,7 @@ THREADS      ?= 4
 NUM_PAIRS_VH := rtl/trg_params.vh
 
 include tools/tools.mk
--include tb/bench.mk
+include tb/bench.mk
 include flow/engine.mk
 include flow/top.mk
 include tb/checks.mk

@@ -182,7 +182,9 @@ while a response waits.
 * ``s_axi_bvalid`` and ``s_axi_rvalid`` stay high until the master takes the
   response. The slave takes the next request only after that.
 * ``s_axi_rdata``, ``s_axi_rresp`` and ``s_axi_bresp`` keep the values of the
-  last response while their valid is low, and are 0 after ``rst_n``.
+  last response while their valid is low, and are 0 after ``rst_n``. After
+  ``axi_rst_n`` they may instead hold the values of the access whose response
+  the reset cut off.
 
 The address is a byte address. Bits [1:0] are ignored. ``s_axi_awprot`` and
 ``s_axi_arprot`` are ignored. ``s_axi_wstrb`` is used as a byte mask for table
@@ -404,7 +406,7 @@ bit 4+j                                     engine j is high
 ==========================================  ======================================
 
 The arm matrix judges a request in cycle R by the engine's outputs in that
-cycle. It takes one of three outcomes.
+cycle, with one of three outcomes.
 
 * Dropped, when ``eng_armed`` is high, or when an earlier request for the
   same engine was delivered from cycle R-1 or R-2 and so has not yet shown
@@ -414,8 +416,9 @@ cycle. It takes one of three outcomes.
 * Held, when ``eng_trigger`` is high or the engine's report is pending
   (section 8). A report is pending from the cycle after ``eng_trigger`` up to
   and including the cycle in which its strobe is high. A held request is
-  taken again as a new request in the cycle after that strobe. A ``DISARM``
-  write for the engine cancels a held request.
+  taken again as a new request in the cycle after that strobe.
+* Dropped, when a ``DISARM`` write for the same engine is executed in cycle
+  R. The write also cancels a held request.
 * Delivered otherwise, as a one-cycle pulse on ``xarm_arm`` at the engine's
   pins in cycle R+1.
 

@@ -1,0 +1,73 @@
+# ============================================================================
+# bench.mk: testbench runs in Verilator and in the simulator
+# ============================================================================
+
+BENCH_DIR    := $(BUILD)/bench
+BENCH_PERIOD := 9.259
+BENCH_JSON   := tb/bench.json
+BENCH_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_JSON)"))["files"]))')
+BENCH_MODELS := $(sort $(wildcard tb/models/*.v))
+BENCH_INCS   := -Irtl -Itb
+BENCH_BIN    := $(BENCH_DIR)/verilator/trg_tb
+BENCH_LIST   := $(BENCH_DIR)/files.f
+
+# One run per line of plusargs, as bench.json lists them
+BENCH_RUNS = python3 -c 'import json; print("\n".join(json.load(open("$(BENCH_JSON)"))["plusargs"]))'
+
+# A run passes when its last line of its own is BENCH PASS and no line
+# says BENCH FAIL. Lines starting with "- " are the simulator's trailer.
+define bench_verdict
+verdict=$$(grep -v '^- ' $(1) | tail -1); \
+if [ "$$verdict" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(1); then \
+  echo "pass  $$name  $$(( (end - start) / 1000000 )) ms"; \
+else \
+  echo "FAIL  $$name  $$(( (end - start) / 1000000 )) ms  $$(grep -m1 'BENCH FAIL' $(1) || echo 'no verdict')"; \
+  failed=1; \
+fi
+endef
+
+.PHONY: bench bench-sim
+
+# ----------------------------------------------------------------------------
+# Verilator
+# ----------------------------------------------------------------------------
+
+$(BENCH_BIN): $(BENCH_JSON) $(BENCH_FILES) $(BENCH_MODELS) $(wildcard tb/*.svh) $(wildcard rtl/*.vh)
+	mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -j $(THREADS) --top-module trg_tb $(BENCH_INCS) \
+		-Wno-fatal -Wno-lint -Wno-style -Mdir $(BENCH_DIR)/verilator -o trg_tb \
+		$(BENCH_MODELS) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
+		|| { tail -30 $(BENCH_DIR)/build.log; exit 1; }
+
+bench: $(BENCH_BIN)
+	@mkdir -p $(BENCH_DIR)/logs; failed=0; \
+	while read -r args; do \
+		name=$$(echo "$$args" | sed 's/+//g; s/ /,/g'); \
+		log=$(BENCH_DIR)/logs/$$name.log; \
+		start=$$(date +%s%N); \
+		timeout 300 $(BENCH_BIN) $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+		end=$$(date +%s%N); \
+		$(call bench_verdict,$$log); \
+	done < <($(BENCH_RUNS)); \
+	exit $$failed
+
+# ----------------------------------------------------------------------------
+# Four-state simulator
+# ----------------------------------------------------------------------------
+
+$(BENCH_LIST): $(BENCH_JSON)
+	mkdir -p $(BENCH_DIR)
+	printf '%s\n' $(BENCH_MODELS) $(BENCH_FILES) > $@
+
+bench-sim: $(BENCH_LIST)
+	@mkdir -p $(BENCH_DIR)/logs-sim; failed=0; \
+	while read -r args; do \
+		name=$$(echo "$$args" | sed 's/+//g; s/ /,/g'); \
+		log=$(BENCH_DIR)/logs-sim/$$name.log; \
+		start=$$(date +%s%N); \
+		timeout 1800 $(SIM_CMD) -f $(BENCH_LIST) $(BENCH_INCS) --top trg_tb $$args \
+			+period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+		end=$$(date +%s%N); \
+		$(call bench_verdict,$$log); \
+	done < <($(BENCH_RUNS)); \
+	exit $$failed
