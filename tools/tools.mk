@@ -98,3 +98,12 @@ endef
 # The top's layout stages take the router's own commands from this file.
 
 export TOP_PNR_HOOKS := tools/pnr_top_hooks.tcl
+
+# ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+# The router times both levels flat, one session for each mode and corner.
+# It reads a block's parasitics by read_spef -path only with the hierarchy
+# linked (link_design -hier).
+
+FLAT_TIMING_CMD := $(PNR_CMD)
