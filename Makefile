@@ -13,6 +13,8 @@ include tools/tools.mk
 include tb/bench.mk
 include flow/engine.mk
 include flow/top.mk
+include flow/flat.mk
+include flow/power.mk
 include tb/checks.mk
 
 .PHONY: all

@@ -52,13 +52,17 @@ set_load 0.020 [all_outputs]
 # ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
-# The top's side of every port has 5.5 ns, counted from the mean clock
-# arrival at the engine's registers.
+# The top's side of every port has 60% of the period, counted from the mean
+# clock arrival at the engine's registers: 5.5 ns in function and 30 ns in
+# scan shift.
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 set top_side 5.5
+if {$mode eq "scan"} {
+    set top_side 30.0
+}
 
 # Events
 set events [get_ports {evt_valid evt_events[*]}]

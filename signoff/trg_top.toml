@@ -70,3 +70,11 @@ scheme = "other"
 from   = ["rst_n", "axi_rst_n"]
 modes  = ["scan"]
 reason = "test_mode bypasses the reset synchronizers, so the raw resets reach the registers in test"
+
+# ----------------------------------------------------------------------------
+# Mutants
+# ----------------------------------------------------------------------------
+
+[[mutants.keep]]
+module = "trg_regs"
+reason = "flattened with the rest of the top, this module's register words race their RTL clock gates in Verilator: with no mutant on, engines 1 to 3 never arm, while the simulator passes the same flattened netlist and the RTL bench passes in both; its logic is still exercised by every run"

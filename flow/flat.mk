@@ -1,0 +1,134 @@
+# ============================================================================
+# flat.mk: flat timing of both levels with extracted parasitics
+# ============================================================================
+
+.PHONY: flat-timing flat-timing-faults
+
+FLAT_DIR      := $(BUILD)/flat
+FLAT_MODES    := func scan
+FLAT_CORNERS  := ss tt ff
+FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
+FLAT_RESULTS  := $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(session)/result.txt)
+FLAT_PENDING  := signoff/pending
+
+# Clock tree across both levels, every sink of the flat design
+FLAT_INSERTION_MAX := 6.8
+FLAT_SKEW_MAX      := 0.8
+
+FLAT_LEVELS  := $(ENGINE_BUILD)/final.v $(TOP_BUILD)/final.v \
+                $(foreach corner,$(FLAT_CORNERS),$(ENGINE_BUILD)/final_$(corner).spef $(TOP_BUILD)/final_$(corner).spef)
+FLAT_SCRIPTS := flow/flat_timing.tcl flow/$(TOP)/settings.tcl $(TOP_SDC) $(ENGINE_SDC) $(SRAM_LIB) $(SRAM_LEF)
+
+$(eval $(call stamp,$(FLAT_DIR)/flat.stamp,$(FLAT_LEVELS) $(FLAT_SCRIPTS),$(FLAT_TIMING_CMD) $(KIT_VIEWS) $(FLAT_INSERTION_MAX) $(FLAT_SKEW_MAX)))
+
+# ----------------------------------------------------------------------------
+# One session
+# ----------------------------------------------------------------------------
+# $(call flat_session,MODE,CORNER,SDC,OUTPUT_DIR)
+# A session that stops, or leaves no result, fails.
+
+define flat_session
+rm -rf $(4) && mkdir -p $(4) && start=$$(date +%s); \
+FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) FLAT_OUTPUT=$(4) \
+FLAT_TOP_NETLIST=$(TOP_BUILD)/final.v FLAT_TOP_SPEF=$(TOP_BUILD)/final_$(2).spef \
+FLAT_ENGINE_NETLIST=$(ENGINE_BUILD)/final.v FLAT_ENGINE_SPEF=$(ENGINE_BUILD)/final_$(2).spef \
+FLAT_SRAM_LEF=$(SRAM_LEF) FLAT_SRAM_LIB=$(SRAM_LIB) \
+FLAT_INSERTION_MAX=$(FLAT_INSERTION_MAX) FLAT_SKEW_MAX=$(FLAT_SKEW_MAX) \
+$(FLAT_TIMING_CMD) -log $(4)/session.log flow/flat_timing.tcl > /dev/null 2>&1; \
+status=$$?; \
+echo "$(1) $(2): $$(( $$(date +%s) - start )) s, exit $$status" > $(4)/time.txt; \
+if [ $$status -ne 0 ] || [ ! -s $(4)/result.txt ]; then \
+	grep -E '^(\[?ERROR|Error)' $(4)/session.log | tail -5; \
+	echo "flat timing: $(1) $(2) did not finish, log $(4)/session.log"; \
+	rm -f $(4)/result.txt; exit 1; \
+fi
+endef
+
+$(FLAT_DIR)/%/result.txt: $(FLAT_DIR)/flat.stamp
+	@echo "[flat] $*"
+	@$(call flat_session,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(TOP_SDC),$(FLAT_DIR)/$*)
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+# $(call flat_report,DIR,SESSIONS)
+# Writes DIR/report.txt from the sessions' results and sections. It exits 1
+# when a check failed, and 2 when a result holds a line that it does not
+# expect.
+
+define flat_report
+report=$(1)/report.txt; failed=0; \
+{ \
+	echo "Flat timing of $(TOP) with its $(ENGINE) instances as routed netlists"; \
+	echo ""; \
+	echo "Netlists:   $(TOP_BUILD)/final.v, $(ENGINE_BUILD)/final.v"; \
+	echo "Parasitics: $(TOP_BUILD)/final_CORNER.spef, $(ENGINE_BUILD)/final_CORNER.spef for each engine"; \
+	echo "            (ss with the maximum RC rules, tt nominal, ff minimum)"; \
+	echo "Paths:      $(1)/MODE_CORNER/paths.rpt"; \
+	echo "Limits:     clock insertion $(FLAT_INSERTION_MAX) ns, skew $(FLAT_SKEW_MAX) ns, slack 0 ns"; \
+	echo ""; \
+	printf '%-6s %-6s %10s %10s %10s %10s %10s %10s  %s\n' Mode Corner "setup WNS" "setup TNS" "hold WNS" "hold TNS" insertion skew Result; \
+} > $$report; \
+for session in $(2); do \
+	awk '$$1 == "row" && NF == 10 { printf "%-6s %-6s %10.3f %10.3f %10.3f %10.3f %10.3f %10.3f  %s\n", $$2, $$3, $$4, $$5, $$6, $$7, $$8, $$9, $$10; rows++; next } \
+	     $$1 == "fail" { next } { exit 2 } END { if (rows != 1) exit 2 }' $(1)/$$session/result.txt >> $$report \
+		|| { echo "flat timing: $(1)/$$session/result.txt not understood"; exit 2; }; \
+done; \
+{ echo ""; echo "Failed checks"; } >> $$report; \
+for session in $(2); do \
+	if grep -q '^fail ' $(1)/$$session/result.txt; then \
+		grep '^fail ' $(1)/$$session/result.txt | sed 's/^fail /  /' >> $$report; failed=1; \
+	fi; \
+	grep -q '^row .* FAIL$$' $(1)/$$session/result.txt && failed=1; \
+done; \
+[ $$failed -eq 1 ] || echo "  none" >> $$report; \
+for session in $(2); do \
+	{ echo ""; echo "----------------------------------------------------------------------------"; \
+	  cat $(1)/$$session/section.txt $(1)/$$session/time.txt; } >> $$report; \
+done; \
+sed -n '1,/^----/p' $$report | sed '$$d'; \
+[ $$failed -eq 0 ]
+endef
+
+# ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+# A failure passes as open while signoff/pending lists flat_timing. A row
+# that no longer covers a failure fails as stale.
+
+flat-timing: $(FLAT_RESULTS)
+	@listed=0; grep -qE '^flat_timing([[:space:]]|$$)' $(FLAT_PENDING) 2> /dev/null && listed=1; \
+	( $(call flat_report,$(FLAT_DIR),$(FLAT_SESSIONS)) ); status=$$?; \
+	if [ $$status -eq 0 ] && [ $$listed -eq 0 ]; then verdict=PASS; \
+	elif [ $$status -eq 0 ]; then verdict="FAIL, $(FLAT_PENDING) lists flat_timing, which passes"; \
+	elif [ $$status -eq 1 ] && [ $$listed -eq 1 ]; then verdict="OPEN, listed in $(FLAT_PENDING)"; \
+	else verdict=FAIL; fi; \
+	echo "flat timing: $$verdict" | tee -a $(FLAT_DIR)/report.txt; \
+	case "$$verdict" in PASS|OPEN*) exit 0 ;; *) exit 1 ;; esac
+
+# ----------------------------------------------------------------------------
+# Damaged inputs
+# ----------------------------------------------------------------------------
+# Flat timing must fail on a core clock cut to 7 ns, and on a root clock
+# buffer of one engine given a delay of 1.5 ns.
+
+FLAT_FAULTS      := $(FLAT_DIR)/faults
+FLAT_LATE_ENGINE := u_engine2
+
+flat-timing-faults: $(FLAT_DIR)/flat.stamp
+	@mkdir -p $(FLAT_FAULTS)
+	sed -E 's/^set period 9\.259$$/set period 7.0/' $(TOP_SDC) > $(FLAT_FAULTS)/period.sdc
+	@! cmp -s $(TOP_SDC) $(FLAT_FAULTS)/period.sdc || { echo "no period line to cut in $(TOP_SDC)"; exit 1; }
+	@$(call flat_session,func,ss,$(FLAT_FAULTS)/period.sdc,$(FLAT_FAULTS)/period/func_ss)
+	@( $(call flat_report,$(FLAT_FAULTS)/period,func_ss) ) > $(FLAT_FAULTS)/period.log; status=$$?; \
+	[ $$status -eq 1 ] || { echo "flat timing gave $$status, not a failure, on a 7 ns clock"; exit 1; }
+	@grep -E '^  func ss setup slack' $(FLAT_FAULTS)/period/report.txt
+	@root=$$(sed -nE 's/^ *sky130_fd_sc_hd__clkbuf_[0-9]+ ([^ ]+) \(\.A\(clk\),$$/\1/p' $(ENGINE_BUILD)/final.v); \
+	[ $$(echo "$$root" | wc -w) -eq 1 ] || { echo "no single root clock buffer in $(ENGINE_BUILD)/final.v"; exit 1; }; \
+	{ cat $(TOP_SDC); echo "set_assigned_delay -cell -from $(FLAT_LATE_ENGINE)/$$root/A -to $(FLAT_LATE_ENGINE)/$$root/X 1.5"; } \
+		> $(FLAT_FAULTS)/clock.sdc; tail -1 $(FLAT_FAULTS)/clock.sdc
+	@$(call flat_session,func,ss,$(FLAT_FAULTS)/clock.sdc,$(FLAT_FAULTS)/clock/func_ss)
+	@( $(call flat_report,$(FLAT_FAULTS)/clock,func_ss) ) > $(FLAT_FAULTS)/clock.log; status=$$?; \
+	[ $$status -eq 1 ] || { echo "flat timing gave $$status, not a failure, on a late engine clock"; exit 1; }
+	@grep -E '^  func ss clock skew' $(FLAT_FAULTS)/clock/report.txt
+	@grep -E '^$(FLAT_LATE_ENGINE) registers' $(FLAT_FAULTS)/clock/report.txt

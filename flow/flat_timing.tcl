@@ -1,0 +1,390 @@
+# ============================================================================
+# flat_timing.tcl: both levels flat at one mode and corner
+# ============================================================================
+
+set mode   $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set output $::env(FLAT_OUTPUT)
+
+source flow/trg_top/settings.tcl
+
+# ----------------------------------------------------------------------------
+# Views and netlists
+# ----------------------------------------------------------------------------
+
+read_lef $::env(KIT_TECH_LEF)
+read_lef $::env(KIT_CELL_LEF)
+read_lef $::env(FLAT_SRAM_LEF)
+read_liberty $::env(KIT_LIB_$corner)
+read_liberty $::env(FLAT_SRAM_LIB)
+
+# The engine's abstract is not read, so every engine instance links to the
+# routed netlist. The hierarchy is kept because read_spef -path and the
+# boundary reports below need the engine pins.
+read_verilog $::env(FLAT_ENGINE_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design -hier trg_top
+
+# Linking gives each copy a module of its own, named after the master.
+set engines [get_cells -filter "ref_name =~ ${engine_master}*" *]
+if {[llength $engines] != $engine_count} {
+    error "flat: [llength $engines] instances of $engine_master, not $engine_count"
+}
+if {![llength [get_lib_cells -quiet */$sram_master]]} {
+    error "flat: no Liberty cell $sram_master, so the SRAM derate would match nothing"
+}
+
+# ----------------------------------------------------------------------------
+# Parasitics and constraints
+# ----------------------------------------------------------------------------
+
+read_spef $::env(FLAT_TOP_SPEF)
+foreach engine $engines {
+    read_spef -path [get_full_name $engine] $::env(FLAT_ENGINE_SPEF)
+}
+
+set ::env(SIGNOFF_MODE) $mode
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+
+# A load set after the parasitics is timed wrongly until they are read
+# again. The SDC loads only the top's ports.
+read_spef $::env(FLAT_TOP_SPEF)
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+set section  [open $output/section.txt w]
+set failures {}
+
+proc judge {passed text} {
+    global failures
+    if {!$passed} {
+        lappend failures $text
+    }
+    expr {$passed ? "pass" : "FAIL"}
+}
+
+puts $section [format "%s mode, %s corner" $mode $corner]
+puts $section ""
+
+# ----------------------------------------------------------------------------
+# Annotation and constraints
+# ----------------------------------------------------------------------------
+# Unannotated drivers are judged by their loads. Tie cells and the antenna
+# loads of the router drive no load and have no wire.
+
+with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+set unannotated ""
+set partial ""
+set listing {}
+foreach line [split $text \n] {
+    if {[regexp {^Found (\d+) unannotated drivers} $line -> unannotated]} continue
+    if {[regexp {^Found (\d+) partially unannotated drivers} $line -> partial]} continue
+    if {$unannotated ne "" && $partial eq "" && [regexp {^\s+(\S+)$} $line -> name]} {
+        lappend listing $name
+    }
+}
+if {$unannotated eq "" || $partial eq "" || [llength $listing] != $unannotated} {
+    error "flat: annotation report not understood"
+}
+set unannotated_loaded {}
+foreach name $listing {
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+    if {[llength $net] && [llength [get_pins -of_objects $net]] > 1} {
+        lappend unannotated_loaded $name
+    }
+}
+
+# Unconstrained endpoints are listed and not judged. check_setup also counts
+# those that only a raw reset's path delay exception reaches, and each
+# level's sign-off judges its own constraints.
+with_output_to_variable text { check_setup -verbose -unconstrained_endpoints }
+set unconstrained {}
+set engine_unconstrained {}
+foreach line [split $text \n] {
+    if {![regexp {^\s+(\S+)$} $line -> name]} continue
+    lappend unconstrained $name
+    foreach engine $engines {
+        if {[string match [get_full_name $engine]/* $name]} {
+            lappend engine_unconstrained $name
+        }
+    }
+}
+
+puts $section [format "%-44s %8s  %s" "Check" "Count" "Result"]
+puts $section [format "%-44s %8d  %s" "unannotated drivers" $unannotated "note"]
+puts $section [format "%-44s %8d  %s" "unannotated drivers with loads" [llength $unannotated_loaded] \
+    [judge [expr {![llength $unannotated_loaded]}] "unannotated loaded drivers: [lrange $unannotated_loaded 0 4]"]]
+puts $section [format "%-44s %8d  %s" "partially unannotated drivers" $partial \
+    [judge [expr {$partial == 0}] "$partial partially unannotated drivers"]]
+puts $section [format "%-44s %8d  %s" "unconstrained endpoints, top" \
+    [expr {[llength $unconstrained] - [llength $engine_unconstrained]}] "note"]
+puts $section [format "%-44s %8d  %s" "unconstrained endpoints, engines" [llength $engine_unconstrained] "note"]
+foreach name $unconstrained {
+    puts $section "  unconstrained: $name"
+}
+puts $section ""
+
+# ----------------------------------------------------------------------------
+# Slack
+# ----------------------------------------------------------------------------
+
+set setup_wns [sta::worst_slack -max]
+set setup_tns [sta::total_negative_slack -max]
+set hold_wns  [sta::worst_slack -min]
+set hold_tns  [sta::total_negative_slack -min]
+
+# An analysis that found no path reports an infinite slack.
+foreach value [list $setup_wns $hold_wns] {
+    if {abs($value) > 1e6} {
+        error "flat: no timed path"
+    }
+}
+
+puts $section [format "%-44s %8s  %s" "Slack" "ns" "Result"]
+puts $section [format "%-44s %8.3f  %s" "setup, worst" $setup_wns [judge [expr {$setup_wns >= 0}] [format "setup slack %.3f ns" $setup_wns]]]
+puts $section [format "%-44s %8.3f" "setup, total negative" $setup_tns]
+puts $section [format "%-44s %8.3f  %s" "hold, worst" $hold_wns [judge [expr {$hold_wns >= 0}] [format "hold slack %.3f ns" $hold_wns]]]
+puts $section [format "%-44s %8.3f" "hold, total negative" $hold_tns]
+puts $section ""
+
+set paths [open $output/paths.rpt w]
+puts $paths "Worst setup and hold paths, $mode mode, $corner corner\n"
+close $paths
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 >> $output/paths.rpt
+report_checks -path_delay min -group_path_count 3 -digits 3 >> $output/paths.rpt
+
+# ----------------------------------------------------------------------------
+# Clock arrival at every sink
+# ----------------------------------------------------------------------------
+# A sink's arrival is the rising edge, midway between its early and late
+# arrival. Clock gates and lockup latches are no sinks of the tree.
+
+proc clock_arrival {pin clock} {
+    with_output_to_variable text { report_arrival -digits 5 $pin }
+    set head [string map {( \\( ) \\) ^ \\^} "($clock ^) r "]
+    if {![regexp "${head}(\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        error "flat: no arrival of $clock at [get_full_name $pin]"
+    }
+    list $early $late [expr {($early + $late) / 2.0}]
+}
+
+proc engine_of {name} {
+    foreach engine $::engines {
+        set prefix [get_full_name $engine]
+        if {[string match $prefix/* $name]} {
+            return $prefix
+        }
+    }
+    return ""
+}
+
+set groups {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {$master eq $sram_master || [string match *dlclkp* $master]} continue
+    set clocks [get_property $pin clocks]
+    if {![llength $clocks]} {
+        error "flat: no clock at [get_full_name $pin]"
+    }
+    set clock [get_name [lindex $clocks 0]]
+    set engine [engine_of [get_full_name $pin]]
+    set group [expr {$engine eq "" ? "top $clock registers" : "$engine registers"}]
+    dict lappend groups $group [concat [clock_arrival $pin $clock] [get_full_name $pin]]
+}
+foreach cell [get_cells -filter "ref_name == $sram_master" *] {
+    foreach port {clk0 clk1} {
+        set pin [get_pins [get_full_name $cell]/$port]
+        dict lappend groups "SRAM $port pins" [concat [clock_arrival $pin clk] [get_full_name $pin]]
+    }
+}
+
+set expected [list "top clk registers" "top axi_clk registers" "SRAM clk0 pins" "SRAM clk1 pins"]
+foreach engine $engines {
+    lappend expected "[get_full_name $engine] registers"
+}
+foreach group $expected {
+    if {![dict exists $groups $group]} {
+        error "flat: no clock sinks in the group $group"
+    }
+}
+
+puts $section [format "%-28s %7s %9s %9s %9s" "Clock sinks" "count" "min ns" "mean ns" "max ns"]
+set all_times {}
+foreach group $expected {
+    set times [lmap sink [dict get $groups $group] { lindex $sink 2 }]
+    set low  [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts $section [format "%-28s %7d %9.3f %9.3f %9.3f" $group [llength $times] $low $mean $high]
+    lappend all_times {*}$times
+}
+set insertion [tcl::mathfunc::max {*}$all_times]
+set skew [expr {$insertion - [tcl::mathfunc::min {*}$all_times]}]
+set insertion_limit $::env(FLAT_INSERTION_MAX)
+set skew_limit $::env(FLAT_SKEW_MAX)
+puts $section [format "%-28s %7d %9s %9s %9.3f  limit %.3f  %s" "insertion, all sinks" [llength $all_times] "" "" \
+    $insertion $insertion_limit [judge [expr {$insertion <= $insertion_limit}] [format "clock insertion %.3f ns" $insertion]]]
+puts $section [format "%-28s %7s %9s %9s %9.3f  limit %.3f  %s" "skew, all sinks" "" "" "" \
+    $skew $skew_limit [judge [expr {$skew <= $skew_limit}] [format "clock skew %.3f ns" $skew]]]
+puts $section ""
+
+# ----------------------------------------------------------------------------
+# Engine boundaries
+# ----------------------------------------------------------------------------
+# Every engine port is registered next to its pin, so each path through a
+# pin starts or ends at a port register. Each path is also stated as the
+# port delay that the engine's own constraints would see, against their
+# budget: at most the top's side when late, at least 0 when early. The wire
+# that crosses the boundary counts on the top's side in both directions.
+# Paths under a path delay exception (the raw resets) have no clock to count
+# from and give slack only.
+
+set budget_text [read [set stream [open constraints/$engine_master.sdc]]]
+close $stream
+# The first value is the functional budget, the one under the scan test
+# the shift budget.
+set budgets [regexp -all -inline -line {^\s*set top_side\s+([0-9.]+)} $budget_text]
+if {[llength $budgets] != 4} {
+    error "flat: no functional and shift top_side budgets in constraints/$engine_master.sdc"
+}
+set budget [lindex $budgets [expr {$::env(SIGNOFF_MODE) eq "scan" ? 3 : 1}]]
+set period [get_property [get_clocks clk] period]
+
+# Mean early and late clock arrival at one engine's registers
+proc engine_latency {engine} {
+    set sinks [dict get $::groups "$engine registers"]
+    set count [llength $sinks]
+    list [expr {[tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 0 }]] / $count}] \
+         [expr {[tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 1 }]] / $count}]
+}
+
+# The paths through some pins, one for each endpoint, read from the timing
+# report: group, points (pin and arrival), arrival, required, uncertainty
+# and slack. The report is read because path objects past the first
+# thousand or so of a session lose their points in the router.
+proc boundary_paths {pins side} {
+    with_output_to_variable text {
+        report_checks -through $pins -path_delay $side -group_path_count 100000 \
+            -endpoint_path_count 1 -fields {input_pins} -digits 4
+    }
+    set paths {}
+    foreach block [lrange [split [string map [list "Startpoint:" \x01] $text] \x01] 1 end] {
+        set path [dict create points {}]
+        set part data
+        foreach line [split $block \n] {
+            if {[regexp {^Path Group: (.+)$} $line -> group]} {
+                dict set path group $group
+            } elseif {$part eq "data" && [regexp {^\s+(-?[0-9.]+)\s+data arrival time} $line -> time]} {
+                dict set path arrival $time
+                set part required
+            } elseif {$part eq "data" && [regexp {^\s+-?[0-9.]+\s+(-?[0-9.]+) [v^] (\S+) \(} $line -> time pin]} {
+                dict lappend path points $pin $time
+            } elseif {$part eq "required" && [regexp {^\s+(-?[0-9.]+)\s+-?[0-9.]+\s+clock uncertainty} $line -> delay]} {
+                dict set path uncertainty $delay
+            } elseif {$part eq "required" && [regexp {^\s+(-?[0-9.]+)\s+data required time} $line -> time]} {
+                dict set path required $time
+                set part slack
+            } elseif {$part eq "slack" && [regexp {^\s+(-?[0-9.]+)\s+slack \(} $line -> slack]} {
+                dict set path slack $slack
+            }
+        }
+        foreach key {group arrival required slack} {
+            if {![dict exists $path $key]} {
+                error "flat: a path through [get_full_name [lindex $pins 0]] and others has no $key in its report"
+            }
+        }
+        lappend paths $path
+    }
+    return $paths
+}
+
+# For inputs, the arrival at the first point inside the engine past the
+# engine's mean clock arrival. For outputs, the clock arrival plus the
+# uncertainty, less the time by which the top needs the data at the last
+# point inside the engine, with one period for a late path.
+proc port_delay {path engine direction side} {
+    lassign [engine_latency $engine] early late
+    set inside {}
+    foreach {pin time} [dict get $path points] {
+        if {[string match $engine/* $pin]} {
+            lappend inside $time
+        }
+    }
+    if {![llength $inside] || ![dict exists $path uncertainty]} {
+        error "flat: a clocked path through $engine has no point inside it or no uncertainty"
+    }
+    if {$direction eq "in"} {
+        return [expr {[lindex $inside 0] - ($side eq "max" ? $late : $early)}]
+    }
+    set needed [expr {[dict get $path required] - [dict get $path arrival] + [lindex $inside end]}]
+    set clock  [expr {$side eq "max" ? $::period + $early : $late}]
+    expr {$clock + [dict get $path uncertainty] - $needed}
+}
+
+# Worst slack and the extreme port delay over every endpoint behind the pins
+proc boundary_figures {pins engine direction side} {
+    set paths [boundary_paths $pins $side]
+    if {![llength $paths]} {
+        error "flat: no $side path through the $direction pins of $engine"
+    }
+    set slacks {}
+    set delays {}
+    foreach path $paths {
+        lappend slacks [dict get $path slack]
+        if {[dict get $path group] ne "path delay"} {
+            lappend delays [port_delay $path $engine $direction $side]
+        }
+    }
+    if {![llength $delays]} {
+        error "flat: no clocked $side path through the $direction pins of $engine"
+    }
+    list [tcl::mathfunc::min {*}$slacks] [tcl::mathfunc::$side {*}$delays] [llength $paths]
+}
+
+puts $section "Engine boundaries: worst slack of the paths through each engine's pins, and the"
+puts $section [format "port delay that they leave the engine (budget at most %.3f ns late, at least 0 early)" $budget]
+puts $section [format "%-10s %-4s %6s %9s %9s %9s %9s  %-6s %s" \
+    "Engine" "" "ends" "setup ns" "hold ns" "late ns" "early ns" "Slack" "Budget"]
+foreach engine $engines {
+    set name [get_full_name $engine]
+    set inputs  [get_pins -filter "direction == input" $name/*]
+    set inputs  [lsearch -all -inline -not -exact $inputs [get_pins $name/clk]]
+    set outputs [get_pins -filter "direction == output" $name/*]
+    foreach direction {in out} pins [list $inputs $outputs] {
+        lassign [boundary_figures $pins $name $direction max] setup late count
+        lassign [boundary_figures $pins $name $direction min] hold early
+        set slack_result [judge [expr {$setup >= 0 && $hold >= 0}] \
+            [format "%s %s slack: setup %.3f, hold %.3f ns" $name $direction $setup $hold]]
+        set budget_result [judge [expr {$late <= $budget && $early >= 0}] \
+            [format "%s %s port delay: late %.3f (at most %.3f), early %.3f ns (at least 0)" \
+                $name $direction $late $budget $early]]
+        puts $section [format "%-10s %-4s %6d %9.3f %9.3f %9.3f %9.3f  %-6s %s" \
+            $name $direction $count $setup $hold $late $early $slack_result $budget_result]
+        foreach side {max min} {
+            report_checks -through $pins -path_delay $side -digits 3 >> $output/paths.rpt
+        }
+    }
+}
+puts $section ""
+close $section
+
+# ----------------------------------------------------------------------------
+# Summary line
+# ----------------------------------------------------------------------------
+# One row for the report's table, followed by each failed check. The file
+# is written last and whole, so a session that stops early leaves none.
+
+set verdict [expr {[llength $failures] ? "FAIL" : "pass"}]
+set summary [open $output/result.txt.new w]
+puts $summary [format "row %s %s %.3f %.3f %.3f %.3f %.3f %.3f %s" $mode $corner \
+    $setup_wns $setup_tns $hold_wns $hold_tns $insertion $skew $verdict]
+foreach failure $failures {
+    puts $summary "fail $mode $corner $failure"
+}
+close $summary
+file rename -force $output/result.txt.new $output/result.txt

@@ -1,0 +1,97 @@
+# ============================================================================
+# power.mk: idle power ratio on the final netlists
+# ============================================================================
+
+include tools/activity.mk
+
+POWER_BUILD := $(BUILD)/power
+POWER_RUNS  := idle workload
+
+IDLE_POWER_LIMIT_PCT := 15
+SRAM_POWER_MW        := 5
+
+.PHONY: idle-power idle-power-faults
+
+# ----------------------------------------------------------------------------
+# Bench runs on the final netlists
+# ----------------------------------------------------------------------------
+# Both levels run as the router wrote them, with the kit's cell models and
+# the SRAM model. The first run of each test gives the window that the bench
+# reports, and the second dumps the DUT over exactly that window.
+
+POWER_KIT_MODELS := $(addprefix $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/,primitives.v sky130_fd_sc_hd.v)
+POWER_NETLISTS   := $(ENGINE_BUILD)/final.v $(TOP_BUILD)/final.v
+POWER_BENCH      := $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("tb/bench.json"))["files"] if f.startswith("tb/")))')
+POWER_INCLUDES   := $(shell python3 -c 'import json; print(" ".join("-I" + d for d in json.load(open("tb/bench.json"))["inc"]))')
+POWER_PERIOD     := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+POWER_FILES      := $(POWER_KIT_MODELS) $(POWER_NETLISTS) tb/models/$(SRAM).v $(POWER_BENCH) tb/power_window.sv
+POWER_SIM         = $(SIM_NETLIST) $(call sim_random_start,$(TOP),1) $(POWER_INCLUDES) +period_ns=$(POWER_PERIOD)
+
+.SECONDARY: $(foreach run,$(POWER_RUNS),$(POWER_BUILD)/$(run).window $(POWER_BUILD)/$(run).vcd)
+
+$(POWER_BUILD)/%.window: $(POWER_FILES)
+	@$(call run_simulation,power_window,$(POWER_FILES),$(POWER_SIM) +test=$*,$(POWER_BUILD)/$*.window.log,BENCH PASS)
+	python3 scripts/idle_power.py window $* $(POWER_BUILD)/$*.window.log > $@
+
+$(POWER_BUILD)/%.vcd: $(POWER_BUILD)/%.window
+	@rm -f $@ $@.part; read -r from to < $<; \
+	$(call run_simulation,power_window,$(POWER_FILES),$(POWER_SIM) +test=$* +dump_file=$@.part +dump_from_ns=$$from +dump_to_ns=$$to,$(POWER_BUILD)/$*.dump.log,BENCH PASS)
+	python3 scripts/idle_power.py trim $* $(POWER_BUILD)/$*.dump.log $< $@.part
+	mv $@.part $@
+
+# ----------------------------------------------------------------------------
+# Power at the typical corner
+# ----------------------------------------------------------------------------
+# Flat across both levels, with each level's extracted parasitics and the
+# functional mode of the top's constraints.
+
+POWER_VIEWS := $(SRAM_LEF) $(SRAM_LIB) $(TOP_BUILD)/final_tt.spef $(ENGINE_BUILD)/final_tt.spef
+
+$(POWER_BUILD)/%.groups.json $(POWER_BUILD)/%.instances.json $(POWER_BUILD)/%.annotation.txt: \
+		$(POWER_BUILD)/%.vcd $(POWER_NETLISTS) $(POWER_VIEWS) $(TOP_SDC) flow/power.tcl
+	@echo "[power] $*"
+	@start=$$(date +%s); \
+	SIGNOFF_MODE=func POWER_OUTPUT=$(POWER_BUILD)/$* POWER_VCD=$< POWER_SCOPE=power_window/bench/dut \
+	POWER_TOP=$(TOP) POWER_NETLISTS="$(POWER_NETLISTS)" POWER_LEFS=$(SRAM_LEF) POWER_LIBS=$(SRAM_LIB) \
+	POWER_SDC=$(TOP_SDC) POWER_TOP_SPEF=$(TOP_BUILD)/final_tt.spef \
+	POWER_PARTITION_SPEF=$(ENGINE_BUILD)/final_tt.spef \
+	$(PNR_CMD) flow/power.tcl > $(POWER_BUILD)/$*.power.log 2>&1 \
+		|| { grep -E '^(\[?ERROR|Error)' $(POWER_BUILD)/$*.power.log | tail -5; exit 1; }; \
+	echo "power $* $$(( $$(date +%s) - start )) s"
+
+# ----------------------------------------------------------------------------
+# Ratio
+# ----------------------------------------------------------------------------
+
+POWER_REPORTS := $(foreach run,$(POWER_RUNS),$(addprefix $(POWER_BUILD)/$(run),.window .groups.json .instances.json .annotation.txt))
+POWER_REPORT   = python3 scripts/idle_power.py report \
+	$(foreach netlist,$(POWER_NETLISTS),--netlist $(netlist)) --top $(TOP) \
+	--liberty $(KIT_LIB_tt) --macro-liberty $(SRAM_LIB) --axi-clock axi_clk --axi-ports 's_axi_*' \
+	--limit $(IDLE_POWER_LIMIT_PCT) --macro-mw $(SRAM_POWER_MW)
+
+idle-power: $(POWER_REPORTS)
+	@$(POWER_REPORT) --idle $(POWER_BUILD)/idle --workload $(POWER_BUILD)/workload \
+		| tee $(POWER_BUILD)/idle_power.txt; exit $${PIPESTATUS[0]}
+
+# ----------------------------------------------------------------------------
+# Damaged inputs
+# ----------------------------------------------------------------------------
+# The check must fail on copies with the idle and workload activity swapped,
+# and on an activity count that lacks the pins read from the dump.
+
+POWER_FAULTS := $(POWER_BUILD)/faults
+
+idle-power-faults: $(POWER_REPORTS)
+	@mkdir -p $(POWER_FAULTS)
+	@for suffix in window groups.json instances.json annotation.txt; do \
+		cp $(POWER_BUILD)/idle.$$suffix $(POWER_FAULTS)/workload.$$suffix; \
+		cp $(POWER_BUILD)/workload.$$suffix $(POWER_FAULTS)/idle.$$suffix; \
+		cp $(POWER_BUILD)/workload.$$suffix $(POWER_FAULTS)/uncounted.$$suffix; \
+	done
+	sed -i '/^vcd /d' $(POWER_FAULTS)/uncounted.annotation.txt
+	@if $(POWER_REPORT) --idle $(POWER_FAULTS)/idle --workload $(POWER_FAULTS)/workload \
+		> $(POWER_FAULTS)/swapped.log 2>&1; then echo "idle_power.py passed swapped activity"; exit 1; fi
+	@grep "IDLE POWER FAIL: ratio" $(POWER_FAULTS)/swapped.log
+	@if $(POWER_REPORT) --idle $(POWER_BUILD)/idle --workload $(POWER_FAULTS)/uncounted \
+		> $(POWER_FAULTS)/uncounted.log 2>&1; then echo "idle_power.py passed a count without the dump"; exit 1; fi
+	@grep "lacks the vcd" $(POWER_FAULTS)/uncounted.log
