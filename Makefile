@@ -112,3 +112,20 @@ ci-flow: ci-tools
 .PHONY: runs-picture
 runs-picture: picture-top
 	convert $(TOP_BUILD)/place.png -resize 800x -colors 64 runs/trg_top_place.png
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Every level from the RTL to GDS, the sign-off command on the partition and
+# then on the top, and the project's own scripts for what the command does
+# not measure. One whole sign-off runs at a time.
+
+.PHONY: signoff own-checks
+signoff: final-engine abstract-engine final-top
+	$(MAKE) own-checks
+	$(SIGNOFF) run signoff/trg_engine.toml --out $(SIGNOFF_OUT)/trg_engine
+	$(SIGNOFF) run signoff/trg_top.toml --out $(SIGNOFF_OUT)/trg_top
+
+own-checks: final-engine abstract-engine final-top
+	$(MAKE) check-floorplan check-scan check-slack scan-shift xcheck
+	$(MAKE) flat-timing idle-power
