@@ -94,6 +94,7 @@ ci-function: ci-tools sram-views
 	$(SIGNOFF) run signoff/trg_engine.toml --only lock,design,bench --out $(SIGNOFF_OUT)/trg_engine.function
 
 ci-mutants: ci-function
+	$(SIGNOFF) run signoff/trg_engine.toml --only mutants --out $(SIGNOFF_OUT)/trg_engine.mutants
 	$(SIGNOFF) run signoff/trg_top.toml --only mutants --out $(SIGNOFF_OUT)/trg_top.mutants
 
 ci-flow: ci-tools
@@ -101,6 +102,8 @@ ci-flow: ci-tools
 	$(MAKE) early-engine early-top equiv-engine equiv-top
 	$(MAKE) check-floorplan check-scan check-slack check-faults
 	$(MAKE) scan-shift xcheck checks-faults
+	$(MAKE) flat-timing flat-timing-faults
+	$(MAKE) idle-power idle-power-faults
 	$(SIGNOFF) run signoff/trg_engine.toml --only macros,grid,routing,antenna --out $(SIGNOFF_OUT)/trg_engine.layout
 	$(SIGNOFF) run signoff/trg_top.toml --only macros,grid,routing,antenna --out $(SIGNOFF_OUT)/trg_top.layout
 
@@ -122,10 +125,15 @@ runs-picture: picture-top
 
 .PHONY: signoff own-checks
 signoff: final-engine abstract-engine final-top
-	$(MAKE) own-checks
-	$(SIGNOFF) run signoff/trg_engine.toml --out $(SIGNOFF_OUT)/trg_engine
-	$(SIGNOFF) run signoff/trg_top.toml --out $(SIGNOFF_OUT)/trg_top
+	@status=0; \
+	$(MAKE) own-checks || status=1; \
+	$(SIGNOFF) run signoff/trg_engine.toml --out $(SIGNOFF_OUT)/trg_engine || status=1; \
+	$(SIGNOFF) run signoff/trg_top.toml --out $(SIGNOFF_OUT)/trg_top || status=1; \
+	exit $$status
 
 own-checks: final-engine abstract-engine final-top
-	$(MAKE) check-floorplan check-scan check-slack scan-shift xcheck
-	$(MAKE) flat-timing idle-power
+	@status=0; \
+	$(MAKE) check-floorplan check-scan check-slack scan-shift xcheck || status=1; \
+	$(MAKE) flat-timing || status=1; \
+	$(MAKE) idle-power || status=1; \
+	exit $$status
