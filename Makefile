@@ -97,7 +97,7 @@ ci-mutants: ci-function
 	$(SIGNOFF) run signoff/trg_engine.toml --only mutants --out $(SIGNOFF_OUT)/trg_engine.mutants
 	$(SIGNOFF) run signoff/trg_top.toml --only mutants --out $(SIGNOFF_OUT)/trg_top.mutants
 
-ci-flow: ci-tools
+ci-flow: ci-tools sram-views
 	$(MAKE) final-engine abstract-engine final-top
 	$(MAKE) early-engine early-top equiv-engine equiv-top
 	$(MAKE) check-floorplan check-scan check-slack check-faults
