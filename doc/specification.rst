@@ -520,3 +520,7 @@ per engine and 19,000 at the top, 95,000 placed cells in all. The value is
 set from the first synthesis, to the one for which the four engines and the
 top together come nearest 95,000 placed cells, and is held in
 ``rtl/trg_params.vh``. Both levels are always built at this full size.
+
+Placed with scan, the two levels come to 93,426 cells at 10 pairs, 99,926
+at 11 and 107,237 at 12, taps and fill aside, so ``NUM_PAIRS`` is 10. The
+runs are recorded in ``runs/sizing.rst``.
