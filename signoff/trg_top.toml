@@ -78,3 +78,22 @@ reason = "test_mode bypasses the reset synchronizers, so the raw resets reach th
 [[mutants.keep]]
 module = "trg_regs"
 reason = "flattened with the rest of the top, this module's register words race their RTL clock gates in Verilator: with no mutant on, engines 1 to 3 never arm, while the simulator passes the same flattened netlist and the RTL bench passes in both; its logic is still exercised by every run"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from its clk section to its axi_clk section; it is open while the launching clock is low, so the next section takes the bit half a cycle later in shift"
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY (0) or SLVERR (2) only, so bit 0 of both responses is always 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot", "s_axi_arprot"]
+reason = "the register port ignores the byte offset within a word and the protection attributes, as the interface specification states"
