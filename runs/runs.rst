@@ -10,19 +10,23 @@ Every run that decided something is listed below, failed ones too. Slack is
 the worst at placement with ideal clocks, setup at ss 1.60 V 100 C and hold at
 ff 1.95 V -40 C, with 0.3 ns and 0.05 ns of uncertainty and 5% OCV. Area is
 the standard-cell area by the plan's measure (taps in, fill out). Overflow
-and DRC are not judged before routing.
+and DRC are not judged before routing. Routed slack is from the flow's own
+extraction, sign-off slack from the sign-off command's.
 
-======  ============  ==========  ==========  =======  =======  ========  =====  ==========  =====================
-Run     Commit        Level       Stage       WNS ns   TNS ns   Hold ns   Ovf.   Area um2    Record
-======  ============  ==========  ==========  =======  =======  ========  =====  ==========  =====================
-F1      before        trg_top     place       -0.47    n/a      n/a       n/a    n/a         top_fences.rst
-        5564f29
-S1      5564f29       trg_engine  place       0.923    0.000    0.040     n/a    224,111     sizing.rst
-S1      5564f29       trg_top     place       1.135    0.000    0.086     n/a    214,401     sizing.rst
-S2      5564f29,      trg_engine  place       0.820    n/a      n/a       n/a    n/a         sizing.rst
-        11 pairs
-S2      5564f29,      trg_top     place       1.236    n/a      n/a       n/a    n/a         sizing.rst
-        11 pairs
-P1      df6f62f       trg_engine  place       0.741    0.000    0.040     n/a    190,785     place_p1.rst
-P1      df6f62f       trg_top     place       1.484    0.000    0.116     n/a    215,958     place_p1.rst
-======  ============  ==========  ==========  =======  =======  ========  =====  ==========  =====================
+===  =================  ==========  ========  ======  ======  =======  ========  ===  ========  ==============
+Run  Commit             Level       Stage     WNS ns  TNS ns  Hold ns  Overflow  DRC  Area um2  Record
+===  =================  ==========  ========  ======  ======  =======  ========  ===  ========  ==============
+F1   before 5564f29     trg_top     place     -0.47   n/a     n/a      n/a       n/a  n/a       top_fences.rst
+S1   5564f29            trg_engine  place     0.923   0.000   0.040    n/a       n/a  224,111   sizing.rst
+S1   5564f29            trg_top     place     1.135   0.000   0.086    n/a       n/a  214,401   sizing.rst
+S2   5564f29, 11 pairs  trg_engine  place     0.820   n/a     n/a      n/a       n/a  n/a       sizing.rst
+S2   5564f29, 11 pairs  trg_top     place     1.236   n/a     n/a      n/a       n/a  n/a       sizing.rst
+P1   df6f62f            trg_engine  place     0.741   0.000   0.040    n/a       n/a  190,785   place_p1.rst
+P1   df6f62f            trg_top     place     1.484   0.000   0.116    n/a       n/a  215,958   place_p1.rst
+R1   40bf094            trg_engine  route     0.283   0.000   0.084    0         0    n/a       route_r1.rst
+R1   40bf094            trg_top     route     0.327   0.000   0.124    0         0    n/a       route_r1.rst
+FT1  40bf094            both, flat  route     0.283   0.000   0.126    n/a       n/a  n/a       flat_ft1.rst
+I1   a236deb            both        route     n/a     n/a     n/a      n/a       n/a  n/a       idle_power.rst
+R2   5505289            trg_engine  sign-off  0.429   n/a     0.086    0         0    189,902   signoff_r2.rst
+R2   5505289            trg_top     sign-off  0.195   n/a     0.125    0         0    202,737   signoff_r2.rst
+===  =================  ==========  ========  ======  ======  =======  ========  ===  ========  ==============

@@ -97,3 +97,11 @@ reason = "the slave answers OKAY (0) or SLVERR (2) only, so bit 0 of both respon
 what   = "unread_input"
 names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot", "s_axi_arprot"]
 reason = "the register port ignores the byte offset within a word and the protection attributes, as the interface specification states"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# The specification takes each SRAM at 5 mW at full rate for the IR drop.
+
+[power]
+macro_mw.sky130_sram_2kbyte_1rw1r_32x512_8 = 5.0
