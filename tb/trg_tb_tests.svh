@@ -146,6 +146,54 @@
         fail($sformatf("%s: arm_out[%0d] not a single pulse in cycle %0d", what, k, at));
     endtask
 
+    // Engines that trigger together: the report of engine k is due in cycle
+    // due[k] and may wait up to three cycles behind the others, but it
+    // carries the timestamp of cycle due[k].
+    task expect_reports(longint from, longint due [4], string what);
+      longint    earliest, latest;
+      report_t   base;
+      earliest = due[0];
+      latest   = due[0];
+      for (int k = 1; k < 4; k++) begin
+        if (due[k] < earliest)
+          earliest = due[k];
+        if (due[k] > latest)
+          latest = due[k];
+      end
+      wait_until(latest + 4);
+      base = report_at(earliest);
+      if (base.at < 0)
+        fail($sformatf("%s: no report in cycle %0d", what, earliest));
+      for (int k = 0; k < 4; k++) begin
+        int found;
+        found = 0;
+        if (count_reports(k, from, due[k] - 1) != 0)
+          fail($sformatf("%s: engine %0d reported before cycle %0d", what, k, due[k]));
+        foreach (reports[i])
+          if (reports[i].engine == k && reports[i].at >= due[k] && reports[i].at <= due[k] + 3) begin
+            found++;
+            if (reports[i].stamp != base.stamp + 48'(due[k] - earliest))
+              fail($sformatf("%s: engine %0d reported timestamp %0d, expected %0d", what, k,
+                             reports[i].stamp, base.stamp + 48'(due[k] - earliest)));
+          end
+        if (found != 1)
+          fail($sformatf("%s: %0d reports of engine %0d in cycles %0d to %0d", what, found, k,
+                         due[k], due[k] + 3));
+      end
+    endtask
+
+    // pair count of every engine, from ENGINE_PARAM
+    task read_pair_count(output int pairs);
+      bit [31:0] data;
+      pairs = 0;
+      for (int k = 0; k < 4; k++) begin
+        reg_read(engine_address(k, ENGINE_PARAM), data);
+        if (k > 0 && int'(data[3:0]) != pairs)
+          fail($sformatf("ENGINE_PARAM of engine %0d gives %0d pairs, engine 0 %0d", k, data[3:0], pairs));
+        pairs = int'(data[3:0]);
+      end
+    endtask
+
     // reads that tell the open alternatives of the model apart
     task settle(int budget);
       bit [31:0] data;
@@ -679,6 +727,10 @@
       write_then_read(table_address(2, 99), rand32());
       write_then_read(pair_address(1, 3, PAIR_HIGH_LO), rand32());
 
+      // the same words in reverse order, so that a write landing in a word
+      // written earlier in the first sweep is also seen
+      config_sweep_reverse();
+
       // a table access while one engine is armed is refused
       set_arm_sources(8'h01, 8'h02, 8'h04, 8'h08);
       for (int k = 0; k < 4; k++) begin
@@ -721,6 +773,47 @@
         reg_write(REG_DISARM, 32'(1 << k));
         next_cycle(8);
       end
+    endtask
+
+    // ========================================================================
+    // Configuration words written one by one in reverse order
+    // ========================================================================
+
+    bit [15:0] config_words [$];
+
+    function void list_config_words();
+      config_words.delete();
+      for (int i = 0; i < 8; i++)
+        for (int r = 0; r < 3; r++)
+          config_words.push_back(range_address(i, r));
+      for (int i = 0; i < 4; i++)
+        for (int w = 0; w < 4; w++) begin
+          config_words.push_back(edge_address(i, 1'b0, w));
+          config_words.push_back(edge_address(i, 1'b1, w));
+        end
+      for (int k = 0; k < 4; k++)
+        config_words.push_back(arm_source_address(k));
+      for (int k = 0; k < 4; k++) begin
+        for (int b = 0; b < 16; b++)
+          for (int r = 0; r < 4; r++)
+            config_words.push_back(engine_address(k, 16 * b + 4 * r));
+        for (int p = 0; p < NUM_PAIRS; p++)
+          for (int r = 0; r < 7; r++)
+            config_words.push_back(pair_address(k, p, 4 * r));
+      end
+    endfunction
+
+    task config_sweep_reverse();
+      bit [31:0] data;
+      bit        jitter;
+      list_config_words();
+      jitter     = axi_jitter;
+      axi_jitter = 1'b0;
+      for (int i = config_words.size() - 1; i >= 0; i--)
+        reg_write(config_words[i], rand32());
+      foreach (config_words[i])
+        reg_read(config_words[i], data);
+      axi_jitter = jitter;
     endtask
 
     // A word that no write has defined reads as unknown in a four-state
@@ -942,6 +1035,103 @@
       expect_report(2, marker + 7, "edge 1 after an invalid sample");
       if (count_reports(2, seen, marker + 6) != 0)
         fail("edge 1 fired across an invalid sample");
+
+      next_cycle(10);
+      disarm_all();
+      first_decisions_per_branch();
+    endtask
+
+    // ========================================================================
+    // First decisions on every branch of every engine
+    // ========================================================================
+
+    // Each branch in turn holds the only live condition, reached from level
+    // 0 at the first decision. A word or range event fires on the sample
+    // captured at R+2 and an edge event on the one captured at R+3. Sources
+    // that are not sample events fire at the first decision that reaches
+    // the branch: a constant or a flag at A on level 0 and at A+1 elsewhere,
+    // and arm_in[0], high at the edge that arms the engine, at A+1.
+    task first_decisions_per_branch();
+      longint     seen;
+      longint     first [4];
+      bit [127:0] value, toggled;
+      bit         jitter;
+      int         pairs;
+      jitter     = axi_jitter;
+      axi_jitter = 1'b0;
+      read_pair_count(pairs);
+      set_arm_sources(8'h01, 8'h01, 8'h01, 8'h01);
+      for (int e = 0; e < 4; e++)
+        set_edge(e, 128'(1) << 100, 128'(1) << 100);
+      value         = rearm_base();
+      value[7:0]    = 8'h5A;
+      value[63:32]  = 32'h1234_5678;
+      for (int s = 4; s < 8; s++)
+        reg_write(table_address(s / 2, (s % 2) * 256 + int'(value[8 * s +: 8])),
+                  table_word(s / 2, (s % 2) * 256 + int'(value[8 * s +: 8])));
+      sample_mode   = SAMPLES_HOLD;
+      hold_valid    = 1'b1;
+      hold_data     = value;
+
+      for (int kind = 0; kind < 3; kind++)
+        for (int b = 0; b < 16; b++) begin
+          int level, r;
+          level = b / 2;
+          r     = b % 2;
+          for (int k = 0; k < 4; k++) begin
+            bit [31:0] source;
+            int        delay;
+            case (kind)
+              0: begin
+                   source = (k + b) % 2 == 0 ? 5 : 34;
+                   delay  = 3;
+                 end
+              1: begin
+                   source = 40 + k;
+                   delay  = 4;
+                 end
+              default: begin
+                   case ((k + b) % 4)
+                     0:       source = SOURCE_ONE;
+                     1:       source = 44;
+                     2:       source = flag_source((k + b) % pairs, REACHED);
+                     default: source = 32'h100 | SOURCE_ZERO;
+                   endcase
+                   delay = (level > 0 || source == 44) ? 1 : 0;
+                 end
+            endcase
+            if (level > 0) begin
+              reg_write(branch_address(k, 0, 0, 0), SOURCE_ONE);
+              reg_write(branch_address(k, 0, 0, 1), 32'(level));
+            end
+            reg_write(branch_address(k, level, r, 0), source);
+            reg_write(branch_address(k, level, 1 - r, 0), SOURCE_ZERO);
+            reg_write(branch_address(k, level, r, 1), 32'h10);
+            first[k] = 5 + delay;
+          end
+
+          // Channel 100 toggles in every sample from the one captured at
+          // a, and the sample at R+1 is invalid in the other cases.
+          next_cycle();
+          arm_in = 4'h1;
+          seen   = cycle + 1;
+          if (kind == 1)
+            for (int i = 0; i < 16; i++) begin
+              toggled      = value;
+              toggled[100] = i % 2;
+              push_sample(1'b1, toggled);
+            end
+          else begin
+            push_sample(1'b1, value);
+            push_sample(1'b0, value);
+          end
+          next_cycle();
+          arm_in = 4'h0;
+          for (int k = 0; k < 4; k++)
+            first[k] += seen;
+          expect_reports(seen, first, $sformatf("source kind %0d on branch %0d", kind, b));
+        end
+      axi_jitter = jitter;
     endtask
 
     // ========================================================================
@@ -1219,6 +1409,79 @@
       reg_write(REG_DISARM, 32'hF);
       next_cycle(8);
       reg_read(REG_STATUS, data);
+
+      disarm_near_arming();
+    endtask
+
+    // ========================================================================
+    // DISARM writes around an arming edge
+    // ========================================================================
+
+    // Every engine is armed from arm_in[0] in each cycle of a window around
+    // the execution of a DISARM write. A request in the cycle of the write
+    // is dropped and leaves the counts of the last arming in place, and a
+    // disarm one or two cycles after the arming edge stops the engine with
+    // cleared counts. The model holds each execution cycle of the write.
+    task disarm_near_arming();
+      longint    seen;
+      bit [31:0] data, held_count, final_count;
+      bit [2:0]  outcomes;
+      int        pairs;
+      read_pair_count(pairs);
+      set_range(0, 0, 32'h0, 32'hFFFF_FFFF);
+      set_arm_sources(8'h01, 8'h01, 8'h01, 8'h01);
+      for (int k = 0; k < 4; k++) begin
+        clear_program(k);
+        for (int p = 0; p < pairs; p++)
+          reg_write(pair_address(k, p, PAIR_EVENT), 32'd32);
+        set_branch(k, 0, 0, SOURCE_ONE, 1'b0, 1, 1'b0, 1'b0, act_all(START), act_all(START));
+        set_branch(k, 1, 0, flag_source(0, REACHED), 1'b0, 2, 1'b1, 1'b0);
+      end
+      sample_mode = SAMPLES_HOLD;
+      hold_valid  = 1'b1;
+      hold_data   = rand128();
+
+      outcomes = '0;
+      for (int offset = 0; offset < 16; offset++) begin
+        // counts of a finished arming
+        for (int k = 0; k < 4; k++)
+          reg_write(pair_address(k, 0, PAIR_LIMIT_LO), 32'd6);
+        pulse_pins(4'h1, seen);
+        next_cycle(24);
+        for (int k = 0; k < 4; k++)
+          reg_write(pair_address(k, 0, PAIR_LIMIT_LO), 32'd1000);
+        reg_read(pair_address(0, pairs - 1, PAIR_COUNT_LO), held_count);
+
+        fork
+          reg_write(REG_DISARM, 32'hF);
+          begin
+            next_cycle(offset);
+            pulse_pins(4'h1, seen);
+          end
+        join
+        next_cycle(6);
+        settle(12);
+        for (int k = 0; k < 4; k++) begin
+          reg_read(engine_address(k, ENGINE_STATUS), data);
+          reg_read(pair_address(k, 0, PAIR_STATUS), data);
+          reg_read(pair_address(k, pairs - 1, PAIR_COUNT_LO), data);
+        end
+        reg_write(REG_DISARM, 32'hF);
+        next_cycle(6);
+        settle(12);
+        wait_settled();
+
+        // dropped, disarmed next to the arming edge, or armed until now
+        reg_read(pair_address(0, pairs - 1, PAIR_COUNT_LO), final_count);
+        if (final_count == held_count)
+          outcomes[0] = 1'b1;
+        else if (final_count == 32'h0)
+          outcomes[1] = 1'b1;
+        else
+          outcomes[2] = 1'b1;
+      end
+      if (outcomes != 3'b111)
+        fail($sformatf("the arming requests around DISARM writes gave outcomes %b, not all three", outcomes));
     endtask
 
     // ========================================================================
@@ -1231,7 +1494,7 @@
       bit [31:0]  data;
       bit [127:0] value, other;
 
-      start_run(60000);
+      start_run(150000);
       set_range(0, 0, 32'h0, 32'hFFFF_FFFF);
       set_range(1, 3, 32'h0000_1000, 32'h0000_1FFF);
       for (int k = 0; k < 4; k++)
@@ -1354,6 +1617,69 @@
       reg_write(pair_address(3, 0, PAIR_HIGH_HI), 32'd1);
       reg_write(pair_address(3, 0, PAIR_LIMIT_HI), 32'd1);
       reg_read(pair_address(3, 0, PAIR_STATUS), data);
+
+      reg_write(REG_DISARM, 32'hF);
+      next_cycle(8);
+      single_bit_bounds();
+    endtask
+
+    // ========================================================================
+    // Zero-count flags at arming with one bit of LIMIT and HIGH set
+    // ========================================================================
+
+    // REACHED must load 0 and BELOW 1 at arming for every single-bit LIMIT
+    // and HIGH. A wrong REACHED triggers at once, a wrong BELOW delays the
+    // arm output by a cycle.
+    task single_bit_bounds();
+      longint seen;
+      longint due [4];
+      bit     jitter;
+      int     pairs;
+      jitter     = axi_jitter;
+      axi_jitter = 1'b0;
+      read_pair_count(pairs);
+      for (int k = 0; k < 4; k++) begin
+        reg_write(arm_source_address(k), 32'h1);
+        set_branch(k, 1, 0, SOURCE_ONE, 1'b0, 0, 1'b1, 1'b0);
+        reg_write(branch_address(k, 0, 0, 1), 32'h17);
+        reg_write(branch_address(k, 0, 1, 1), 32'h21);
+        reg_write(branch_address(k, 0, 0, 2), 32'h0);
+        reg_write(branch_address(k, 0, 0, 3), 32'h0);
+        reg_write(branch_address(k, 0, 1, 2), 32'h0);
+        reg_write(branch_address(k, 0, 1, 3), 32'h0);
+      end
+
+      for (int p = 0; p < pairs; p++) begin
+        for (int k = 0; k < 4; k++) begin
+          reg_write(branch_address(k, 0, 0, 0), flag_source(p, REACHED));
+          reg_write(branch_address(k, 0, 1, 0), flag_source(p, BELOW));
+          set_pair(k, p, 32, 40'd1, 40'd0, 40'd1);
+        end
+        for (int i = 0; i < 40; i++) begin
+          if (i > 0)
+            for (int k = 0; k < 4; k++) begin
+              if (i == 32) begin
+                reg_write(pair_address(k, p, PAIR_LIMIT_LO), 32'h0);
+                reg_write(pair_address(k, p, PAIR_HIGH_LO), 32'h0);
+              end
+              if (i < 32) begin
+                reg_write(pair_address(k, p, PAIR_LIMIT_LO), 32'h1 << i);
+                reg_write(pair_address(k, p, PAIR_HIGH_LO), 32'h1 << i);
+              end else begin
+                reg_write(pair_address(k, p, PAIR_LIMIT_HI), 32'h1 << (i - 32));
+                reg_write(pair_address(k, p, PAIR_HIGH_HI), 32'h1 << (i - 32));
+              end
+            end
+          pulse_pins(4'h1, seen);
+          due = '{seen + 6, seen + 6, seen + 6, seen + 6};
+          expect_reports(seen, due, $sformatf("pair %0d with bit %0d of LIMIT and HIGH", p, i));
+          for (int k = 0; k < 4; k++)
+            if (count_arm_out(k, seen, seen + 9) != 1 || count_arm_out(k, seen + 5, seen + 5) != 1)
+              fail($sformatf("engine %0d pair %0d with bit %0d of LIMIT and HIGH: no arm output in cycle %0d",
+                             k, p, i, seen + 5));
+        end
+      end
+      axi_jitter = jitter;
     endtask
 
     // ========================================================================
@@ -1553,6 +1879,190 @@
       reg_check(pair_address(k, 1, PAIR_COUNT_LO), 32'd1);
       reg_check(pair_address(k, 1, PAIR_TIME_LO), 32'd1);
       reg_check(pair_address(k, 1, PAIR_STATUS), 32'h00, 32'h03);
+
+      reg_write(REG_DISARM, 32'hF);
+      next_cycle(8);
+      next_field_walk();
+      action_matrix();
+    endtask
+
+    // ========================================================================
+    // NEXT of every branch: level, trigger and arm output, all engines
+    // ========================================================================
+
+    // Branch b = 2l + r triggers after l pass-through branches that each
+    // raise an arm output, so each trigger bit is seen on its own.
+    task next_field_walk();
+      longint seen, first;
+      longint due [4];
+      bit     jitter;
+      jitter     = axi_jitter;
+      axi_jitter = 1'b0;
+      for (int k = 0; k < 4; k++) begin
+        clear_program(k);
+        reg_write(arm_source_address(k), 32'h1);
+      end
+
+      for (int b = 0; b < 16; b++) begin
+        int level, r;
+        level = b / 2;
+        r     = b % 2;
+        for (int k = 0; k < 4; k++) begin
+          if (r == 0 && level > 0) begin
+            reg_write(branch_address(k, level - 1, 0, 0), SOURCE_ONE);
+            reg_write(branch_address(k, level - 1, 0, 1), {26'h0, 1'b1, 1'b0, 1'b0, 3'(level)});
+          end
+          if (r == 0)
+            reg_write(branch_address(k, level, 0, 0), SOURCE_ONE);
+          else begin
+            reg_write(branch_address(k, level, 0, 0), SOURCE_ZERO);
+            reg_write(branch_address(k, level, 1, 0), SOURCE_ONE);
+          end
+          reg_write(branch_address(k, level, r, 1), {26'h0, 1'(r), 1'b1, 1'b0, 3'(7 - level)});
+        end
+
+        pulse_pins(4'h1, seen);
+        first = seen + 5 + level;
+        due   = '{first, first, first, first};
+        expect_reports(seen, due, $sformatf("trigger of branch %0d", b));
+        for (int k = 0; k < 4; k++) begin
+          if (count_arm_out(k, seen, first + 1) != level + r)
+            fail($sformatf("branch %0d of engine %0d: %0d arm outputs, expected %0d",
+                           b, k, count_arm_out(k, seen, first + 1), level + r));
+          reg_check(engine_address(k, ENGINE_STATUS), 32'((7 - level) << 4));
+        end
+      end
+      axi_jitter = jitter;
+    endtask
+
+    // ========================================================================
+    // Every action code on both branches, every pair, counter and timer
+    // ========================================================================
+
+    // A pair's case is its code with the running state before it: 0 none
+    // while stopped, 1 none while running, 2 start while stopped, 3 stop
+    // while running, 4 reset while running.
+    function int case_code(int index);
+      return index == 0 ? 0 : index - 1;
+    endfunction
+
+    function bit case_running(int index);
+      return index == 1 || index >= 3;
+    endfunction
+
+    // Running pairs start at decision A and the branch under test acts at
+    // A + 8. Counters see eligible samples from A + 3 on, timers count
+    // from A + 1, and the trigger decision comes three cycles later.
+    function bit [7:0] case_status(int counter_case, int timer_case);
+      int        counted, timed;
+      bit        counter_run, timer_run;
+      bit [3:0]  flags;
+      case (counter_case)
+        0:       counted = 0;
+        1:       counted = 9;
+        3:       counted = 6;
+        default: counted = 3;
+      endcase
+      case (timer_case)
+        0:       timed = 0;
+        1:       timed = 11;
+        3:       timed = 8;
+        default: timed = 3;
+      endcase
+      counter_run = counter_case == 1 || counter_case == 2 || counter_case == 4;
+      timer_run   = timer_case == 1 || timer_case == 2 || timer_case == 4;
+      flags[REACHED] = counted >= 4;
+      flags[ABOVE]   = timed > 5;
+      flags[BELOW]   = timed < 10;
+      flags[WITHIN]  = flags[ABOVE] && flags[BELOW];
+      return {flags, 2'b00, timer_run, counter_run};
+    endfunction
+
+    task action_matrix();
+      longint    seen;
+      longint    due [4];
+      bit [31:0] data;
+      bit        jitter;
+      int        pairs;
+      jitter     = axi_jitter;
+      axi_jitter = 1'b0;
+      read_pair_count(pairs);
+      set_range(0, 0, 32'h0, 32'hFFFF_FFFF);
+      for (int k = 0; k < 4; k++) begin
+        reg_write(arm_source_address(k), 32'h1);
+        reg_write(branch_address(k, 0, 0, 0), SOURCE_ONE);
+        for (int p = 0; p < pairs; p++)
+          set_pair(k, p, 32, 40'd4, 40'd5, 40'd10);
+      end
+      sample_mode = SAMPLES_HOLD;
+      hold_valid  = 1'b1;
+      hold_data   = rand128();
+
+      for (int r = 0; r < 2; r++)
+        for (int shift = 0; shift < 5; shift++) begin
+          int counter_case [4][16];
+          int timer_case [4][16];
+
+          // level 0 starts, the level under test acts on arm_in[3], the
+          // next level triggers on it
+          for (int k = 0; k < 4; k++) begin
+            int        level, after;
+            bit [31:0] counter_start, timer_start, counter_code, timer_code;
+            level = 1 + (5 * r + shift + 2 * k) % 7;
+            after = level % 7 + 1;
+            counter_start = '0;
+            timer_start   = '0;
+            counter_code  = '0;
+            timer_code    = '0;
+            for (int p = 0; p < pairs; p++) begin
+              counter_case[k][p] = (p + shift + k) % 5;
+              timer_case[k][p]   = (p + 2 * shift + k + 3) % 5;
+              if (case_running(counter_case[k][p]))
+                counter_start |= act(p, START);
+              if (case_running(timer_case[k][p]))
+                timer_start |= act(p, START);
+              counter_code |= act(p, case_code(counter_case[k][p]));
+              timer_code   |= act(p, case_code(timer_case[k][p]));
+            end
+            reg_write(branch_address(k, 0, 0, 1), 32'(level));
+            reg_write(branch_address(k, 0, 0, 2), counter_start);
+            reg_write(branch_address(k, 0, 0, 3), timer_start);
+            reg_write(branch_address(k, level, r, 0), 47);
+            reg_write(branch_address(k, level, 1 - r, 0), SOURCE_ZERO);
+            reg_write(branch_address(k, level, r, 1), 32'(after));
+            reg_write(branch_address(k, level, r, 2), counter_code);
+            reg_write(branch_address(k, level, r, 3), timer_code);
+            reg_write(branch_address(k, after, 0, 0), 47);
+            reg_write(branch_address(k, after, 0, 1), 32'h10);
+            reg_write(branch_address(k, after, 0, 2), 32'h0);
+            reg_write(branch_address(k, after, 0, 3), 32'h0);
+            reg_write(branch_address(k, after, 1, 0), SOURCE_ZERO);
+          end
+
+          // armed at A = a + 3, arm_in[3] seen at a + 7 and a + 10
+          pulse_pins(4'h1, seen);
+          wait_until(seen + 6);
+          arm_in = 4'h8;
+          next_cycle();
+          arm_in = 4'h0;
+          wait_until(seen + 9);
+          arm_in = 4'h8;
+          next_cycle();
+          arm_in = 4'h0;
+          due = '{seen + 16, seen + 16, seen + 16, seen + 16};
+          expect_reports(seen, due, $sformatf("action cases, side %0d shift %0d", r, shift));
+
+          for (int k = 0; k < 4; k++)
+            for (int p = 0; p < pairs; p++) begin
+              bit [7:0] expected;
+              expected = case_status(counter_case[k][p], timer_case[k][p]);
+              reg_read(pair_address(k, p, PAIR_STATUS), data);
+              if (data[7:0] != expected)
+                fail($sformatf("engine %0d branch side %0d pair %0d, cases %0d and %0d: PAIR_STATUS 0x%02h, expected 0x%02h",
+                               k, r, p, counter_case[k][p], timer_case[k][p], data[7:0], expected));
+            end
+        end
+      axi_jitter = jitter;
     endtask
 
     // ========================================================================
