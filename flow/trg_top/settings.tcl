@@ -7,9 +7,9 @@
 # ----------------------------------------------------------------------------
 
 # Cell area of both levels (taps in, fill out) and the SRAMs set the core at
-# 55 % utilization. The cell area is an estimate until RTL freeze, when the
-# measured figure replaces it.
-set cell_area_um2       970000
+# 55 % utilization. The cell area is the one measured at RTL freeze, after
+# scan insertion and the first placement (run P1).
+set cell_area_um2       979100
 set target_utilization  0.55
 set core_aspect         [expr {4.0 / 3.0}]
 set die_margin          5.0
