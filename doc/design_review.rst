@@ -33,8 +33,9 @@ their fixes and the runs that cover them are listed below.
      - Placement strips face every read-data edge, all 64 read-data bits of
        each macro are registered at E3 beside the pins, and the AND across
        the bank moves to the E3 to E4 cycle.
-     - runs/place_p1.rst (net length and capacitance of every read-data
-       net, E2 to E3 slack at the slow corner)
+     - runs/place_p1.rst and runs/route_r1.rst (net length and
+       capacitance of every read-data net, placed and routed, E2 to E3
+       slack at the slow corner)
    * - DR2
      - After reset no engine is armed, so the recognizer gate was closed and
        a table, range or edge write got no clock edge and was lost with an
