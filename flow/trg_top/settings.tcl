@@ -7,9 +7,11 @@
 # ----------------------------------------------------------------------------
 
 # Cell area of both levels (taps in, fill out) and the SRAMs set the core at
-# 55 % utilization. The cell area is the one measured at RTL freeze, after
-# scan insertion and the first placement (run P1).
-set cell_area_um2       979100
+# 55 % utilization. The core is sized from the 0.97 mm2 estimate, on which
+# the cells measured at RTL freeze fill 55.2 %. A core sized from the
+# measured area instead left the top with clock-pin slew over its limit and
+# one antenna violation (run R3), so the outline stays at this size.
+set cell_area_um2       970000
 set target_utilization  0.55
 set core_aspect         [expr {4.0 / 3.0}]
 set die_margin          5.0
