@@ -11,7 +11,8 @@ the worst at placement with ideal clocks, setup at ss 1.60 V 100 C and hold at
 ff 1.95 V -40 C, with 0.3 ns and 0.05 ns of uncertainty and 5% OCV. Area is
 the standard-cell area by the plan's measure (taps in, fill out). Overflow
 and DRC are not judged before routing. Routed slack is from the flow's own
-extraction, sign-off slack from the sign-off command's.
+extraction, sign-off slack from the sign-off command's. The top's DRC entry
+for run R3 counts the antenna violation that sign-off found.
 
 ===  =================  ==========  ========  ======  ======  =======  ========  ===  ========  ==============
 Run  Commit             Level       Stage     WNS ns  TNS ns  Hold ns  Overflow  DRC  Area um2  Record
@@ -29,4 +30,8 @@ FT1  40bf094            both, flat  route     0.283   0.000   0.126    n/a      
 I1   a236deb            both        route     n/a     n/a     n/a      n/a       n/a  n/a       idle_power.rst
 R2   5505289            trg_engine  sign-off  0.429   n/a     0.086    0         0    189,902   signoff_r2.rst
 R2   5505289            trg_top     sign-off  0.195   n/a     0.125    0         0    202,737   signoff_r2.rst
+R3   a6ff48e            trg_engine  sign-off  0.429   n/a     0.086    0         0    189,902   signoff_r3.rst
+R3   a6ff48e            trg_top     sign-off  n/a     n/a     n/a      0         1    n/a       signoff_r3.rst
+R4   afe76f5            trg_engine  sign-off  0.429   n/a     0.086    0         0    189,902   signoff_r4.rst
+R4   afe76f5            trg_top     sign-off  0.195   n/a     0.125    0         0    202,737   signoff_r4.rst
 ===  =================  ==========  ========  ======  ======  =======  ========  ===  ========  ==============
