@@ -34,4 +34,6 @@ R3   a6ff48e            trg_engine  sign-off  0.429   n/a     0.086    0        
 R3   a6ff48e            trg_top     sign-off  n/a     n/a     n/a      0         1    n/a       signoff_r3.rst
 R4   afe76f5            trg_engine  sign-off  0.429   n/a     0.086    0         0    189,902   signoff_r4.rst
 R4   afe76f5            trg_top     sign-off  0.195   n/a     0.125    0         0    202,737   signoff_r4.rst
+B1   0bac0bd+           both, flat  route     -0.218  -1.918  0.053    0         0    n/a       budgets_b1.rst
+B2   0bac0bd+           both, flat  route     -0.605  -6.952  0.082    0         0    n/a       budgets_b1.rst
 ===  =================  ==========  ========  ======  ======  =======  ========  ===  ========  ==============
