@@ -1,10 +1,10 @@
 .. ============================================================================
-.. budgets_b1.rst: port budgets held by layout-only bounds
+.. budgets_b1.rst: port budgets held by layout-only bounds and pin sides
 .. ============================================================================
 
-==============================================
-Runs B1 and B2: bounds on the engine pins
-==============================================
+==================================================
+Runs B1 to B3: bounds on the engine pins
+==================================================
 
 1 Question
 ==========
@@ -46,10 +46,37 @@ output bound applied but was far too tight for the way the timer counts it,
 the top's repair could not meet it (128 ns of negative slack), and the tree
 and the inputs suffered with it.
 
-4 Decision
+4 Run B3
+========
+
+Run B3 kept the input bound alone, in three steps on the working tree
+after commit 4b9896f, judged the same way. The results are listed below.
+
+=====  ===================================================  ===========  ============  ==========
+Step   Change                                               Worst in     Worst out     Flat WNS
+=====  ===================================================  ===========  ============  ==========
+B3a    input bound 7.0 ns, no output bound                  5.765 (e3)   within 5.5    +0.283
+B3b    input bound 6.7 ns                                   5.676 (e3)   5.794 (e3)    +0.283
+B3c    6.7 ns, ``rst_n`` bounded too, engine pins moved     within 5.5   5.602 (e1)    +0.160
+=====  ===================================================  ===========  ============  ==========
+
+In B3a and B3b the worst input was the engine's reset, which the bound
+had left out. The outputs varied from run to run around the budget, and in
+B3b the worst was ``eng_arm_out`` of the northern engine into the arm
+matrix: the engine brought its arm outputs and read data out on its east
+edge, while the arm matrix and the register port sit in the spine to its
+west, so those wires ran around the partition. B3c bounds the reset as
+well and moves the read-data and arm-output pins to the west edge, leaving
+only ``eng_trigger`` on the east edge for the report unit. Every input
+budget is then met, and two trigger outputs remain over, 5.602 ns at
+``u_engine1`` and 5.572 ns at ``u_engine2``. The engine's own worst path
+is now its read-back mux into the west-side read-data registers (+0.160
+ns flat).
+
+5 Decision
 ==========
 
-Neither run is kept; the flow is as in run R4, and the budgets stay open in
-signoff/pending. The input bound of B1 is the basis of the next attempt,
-with an output bound derived from a measured path of the view rather than
-from estimates.
+B3c is kept (commit 5c779e5): ``constraints/trg_top_budgets.sdc`` holds the
+inputs, and the engine's read-data and arm pins face the spine. The two
+trigger outputs stay open in signoff/pending; an output bound calibrated on
+a measured path of the view is the next attempt.

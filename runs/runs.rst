@@ -36,4 +36,5 @@ R4   afe76f5            trg_engine  sign-off  0.429   n/a     0.086    0        
 R4   afe76f5            trg_top     sign-off  0.195   n/a     0.125    0         0    202,737   signoff_r4.rst
 B1   0bac0bd+           both, flat  route     -0.218  -1.918  0.053    0         0    n/a       budgets_b1.rst
 B2   0bac0bd+           both, flat  route     -0.605  -6.952  0.082    0         0    n/a       budgets_b1.rst
+B3   4b9896f+           both, flat  route     0.160   0.000   0.116    0         0    n/a       budgets_b1.rst
 ===  =================  ==========  ========  ======  ======  =======  ========  ===  ========  ==============
