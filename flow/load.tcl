@@ -59,12 +59,6 @@ if {[info exists ::env(STAGE_SDC)]} {
 }
 read_sdc $sdc
 
-# Layout-only bounds of a level, such as the partition port budgets
-set flow_sdc constraints/${level}_budgets.sdc
-if {[file exists $flow_sdc]} {
-    read_sdc $flow_sdc
-}
-
 source $::env(KIT_RC)
 
 # Both levels route signals on met1 to met4; met5 is the top's supply layer.

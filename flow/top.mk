@@ -57,7 +57,7 @@ synth-top: $(TOP_NET)
 # ----------------------------------------------------------------------------
 
 TOP_VIEWS    := $(SRAM_LIB) $(SRAM_LEF) $(ENGINE_VIEW_LEF) $(ENGINE_VIEW_LIBS)
-TOP_SETTINGS := flow/$(TOP)/settings.tcl flow/load.tcl $(TOP_SDC) constraints/$(TOP)_budgets.sdc $(TOP_VIEWS) flow/scan/swap.tcl flow/scan/stitch.tcl
+TOP_SETTINGS := flow/$(TOP)/settings.tcl flow/load.tcl $(TOP_SDC) $(TOP_VIEWS) flow/scan/swap.tcl flow/scan/stitch.tcl
 TOP_ENV      := STAGE_LEFS="$(SRAM_LEF) $(ENGINE_VIEW_LEF)" \
                 STAGE_LIBS_ss="$(SRAM_LIB) $(ENGINE_VIEW_LIB_ss)" \
                 STAGE_LIBS_tt="$(SRAM_LIB) $(ENGINE_VIEW_LIB_tt)" \

@@ -42,9 +42,6 @@ detailed_placement
 # Port budgets now count from the mean register latency.
 set ::clock_tree_built 1
 read_sdc $sdc
-if {[file exists $flow_sdc]} {
-    read_sdc $flow_sdc
-}
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
