@@ -356,12 +356,9 @@ The four engines are stacked in one column, all in orientation R0, with a
 40 um channel between neighbours. The column height is
 4 x 490 + 3 x 40 = 2080 um, which leaves 24 um of the 2104 um core height.
 Each engine outline is 750 x 490 um = 0.3675 mm2, so the estimated
-0.196 mm2 of cells fills it to 53%. Event, register, read-data, arm-request
-and arm-output pins are on the west edge of each engine, facing the spine
-that holds the register port and the arm matrix, and the trigger pin is on
-its east edge, facing the report unit in the east strip. The top's layout
-holds each engine input path to the partition's 5.5 ns budget by the bounds
-in ``constraints/trg_top_budgets.sdc``, which sign-off does not read.
+0.196 mm2 of cells fills it to 53%. Event, register and arm-request pins
+are on the west edge of each engine, facing the spine, and the engine
+outputs on its east edge, facing the east strip.
 
 7.5 Layers
 ----------

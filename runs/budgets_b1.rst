@@ -76,7 +76,9 @@ ns flat).
 5 Decision
 ==========
 
-B3c is kept (commit 5c779e5): ``constraints/trg_top_budgets.sdc`` holds the
-inputs, and the engine's read-data and arm pins face the spine. The two
-trigger outputs stay open in signoff/pending; an output bound calibrated on
-a measured path of the view is the next attempt.
+B3c was committed (5c779e5) and taken to a whole sign-off in run R5, where
+the top failed the clock-pin slew limit at tt. The flow was returned to
+that of run R4 (commit eb4009a), and the budgets stay open in
+signoff/pending. The next attempt keeps B3c's input bounds and moved pins
+with a clock-pin slew check of its own, and adds an output bound
+calibrated on a measured path of the view.

@@ -37,4 +37,6 @@ R4   afe76f5            trg_top     sign-off  0.195   n/a     0.125    0        
 B1   0bac0bd+           both, flat  route     -0.218  -1.918  0.053    0         0    n/a       budgets_b1.rst
 B2   0bac0bd+           both, flat  route     -0.605  -6.952  0.082    0         0    n/a       budgets_b1.rst
 B3   4b9896f+           both, flat  route     0.160   0.000   0.116    0         0    n/a       budgets_b1.rst
+R5   5c779e5            trg_engine  sign-off  0.329   n/a     0.087    0         0    188,645   signoff_r5.rst
+R5   5c779e5            trg_top     sign-off  0.683   n/a     0.113    0         0    n/a       signoff_r5.rst
 ===  =================  ==========  ========  ======  ======  =======  ========  ===  ========  ==============
