@@ -39,4 +39,7 @@ B2   0bac0bd+           both, flat  route     -0.605  -6.952  0.082    0        
 B3   4b9896f+           both, flat  route     0.160   0.000   0.116    0         0    n/a       budgets_b1.rst
 R5   5c779e5            trg_engine  sign-off  0.329   n/a     0.087    0         0    188,645   signoff_r5.rst
 R5   5c779e5            trg_top     sign-off  0.683   n/a     0.113    0         0    n/a       signoff_r5.rst
+M1   a236deb+           both        RTL       n/a     n/a     n/a      n/a       n/a  n/a       mutants_m1.rst
+M2   0e2a7d1            both        RTL       n/a     n/a     n/a      n/a       n/a  n/a       mutants_m1.rst
+B4   5c779e5+           both, flat  route     0.160   0.000   0.117    0         0    n/a       signoff_r5.rst
 ===  =================  ==========  ========  ======  ======  =======  ========  ===  ========  ==============

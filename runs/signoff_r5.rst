@@ -41,9 +41,9 @@ idle power ratio               7.06%            7.40%
 The bounds did what they were for: every input budget was met flat, and
 only two trigger outputs stayed over, by up to 0.10 ns. The re-placed top,
 however, left the read-data registers of macro 6 on leaves of 0.30 ns at
-ss and 181 ps at tt, the same failure as run R3. A hard limit on the
-register pins' slew in the tree builder, tried once on the same tree,
-left the worst pin at 0.301 ns at ss and was not kept either. The tree's
+ss and 181 ps at tt, the same failure as run R3. A hard limit of 0.24 ns on the
+register pins' slew in the tree builder (run B4, the same layout with the
+limit added) left the worst pin at 0.301 ns at ss and was not kept either. The tree's
 slew at these strips follows the placement of the strip rows, and the
 flow has no margin on it.
 
