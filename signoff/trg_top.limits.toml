@@ -93,6 +93,12 @@ load_ff    = 20
 figure = "die_area_um2"
 max    = 6000000
 
+# outline fixed at RTL freeze: 2817.04 x 2116.16 um, 4:3 at 55% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min    = 5961000
+max    = 5961700
+
 # throughput and latency from the testbench workload
 [[goal]]
 figure = "bench_throughput_msps"
