@@ -20,10 +20,13 @@ proc pnr_top_repair_settings {} {
 # ----------------------------------------------------------------------------
 
 # Without -max_skew the tree builder spends skew on timing. -max_slew bounds
-# the slew at the register clock pins.
-proc pnr_top_clock_tree {root_buffer buffers max_skew max_slew} {
+# the slew at the register clock pins, and the clustering options the span
+# and count of the sinks on each leaf.
+proc pnr_top_clock_tree {root_buffer buffers max_skew max_slew leaf_diameter leaf_size} {
     clock_tree_synthesis -root_buf $root_buffer -buf_list $buffers \
-        -max_skew $max_skew -max_slew $max_slew
+        -max_skew $max_skew -max_slew $max_slew \
+        -sink_clustering_max_diameter $leaf_diameter \
+        -sink_clustering_size $leaf_size
 }
 
 # ----------------------------------------------------------------------------
