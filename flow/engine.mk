@@ -92,6 +92,15 @@ $(foreach corner,ss tt ff,$(eval $(call stage,$(ENGINE),abstract_$(corner),flow/
 
 ENGINE_VIEWS := $(ENGINE_BUILD)/abstract.lef $(foreach corner,ss tt ff,$(ENGINE_BUILD)/abstract_$(corner).lib)
 
+# The top's layout reads a copy of the slow view whose arcs carry the port
+# budgets, so that its setup repair holds the top's side of every port to
+# the budget. Sign-off and the flat check read the plain views. The test
+# ports have the shift budget, which the functional period does not bind.
+ENGINE_BUDGET_LIB := $(ENGINE_BUILD)/budget_ss.lib
+
+$(ENGINE_BUDGET_LIB): scripts/budget_view.py $(ENGINE_BUILD)/abstract_ss.lib $(ENGINE_SDC) constraints/trg_top.sdc
+	python3 $< $(ENGINE_BUILD)/abstract_ss.lib $(ENGINE_SDC) constraints/trg_top.sdc $@ --skip 'scan_.*' test_mode
+
 abstract-engine: $(ENGINE_VIEWS)
 
 # ----------------------------------------------------------------------------

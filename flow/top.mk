@@ -11,7 +11,7 @@ TOP_RTL   := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 TOP_NET   := $(TOP_BUILD)/synth/netlist.v
 TOP_PLACE := $(TOP_BUILD)/place.odb
 
-.PHONY: sram-views synth-top floorplan-top place-top cts-top groute-top route-top final-top final-sram-nets-top picture-top sram-nets-top early-top equiv-top
+.PHONY: sram-views synth-top floorplan-top place-top cts-top groute-top route-top eco-top final-top final-sram-nets-top picture-top sram-nets-top early-top equiv-top
 
 # ----------------------------------------------------------------------------
 # SRAM views
@@ -38,6 +38,7 @@ ENGINE_VIEW_LIB_ss := $(BUILD)/trg_engine/abstract_ss.lib
 ENGINE_VIEW_LIB_tt := $(BUILD)/trg_engine/abstract_tt.lib
 ENGINE_VIEW_LIB_ff := $(BUILD)/trg_engine/abstract_ff.lib
 ENGINE_VIEW_LIBS   := $(ENGINE_VIEW_LIB_ss) $(ENGINE_VIEW_LIB_tt) $(ENGINE_VIEW_LIB_ff)
+ENGINE_LAYOUT_LIB  := $(BUILD)/trg_engine/budget_ss.lib
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -56,10 +57,10 @@ synth-top: $(TOP_NET)
 # Floorplan, power grid and placement
 # ----------------------------------------------------------------------------
 
-TOP_VIEWS    := $(SRAM_LIB) $(SRAM_LEF) $(ENGINE_VIEW_LEF) $(ENGINE_VIEW_LIBS)
+TOP_VIEWS    := $(SRAM_LIB) $(SRAM_LEF) $(ENGINE_VIEW_LEF) $(ENGINE_VIEW_LIBS) $(ENGINE_LAYOUT_LIB)
 TOP_SETTINGS := flow/$(TOP)/settings.tcl flow/load.tcl $(TOP_SDC) $(TOP_VIEWS) flow/scan/swap.tcl flow/scan/stitch.tcl
 TOP_ENV      := STAGE_LEFS="$(SRAM_LEF) $(ENGINE_VIEW_LEF)" \
-                STAGE_LIBS_ss="$(SRAM_LIB) $(ENGINE_VIEW_LIB_ss)" \
+                STAGE_LIBS_ss="$(SRAM_LIB) $(ENGINE_LAYOUT_LIB)" \
                 STAGE_LIBS_tt="$(SRAM_LIB) $(ENGINE_VIEW_LIB_tt)" \
                 STAGE_LIBS_ff="$(SRAM_LIB) $(ENGINE_VIEW_LIB_ff)"
 
@@ -119,7 +120,8 @@ TOP_GDS_CELLS      := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd
 $(eval $(call stage,$(TOP),cts,flow/$(TOP)/cts.tcl,$(TOP_PLACE),$(TOP_ROUTE_SETTINGS),,$(TOP_ENV)))
 $(eval $(call stage,$(TOP),groute,flow/$(TOP)/groute.tcl,$(TOP_BUILD)/cts.odb,$(TOP_ROUTE_SETTINGS),,$(TOP_ENV)))
 $(eval $(call stage,$(TOP),route,flow/$(TOP)/route.tcl,$(TOP_BUILD)/groute.odb,$(TOP_ROUTE_SETTINGS),,$(TOP_ENV)))
-$(eval $(call stage,$(TOP),final,flow/$(TOP)/finish.tcl,$(TOP_BUILD)/route.odb,$(TOP_ROUTE_SETTINGS) $(TOP_GDS_CELLS),$(TOP_FINAL_OUTPUTS),$(TOP_ENV) TOP_GDS_CELLS="$(TOP_GDS_CELLS)"))
+$(eval $(call stage,$(TOP),eco,flow/$(TOP)/eco.tcl,$(TOP_BUILD)/route.odb,$(TOP_ROUTE_SETTINGS),,$(TOP_ENV) CORNERS="ss tt ff" ECO_SPEF_PREFIX=$(TOP_BUILD)/route))
+$(eval $(call stage,$(TOP),final,flow/$(TOP)/finish.tcl,$(TOP_BUILD)/eco.odb,$(TOP_ROUTE_SETTINGS) $(TOP_GDS_CELLS),$(TOP_FINAL_OUTPUTS),$(TOP_ENV) TOP_GDS_CELLS="$(TOP_GDS_CELLS)"))
 
 $(TOP_GDS): $(TOP_BUILD)/final.router.gds flow/trg_engine/pin_shapes.py
 	@echo "[$(TOP)] pin shapes"
@@ -133,6 +135,7 @@ $(eval $(call stage,$(TOP),final_sram_nets,flow/$(TOP)/report_sram_nets.tcl,$(TO
 cts-top: $(TOP_BUILD)/cts.odb
 groute-top: $(TOP_BUILD)/groute.odb
 route-top: $(TOP_BUILD)/route.odb
+eco-top: $(TOP_BUILD)/eco.odb
 final-top: $(TOP_FINAL) $(TOP_GDS)
 
 final-sram-nets-top: $(TOP_BUILD)/final_sram_nets.txt

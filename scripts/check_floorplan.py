@@ -47,7 +47,11 @@ ENGINE_PIN_SIDES = [
     ("evt_*", "west"),
     ("reg_*", "west"),
     ("xarm_*", "west"),
-    ("eng_*", "east"),
+    ("eng_rdata", "west"),
+    ("eng_rvalid", "west"),
+    ("eng_arm_out", "west"),
+    ("eng_armed", "west"),
+    ("eng_trigger", "east"),
 ]
 
 SIGNAL_LAYERS = {"met1", "met2", "met3", "met4"}

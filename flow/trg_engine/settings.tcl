@@ -23,20 +23,24 @@ set tap_distance   14
 # ----------------------------------------------------------------------------
 # Edge and span (um from the die's lower left corner) of each interface.
 # The west edge faces the spine, whose register port is at its north end and
-# whose arm matrix, reset and scan are at its south end. The clock pin is
-# at the middle of that edge, so that the tree inside is balanced.
+# whose arm matrix, reset and scan are at its south end, so every pin that
+# talks to them is there, read data and arm outputs included. Only the
+# trigger, for the report unit in the east strip, leaves on the east edge.
+# The clock pin is at the middle of the west edge, so that the tree inside
+# is balanced.
 
 set pin_layer_horizontal  met3
 set pin_layer_vertical    met2
 
 set pin_groups {
-    {reg_write reg_read reg_addr[*] reg_wdata[*]}   left   265 475
+    {reg_write reg_read reg_addr[*] reg_wdata[*]}   left   335 480
+    {eng_rvalid eng_rdata[*]}                       left   258 328
     {clk}                                           left   240 250
     {evt_valid evt_events[*]}                       left    70 230
-    {xarm_arm xarm_disarm rst_n}                    left    40  62
+    {xarm_arm xarm_disarm rst_n}                    left    50  64
+    {eng_arm_out eng_armed}                         left    40  46
     {scan_en test_mode scan_in[*] scan_out[*]}      left    10  36
-    {eng_rvalid eng_rdata[*]}                       right  265 475
-    {eng_trigger eng_arm_out eng_armed}             right  230 255
+    {eng_trigger}                                   right  230 255
 }
 
 # ----------------------------------------------------------------------------

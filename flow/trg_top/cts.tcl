@@ -25,8 +25,14 @@ foreach corner {ss ff} {
         error "cts: the $engine_master view at $corner states no insertion delay"
     }
 }
+# Resized by the tree builder to sdlclkp_1 and sdlclkp_2 (runs R5 and B6),
+# the engines' clock gates left the engine clock pins at 0.24 to 0.46 ns of
+# slew at tt, so they keep the drive that the RTL gives them.
+set_dont_touch [get_cells u_gate_engine*]
+
 estimate_parasitics -placement
-pnr_top_clock_tree $cts_root_buffer $cts_buffers $cts_max_skew $cts_max_slew
+pnr_top_clock_tree $cts_root_buffer $cts_buffers $cts_max_skew $cts_max_slew \
+    $cts_leaf_diameter $cts_leaf_size
 
 # ----------------------------------------------------------------------------
 # axi_clk against clk

@@ -57,7 +57,7 @@ write_db $::env(STAGE_OUTPUT).odb
 # Extracted timing
 # ----------------------------------------------------------------------------
 
-foreach corner {ss ff} {
+foreach corner {ss tt ff} {
     define_process_corner -ext_model_index 0 $corner
     extract_parasitics -ext_model_file $extraction_rules($corner)
     write_spef ${reports}_$corner.spef

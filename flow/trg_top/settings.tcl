@@ -90,17 +90,28 @@ set place_seed          1
 # Clock tree
 # ----------------------------------------------------------------------------
 
-set cts_buffers         {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+# Only the strong buffers build the tree. Run R4's tree drove 0.5 to 0.7 mm
+# of trunk wire from clkbuf_4 cells at 0.22 to 0.25 ns of slew at tt, which
+# the leaves in the bank strips passed on to the register pins.
+set cts_buffers         {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_root_buffer     sky130_fd_sc_hd__clkbuf_16
 
 # Skew that the tree may spend at the top. The partition's own skew adds to
 # it within the 0.8 ns across both levels.
 set cts_max_skew        0.15
 
-# Sign-off holds the register clock pins to 150 ps of slew at tt, about
-# 270 ps at ss. The tree aims at 0.2 ns at ss, since routed leaves across
-# the bank came out up to 158 ps at tt against the builder's stock aim.
-set cts_max_slew        0.20
+# Sign-off holds the clock pins to 150 ps of slew at tt, and the design
+# aims at 135. Routed, the slew at tt came out 0.70 to 0.75 times the
+# builder's own estimate at ss (runs R4 and C2), so the builder aims at
+# 0.17 ns for about 125 ps at tt.
+set cts_max_slew        0.17
+
+# A strip is 60 um high and holds 64 read-data registers over the width of
+# its SRAM, so a leaf cluster bounded only by count was up to 350 um long and
+# drove 780 um of wire (run R5). Clusters stay within this span, which keeps
+# a strip leaf to about ten registers and 150 um of wire.
+set cts_leaf_diameter   100.0
+set cts_leaf_size       16
 
 # axi_clk enters on the north edge and has a short tree of its own. A chain
 # of these buffers at its root delays it to the mean latency of clk, so that
@@ -141,6 +152,22 @@ set antenna_rounds      2
 # its hold slack at ff came out 40 ps above that with the minimum rules. The
 # margin covers that and leaves 50 ps.
 set routed_hold_margin  0.10
+
+# ----------------------------------------------------------------------------
+# ECO on the routed database
+# ----------------------------------------------------------------------------
+
+# Sign-off allows 150 ps of clock-pin slew at tt; the design keeps 10 % of
+# that in hand at every clock pin, clock gates and macros included.
+set eco_clock_slew      0.135
+
+# Next size up of each clock cell
+set eco_size_up {
+    sky130_fd_sc_hd__clkbuf_4   sky130_fd_sc_hd__clkbuf_8
+    sky130_fd_sc_hd__clkbuf_8   sky130_fd_sc_hd__clkbuf_16
+    sky130_fd_sc_hd__sdlclkp_1  sky130_fd_sc_hd__sdlclkp_2
+    sky130_fd_sc_hd__sdlclkp_2  sky130_fd_sc_hd__sdlclkp_4
+}
 
 # ----------------------------------------------------------------------------
 # Finish
