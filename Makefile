@@ -78,6 +78,9 @@ check-slack: $(BUILD)/trg_engine/final.odb $(BUILD)/trg_top/final.odb
 
 SIGNOFF     := signoff
 SIGNOFF_OUT := $(BUILD)/signoff
+
+# --record stores the run's figures in runs/signoff.csv
+SIGNOFF_FLAGS ?=
 CI_TOOLS    := $(SIGNOFF) $(SYNTH) $(PNR) $(SIM) $(EQUIV) verilator openroad
 
 .PHONY: ci ci-tools ci-function ci-mutants ci-flow
@@ -127,8 +130,8 @@ runs-picture: picture-top
 signoff: final-engine abstract-engine final-top
 	@status=0; \
 	$(MAKE) own-checks || status=1; \
-	$(SIGNOFF) run signoff/trg_engine.toml --out $(SIGNOFF_OUT)/trg_engine || status=1; \
-	$(SIGNOFF) run signoff/trg_top.toml --out $(SIGNOFF_OUT)/trg_top || status=1; \
+	$(SIGNOFF) run signoff/trg_engine.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/trg_engine || status=1; \
+	$(SIGNOFF) run signoff/trg_top.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/trg_top || status=1; \
 	exit $$status
 
 own-checks: final-engine abstract-engine final-top
