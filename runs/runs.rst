@@ -42,4 +42,10 @@ R5   5c779e5            trg_top     sign-off  0.683   n/a     0.113    0        
 M1   a236deb+           both        RTL       n/a     n/a     n/a      n/a       n/a  n/a       mutants_m1.rst
 M2   0e2a7d1            both        RTL       n/a     n/a     n/a      n/a       n/a  n/a       mutants_m1.rst
 B4   5c779e5+           both, flat  route     0.160   0.000   0.117    0         0    n/a       signoff_r5.rst
+C1   4dff8dd+           trg_top     route     0.076   0.000   0.123    0         0    n/a       clock_tree_c1.rst
+C2   4dff8dd+           trg_top     route     0.043   0.000   0.123    0         0    n/a       clock_tree_c1.rst
+C3   4dff8dd+           trg_top     route     0.630   0.000   0.091    0         0    n/a       clock_tree_c1.rst
+B5   7ddd771+           both, flat  route     0.160   0.000   0.458    0         0    n/a       budgets_b5.rst
+B6   7ddd771+           both, flat  route     0.160   0.000   0.541    0         0    n/a       budgets_b5.rst
+B7   7ddd771+           both, flat  route     0.160   0.000   0.560    0         0    n/a       budgets_b5.rst
 ===  =================  ==========  ========  ======  ======  =======  ========  ===  ========  ==============
