@@ -15,6 +15,7 @@ include flow/engine.mk
 include flow/top.mk
 include flow/flat.mk
 include flow/power.mk
+include flow/handoff.mk
 include tb/checks.mk
 
 .PHONY: all
@@ -100,7 +101,7 @@ ci-mutants: ci-function
 ci-flow: ci-tools sram-views
 	$(MAKE) final-engine abstract-engine final-top
 	$(MAKE) early-engine early-top equiv-engine equiv-top
-	$(MAKE) check-floorplan check-scan check-slack check-faults
+	$(MAKE) check-floorplan check-scan check-slack check-faults handoff-faults
 	$(MAKE) scan-shift xcheck checks-faults
 	$(MAKE) flat-timing flat-timing-faults
 	$(MAKE) idle-power idle-power-faults
@@ -137,23 +138,3 @@ own-checks: final-engine abstract-engine final-top
 	$(MAKE) flat-timing || status=1; \
 	$(MAKE) idle-power || status=1; \
 	exit $$status
-
-# ----------------------------------------------------------------------------
-# Hand-off views
-# ----------------------------------------------------------------------------
-# What chip integration takes: the top's GDS, netlist, parasitics and
-# constraints, the partition's abstract, timing views and GDS, and the pin
-# order of both levels.
-
-HANDOFF := $(BUILD)/handoff
-
-.PHONY: handoff
-handoff: final-engine abstract-engine final-top
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/trg_top $(HANDOFF)/trg_engine
-	cp $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.v $(TOP_BUILD)/final.def $(HANDOFF)/trg_top/
-	cp $(TOP_BUILD)/final_*.spef constraints/trg_top.sdc $(HANDOFF)/trg_top/
-	cp $(ENGINE_BUILD)/final.gds $(ENGINE_BUILD)/final.v $(ENGINE_BUILD)/final_*.spef $(HANDOFF)/trg_engine/
-	cp $(ENGINE_BUILD)/abstract.lef $(ENGINE_BUILD)/abstract_*.lib constraints/trg_engine.sdc $(HANDOFF)/trg_engine/
-	python3 scripts/pin_order.py $(TOP_BUILD)/final.def > $(HANDOFF)/trg_top/pin_order.txt
-	python3 scripts/pin_order.py $(ENGINE_BUILD)/final.def > $(HANDOFF)/trg_engine/pin_order.txt
-	@ls -R $(HANDOFF)

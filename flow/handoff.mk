@@ -1,0 +1,143 @@
+# ============================================================================
+# handoff.mk: views of both levels for chip integration
+# ============================================================================
+
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES   := func scan
+
+.PHONY: handoff handoff-faults budgets abstract-top pg-netlist mode-sdc pin-order
+
+# ----------------------------------------------------------------------------
+# Top abstract
+# ----------------------------------------------------------------------------
+# Written as the engine's are: one session for each corner, with that
+# corner's routed parasitics, from the constraints without their driving
+# cells.
+
+TOP_ABSTRACT_SDC    := $(TOP_BUILD)/abstract.sdc
+TOP_ABSTRACT_INPUTS := flow/load.tcl $(TOP_ABSTRACT_SDC) $(TOP_VIEWS)
+
+$(TOP_ABSTRACT_SDC): $(TOP_SDC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(eval $(call stage,$(TOP),abstract,flow/$(TOP)/abstract_lef.tcl,$(TOP_FINAL),$(TOP_ABSTRACT_INPUTS),$(TOP_BUILD)/abstract.lef,$(TOP_ENV) CORNERS=ss STAGE_SDC=$(TOP_ABSTRACT_SDC)))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call stage,$(TOP),abstract_$(corner),flow/$(TOP)/abstract_lib.tcl,$(TOP_FINAL),$(TOP_ABSTRACT_INPUTS) $(TOP_BUILD)/final_$(corner).spef,$(TOP_BUILD)/abstract_$(corner).lib,$(TOP_ENV) CORNERS=$(corner) STAGE_SDC=$(TOP_ABSTRACT_SDC) STAGE_SPEF=$(TOP_BUILD)/final_$(corner).spef)))
+
+abstract-top: $(TOP_BUILD)/abstract.lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP_BUILD)/abstract_$(corner).lib)
+
+# ----------------------------------------------------------------------------
+# Netlists with supply pins
+# ----------------------------------------------------------------------------
+
+$(foreach level,$(ENGINE) $(TOP),$(eval $(call stage,$(level),final_pg,flow/handoff/pg_netlist.tcl,$(BUILD)/$(level)/final.odb,flow/$(level)/settings.tcl,$(BUILD)/$(level)/final_pg.v)))
+
+pg-netlist: $(ENGINE_BUILD)/final_pg.v $(TOP_BUILD)/final_pg.v
+
+# ----------------------------------------------------------------------------
+# Constraints by mode
+# ----------------------------------------------------------------------------
+# Each level's constraints are read in one sign-off mode on the routed
+# design, with the parasitics of every corner, and written out resolved:
+# the mode's values alone, and port delays that name the register their
+# clock counts from.
+
+ENGINE_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(ENGINE_BUILD)/final_$(corner).spef)
+TOP_SPEFS    := $(foreach corner,$(HANDOFF_CORNERS),$(TOP_BUILD)/final_$(corner).spef)
+
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call stage,$(ENGINE),sdc_$(mode),flow/handoff/mode_sdc.tcl,$(ENGINE_FINAL),flow/load.tcl $(ENGINE_SDC) $(ENGINE_SPEFS),$(ENGINE_BUILD)/sdc_$(mode).sdc,SIGNOFF_MODE=$(mode) CORNERS="$(HANDOFF_CORNERS)" STAGE_SPEFS="$(ENGINE_SPEFS)")))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call stage,$(TOP),sdc_$(mode),flow/handoff/mode_sdc.tcl,$(TOP_FINAL),flow/load.tcl $(TOP_SDC) $(TOP_VIEWS) $(TOP_SPEFS),$(TOP_BUILD)/sdc_$(mode).sdc,$(TOP_ENV) SIGNOFF_MODE=$(mode) CORNERS="$(HANDOFF_CORNERS)" STAGE_SPEFS="$(TOP_SPEFS)")))
+
+mode-sdc: $(foreach level,$(ENGINE) $(TOP),$(foreach mode,$(HANDOFF_MODES),$(BUILD)/$(level)/sdc_$(mode).sdc))
+
+# ----------------------------------------------------------------------------
+# Pin order
+# ----------------------------------------------------------------------------
+
+define pin_order
+$(BUILD)/$(1)/pin_order.txt: $(BUILD)/$(1)/final.def scripts/pin_order.py scripts/defread.py
+	python3 scripts/pin_order.py $$< > $$@.new && mv $$@.new $$@
+endef
+
+$(foreach level,$(ENGINE) $(TOP),$(eval $(call pin_order,$(level))))
+
+pin-order: $(ENGINE_BUILD)/pin_order.txt $(TOP_BUILD)/pin_order.txt
+
+# ----------------------------------------------------------------------------
+# Partition budgets
+# ----------------------------------------------------------------------------
+# The table is committed. The hand-off writes it again from the constraints
+# and stops when the committed copy is out of date.
+
+BUDGETS     := constraints/partition_budgets.txt
+BUDGETS_CMD := python3 scripts/budgets.py --engine $(ENGINE_SDC) --top-budgets constraints/$(TOP)_budgets.sdc
+
+budgets:
+	$(BUDGETS_CMD) > $(BUDGETS).new && mv $(BUDGETS).new $(BUDGETS)
+
+$(HANDOFF)/partition_budgets.txt: scripts/budgets.py $(ENGINE_SDC) $(wildcard constraints/$(TOP)_budgets.sdc) $(BUDGETS)
+	@mkdir -p $(@D)
+	$(BUDGETS_CMD) > $@.new
+	@cmp -s $@.new $(BUDGETS) || { diff $(BUDGETS) $@.new; rm -f $@.new; \
+		echo "$(BUDGETS) is out of date: run make budgets"; exit 1; }
+	mv $@.new $@
+
+# ----------------------------------------------------------------------------
+# Hand-off folder
+# ----------------------------------------------------------------------------
+# $(call handoff_view,SOURCE,NAME) copies a view to build/handoff/NAME.
+
+HANDOFF_VIEWS := partition_budgets.txt
+
+define handoff_view
+$(HANDOFF)/$(2): $(1)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+HANDOFF_VIEWS += $(2)
+endef
+
+# trg_top
+$(eval $(call handoff_view,$(TOP_GDS),$(TOP)/$(TOP).gds))
+$(eval $(call handoff_view,$(TOP_BUILD)/final.v,$(TOP)/$(TOP).v))
+$(eval $(call handoff_view,$(TOP_BUILD)/final_pg.v,$(TOP)/$(TOP).pg.v))
+$(eval $(call handoff_view,$(TOP_BUILD)/final.def,$(TOP)/$(TOP).def))
+$(eval $(call handoff_view,$(TOP_BUILD)/abstract.lef,$(TOP)/$(TOP).lef))
+$(eval $(call handoff_view,$(TOP_BUILD)/pin_order.txt,$(TOP)/$(TOP)_pins.txt))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(TOP_BUILD)/final_$(corner).spef,$(TOP)/$(TOP)_$(corner).spef)))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(TOP_BUILD)/abstract_$(corner).lib,$(TOP)/$(TOP)_$(corner).lib)))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_view,$(TOP_BUILD)/sdc_$(mode).sdc,$(TOP)/$(TOP)_$(mode).sdc)))
+
+# trg_engine
+$(eval $(call handoff_view,$(ENGINE_GDS),$(ENGINE)/$(ENGINE).gds))
+$(eval $(call handoff_view,$(ENGINE_BUILD)/final.v,$(ENGINE)/$(ENGINE).v))
+$(eval $(call handoff_view,$(ENGINE_BUILD)/final_pg.v,$(ENGINE)/$(ENGINE).pg.v))
+$(eval $(call handoff_view,$(ENGINE_BUILD)/abstract.lef,$(ENGINE)/$(ENGINE).lef))
+$(eval $(call handoff_view,$(ENGINE_BUILD)/pin_order.txt,$(ENGINE)/$(ENGINE)_pins.txt))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(ENGINE_BUILD)/final_$(corner).spef,$(ENGINE)/$(ENGINE)_$(corner).spef)))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(ENGINE_BUILD)/abstract_$(corner).lib,$(ENGINE)/$(ENGINE)_$(corner).lib)))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_view,$(ENGINE_BUILD)/sdc_$(mode).sdc,$(ENGINE)/$(ENGINE)_$(mode).sdc)))
+
+handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
+	python3 scripts/check_handoff.py $(HANDOFF) $(HANDOFF_VIEWS)
+	cd $(HANDOFF) && sha256sum $(HANDOFF_VIEWS) > SHA256SUMS
+
+# ----------------------------------------------------------------------------
+# Damaged hand-off
+# ----------------------------------------------------------------------------
+# The case holds a small stand-in for every view, less the top's typical
+# parasitics, and with the engine's fast timing view empty. The check must
+# fail on exactly those two.
+
+HANDOFF_CASE := tests/cases/handoff_missing
+
+handoff-faults:
+	@mkdir -p $(BUILD)/faults
+	@if python3 scripts/check_handoff.py $(HANDOFF_CASE) $(HANDOFF_VIEWS) > $(BUILD)/faults/handoff.log 2>&1; then \
+		echo "check_handoff.py passed a damaged hand-off"; exit 1; fi
+	@cat $(BUILD)/faults/handoff.log
+	@grep -q "FAIL $(TOP)/$(TOP)_tt.spef: missing" $(BUILD)/faults/handoff.log
+	@grep -q "FAIL $(ENGINE)/$(ENGINE)_ff.lib: empty" $(BUILD)/faults/handoff.log
+	@test "$$(grep -c '^handoff: FAIL [^,]*: ' $(BUILD)/faults/handoff.log)" -eq 2 \
+		|| { echo "check_handoff.py found other faults than the two in $(HANDOFF_CASE)"; exit 1; }
