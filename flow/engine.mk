@@ -101,7 +101,7 @@ ENGINE_BUDGET_LIB := $(ENGINE_BUILD)/budget_ss.lib
 $(ENGINE_BUDGET_LIB): scripts/budget_view.py $(ENGINE_BUILD)/abstract_ss.lib $(ENGINE_SDC) constraints/trg_top.sdc
 	python3 $< $(ENGINE_BUILD)/abstract_ss.lib $(ENGINE_SDC) constraints/trg_top.sdc $@ --skip 'scan_.*' test_mode
 
-abstract-engine: $(ENGINE_VIEWS)
+abstract-engine: $(ENGINE_VIEWS) $(ENGINE_BUDGET_LIB)
 
 # ----------------------------------------------------------------------------
 # Checks

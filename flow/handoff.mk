@@ -71,12 +71,12 @@ pin-order: $(ENGINE_BUILD)/pin_order.txt $(TOP_BUILD)/pin_order.txt
 # and stops when the committed copy is out of date.
 
 BUDGETS     := constraints/partition_budgets.txt
-BUDGETS_CMD := python3 scripts/budgets.py --engine $(ENGINE_SDC) --top-budgets constraints/$(TOP)_budgets.sdc
+BUDGETS_CMD := python3 scripts/budgets.py --engine $(ENGINE_SDC)
 
 budgets:
 	$(BUDGETS_CMD) > $(BUDGETS).new && mv $(BUDGETS).new $(BUDGETS)
 
-$(HANDOFF)/partition_budgets.txt: scripts/budgets.py $(ENGINE_SDC) $(wildcard constraints/$(TOP)_budgets.sdc) $(BUDGETS)
+$(HANDOFF)/partition_budgets.txt: scripts/budgets.py $(ENGINE_SDC) $(BUDGETS)
 	@mkdir -p $(@D)
 	$(BUDGETS_CMD) > $@.new
 	@cmp -s $@.new $(BUDGETS) || { diff $(BUDGETS) $@.new; rm -f $@.new; \
@@ -118,6 +118,7 @@ $(eval $(call handoff_view,$(ENGINE_BUILD)/pin_order.txt,$(ENGINE)/$(ENGINE)_pin
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(ENGINE_BUILD)/final_$(corner).spef,$(ENGINE)/$(ENGINE)_$(corner).spef)))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(ENGINE_BUILD)/abstract_$(corner).lib,$(ENGINE)/$(ENGINE)_$(corner).lib)))
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_view,$(ENGINE_BUILD)/sdc_$(mode).sdc,$(ENGINE)/$(ENGINE)_$(mode).sdc)))
+$(eval $(call handoff_view,$(ENGINE_BUDGET_LIB),$(ENGINE)/$(ENGINE)_ss_budget.lib))
 
 handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
 	python3 scripts/check_handoff.py $(HANDOFF) $(HANDOFF_VIEWS)
