@@ -36,7 +36,9 @@ AXI, synchronizers                                   fail
 
 ``trg_regs`` drives the register words behind their RTL clock gates. The
 top's configuration keeps it out of the mutants with that reason, and its
-logic is still exercised by every run. With it kept, the top caught 25 of
+logic is still exercised by every run. Runs M3 to M5 (``mutants_m3.rst``) later
+found the cause, which is not a race but Verilator's reading of one
+part-select in the flattened netlist. With it kept, the top caught 25 of
 30 mutants in the "all" draw (bar 26) and 20 of 20 in control; the engine's
 own configuration caught 26 of 30 and 19 of 20.
 

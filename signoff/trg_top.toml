@@ -77,7 +77,7 @@ reason = "test_mode bypasses the reset synchronizers, so the raw resets reach th
 
 [[mutants.keep]]
 module = "trg_regs"
-reason = "flattened with the rest of the top, this module's register words race their RTL clock gates in Verilator: with no mutant on, engines 1 to 3 never arm, while the simulator passes the same flattened netlist and the RTL bench passes in both; its logic is still exercised by every run"
+reason = "the flattened netlist that the mutants are built from writes the ARM_SOURCE byte-lane write (rtl/trg_regs.v line 186) as an indexed part-select with a negative base, which Verilator reads as base 0. With no mutant on, bytes 1 to 3 are then written as zero and engines 1 to 3 never arm. The simulator reads the same netlist correctly and the RTL bench passes in both, and the module's logic is still exercised by every run (runs/mutants_m3.rst)"
 
 # ----------------------------------------------------------------------------
 # Structure
