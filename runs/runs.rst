@@ -48,4 +48,7 @@ C3   4dff8dd+           trg_top     route     0.630   0.000   0.091    0        
 B5   7ddd771+           both, flat  route     0.160   0.000   0.458    0         0    n/a       budgets_b5.rst
 B6   7ddd771+           both, flat  route     0.160   0.000   0.541    0         0    n/a       budgets_b5.rst
 B7   7ddd771+           both, flat  route     0.160   0.000   0.560    0         0    n/a       budgets_b5.rst
+M3   4dff8dd            trg_top     RTL       n/a     n/a     n/a      n/a       n/a  n/a       mutants_m3.rst
+M4   4dff8dd+           trg_top     RTL       n/a     n/a     n/a      n/a       n/a  n/a       mutants_m3.rst
+M5   4dff8dd+           trg_top     RTL       n/a     n/a     n/a      n/a       n/a  n/a       mutants_m3.rst
 ===  =================  ==========  ========  ======  ======  =======  ========  ===  ========  ==============
