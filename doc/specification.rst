@@ -356,9 +356,10 @@ The four engines are stacked in one column, all in orientation R0, with a
 40 um channel between neighbours. The column height is
 4 x 490 + 3 x 40 = 2080 um, which leaves 24 um of the 2104 um core height.
 Each engine outline is 750 x 490 um = 0.3675 mm2, so the estimated
-0.196 mm2 of cells fills it to 53%. Event, register and arm-request pins
-are on the west edge of each engine, facing the spine, and the engine
-outputs on its east edge, facing the east strip.
+0.196 mm2 of cells fills it to 53%. Every pin that talks to the spine is on
+the west edge of each engine: events, the register port and its read data,
+arm requests and arm outputs, reset, clock and scan. Only the trigger
+output is on the east edge, facing the report unit in the east strip.
 
 7.5 Layers
 ----------
@@ -437,6 +438,24 @@ output delay is also 5.5 ns. The partition's side then has
 which holds easily because every port is registered next to its pin. The
 budgets must be met at the farthest of the four positions, and flat timing
 checks them at every position.
+
+The top's layout times each engine through its timing view, whose arcs
+state only the pin registers' own setup and clock-to-output. For the slow
+corner the layout reads a copy of the view in which every budgeted arc is
+raised to what leaves the top exactly its 5.5 ns, counted from the
+engine's insertion delay I (about 1.4 ns at ss):
+
+* input setup = 9.259 - 0.3 - 5.5 - I,
+* output clock-to-output = (I + 9.259 - 0.3 - 5.5) / 1.05, the late derate
+  being applied again by the top.
+
+The top's ordinary setup repair then holds its side of every port to the
+budget. Sign-off and flat timing read the plain views. The scan ports keep
+their 30 ns shift budget, which the functional period does not bind, and
+are left out of the copy. The split of the period between the levels is
+not re-derived from flight times: with the read-data and arm pins on the
+west edge, the top's side measured flat stays under 4.3 ns at every
+position.
 
 9.2 Top-level port budgets
 --------------------------
