@@ -183,7 +183,12 @@ module trg_regs (
             time_high <= 16'd0;
         end else begin
             if (source_write) begin
-                source[8*global_word[1:0] +: 8] <= data[7:0];
+                case (global_word[1:0])
+                    2'd0: source[7:0]   <= data[7:0];
+                    2'd1: source[15:8]  <= data[7:0];
+                    2'd2: source[23:16] <= data[7:0];
+                    2'd3: source[31:24] <= data[7:0];
+                endcase
             end
             if (time_read) begin
                 time_high <= timestamp[47:32];

@@ -137,3 +137,11 @@ The Verilator behaviour was seen in version 5.046 only. The proposed
 change was not taken through synthesis, layout, netlist equivalence or
 gate-level simulation, and the engine level was not rerun because none of
 its files changed.
+
+6 Decision
+==========
+
+The change of section 3.2 was taken into the RTL after the freeze, with
+the failing runs of M4 as its reason (``rtl_freeze.rst``), and the keep of
+``trg_regs`` left ``signoff/trg_top.toml``. The whole flow, the equivalence
+of the routed netlist and the sign-off run on it are those of run R7.

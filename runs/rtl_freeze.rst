@@ -18,6 +18,25 @@ runs before the freeze called for no RTL change: the first whole sign-off
 fault in it. Later RTL changes need a reason from a report, a review
 finding or a failing test, recorded here.
 
+1.1 Changes after the freeze
+----------------------------
+
+The changes are listed below with their reasons.
+
+========  ==================================  ==========================================
+Module    Change                              Reason
+========  ==================================  ==========================================
+trg_regs  The ``ARM_SOURCE`` byte-lane write  Failing test: with ``trg_regs`` in the
+          takes a constant lane in each arm   mutation draw, 11 of the 12 runs failed
+          of a case on the word address, in   with no mutant on, because the flattened
+          place of a part-select with a       netlist's negative part-select base is
+          variable base.                      read as 0 by Verilator (runs M3 to M5,
+                                              ``mutants_m3.rst``). The change is proved
+                                              equal to the frozen module, and the
+                                              routed netlist again by the equivalence
+                                              check (run R7).
+========  ==================================  ==========================================
+
 2 Measured area and outline
 ===========================
 

@@ -75,10 +75,6 @@ reason = "test_mode bypasses the reset synchronizers, so the raw resets reach th
 # Mutants
 # ----------------------------------------------------------------------------
 
-[[mutants.keep]]
-module = "trg_regs"
-reason = "the flattened netlist that the mutants are built from writes the ARM_SOURCE byte-lane write (rtl/trg_regs.v line 186) as an indexed part-select with a negative base, which Verilator reads as base 0. With no mutant on, bytes 1 to 3 are then written as zero and engines 1 to 3 never arm. The simulator reads the same netlist correctly and the RTL bench passes in both, and the module's logic is still exercised by every run (runs/mutants_m3.rst)"
-
 # ----------------------------------------------------------------------------
 # Structure
 # ----------------------------------------------------------------------------
