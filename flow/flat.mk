@@ -71,7 +71,7 @@ report=$(1)/report.txt; failed=0; \
 } > $$report; \
 for session in $(2); do \
 	awk '$$1 == "row" && NF == 10 { printf "%-6s %-6s %10.3f %10.3f %10.3f %10.3f %10.3f %10.3f  %s\n", $$2, $$3, $$4, $$5, $$6, $$7, $$8, $$9, $$10; rows++; next } \
-	     $$1 == "fail" { next } { exit 2 } END { if (rows != 1) exit 2 }' $(1)/$$session/result.txt >> $$report \
+	     $$1 == "group" && NF == 13 { next } $$1 == "fail" { next } { exit 2 } END { if (rows != 1) exit 2 }' $(1)/$$session/result.txt >> $$report \
 		|| { echo "flat timing: $(1)/$$session/result.txt not understood"; exit 2; }; \
 done; \
 { echo ""; echo "Failed checks"; } >> $$report; \
@@ -94,11 +94,18 @@ endef
 # Flat timing
 # ----------------------------------------------------------------------------
 # A failure passes as open while signoff/pending lists flat_timing. A row
-# that no longer covers a failure fails as stale.
+# that no longer covers a failure fails as stale. The budget table takes the
+# late figure at ss and the early one at ff.
+
+FLAT_TABLE := $(FLAT_DIR)/budgets.rst
 
 flat-timing: $(FLAT_RESULTS)
 	@listed=0; grep -qE '^flat_timing([[:space:]]|$$)' $(FLAT_PENDING) 2> /dev/null && listed=1; \
 	( $(call flat_report,$(FLAT_DIR),$(FLAT_SESSIONS)) ); status=$$?; \
+	if python3 scripts/budget_table.py $(FLAT_DIR) > $(FLAT_TABLE); then \
+		echo ""; echo "Port budgets by interface group, late at ss / early at ff (ns), $(FLAT_TABLE)"; \
+		echo ""; cat $(FLAT_TABLE); echo ""; \
+	else status=2; fi; \
 	if [ $$status -eq 0 ] && [ $$listed -eq 0 ]; then verdict=PASS; \
 	elif [ $$status -eq 0 ]; then verdict="FAIL, $(FLAT_PENDING) lists flat_timing, which passes"; \
 	elif [ $$status -eq 1 ] && [ $$listed -eq 1 ]; then verdict="OPEN, listed in $(FLAT_PENDING)"; \
@@ -110,13 +117,23 @@ flat-timing: $(FLAT_RESULTS)
 # Damaged inputs
 # ----------------------------------------------------------------------------
 # Flat timing must fail on a core clock cut to 7 ns, and on a root clock
-# buffer of one engine given a delay of 1.5 ns.
+# buffer of one engine given a delay of 1.5 ns. The budget table must fail
+# on a session result that lacks the reset group of one engine.
 
 FLAT_FAULTS      := $(FLAT_DIR)/faults
 FLAT_LATE_ENGINE := u_engine2
+FLAT_TABLE_CASE  := tests/cases/flat_func_ss_no_reset.txt
 
-flat-timing-faults: $(FLAT_DIR)/flat.stamp
+flat-timing-faults: $(FLAT_DIR)/flat.stamp $(FLAT_RESULTS)
 	@mkdir -p $(FLAT_FAULTS)
+	@rm -rf $(FLAT_FAULTS)/table; \
+	for session in $(FLAT_SESSIONS); do \
+		mkdir -p $(FLAT_FAULTS)/table/$$session && cp $(FLAT_DIR)/$$session/result.txt $(FLAT_FAULTS)/table/$$session/; \
+	done
+	cp $(FLAT_TABLE_CASE) $(FLAT_FAULTS)/table/func_ss/result.txt
+	@if python3 scripts/budget_table.py $(FLAT_FAULTS)/table > $(FLAT_FAULTS)/table.log 2>&1; then \
+		echo "budget_table.py passed a result without a reset group"; exit 1; fi
+	@grep -F 'no reset line for u_engine2' $(FLAT_FAULTS)/table.log
 	sed -E 's/^set period 9\.259$$/set period 7.0/' $(TOP_SDC) > $(FLAT_FAULTS)/period.sdc
 	@! cmp -s $(TOP_SDC) $(FLAT_FAULTS)/period.sdc || { echo "no period line to cut in $(TOP_SDC)"; exit 1; }
 	@$(call flat_session,func,ss,$(FLAT_FAULTS)/period.sdc,$(FLAT_FAULTS)/period/func_ss)

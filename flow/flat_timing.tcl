@@ -264,9 +264,9 @@ proc engine_latency {engine} {
 }
 
 # The paths through some pins, one for each endpoint, read from the timing
-# report: group, points (pin and arrival), arrival, required, uncertainty
-# and slack. The report is read because path objects past the first
-# thousand or so of a session lose their points in the router.
+# report: start and end points, group, points (pin and arrival), arrival,
+# required, uncertainty and slack. The report is read because path objects
+# past the first thousand or so of a session lose their points in the router.
 proc boundary_paths {pins side} {
     with_output_to_variable text {
         report_checks -through $pins -path_delay $side -group_path_count 100000 \
@@ -275,9 +275,14 @@ proc boundary_paths {pins side} {
     set paths {}
     foreach block [lrange [split [string map [list "Startpoint:" \x01] $text] \x01] 1 end] {
         set path [dict create points {}]
+        if {[regexp {^\s*(\S+)} $block -> start]} {
+            dict set path start $start
+        }
         set part data
         foreach line [split $block \n] {
-            if {[regexp {^Path Group: (.+)$} $line -> group]} {
+            if {[regexp {^Endpoint: (\S+)} $line -> end]} {
+                dict set path end $end
+            } elseif {[regexp {^Path Group: (.+)$} $line -> group]} {
                 dict set path group $group
             } elseif {$part eq "data" && [regexp {^\s+(-?[0-9.]+)\s+data arrival time} $line -> time]} {
                 dict set path arrival $time
@@ -293,7 +298,7 @@ proc boundary_paths {pins side} {
                 dict set path slack $slack
             }
         }
-        foreach key {group arrival required slack} {
+        foreach key {start end group arrival required slack} {
             if {![dict exists $path $key]} {
                 error "flat: a path through [get_full_name [lindex $pins 0]] and others has no $key in its report"
             }
@@ -326,24 +331,27 @@ proc port_delay {path engine direction side} {
     expr {$clock + [dict get $path uncertainty] - $needed}
 }
 
-# Worst slack and the extreme port delay over every endpoint behind the pins
+# Slack, port delay, start and end point of every path through the pins.
+# A path under a path delay exception has no port delay.
 proc boundary_figures {pins engine direction side} {
-    set paths [boundary_paths $pins $side]
-    if {![llength $paths]} {
-        error "flat: no $side path through the $direction pins of $engine"
-    }
-    set slacks {}
-    set delays {}
-    foreach path $paths {
-        lappend slacks [dict get $path slack]
+    set figures {}
+    foreach path [boundary_paths $pins $side] {
+        set delay ""
         if {[dict get $path group] ne "path delay"} {
-            lappend delays [port_delay $path $engine $direction $side]
+            set delay [port_delay $path $engine $direction $side]
         }
+        lappend figures [list [dict get $path slack] $delay [dict get $path start] [dict get $path end]]
     }
-    if {![llength $delays]} {
-        error "flat: no clocked $side path through the $direction pins of $engine"
+    return $figures
+}
+
+# The figure with the latest (max) or earliest (min) port delay, or none
+proc extreme {figures side} {
+    set clocked [lsearch -all -inline -not -exact -index 1 $figures ""]
+    if {![llength $clocked]} {
+        return {}
     }
-    list [tcl::mathfunc::min {*}$slacks] [tcl::mathfunc::$side {*}$delays] [llength $paths]
+    lindex [lsort -real -index 1 [expr {$side eq "max" ? "-decreasing" : "-increasing"}] $clocked] 0
 }
 
 puts $section "Engine boundaries: worst slack of the paths through each engine's pins, and the"
@@ -356,18 +364,131 @@ foreach engine $engines {
     set inputs  [lsearch -all -inline -not -exact $inputs [get_pins $name/clk]]
     set outputs [get_pins -filter "direction == output" $name/*]
     foreach direction {in out} pins [list $inputs $outputs] {
-        lassign [boundary_figures $pins $name $direction max] setup late count
-        lassign [boundary_figures $pins $name $direction min] hold early
+        set late_paths  [boundary_figures $pins $name $direction max]
+        set early_paths [boundary_figures $pins $name $direction min]
+        foreach side {max min} figures [list $late_paths $early_paths] {
+            if {![llength [extreme $figures $side]]} {
+                error "flat: no clocked $side path through the $direction pins of $name"
+            }
+        }
+        set setup [tcl::mathfunc::min {*}[lmap figure $late_paths { lindex $figure 0 }]]
+        set hold  [tcl::mathfunc::min {*}[lmap figure $early_paths { lindex $figure 0 }]]
+        set late  [lindex [extreme $late_paths max] 1]
+        set early [lindex [extreme $early_paths min] 1]
         set slack_result [judge [expr {$setup >= 0 && $hold >= 0}] \
             [format "%s %s slack: setup %.3f, hold %.3f ns" $name $direction $setup $hold]]
         set budget_result [judge [expr {$late <= $budget && $early >= 0}] \
             [format "%s %s port delay: late %.3f (at most %.3f), early %.3f ns (at least 0)" \
                 $name $direction $late $budget $early]]
         puts $section [format "%-10s %-4s %6d %9.3f %9.3f %9.3f %9.3f  %-6s %s" \
-            $name $direction $count $setup $hold $late $early $slack_result $budget_result]
+            $name $direction [llength $late_paths] $setup $hold $late $early $slack_result $budget_result]
         foreach side {max min} {
             report_checks -through $pins -path_delay $side -digits 3 >> $output/paths.rpt
         }
+    }
+}
+puts $section ""
+
+# ----------------------------------------------------------------------------
+# Interface groups
+# ----------------------------------------------------------------------------
+# The same budget, port delay by port delay, for each group of the engine's
+# ports. The groups must name exactly the ports that the engine's budgets
+# name, and hold every engine pin but the clock once.
+
+set interface_groups {
+    events       {evt_valid evt_events[*]}
+    register_bus {reg_write reg_read reg_addr[*] reg_wdata[*]}
+    reset        {rst_n}
+    arm_in       {xarm_arm xarm_disarm}
+    read_data    {eng_rdata[*] eng_rvalid}
+    arm_out      {eng_arm_out eng_armed}
+    trigger      {eng_trigger}
+    test         {scan_en test_mode scan_in[*] scan_out[*]}
+}
+
+set budget_start [string first "# Port budgets" $budget_text]
+if {$budget_start < 0} {
+    error "flat: no port budget section in constraints/$engine_master.sdc"
+}
+set budget_ports {}
+foreach {-> braced single} [regexp -all -inline {get_ports\s+(?:\{([^\}]*)\}|([^\s\]]+))} [string range $budget_text $budget_start end]] {
+    lappend budget_ports {*}$braced {*}$single
+}
+set grouped [concat {*}[dict values $interface_groups]]
+if {[llength $grouped] != [llength [lsort -unique $grouped]] || [lsort $grouped] ne [lsort -unique $budget_ports]} {
+    error "flat: the interface groups name [lsort $grouped], the engine's budgets [lsort -unique $budget_ports]"
+}
+
+set group_lines {}
+puts $section "Interface groups: the top's side of each group's ports, latest and earliest, with the"
+puts $section [format "start and end point of its path (budget at most %.3f ns late, at least 0 early)" $budget]
+puts $section [format "%-10s %-13s %5s %9s %9s  %s" "Engine" "Group" "pins" "late ns" "early ns" "Budget"]
+foreach engine $engines {
+    set name [get_full_name $engine]
+    set others [lsearch -all -inline -not -exact [get_pins $name/*] [get_pins $name/clk]]
+    set held {}
+    dict for {group patterns} $interface_groups {
+        set pins {}
+        foreach pattern $patterns {
+            set matched [get_pins -quiet $name/$pattern]
+            if {![llength $matched]} {
+                error "flat: no pin $name/$pattern"
+            }
+            lappend pins {*}$matched
+        }
+        lappend held {*}[lmap pin $pins { get_full_name $pin }]
+
+        set figures {max {} min {}}
+        foreach direction {in out} {
+            set wanted [expr {$direction eq "in" ? "input" : "output"}]
+            set side_pins {}
+            foreach pin $pins {
+                if {[get_property $pin direction] eq $wanted} {
+                    lappend side_pins $pin
+                }
+            }
+            if {![llength $side_pins]} continue
+            foreach side {max min} {
+                dict lappend figures $side {*}[boundary_figures $side_pins $name $direction $side]
+            }
+        }
+        set late  [extreme [dict get $figures max] max]
+        set early [extreme [dict get $figures min] min]
+        if {![llength [dict get $figures max]]} {
+            error "flat: no path through the $group pins of $name"
+        }
+
+        # A group that only the raw reset reaches, under its path delay
+        # exception and without a hold check, has no clock to count a port
+        # delay from. Its slack is judged with the rest.
+        if {![llength $late] && ![llength $early]} {
+            lassign [lindex [lsort -real -index 0 [dict get $figures max]] 0] slack - late_start late_end
+            puts $section [format "%-10s %-13s %5d %9s %9s  %s" $name $group [llength $pins] - - unclocked]
+            puts $section [format "             path delay exception, slack %.3f ns  %s -> %s" $slack $late_start $late_end]
+            lappend group_lines [list group $mode $corner $name $group [format %.3f $budget] \
+                - - $late_start $late_end - - unclocked]
+            continue
+        }
+        foreach side {late early} {
+            if {![llength [set $side]]} {
+                error "flat: no clocked $side path through the $group pins of $name"
+            }
+        }
+
+        lassign $late  - late_delay  late_start  late_end
+        lassign $early - early_delay early_start early_end
+        set result [judge [expr {$late_delay <= $budget && $early_delay >= 0}] \
+            [format "%s %s port delay: late %.3f (at most %.3f), early %.3f ns (at least 0)" \
+                $name $group $late_delay $budget $early_delay]]
+        puts $section [format "%-10s %-13s %5d %9.3f %9.3f  %s" $name $group [llength $pins] $late_delay $early_delay $result]
+        puts $section "             late   $late_start -> $late_end"
+        puts $section "             early  $early_start -> $early_end"
+        lappend group_lines [list group $mode $corner $name $group [format %.3f $budget] \
+            [format %.3f $late_delay] [format %.3f $early_delay] $late_start $late_end $early_start $early_end $result]
+    }
+    if {[lsort $held] ne [lsort [lmap pin $others { get_full_name $pin }]]} {
+        error "flat: the interface groups do not hold each pin of $name but the clock once"
     }
 }
 puts $section ""
@@ -383,6 +504,9 @@ set verdict [expr {[llength $failures] ? "FAIL" : "pass"}]
 set summary [open $output/result.txt.new w]
 puts $summary [format "row %s %s %.3f %.3f %.3f %.3f %.3f %.3f %s" $mode $corner \
     $setup_wns $setup_tns $hold_wns $hold_tns $insertion $skew $verdict]
+foreach line $group_lines {
+    puts $summary [join $line " "]
+}
 foreach failure $failures {
     puts $summary "fail $mode $corner $failure"
 }
