@@ -160,16 +160,27 @@ report_checks -path_delay min -group_path_count 3 -digits 3 >> $output/paths.rpt
 # ----------------------------------------------------------------------------
 # Clock arrival at every sink
 # ----------------------------------------------------------------------------
-# A sink's arrival is the rising edge, midway between its early and late
-# arrival. Clock gates and lockup latches are no sinks of the tree.
+# A sink's arrival is that of its active edge, midway between its early and
+# late arrival and counted from that edge of the clock. The sinks are every
+# register of both levels and both clock pins of every SRAM. The lockup
+# latch counts at the edge that opens it, as the sign-off command counts it.
+# An SRAM launches its read data on the falling edge but captures on the
+# rising one, which the tree balances, so it counts at the rising edge.
+# Clock gates are no sinks of the tree.
 
-proc clock_arrival {pin clock} {
+proc clock_arrival {pin clock edge} {
     with_output_to_variable text { report_arrival -digits 5 $pin }
-    set head [string map {( \\( ) \\) ^ \\^} "($clock ^) r "]
-    if {![regexp "${head}(\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-        error "flat: no arrival of $clock at [get_full_name $pin]"
+    if {$edge eq "rise"} {
+        set head [string map {( \\( ) \\) ^ \\^} "($clock ^) r "]
+    } else {
+        set head [string map {( \\( ) \\)} "($clock v) r \\S+ f "]
     }
-    list $early $late [expr {($early + $late) / 2.0}]
+    if {![regexp "${head}(\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        error "flat: no $edge arrival of $clock at [get_full_name $pin]"
+    }
+    set waveform [[lindex [get_clocks $clock] 0] waveform]
+    set origin [sta::time_sta_ui [lindex $waveform [expr {$edge eq "rise" ? 0 : 1}]]]
+    list [expr {$early - $origin}] [expr {$late - $origin}] [expr {($early + $late) / 2.0 - $origin}]
 }
 
 proc engine_of {name} {
@@ -182,27 +193,39 @@ proc engine_of {name} {
     return ""
 }
 
-set groups {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    set master [get_property $cell ref_name]
-    if {$master eq $sram_master || [string match *dlclkp* $master]} continue
-    set clocks [get_property $pin clocks]
-    if {![llength $clocks]} {
-        error "flat: no clock at [get_full_name $pin]"
-    }
-    set clock [get_name [lindex $clocks 0]]
-    set engine [engine_of [get_full_name $pin]]
-    set group [expr {$engine eq "" ? "top $clock registers" : "$engine registers"}]
-    dict lappend groups $group [concat [clock_arrival $pin $clock] [get_full_name $pin]]
-}
-foreach cell [get_cells -filter "ref_name == $sram_master" *] {
-    foreach port {clk0 clk1} {
-        set pin [get_pins [get_full_name $cell]/$port]
-        dict lappend groups "SRAM $port pins" [concat [clock_arrival $pin clk] [get_full_name $pin]]
+# Clock and active edge of every register clock pin
+set edges {}
+foreach clock [all_clocks] {
+    foreach edge {rise fall} {
+        foreach pin [all_registers -clock_pins -${edge}_clock $clock] {
+            set name [get_full_name $pin]
+            if {[dict exists $edges $name]} {
+                error "flat: $name is clocked by [dict get $edges $name] and by [get_name $clock] $edge"
+            }
+            dict set edges $name [list [get_name $clock] $edge]
+        }
     }
 }
 
+set groups {}
+foreach pin [all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    if {![dict exists $edges $name]} {
+        error "flat: no clock at $name"
+    }
+    lassign [dict get $edges $name] clock edge
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq $sram_master} {
+        set group "SRAM [get_property $pin lib_pin_name] pins"
+        set edge rise
+    } else {
+        set engine [engine_of $name]
+        set group [expr {$engine eq "" ? "top $clock registers" : "$engine registers"}]
+    }
+    dict lappend groups $group [concat [clock_arrival $pin $clock $edge] $name]
+}
+
+# Every group present, no other, the same registers at each engine position
+# and both pins of each SRAM
 set expected [list "top clk registers" "top axi_clk registers" "SRAM clk0 pins" "SRAM clk1 pins"]
 foreach engine $engines {
     lappend expected "[get_full_name $engine] registers"
@@ -210,6 +233,21 @@ foreach engine $engines {
 foreach group $expected {
     if {![dict exists $groups $group]} {
         error "flat: no clock sinks in the group $group"
+    }
+}
+foreach group [dict keys $groups] {
+    if {$group ni $expected} {
+        error "flat: clock sinks outside the figures, in the group $group"
+    }
+}
+set engine_sinks [lsort -unique [lmap engine $engines { llength [dict get $groups "[get_full_name $engine] registers"] }]]
+if {[llength $engine_sinks] != 1} {
+    error "flat: the engines have $engine_sinks register clock pins, not one count"
+}
+set sram_count [expr {$sram_columns * $sram_rows}]
+foreach port {clk0 clk1} {
+    if {[llength [dict get $groups "SRAM $port pins"]] != $sram_count} {
+        error "flat: [llength [dict get $groups "SRAM $port pins"]] SRAM $port pins, not $sram_count"
     }
 }
 
