@@ -11,12 +11,13 @@ the worst at placement with ideal clocks, setup at ss 1.60 V 100 C and hold at
 ff 1.95 V -40 C, with 0.3 ns and 0.05 ns of uncertainty and 5% OCV. Area is
 the standard-cell area by the plan's measure (taps in, fill out). Overflow
 and DRC are not judged before routing. Routed slack is from the flow's own
-extraction, sign-off slack from the sign-off command's. The top's DRC entry
+extraction, sign-off slack from the sign-off command's. Run FT3 is the flat
+check on the sign-off command's parasitics of run R4. The top's DRC entry
 for run R3 counts the antenna violation that sign-off found.
 
-===  =================  ==========  ========  ======  ======  =======  ========  ===  ========  ==============
+===  =================  ==========  ========  ======  ======  =======  ========  ===  ========  =================
 Run  Commit             Level       Stage     WNS ns  TNS ns  Hold ns  Overflow  DRC  Area um2  Record
-===  =================  ==========  ========  ======  ======  =======  ========  ===  ========  ==============
+===  =================  ==========  ========  ======  ======  =======  ========  ===  ========  =================
 F1   before 5564f29     trg_top     place     -0.47   n/a     n/a      n/a       n/a  n/a       top_fences.rst
 S1   5564f29            trg_engine  place     0.923   0.000   0.040    n/a       n/a  224,111   sizing.rst
 S1   5564f29            trg_top     place     1.135   0.000   0.086    n/a       n/a  214,401   sizing.rst
@@ -42,4 +43,6 @@ R5   5c779e5            trg_top     sign-off  0.683   n/a     0.113    0        
 M1   a236deb+           both        RTL       n/a     n/a     n/a      n/a       n/a  n/a       mutants_m1.rst
 M2   0e2a7d1            both        RTL       n/a     n/a     n/a      n/a       n/a  n/a       mutants_m1.rst
 B4   5c779e5+           both, flat  route     0.160   0.000   0.117    0         0    n/a       signoff_r5.rst
-===  =================  ==========  ========  ======  ======  =======  ========  ===  ========  ==============
+FT2  8249c75, R4        both, flat  route     0.283   0.000   0.126    n/a       n/a  n/a       flat_ft2.rst
+FT3  8249c75, R4        both, flat  sign-off  0.196   0.000   0.124    n/a       n/a  n/a       clock_figures.rst
+===  =================  ==========  ========  ======  ======  =======  ========  ===  ========  =================
