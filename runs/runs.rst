@@ -54,4 +54,6 @@ M4   4dff8dd+           trg_top     RTL       n/a     n/a     n/a      n/a      
 M5   4dff8dd+           trg_top     RTL       n/a     n/a     n/a      n/a       n/a  n/a       mutants_m3.rst
 FT2  8249c75, R4        both, flat  route     0.283   0.000   0.126    n/a       n/a  n/a       flat_ft2.rst
 FT3  8249c75, R4        both, flat  sign-off  0.196   0.000   0.124    n/a       n/a  n/a       clock_figures.rst
+R6   02c9b28            trg_engine  sign-off  0.329   n/a     0.087    0         0    188,645   signoff_r6.rst
+R6   02c9b28            trg_top     sign-off  1.089   n/a     0.111    0         0    204,780   signoff_r6.rst
 ===  =================  ==========  ========  ======  ======  =======  ========  ===  ========  =================
