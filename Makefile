@@ -118,7 +118,7 @@ ci-flow: ci-tools sram-views
 
 .PHONY: runs-picture
 runs-picture: picture-top
-	convert $(TOP_BUILD)/place.png -resize 800x -colors 64 runs/trg_top_place.png
+	convert $(TOP_BUILD)/final.png -resize 800x -colors 64 runs/trg_top_route.png
 
 # ----------------------------------------------------------------------------
 # Sign-off

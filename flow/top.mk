@@ -80,9 +80,9 @@ $(eval $(call stage,$(TOP),sram_nets,flow/$(TOP)/report_sram_nets.tcl,$(TOP_PLAC
 sram-nets-top: $(TOP_BUILD)/sram_nets.txt
 	@cat $<
 
-picture-top: $(TOP_BUILD)/place.def
+picture-top: $(TOP_BUILD)/final.def
 	PICTURE_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(SRAM_LEF) $(ENGINE_VIEW_LEF)" \
-	PICTURE_DEF=$< PICTURE_PNG=$(TOP_BUILD)/place.png PICTURE_RESOLUTION=2 \
+	PICTURE_DEF=$< PICTURE_PNG=$(TOP_BUILD)/final.png PICTURE_RESOLUTION=2 \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(THREADS) flow/$(TOP)/picture.tcl \
 		> $(TOP_BUILD)/picture.log 2>&1 || { tail -20 $(TOP_BUILD)/picture.log; exit 1; }
 
