@@ -53,11 +53,11 @@ check-scan: $(ENGINE_PLACE) $(TOP_PLACE)
 # Each own check must fail on a deliberately damaged copy
 check-faults: $(ENGINE_PLACE) $(TOP_PLACE)
 	@mkdir -p $(BUILD)/faults
-	python3 tests/faults/floorplan_fault.py $(BUILD)/trg_top/place.def $(BUILD)/faults/place.def
+	python3 tests/cases/floorplan_fault.py $(BUILD)/trg_top/place.def $(BUILD)/faults/place.def
 	@if $(call FLOORPLAN_TOP,$(BUILD)/faults/place.def) > $(BUILD)/faults/floorplan.log 2>&1; then \
 		echo "check_floorplan.py passed a damaged floorplan"; exit 1; fi
 	@grep FAIL $(BUILD)/faults/floorplan.log
-	python3 tests/faults/scan_fault.py $(BUILD)/trg_top/place.v $(BUILD)/faults/place.v
+	python3 tests/cases/scan_fault.py $(BUILD)/trg_top/place.v $(BUILD)/faults/place.v
 	@if $(call SCAN_TOP,$(BUILD)/faults/place.v) > $(BUILD)/faults/scan.log 2>&1; then \
 		echo "check_scan.py passed a broken chain"; exit 1; fi
 	@grep -i "fault\|error\|no chain\|broken" $(BUILD)/faults/scan.log | head -3

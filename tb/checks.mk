@@ -63,7 +63,7 @@ CHECKS_FAULTS := $(CHECKS_BUILD)/faults
 
 checks-faults: $(ENGINE_PLACE) $(TOP_PLACE)
 	@mkdir -p $(CHECKS_FAULTS)
-	python3 tests/faults/scan_fault.py $(CHECKS_TOP_NETLIST) $(CHECKS_FAULTS)/trg_top.v
+	python3 tests/cases/scan_fault.py $(CHECKS_TOP_NETLIST) $(CHECKS_FAULTS)/trg_top.v
 	@if $(MAKE) --no-print-directory scan-shift-top CHECKS_TOP_NETLIST=$(CHECKS_FAULTS)/trg_top.v \
 		CHECKS_BUILD=$(CHECKS_FAULTS) -o $(ENGINE_PLACE) -o $(TOP_PLACE) > $(CHECKS_FAULTS)/scan_shift.log 2>&1; then \
 		echo "scan shift passed a broken chain"; exit 1; fi
