@@ -133,6 +133,7 @@ signoff: final-engine abstract-engine final-top
 	$(MAKE) own-checks || status=1; \
 	$(SIGNOFF) run signoff/trg_engine.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/trg_engine || status=1; \
 	$(SIGNOFF) run signoff/trg_top.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/trg_top || status=1; \
+	$(MAKE) flat-timing FLAT_PARASITICS=signoff || status=1; \
 	exit $$status
 
 own-checks: final-engine abstract-engine final-top

@@ -4,7 +4,25 @@
 
 .PHONY: flat-timing flat-timing-faults
 
-FLAT_DIR      := $(BUILD)/flat
+# The sessions read the router's extraction of both levels. With
+# FLAT_PARASITICS=signoff they read the sign-off command's, from its last
+# whole run of each level, which comes out slower on the top's long clock
+# trunks (runs/clock_figures.rst).
+FLAT_PARASITICS ?= router
+FLAT_CORNER_ss  := ss_100C_1v60
+FLAT_CORNER_tt  := tt_025C_1v80
+FLAT_CORNER_ff  := ff_n40C_1v95
+
+ifeq ($(FLAT_PARASITICS),signoff)
+FLAT_DIR         := $(BUILD)/flat_signoff
+flat_top_spef     = $(BUILD)/signoff/$(TOP)/parasitics/$(FLAT_CORNER_$(1)).spef
+flat_engine_spef  = $(BUILD)/signoff/$(ENGINE)/parasitics/$(FLAT_CORNER_$(1)).spef
+else
+FLAT_DIR         := $(BUILD)/flat
+flat_top_spef     = $(TOP_BUILD)/final_$(1).spef
+flat_engine_spef  = $(ENGINE_BUILD)/final_$(1).spef
+endif
+
 FLAT_MODES    := func scan
 FLAT_CORNERS  := ss tt ff
 FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
@@ -16,7 +34,7 @@ FLAT_INSERTION_MAX := 6.8
 FLAT_SKEW_MAX      := 0.8
 
 FLAT_LEVELS  := $(ENGINE_BUILD)/final.v $(TOP_BUILD)/final.v \
-                $(foreach corner,$(FLAT_CORNERS),$(ENGINE_BUILD)/final_$(corner).spef $(TOP_BUILD)/final_$(corner).spef)
+                $(foreach corner,$(FLAT_CORNERS),$(call flat_engine_spef,$(corner)) $(call flat_top_spef,$(corner)))
 FLAT_SCRIPTS := flow/flat_timing.tcl flow/$(TOP)/settings.tcl $(TOP_SDC) $(ENGINE_SDC) $(SRAM_LIB) $(SRAM_LEF)
 
 $(eval $(call stamp,$(FLAT_DIR)/flat.stamp,$(FLAT_LEVELS) $(FLAT_SCRIPTS),$(FLAT_TIMING_CMD) $(KIT_VIEWS) $(FLAT_INSERTION_MAX) $(FLAT_SKEW_MAX)))
@@ -30,8 +48,8 @@ $(eval $(call stamp,$(FLAT_DIR)/flat.stamp,$(FLAT_LEVELS) $(FLAT_SCRIPTS),$(FLAT
 define flat_session
 rm -rf $(4) && mkdir -p $(4) && start=$$(date +%s); \
 FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) FLAT_OUTPUT=$(4) \
-FLAT_TOP_NETLIST=$(TOP_BUILD)/final.v FLAT_TOP_SPEF=$(TOP_BUILD)/final_$(2).spef \
-FLAT_ENGINE_NETLIST=$(ENGINE_BUILD)/final.v FLAT_ENGINE_SPEF=$(ENGINE_BUILD)/final_$(2).spef \
+FLAT_TOP_NETLIST=$(TOP_BUILD)/final.v FLAT_TOP_SPEF=$(call flat_top_spef,$(2)) \
+FLAT_ENGINE_NETLIST=$(ENGINE_BUILD)/final.v FLAT_ENGINE_SPEF=$(call flat_engine_spef,$(2)) \
 FLAT_SRAM_LEF=$(SRAM_LEF) FLAT_SRAM_LIB=$(SRAM_LIB) \
 FLAT_INSERTION_MAX=$(FLAT_INSERTION_MAX) FLAT_SKEW_MAX=$(FLAT_SKEW_MAX) \
 $(FLAT_TIMING_CMD) -log $(4)/session.log flow/flat_timing.tcl > /dev/null 2>&1; \
@@ -62,8 +80,8 @@ report=$(1)/report.txt; failed=0; \
 	echo "Flat timing of $(TOP) with its $(ENGINE) instances as routed netlists"; \
 	echo ""; \
 	echo "Netlists:   $(TOP_BUILD)/final.v, $(ENGINE_BUILD)/final.v"; \
-	echo "Parasitics: $(TOP_BUILD)/final_CORNER.spef, $(ENGINE_BUILD)/final_CORNER.spef for each engine"; \
-	echo "            (ss with the maximum RC rules, tt nominal, ff minimum)"; \
+	echo "Parasitics: $(call flat_top_spef,CORNER), $(call flat_engine_spef,CORNER) for each engine"; \
+	echo "            ($(FLAT_PARASITICS)'s extraction; ss with the maximum RC rules, tt nominal, ff minimum)"; \
 	echo "Paths:      $(1)/MODE_CORNER/paths.rpt"; \
 	echo "Limits:     clock insertion $(FLAT_INSERTION_MAX) ns, skew $(FLAT_SKEW_MAX) ns, slack 0 ns"; \
 	echo ""; \
