@@ -165,3 +165,72 @@ their fixes and the runs that cover them are listed below.
        defined from the engine's own arm request, and older samples are
        masked in each engine.
      - ``test=arm_paths``
+
+2 Findings of the closure runs
+==============================
+
+The closure runs after the first sign-off found the faults below in the
+layout, the flow and the checks. Each is covered by a check that runs in
+every whole sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Seen flat, the top's side of the partition's ports took up to
+       5.998 ns against the 5.5 ns budget, at the register bus into two
+       engines and the trigger out of all four. The top's layout timed the
+       engines by views that state only their pin registers' setup, so its
+       repair never saw the budget.
+     - high
+     - The top's layout reads a copy of the engine's slow view whose arcs
+       carry the budget (specification.rst 9.1), and the engine's read-data
+       and arm pins face the spine on its west edge.
+     - flat timing by interface group at every position, on both
+       extractions (runs B5 to B7, R6, R7)
+   * - C2
+     - The top's clock pins had 4.7 ps of margin to the 150 ps slew limit
+       at tt, and every re-placed top broke it at the SRAM read-data
+       strips: unrepeated gated trunks of 1.1 to 1.8 mm and leaf clusters
+       up to 350 um long.
+     - medium
+     - The tree is built from clkbuf_8 and clkbuf_16 with a calibrated aim,
+       leaf clusters stay within 100 um and 16 sinks, and an ECO stage
+       sizes up the driver of any clock pin over 135 ps at tt.
+     - the ECO stage's report and the sign-off clocks check (runs C1 to
+       C3, R6, R7)
+   * - C3
+     - The tree builder resized the engines' clock gates down to sdlclkp_1
+       or sdlclkp_2, which left the engine clock pins at 0.24 to 0.46 ns of
+       slew at tt.
+     - medium
+     - The engines' clock gates keep the drive that the RTL gives them.
+     - the ECO stage's clock-pin scan, which includes the engine and gate
+       clock pins (runs B6, B7)
+   * - C4
+     - With ``trg_regs`` in the top's mutation draw, 11 of 12 runs failed
+       with no mutant on: the flattened netlist wrote the ``ARM_SOURCE``
+       byte-lane write as a part-select with a negative base, which
+       Verilator reads as base 0.
+     - low
+     - The byte lanes are written with constant indices, proved equal to
+       the frozen module (rtl_freeze.rst).
+     - the top's mutation check with ``trg_regs`` drawn (runs M3 to M5,
+       R7)
+   * - C5
+     - The flat clock skew (0.417 ns) was smaller than the top's own
+       (0.598 ns). The flat check used the router's extraction, which is
+       faster on the top's long clock trunks than the sign-off command's,
+       and it left out the scan lockup latch and never counted the SRAM
+       clock pins.
+     - low
+     - Every register clock pin counts at its own active edge, the SRAM
+       pin count is checked, and the flat check also runs on the sign-off
+       command's parasitics.
+     - runs/clock_figures.rst (FT2, FT3), flat timing in ``make signoff``
