@@ -29,6 +29,10 @@ for index in list(layout.layer_indexes()):
 if not copied:
     raise RuntimeError(f"pin_shapes: no shape on datatype {PIN_DATATYPE} in {top.name}")
 
-layout.write(output)
+# The file is written without time stamps, so that an unchanged layout
+# gives the same bytes and the stages behind it are not redone.
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(output, options)
 for layer, count in sorted(copied.items()):
     print(f"layer {layer}: {count} pin shapes copied to datatype {DRAWING_DATATYPE}")
