@@ -15,6 +15,7 @@ include flow/engine.mk
 include flow/top.mk
 include flow/flat.mk
 include flow/power.mk
+include flow/ir.mk
 include tb/checks.mk
 
 .PHONY: all
@@ -90,12 +91,12 @@ ci-tools:
 	done
 
 ci-function: ci-tools sram-views
-	$(SIGNOFF) run signoff/trg_top.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/trg_top.function
-	$(SIGNOFF) run signoff/trg_engine.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/trg_engine.function
+	$(SIGNOFF) run signoff/trg_top.toml $(IR_NO_LAYOUT) --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/trg_top.function
+	$(SIGNOFF) run signoff/trg_engine.toml $(IR_NO_LAYOUT) --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/trg_engine.function
 
 ci-mutants: ci-function
-	$(SIGNOFF) run signoff/trg_engine.toml --only mutants --out $(SIGNOFF_OUT)/trg_engine.mutants
-	$(SIGNOFF) run signoff/trg_top.toml --only mutants --out $(SIGNOFF_OUT)/trg_top.mutants
+	$(SIGNOFF) run signoff/trg_engine.toml $(IR_NO_LAYOUT) --only mutants --out $(SIGNOFF_OUT)/trg_engine.mutants
+	$(SIGNOFF) run signoff/trg_top.toml $(IR_NO_LAYOUT) --only mutants --out $(SIGNOFF_OUT)/trg_top.mutants
 
 ci-flow: ci-tools sram-views
 	$(MAKE) final-engine abstract-engine final-top
@@ -104,6 +105,7 @@ ci-flow: ci-tools sram-views
 	$(MAKE) scan-shift xcheck checks-faults
 	$(MAKE) flat-timing flat-timing-faults
 	$(MAKE) idle-power idle-power-faults
+	$(MAKE) power-sources power-sources-faults
 	$(SIGNOFF) run signoff/trg_engine.toml --only macros,grid,routing,antenna --out $(SIGNOFF_OUT)/trg_engine.layout
 	$(SIGNOFF) run signoff/trg_top.toml --only macros,grid,routing,antenna --out $(SIGNOFF_OUT)/trg_top.layout
 
@@ -124,7 +126,7 @@ runs-picture: picture-top
 # not measure. One whole sign-off runs at a time.
 
 .PHONY: signoff own-checks
-signoff: final-engine abstract-engine final-top
+signoff: final-engine abstract-engine final-top power-sources
 	@status=0; \
 	$(MAKE) own-checks || status=1; \
 	$(SIGNOFF) run signoff/trg_engine.toml --out $(SIGNOFF_OUT)/trg_engine || status=1; \

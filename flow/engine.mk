@@ -99,7 +99,7 @@ abstract-engine: $(ENGINE_VIEWS)
 # ----------------------------------------------------------------------------
 
 early-engine: $(ENGINE_BUILD)/place.def
-	signoff run signoff/$(ENGINE).toml --early $< --out $(BUILD)/signoff/$(ENGINE).early
+	signoff run signoff/$(ENGINE).toml $(IR_NO_LAYOUT) --early $< --out $(BUILD)/signoff/$(ENGINE).early
 
 # The last netlist of the flow, stitched, against the RTL in function mode
 equiv-engine: $(ENGINE_BUILD)/final.odb

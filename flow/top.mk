@@ -90,7 +90,7 @@ picture-top: $(TOP_BUILD)/place.def
 # ----------------------------------------------------------------------------
 
 early-top: $(TOP_BUILD)/place.def
-	signoff run signoff/$(TOP).toml --early $< --out $(BUILD)/signoff/$(TOP).early
+	signoff run signoff/$(TOP).toml $(IR_NO_LAYOUT) --early $< --out $(BUILD)/signoff/$(TOP).early
 
 # The checker runs in its own folder and refuses paths through the build
 # link, so the SRAM view is named by its real path.

@@ -2,7 +2,7 @@
 # trg_engine.toml: sign-off configuration of the engine partition
 # ============================================================================
 
-include = "signoff/trg_engine.limits.toml"
+include = ["signoff/trg_engine.limits.toml", "$power_sources"]
 design  = "designs/trg_engine.json"
 
 [files]
@@ -72,3 +72,14 @@ reason = "the partition's reset arrives synchronized from the top, whose reset s
 [[macro]]
 name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# The partition is fed only where the top's met5 straps via down to its met4
+# straps. make writes these feed points for each of the four positions
+# (build/trg_engine/power_sources/) and includes the one with the longest
+# met4 run from a feed point. Runs that read no layout take the empty file.
+
+[vars]
+power_sources = "build/trg_engine/power_sources.toml"

@@ -2,7 +2,7 @@
 # trg_top.toml: sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/trg_top.limits.toml"
+include = ["signoff/trg_top.limits.toml", "$power_sources"]
 design  = "design.json"
 
 [files]
@@ -105,3 +105,9 @@ reason = "the register port ignores the byte offset within a word and the protec
 
 [power]
 macro_mw.sky130_sram_2kbyte_1rw1r_32x512_8 = 5.0
+
+# The chip's grid feeds the met5 straps at both ends, at the die edge. make
+# writes these feed points from the routed layout (scripts/power_sources.py)
+# before the IR check. Runs that read no layout take the empty file instead.
+[vars]
+power_sources = "build/trg_top/power_sources.toml"
