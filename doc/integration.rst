@@ -94,11 +94,77 @@ the reset synchronizers.
 6 Power
 =======
 
-The subsystem has one supply pair, ``vccd1`` and ``vssd1``, for the cells
-and the SRAM macros. The top's grid is brought out on met5 straps, which the
-chip grid must connect to. met5 carries no signal over the subsystem. The
-static IR-drop limit of 3% per rail is counted from these straps, and the
-drop in the chip grid up to them is not included.
+6.1 Rails and straps
+--------------------
+
+The subsystem has one supply pair, for the cells and the SRAM macros. Its
+pins are ``VPWR`` and ``VGND``, to which the SRAMs' ``vccd1`` and ``vssd1``
+are tied inside. The top's grid is brought out on met5, which carries no
+signal over the subsystem, in horizontal straps that are listed below.
+
+=========================  ====================================================
+Strap                      Value
+=========================  ====================================================
+width                      3.2 um
+pitch                      68 um for each net, the two nets 34 um apart
+first strap from south     ``VGND`` at y = 22.44 um, ``VPWR`` at y = 56.44 um
+full-length straps         31 of each net, x = 5.06 um to 2811.98 um
+channel straps             2 of each net, between the engines, ending 41 um
+                           to 71 um short of the east edge
+=========================  ====================================================
+
+The chip's grid must connect to both ends of every full-length strap, at
+the west and east edges. The strap ends lie 5.06 um inside the die edge, so
+the chip's met5 must reach that far into the outline. The channel straps are
+joined to the grid through met4 inside the subsystem and need no connection
+from outside.
+
+Inside the subsystem the met5 straps are joined by vias to the met4 straps
+of the top's core, to the rings of the SRAM macros and to the met4 straps of
+each ``trg_engine``. The partition has six met4 straps of each net, 1.6 um
+wide at a pitch of 120 um (``VGND`` from x = 65.52 um, ``VPWR`` from
+x = 125.52 um, in the partition's coordinates), and no met5 of its own.
+
+6.2 Feed points of the IR-drop figures
+--------------------------------------
+
+The static IR-drop limit of 3% per rail is shared as 2% at the top and 1%
+inside the partition (specification.rst section 8.3). Each level is judged
+with ideal supplies at the feed points below, so the drop in the chip's grid
+up to the strap ends is not included.
+
+==============  ============================================  ==============
+Level           Feed points                                   Points per net
+==============  ============================================  ==============
+``trg_top``     both ends of each full-length met5 strap,     62
+                1.6 um inside the end (x = 6.66 um and
+                x = 2810.38 um)
+``trg_engine``  each crossing of a top met5 strap with a      42
+                partition met4 strap of the same net, where
+                the top places a via
+==============  ============================================  ==============
+
+Seven met5 straps of each net cross every engine. The engines are placed
+527.68 um apart, which is not a multiple of the 68 um strap pitch, so each
+engine is crossed at other heights in its own coordinates and no crossing
+is shared by all four positions. The partition is therefore judged at each
+position with that position's own crossings, and its figure is the worst of
+the four. The sign-off configuration of the partition takes the position
+whose met4 straps run farthest from a feed point (``u_engine0``, 66.2 um at
+the south end of the ``VGND`` straps). The figures of each position are
+recorded in runs/ir_drop_ir1.rst.
+
+The points are written from the routed layout by ``make power-sources``
+(scripts/power_sources.py), which both sign-off configurations include.
+
+6.3 Power taken for the IR drop
+-------------------------------
+
+The IR check runs at the power of the sign-off command's workload run,
+averaged over the whole run and not over its full-load part, and
+runs/ir_drop_ir1.rst gives the drop at both. Each SRAM macro is added at 5 mW (``[power]`` of signoff/trg_top.toml), and each
+engine is taken at the power of the partition's own run. The SRAM figure is
+an estimate (section 10).
 
 7 Port budgets
 ==============

@@ -42,4 +42,6 @@ R5   5c779e5            trg_top     sign-off  0.683   n/a     0.113    0        
 M1   a236deb+           both        RTL       n/a     n/a     n/a      n/a       n/a  n/a       mutants_m1.rst
 M2   0e2a7d1            both        RTL       n/a     n/a     n/a      n/a       n/a  n/a       mutants_m1.rst
 B4   5c779e5+           both, flat  route     0.160   0.000   0.117    0         0    n/a       signoff_r5.rst
+IR1  d138c2a            both        IR drop   n/a     n/a     n/a      n/a       n/a  n/a       ir_drop_ir1.rst
+IR2  d138c2a+           both        IR drop   n/a     n/a     n/a      n/a       n/a  n/a       ir_drop_ir1.rst
 ===  =================  ==========  ========  ======  ======  =======  ========  ===  ========  ==============
