@@ -20,30 +20,33 @@ floorplan, clocking and budgets in specification.rst.
 2 Deliverables
 ==============
 
-The views handed to chip integration are listed below. They are made from
-the routed database of the last full run. The README states whether that
-database is signed off, and signoff/pending lists every limit that is not
-met yet.
+``make handoff`` writes the views into ``build/handoff/`` from the routed
+database of the build, and checks that none is missing or empty. The README
+lists each view with the target that builds it and states whether the
+database is signed off. The views are listed below.
 
 =========================  ======================================================
 View                       Contents
 =========================  ======================================================
-GDS                        the top, with the partitions and SRAM macros merged
-netlist                    the top's Verilog netlist after routing, with the
-                           partition and the SRAMs as instances
-partition abstract         LEF and Liberty of ``trg_engine``, for flat timing
-                           across the hierarchy
-LEF                        the top's outline, pins and obstructions
-Liberty                    the top's timing view at each corner (slow, fast,
-                           typical)
-SPEF                       the top's extracted parasitics at each corner, and the
-                           partition's
-SDC                        one file per mode (``func`` and ``scan``)
-pin order                  the name, side and position of every top-level pin
+GDS                        the top, with the partitions and SRAM macros merged,
+                           and the partition alone
+netlist                    each level's netlist after routing, with and
+                           without supply pins
+LEF                        each level's abstract: outline, pins and
+                           obstructions, the supply straps as pins
+Liberty                    each level's timing view at ss, tt and ff, each
+                           written in a session of its own corner
+SPEF                       each level's extracted parasitics at each corner
+SDC                        each level's constraints in ``func`` and ``scan``
+budgets                    the partition's port budgets, and the slow view
+                           with the budgets in its arcs that the top's layout
+                           reads
+pin order                  the name, edge and position of every pin of both
+                           levels
 =========================  ======================================================
 
-3 Pins
-======
+3 Pins, layers and keep-outs
+============================
 
 The pins of each interface are on one edge of the die, as listed below.
 
@@ -58,38 +61,70 @@ Pins                                             Edge
 ``test_mode``, ``clk``, ``rst_n``
 ===============================================  ==========
 
-The order and position of the pins along each edge are set by the
-floorplan scripts. The pin order file and the LEF are the reference for
-them, not this document.
+The pins on the west and east edges are on met3, those on the north and
+south edges on met2, and no pin lies within 20 um of a corner. The pin order
+file and the LEF give the order and position of every pin. The subsystem
+routes its signals on met1 to met4 and uses met5 for its supply straps
+alone. Its LEF obstructs every layer over the outline apart from the pins
+and the met5 straps, so the chip routes no signal over the subsystem. The
+SRAM macros and the partitions lie inside the outline, with a 10 um
+keep-out around each SRAM.
 
 4 Clocks
 ========
 
-``clk`` is the 108 MHz core clock. ``axi_clk`` must be a divided copy of
-``clk`` (divide by 2) whose rising edges coincide with every second rising
-edge of ``clk`` at the subsystem's pins. The subsystem times the two clocks
-as one synchronous system and has no synchronizer between them, so any skew
-between the two pins at the boundary falls outside its own sign-off and must
-be held by the chip's clock controller. In mode ``scan`` both pins carry the
-same 20 MHz shift clock with the same phase.
+``clk`` is the 108 MHz core clock (9.259 ns). ``axi_clk`` must be a divided
+copy of ``clk`` (divide by 2) whose rising edges coincide with every second
+rising edge of ``clk`` at the subsystem's pins. The subsystem times the two
+clocks as one synchronous system and has no synchronizer between them. Its
+own ``axi_clk`` tree is delayed to the mean latency of ``clk``, so that the
+two clocks stay edge-aligned at the registers, and any skew between the two
+pins at the boundary must be held by the chip's clock controller. In mode
+``scan`` both pins carry the same 20 MHz shift clock with the same phase.
 
-The insertion delay of the subsystem's clock tree, from the ``clk`` pin to
-any register of either level, is limited to 6.8 ns. The measured figure is
-recorded in runs/ and the README.
+Every port budget counts from the mean clock arrival at the subsystem's
+port registers, so the chip's clock tree must balance the subsystem's
+``clk`` pin against its neighbours by that latency, not by the pin. The
+figures of run R7 at ss are listed below.
+
+=============================================  ==============  ===============
+Figure                                         Value           Limit
+=============================================  ==============  ===============
+mean clock latency at the top's registers      3.98 ns
+insertion inside each ``trg_engine``           1.42 ns
+insertion to any register of either level      4.03 ns         6.8 ns
+skew over every register of both levels        0.47 ns         0.8 ns
+spread of the top's port registers             0.19 ns         0.5 ns
+spread of the partition's port registers       0.03 ns         0.5 ns
+=============================================  ==============  ===============
+
+The insertion and skew over both levels are from the flat timing check on
+the router's extraction. On the sign-off command's extraction they are
+4.00 ns and 0.37 ns.
 
 5 Resets
 ========
 
-Both resets are active low and asserted asynchronously.
+Both resets are active low and asserted asynchronously. Each is released
+through a two-stage synchronizer in each clock domain that it resets. What
+each one does alone, and its minimum length, are listed below.
 
-* ``rst_n`` resets the whole subsystem and must be applied with both clocks
-  running.
-* ``axi_rst_n`` resets only the AXI4-Lite slave. The configuration and the
-  engines keep running.
+==============  =================================================  ====================
+Reset           Alone                                              Minimum length
+==============  =================================================  ====================
+``rst_n``       resets the whole subsystem: every register, every  16 ``clk`` cycles
+                engine disarmed, no pending report, timestamp 0;   (8 ``axi_clk``
+                the SRAM tables keep their contents, and an        cycles), with both
+                access in progress is abandoned without a          clocks running
+                response
+``axi_rst_n``   resets only the AXI4-Lite slave; the               16 ``axi_clk``
+                configuration, tables, engines, report unit and    cycles
+                timestamp keep running and keep their values
+==============  =================================================  ====================
 
-The release timing and the minimum length of each reset are given in
-interface.rst sections 4.2 and 4.3. In mode ``scan``, ``test_mode`` bypasses
-the reset synchronizers.
+The release timing, the first transfer after a reset and the fate of an
+access in flight are given in interface.rst sections 4.2 to 4.4. In mode
+``scan``, ``test_mode`` bypasses the reset synchronizers.
 
 6 Power
 =======
@@ -169,6 +204,9 @@ an estimate (section 10).
 7 Port budgets
 ==============
 
+7.1 Top-level ports
+-------------------
+
 The external delays that the subsystem assumes at its pins are given in
 specification.rst section 9.2. They count from the mean clock arrival at the
 subsystem's port registers, not from the ``clk`` pin, so the insertion delay
@@ -183,6 +221,32 @@ time the neighbours against the same reference.
 * The minimum delay is 0 ns on every port. A neighbour that launches
   earlier than that mean must have a clock-to-output and wire delay longer
   than the difference, or the subsystem's input registers lose hold.
+
+7.2 Partition budgets at the four positions
+-------------------------------------------
+
+Each ``trg_engine`` gives the top 5.5 ns of the period on every port in
+mode ``func`` and 30 ns in mode ``scan``, counted from the mean clock
+arrival at the engine's registers (specification.rst section 9.1). The
+worst late delay on the top's side at ss, measured flat on the sign-off
+command's extraction in run R7, is listed below by interface group and
+position. Every early delay at ff is at least 0.16 ns.
+
+============  ==========  ==========  ==========  ==========
+Group (ns)    u_engine0   u_engine1   u_engine2   u_engine3
+============  ==========  ==========  ==========  ==========
+events        2.949       2.142       1.209       1.892
+register bus  4.026       4.140       3.922       3.110
+reset         4.102       3.520       3.834       4.096
+arm in        2.324       1.915       1.495       2.237
+read data     3.731       3.766       3.741       3.744
+arm out       3.784       3.669       3.522       3.719
+trigger       3.931       3.976       4.030       4.048
+test          3.032       3.080       4.013       3.469
+============  ==========  ==========  ==========  ==========
+
+The engines are placed in orientation R0 in one column, from
+``u_engine0`` at the south to ``u_engine3`` at the north.
 
 8 Cascading
 ===========
@@ -211,20 +275,32 @@ can take a pulse one cycle early or go metastable.
 ======
 
 The subsystem has eight scan chains, ``scan_in[k]`` to ``scan_out[k]``
-(k = 0 to 7). Chain k passes through one of the two chains of engine k/2, so
-every chain contains about 1,900 engine flops plus its share of the top's
-flops. The exact chain lengths are recorded in runs/ once scan has been
-inserted.
-Shift runs at 20 MHz with ``scan_en`` and ``test_mode`` at 1. Lockup latches
-join the ``axi_clk`` and ``clk`` sections of each chain, so both clocks must
-be driven during shift.
+(k = 0 to 7). Chain k passes first through chain k mod 2 of engine k/2
+(1,561 flops) and then through the top's own flops. Shift runs at 20 MHz
+with ``scan_en`` and ``test_mode`` at 1, and both ``clk`` and ``axi_clk``
+must carry the shift clock. The chains are listed below.
 
-10 Estimates
-============
+========  ============  ===========  ==========================================
+Chain     Flops         Top flops    Sections
+========  ============  ===========  ==========================================
+0 to 5    1,957 each    396 each     engine, then ``clk``
+6         1,956         395          engine, then ``clk``
+7         1,956         395          engine, ``clk`` (296), a lockup latch,
+                                     ``axi_clk`` (99)
+========  ============  ===========  ==========================================
 
-The SRAM macros have typical timing and power views only. Their arcs carry a
-10% derate, and every figure that rests on them is an estimate. This
-includes the timing of the SRAM read paths, the SRAM share of the power
-(5 mW per macro at full rate) and the IR drop. Figures that rest on the
-partition abstract rather than on its layout are checked again in flat
-timing, whose results are recorded in runs/.
+The lockup latch is open while ``clk`` is low, so the ``axi_clk`` section
+takes the bit half a cycle later. No chain ends on the first stage of a
+synchronizer.
+
+10 Estimates and open items
+===========================
+
+The SRAM macros have typical timing and power views only. Their arcs carry
+a 10% derate at the other corners, and every figure that rests on them is
+an estimate: the timing of the SRAM read paths, the SRAM share of the power
+(5 mW per macro) and through it the IR drop. The top's own Liberty views
+time the engines through their abstracts, and flat timing checks both
+levels together. The IR figures leave out the chip's grid up to the strap
+ends and the current density. Open items, if any, are listed in the README
+and in signoff/pending.
