@@ -53,11 +53,11 @@
       "+test=arm_paths",
       "+test=disarmed",
       "+test=flags",
-      "+test=axi_reset",
-      "+test=resets",
+      "+test=axi_reset +start=port +verilator+rand+reset+2",
+      "+test=resets +start=subsystem +verilator+rand+reset+2",
       "+test=reports",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2 +start=both +verilator+rand+reset+2"
     ],
     "seconds": 16
   },

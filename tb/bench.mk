@@ -42,7 +42,7 @@ $(BENCH_BIN): $(BENCH_JSON) $(BENCH_FILES) $(BENCH_MODELS) $(wildcard tb/*.svh) 
 bench: $(BENCH_BIN)
 	@mkdir -p $(BENCH_DIR)/logs; failed=0; \
 	while read -r args; do \
-		name=$$(echo "$$args" | sed 's/+//g; s/ /,/g'); \
+		name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
 		log=$(BENCH_DIR)/logs/$$name.log; \
 		start=$$(date +%s%N); \
 		timeout 300 $(BENCH_BIN) $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
@@ -59,13 +59,19 @@ $(BENCH_LIST): $(BENCH_JSON)
 	mkdir -p $(BENCH_DIR)
 	printf '%s\n' $(BENCH_MODELS) $(BENCH_FILES) > $@
 
+# A run that asks Verilator for a random start gets the simulator's own
+# random two-state start of the design (tools/activity.mk). Seed 1 draws
+# the clk domain's reset synchronizer low, which resets the core at once,
+# so seed 2 is taken to leave the core in its random state.
 bench-sim: $(BENCH_LIST)
 	@mkdir -p $(BENCH_DIR)/logs-sim; failed=0; \
 	while read -r args; do \
-		name=$$(echo "$$args" | sed 's/+//g; s/ /,/g'); \
+		name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
 		log=$(BENCH_DIR)/logs-sim/$$name.log; \
+		random=""; \
+		case " $$args " in *" +verilator+rand+reset+2 "*) random="$(call sim_random_start,trg_top,2)";; esac; \
 		start=$$(date +%s%N); \
-		timeout 1800 $(SIM_CMD) -f $(BENCH_LIST) $(BENCH_INCS) --top trg_tb $$args \
+		timeout 1800 $(SIM_CMD) -f $(BENCH_LIST) $(BENCH_INCS) --top trg_tb $$random $$args \
 			+period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 		end=$$(date +%s%N); \
 		$(call bench_verdict,$$log); \

@@ -152,11 +152,13 @@ module trg_tb;
     longint   cycle /*verilator public*/;
     longint   watchdog_cycles /*verilator public*/;
     bit       checking /*verilator public*/;
+    bit       core_known /*verilator public*/;
     bit       report_known /*verilator public*/;
     bit       abort_ok /*verilator public*/;
     bit       tracing /*verilator public*/;
     bit       trace_pins /*verilator public*/;
     string    test_name /*verilator public*/;
+    string    start_kind /*verilator public*/;
     int       seed /*verilator public*/;
     bit [63:0] random_state /*verilator public*/;
 
@@ -339,12 +341,14 @@ module trg_tb;
     // ========================================================================
 
     task sample_phase();
-      if (rst_n !== 1'b1)
+      if (rst_n !== 1'b1) begin
         model.subsystem_reset();
+        core_known = 1'b1;
+      end
       if (cycle > 0 && cycle == watchdog_cycles)
         fail("watchdog: the run did not finish in time");
 
-      if (checking) begin
+      if (checking && core_known) begin
         if ($isunknown({trig_strobe, arm_out}))
           fail("trig_strobe or arm_out unknown");
         if (report_known && $isunknown({trig_engine, trig_timestamp}))
@@ -353,9 +357,6 @@ module trg_tb;
                             report_known && rst_n === 1'b1, $sformatf("cycle %0d", cycle));
         if (rst_n !== 1'b1 && (trig_strobe !== 1'b0 || arm_out !== 4'h0))
           fail("trig_strobe or arm_out high while rst_n is low");
-        if ((rst_n !== 1'b1 || axi_rst_n !== 1'b1)
-            && {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 5'b0)
-          fail("AXI ready or valid high while a reset is asserted");
         if (trig_strobe === 1'b1) begin
           report_t seen;
           seen.at     = cycle;
@@ -367,6 +368,9 @@ module trg_tb;
           if (arm_out[k] === 1'b1)
             arm_out_seen[k].push_back(cycle);
       end
+      if (checking && (rst_n !== 1'b1 || axi_rst_n !== 1'b1)
+          && {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 5'b0)
+        fail("AXI ready or valid high while a reset is asserted");
 
       if (trace_pins)
         $display("pins %0d: in %b %b %h %b %b%b%h%h%h %b%b%h out %b %0d %0d %b %b%b%b%b%b %h %h %h", cycle,
@@ -715,6 +719,7 @@ module trg_tb;
       s_axi_rready = 1'b0;
       cycle           = 0;
       checking        = 1'b0;
+      core_known      = 1'b0;
       report_known    = 1'b0;
       abort_ok        = 1'b0;
       tracing         = $test$plusargs("trace");
@@ -756,6 +761,13 @@ module trg_tb;
         test_name = "workload";
       if (!$value$plusargs("seed=%d", seed))
         seed = 1;
+
+      // +start brings the design up from the simulator's random start with
+      // the named reset alone, or both, asserted from time 0
+      if (!$value$plusargs("start=%s", start_kind))
+        start_kind = "";
+      rst_n     = start_kind == "port";
+      axi_rst_n = start_kind == "subsystem";
       random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hD1B5_4A32_D192_ED03);
       if (random_state == 0)
         random_state = 1;

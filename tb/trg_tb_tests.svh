@@ -363,6 +363,10 @@
 
     task start_run(longint limit);
       watchdog_cycles = limit;
+      if (start_kind != "") begin
+        power_up();
+        return;
+      end
       rst_n           = 1'b0;
       axi_rst_n       = 1'b0;
       next_cycle(4);
@@ -370,6 +374,99 @@
       next_cycle(16);
       release_resets();
       next_cycle(4);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Power-up from a random start
+    // ------------------------------------------------------------------------
+
+    // Each reset is held for exactly its minimum length: rst_n for 16 rising
+    // edges of clk and axi_rst_n for 16 of axi_clk. Outputs are judged from
+    // cycle 2, once the first edges have let the asynchronous resets act.
+    task power_up();
+      bit [31:0] data, value;
+      longint    asserted;
+
+      if (start_kind != "subsystem" && start_kind != "port" && start_kind != "both")
+        fail($sformatf("unknown start %s", start_kind));
+      structured    = 1'b1;
+      sample_mode   = SAMPLES_RANDOM;
+      valid_percent = 90;
+      next_cycle(2);
+      checking = 1'b1;
+
+      // axi_rst_n alone: only the register port is defined afterwards
+      if (start_kind == "port") begin
+        wait_until(32);
+        axi_rst_n = 1'b1;
+        value     = rand32();
+        first_access_after_release(1'b1, range_address(5, 1), value, data);
+        reg_check(range_address(5, 1), value);
+        reg_check(REG_ID, 32'h5452_4701);
+        next_cycle(rand_range(0, 3));
+        assert_resets(1'b1, 1'b0);
+        asserted = cycle;
+        release_at(asserted, 1'b1, 1'b0);
+      end else begin
+        wait_until(16);
+        rst_n = 1'b1;
+        if (start_kind == "both") begin
+          wait_until(32);
+          axi_rst_n = 1'b1;
+        end
+      end
+      power_up_checks();
+
+      structured    = 1'b0;
+      sample_mode   = SAMPLES_IDLE;
+      valid_percent = 100;
+      next_cycle(10);
+    endtask
+
+    // The first access is a write in the first axi_clk cycle after the
+    // reset. Engine 0 is then armed as early as three writes allow, on
+    // range 0, which after reset matches a zero channel group 0, and must
+    // trigger on the samples that follow the reset.
+    task power_up_checks();
+      bit [31:0] data;
+      longint    marker;
+
+      first_access_after_release(1'b1, branch_address(0, 0, 0, 0), 32'd32, data);
+      reg_write(branch_address(0, 0, 0, 1), 32'h10);
+      reg_write(branch_address(0, 0, 1, 0), SOURCE_ZERO);
+      reg_write(REG_ARM, 32'h1);
+      marker = cycle;
+      wait_until(marker + 60);
+      if (count_reports(0, marker, cycle) == 0)
+        fail("no trigger of engine 0 on the samples after the reset");
+      reg_check(branch_address(0, 0, 0, 0), 32'd32);
+
+      // every configuration register reads 0
+      reg_check(REG_STATUS, 32'h0);
+      reg_check(REG_TIME_HI, 32'h0);
+      for (int k = 0; k < 4; k++)
+        reg_check(arm_source_address(k), 32'h0);
+      for (int i = 0; i < 8; i++)
+        for (int index = 0; index < 3; index++)
+          reg_check(range_address(i, index), 32'h0);
+      for (int i = 0; i < 4; i++)
+        for (int w = 0; w < 4; w++) begin
+          reg_check(edge_address(i, 1'b0, w), 32'h0);
+          reg_check(edge_address(i, 1'b1, w), 32'h0);
+        end
+      for (int k = 1; k < 4; k++) begin
+        reg_check(engine_address(k, ENGINE_STATUS), 32'h0);
+        for (int index = 0; index < 4; index++) begin
+          reg_check(branch_address(k, 0, 0, index), 32'h0);
+          reg_check(branch_address(k, 7, 1, index), 32'h0);
+        end
+        for (int p = 0; p < NUM_PAIRS; p += NUM_PAIRS - 1) begin
+          for (int offset = PAIR_EVENT; offset <= PAIR_HIGH_HI; offset += 4)
+            reg_check(pair_address(k, p, offset), 32'h0);
+          for (int offset = PAIR_COUNT_LO; offset <= PAIR_STATUS; offset += 4)
+            reg_read(pair_address(k, p, offset), data);
+        end
+      end
     endtask
 
     task finish_run();
@@ -2083,8 +2180,12 @@
     task first_access_after_release(bit write, bit [15:0] address, bit [31:0] value,
                                               output bit [31:0] data);
       bit [1:0] resp;
-      bit       aborted;
+      bit       aborted, jitter;
       longint   first_edge, accepted;
+
+      // valid from the first axi_clk cycle on, so no delay of the master's
+      jitter     = axi_jitter;
+      axi_jitter = 1'b0;
       first_edge = cycle + 1 + ((cycle + 1) % 2);
       got_write_handshake = 1'b0;
       got_read_handshake  = 1'b0;
@@ -2096,6 +2197,7 @@
           accepted = cycle;
         end
       join
+      axi_jitter = jitter;
       if (aborted || resp != OKAY)
         fail("first access after a reset failed");
       if ((accepted - first_edge) / 2 > 4)
@@ -2108,11 +2210,21 @@
       bit [31:0] old_value, new_value, data;
       bit [1:0]  resp;
       bit        aborted;
-      longint    marker;
+      longint    marker, samples_from;
 
       start_run(60000);
       axi_reset_background();
       target = pair_address(2, 1, PAIR_LIMIT_LO);
+
+      // engine 1 triggers on samples throughout, port resets included
+      set_range(6, 1, 32'h4000_0000, 32'hBFFF_FFFF);
+      clear_program(1);
+      set_branch(1, 0, 0, 38, 1'b0, 0, 1'b1, 1'b1);
+      reg_write(arm_source_address(1), 32'h20);
+      reg_write(REG_ARM, 32'h2);
+      sample_mode   = SAMPLES_RANDOM;
+      valid_percent = 80;
+      samples_from  = cycle;
 
       for (int write_case = 1; write_case >= 0; write_case--)
         for (int offset = 0; offset < 34; offset++) begin
@@ -2174,6 +2286,9 @@
           fail("write lost although its response was waiting");
       end
       axi_jitter = 1'b1;
+      if (count_reports(1, samples_from, cycle) < 100)
+        fail($sformatf("engine 1 reported only %0d times on samples", count_reports(1, samples_from, cycle)));
+      reg_write(arm_source_address(1), 32'h0);
       reg_write(arm_source_address(3), 32'h0);
       next_cycle(30);
     endtask
@@ -2355,14 +2470,98 @@
       end
     endtask
 
+    // Engine 1 triggers on range 6 and re-arms itself from its own arm
+    // output. Engine 2 counts every valid sample on range 0 from its arming
+    // on and stays armed, so both evaluate the samples around a reset.
+    task sample_engines();
+      set_range(0, 0, 32'h0, 32'hFFFF_FFFF);
+      set_range(6, 1, 32'h4000_0000, 32'hBFFF_FFFF);
+      clear_program(1);
+      set_branch(1, 0, 0, 38, 1'b0, 0, 1'b1, 1'b1);
+      clear_program(2);
+      set_branch(2, 0, 0, SOURCE_ONE, 1'b0, 1, 1'b0, 1'b0, act(0, START));
+      set_pair(2, 0, 32, 40'd0, 40'd0, 40'd0);
+      reg_write(arm_source_address(1), 32'h20);
+      reg_write(REG_ARM, 32'h6);
+      settle(8);
+    endtask
+
+    // accesses that leave engines 1 and 2 running
+    task engine_side_traffic(int accesses);
+      bit [31:0] data;
+      for (int i = 0; i < accesses; i++)
+        case (rand_range(0, 7))
+          0:       reg_read(pair_address(2, 0, PAIR_COUNT_LO), data);
+          1:       reg_read(engine_address(rand_range(1, 2), ENGINE_STATUS), data);
+          2:       reg_read(REG_STATUS, data);
+          3:       reg_write(range_address(7, rand_range(0, 2)), rand32());
+          4:       reg_write(edge_address(rand_range(0, 3), chance(50), rand_range(0, 3)), rand32());
+          5:       reg_write(pair_address(3, rand_range(0, NUM_PAIRS - 1), PAIR_LIMIT_LO), rand32());
+          6:       read_table_word(rand_range(0, 7), rand_range(0, 511));
+          default: next_cycle(rand_range(1, 8));
+        endcase
+    endtask
+
+    // One reset kind in the middle of register and sample traffic while
+    // engines 1 and 2 evaluate samples, then a write in the first axi_clk
+    // cycle after it. rst_n must clear both domains, and axi_rst_n alone
+    // must leave the engines running.
+    task reset_in_traffic(bit subsystem, bit port);
+      bit [31:0] data, value;
+      longint    asserted, released;
+
+      set_arm_sources(8'h00, 8'h00, 8'h00, 8'h00);
+      disarm_all();
+      sample_engines();
+      engine_side_traffic(30);
+      foreach (model.candidates[i])
+        if (!model.candidates[i].armed[2])
+          fail("engine 2 not armed before the reset");
+
+      abort_ok = 1'b1;
+      fork
+        engine_side_traffic(1);
+        begin
+          next_cycle(rand_range(0, 6));
+          assert_resets(subsystem, port);
+          asserted = cycle;
+        end
+      join_any
+      wait fork;
+      abort_ok = 1'b0;
+      release_at(asserted, subsystem, port);
+      released = cycle;
+
+      value = rand32();
+      first_access_after_release(1'b1, range_address(7, 1), value, data);
+      reg_check(range_address(7, 1), value);
+      if (subsystem) begin
+        if (count_reports(-1, asserted + 1, released) != 0)
+          fail("report while rst_n was asserted");
+        reg_check(engine_address(2, ENGINE_STATUS), 32'h0);
+        reg_check(REG_STATUS, 32'h0);
+        reset_check_cleared();
+      end else begin
+        if (count_reports(1, asserted + 1, released) == 0)
+          fail("engine 1 gave no report while axi_rst_n was asserted");
+        reg_check(engine_address(2, ENGINE_STATUS), 32'h1, 32'h1);
+        reg_read(pair_address(2, 0, PAIR_COUNT_LO), data);
+        if (data == 32'h0)
+          fail("engine 2 counted no sample through axi_rst_n");
+        reg_check(arm_source_address(1), 32'h20);
+      end
+      set_arm_sources(8'h00, 8'h00, 8'h00, 8'h00);
+      disarm_all();
+    endtask
+
     task test_resets();
-      bit [31:0] data, table_value, old_value, new_value;
+      bit [31:0] data, table_value, old_value, new_value, other_value;
       bit [1:0]  resp;
       bit        aborted;
       longint    marker;
       int        hold;
 
-      start_run(90000);
+      start_run(150000);
       table_value = 32'h0BAD_CAFE;
       reg_write(table_address(6, 400), table_value);
       reset_configure();
@@ -2403,6 +2602,52 @@
         reset_configure();
       end
 
+      // each reset alone, and both, while engines evaluate samples
+      sample_mode   = SAMPLES_RANDOM;
+      valid_percent = 80;
+      for (int kind = 0; kind < 3; kind++)
+        reset_in_traffic(kind != 1, kind != 0);
+      reset_configure();
+
+      // rst_n, alone and with axi_rst_n, in each clk cycle of one write and
+      // of one read of an engine register, from before the handshake to
+      // after the response
+      for (int kind = 0; kind < 2; kind++)
+        for (int write_case = 1; write_case >= 0; write_case--) begin
+          bit [15:0] target;
+          int        cut, answered;
+          target   = pair_address(2, 1, PAIR_LIMIT_LO);
+          cut      = 0;
+          answered = 0;
+          axi_jitter = 1'b0;
+          for (int offset = 0; offset < 34; offset++) begin
+            old_value = rand32();
+            new_value = rand32();
+            reg_write(target, old_value);
+            axi_tick();
+            marker = cycle;
+            fork
+              axi_access(write_case, target, new_value, 4'hF, resp, data, aborted);
+              begin
+                next_cycle(2 + offset);
+                assert_resets(1'b1, kind == 1);
+              end
+            join_any
+            wait fork;
+            if (aborted)
+              cut++;
+            else
+              answered++;
+            release_at(marker + 2 + offset, 1'b1, kind == 1);
+            first_access_after_release(1'b0, target, '0, data);
+            if (data != 32'h0)
+              fail("engine register kept through rst_n");
+          end
+          if (cut == 0 || answered == 0)
+            fail($sformatf("the reset cut %0d and missed %0d of the transfers", cut, answered));
+        end
+      axi_jitter = 1'b1;
+
       // a reset in each clk cycle of a register transfer
       sample_mode = SAMPLES_RANDOM;
       for (int kind = 0; kind < 3; kind++) begin
@@ -2411,9 +2656,11 @@
         port      = kind != 0;
         for (int offset = 0; offset < 30; offset++) begin
           bit [15:0] target;
-          bit        table_case;
-          table_case = subsystem && offset % 5 == 4;
-          target = table_case ? table_address(offset % 8, 17 + offset) :
+          bit        table_case, engine_case;
+          table_case  = subsystem && offset % 5 == 4;
+          engine_case = !table_case && (offset % 6 == 1 || offset % 6 == 2);
+          target = table_case  ? table_address(offset % 8, 17 + offset) :
+                   engine_case ? pair_address(2, 1, PAIR_LIMIT_LO) :
                    (offset % 2 == 0 ? range_address(6, 2) : arm_source_address(1));
           old_value = rand32();
           new_value = rand32();
@@ -2435,7 +2682,15 @@
           wait fork;
           release_at(marker + 2 + offset, subsystem, port);
           axi_jitter = 1'b0;
-          first_access_after_release(1'b0, target, '0, data);
+
+          // every fourth time the first access is a write to another register
+          if (offset % 4 == 3) begin
+            other_value = rand32();
+            first_access_after_release(1'b1, range_address(7, 1), other_value, data);
+            reg_read(target, data);
+            reg_check(range_address(7, 1), other_value);
+          end else
+            first_access_after_release(1'b0, target, '0, data);
           if (table_case) begin
             if (data != old_value && data != new_value)
               fail("table word corrupted by a reset during its write");
