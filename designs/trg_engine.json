@@ -37,6 +37,7 @@
       "rtl/trg_sync.v",
       "rtl/trg_top.v",
       "rtl/trg_word.v",
+      "tb/trg_gate_watch.sv",
       "tb/trg_model.sv",
       "tb/trg_tb.sv"
     ],

@@ -44,7 +44,8 @@ their fixes and the runs that cover them are listed below.
      - SRAM ``clk0`` has its own gate, also enabled for a table access. The
        configuration registers are gated by their write strobes. A table
        access while an engine is armed is refused with SLVERR.
-     - ``test=tables``
+     - ``test=tables``, and the clock-gate bench (``+gates``) for every
+       gate's enable
    * - DR3
      - Samples held by a closed gate kept their valid bits and were
        evaluated after a later re-arming, with a current timestamp. The edge
@@ -62,7 +63,7 @@ their fixes and the runs that cover them are listed below.
      - The top enables each engine gate from its pending arm request one
        cycle ahead, register accesses, its armed state and 2 cycles after it
        disarms.
-     - ``test=arm_paths``
+     - ``test=arm_paths``, and the clock-gate bench (``+gates``)
    * - DR5
      - Each register read opened a disarmed engine's gate for a few cycles,
        and a timer left running counted them.

@@ -503,6 +503,35 @@ Figure                        Meaning                                           
                               included
 ============================  =========================================================  ========
 
+The sign-off command's bench may not reach inside the design, so the clock
+gates are checked by a second bench, ``trg_gate_tb``. It wraps the first one,
+binds a tap to every ``sky130_fd_sc_hd__sdlclkp`` cell and runs with
+``+gates``. Each enable is read before the edge that it lets through and
+compared with the model's state of the same cycle, by the rules below. R is
+the cycle of a delivered arm request or of a ``DISARM`` write, D the edge at
+which an engine disarms, and Rn the n-th edge after ``rst_n`` (section 4.2
+of interface.rst). Every test enable must equal ``scan_en``.
+
+============  ============================================  ==========================================
+Gate          Open                                          Closed
+============  ============================================  ==========================================
+engine k      ``rst_n`` low and cycles R1 and R2, engine    from cycle R5 on, outside the cases on the
+              armed, cycles R+1 and R+2, cycles D and D+1,  left and outside every access to it
+              two cycles in a row during an access to it
+recognizer    any engine armed or arming, and cycles D to   from cycle D+5 of the last engine
+              D+3 after the last one disarms
+table         whenever the recognizer gate is open, two     recognizer gate closed and no table access
+              cycles in a row during an accepted table
+              access
+register      one cycle during each write to their words    outside a write to their words
+words         (global: ``ARM_SOURCE`` writes and
+              ``TIME_LO`` reads)
+============  ============================================  ==========================================
+
+Cycles R3 and R4 of the engine gates, cycle D+4 of the recognizer gate and
+writes to the unused offset +0xC of a range recognizer are left free,
+because the specification does not fix them.
+
 The project's own scripts cover what the sign-off command does not measure:
 utilization, clock insertion delay and skew across both levels, flat timing
 across the hierarchy, the idle power ratio, a scan shift simulation through

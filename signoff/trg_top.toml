@@ -72,6 +72,24 @@ modes  = ["scan"]
 reason = "test_mode bypasses the reset synchronizers, so the raw resets reach the registers in test"
 
 # ----------------------------------------------------------------------------
+# Clock-gate bench
+# ----------------------------------------------------------------------------
+# The main bench stays outside the design. This one binds a tap to every
+# clock gate cell and checks each enable against the specification.
+
+[[extra_bench]]
+top      = "trg_gate_tb"
+files    = ["tb/trg_gate_watch.sv", "tb/trg_model.sv", "tb/trg_tb.sv", "tb/trg_gate_tb.sv"]
+inc      = ["rtl", "tb"]
+plusargs = [
+  "+test=idle +gates",
+  "+test=arm_paths +gates",
+  "+test=disarmed +gates",
+  "+test=resets +start=subsystem +verilator+rand+reset+2 +gates",
+  "+test=random +seed=1 +gates",
+]
+
+# ----------------------------------------------------------------------------
 # Mutants
 # ----------------------------------------------------------------------------
 

@@ -11,8 +11,14 @@ BENCH_INCS   := -Irtl -Itb
 BENCH_BIN    := $(BENCH_DIR)/verilator/trg_tb
 BENCH_LIST   := $(BENCH_DIR)/files.f
 
+# The clock-gate bench wraps the main one and adds its own files
+GATE_FILES   := $(BENCH_FILES) $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_JSON)"))["gate_bench"]["files"]))')
+GATE_BIN     := $(BENCH_DIR)/verilator-gates/trg_gate_tb
+GATE_LIST    := $(BENCH_DIR)/files-gates.f
+
 # One run per line of plusargs, as bench.json lists them
 BENCH_RUNS = python3 -c 'import json; print("\n".join(json.load(open("$(BENCH_JSON)"))["plusargs"]))'
+GATE_RUNS  = python3 -c 'import json; print("\n".join(json.load(open("$(BENCH_JSON)"))["gate_bench"]["plusargs"]))'
 
 # A run passes when its last line of its own is BENCH PASS and no line
 # says BENCH FAIL. Lines starting with "- " are the simulator's trailer.
@@ -24,6 +30,21 @@ else \
   echo "FAIL  $$name  $$(( (end - start) / 1000000 )) ms  $$(grep -m1 'BENCH FAIL' $(1) || echo 'no verdict')"; \
   failed=1; \
 fi
+endef
+
+# $(call bench_runs,RUNS,LOG_DIR,COMMAND): COMMAND runs with $$args and $$random
+define bench_runs
+mkdir -p $(2); \
+while read -r args; do \
+	name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
+	log=$(2)/$$name.log; \
+	random=""; \
+	case " $$args " in *" +verilator+rand+reset+2 "*) random="$(call sim_random_start,trg_top,2)";; esac; \
+	start=$$(date +%s%N); \
+	$(3) > $$log 2>&1; \
+	end=$$(date +%s%N); \
+	$(call bench_verdict,$$log); \
+done < <($(1))
 endef
 
 .PHONY: bench bench-sim
@@ -39,41 +60,39 @@ $(BENCH_BIN): $(BENCH_JSON) $(BENCH_FILES) $(BENCH_MODELS) $(wildcard tb/*.svh) 
 		$(BENCH_MODELS) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
 		|| { tail -30 $(BENCH_DIR)/build.log; exit 1; }
 
-bench: $(BENCH_BIN)
-	@mkdir -p $(BENCH_DIR)/logs; failed=0; \
-	while read -r args; do \
-		name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
-		log=$(BENCH_DIR)/logs/$$name.log; \
-		start=$$(date +%s%N); \
-		timeout 300 $(BENCH_BIN) $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
-		end=$$(date +%s%N); \
-		$(call bench_verdict,$$log); \
-	done < <($(BENCH_RUNS)); \
+$(GATE_BIN): $(BENCH_JSON) $(GATE_FILES) $(BENCH_MODELS) $(wildcard tb/*.svh) $(wildcard rtl/*.vh)
+	mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -j $(THREADS) --top-module trg_gate_tb $(BENCH_INCS) \
+		-Wno-fatal -Wno-lint -Wno-style -Mdir $(BENCH_DIR)/verilator-gates -o trg_gate_tb \
+		$(BENCH_MODELS) $(GATE_FILES) > $(BENCH_DIR)/build-gates.log 2>&1 \
+		|| { tail -30 $(BENCH_DIR)/build-gates.log; exit 1; }
+
+bench: $(BENCH_BIN) $(GATE_BIN)
+	@failed=0; \
+	$(call bench_runs,$(BENCH_RUNS),$(BENCH_DIR)/logs,timeout 300 $(BENCH_BIN) $$args +period_ns=$(BENCH_PERIOD)); \
+	$(call bench_runs,$(GATE_RUNS),$(BENCH_DIR)/logs-gates,timeout 300 $(GATE_BIN) $$args +period_ns=$(BENCH_PERIOD)); \
 	exit $$failed
 
 # ----------------------------------------------------------------------------
 # Four-state simulator
 # ----------------------------------------------------------------------------
+# A run that asks Verilator for a random start gets the simulator's own
+# random two-state start of the design (tools/activity.mk). Seed 1 draws
+# the clk domain's reset synchronizer low, which resets the core at once,
+# so seed 2 is taken to leave the core in its random state.
 
 $(BENCH_LIST): $(BENCH_JSON)
 	mkdir -p $(BENCH_DIR)
 	printf '%s\n' $(BENCH_MODELS) $(BENCH_FILES) > $@
 
-# A run that asks Verilator for a random start gets the simulator's own
-# random two-state start of the design (tools/activity.mk). Seed 1 draws
-# the clk domain's reset synchronizer low, which resets the core at once,
-# so seed 2 is taken to leave the core in its random state.
-bench-sim: $(BENCH_LIST)
-	@mkdir -p $(BENCH_DIR)/logs-sim; failed=0; \
-	while read -r args; do \
-		name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
-		log=$(BENCH_DIR)/logs-sim/$$name.log; \
-		random=""; \
-		case " $$args " in *" +verilator+rand+reset+2 "*) random="$(call sim_random_start,trg_top,2)";; esac; \
-		start=$$(date +%s%N); \
-		timeout 1800 $(SIM_CMD) -f $(BENCH_LIST) $(BENCH_INCS) --top trg_tb $$random $$args \
-			+period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
-		end=$$(date +%s%N); \
-		$(call bench_verdict,$$log); \
-	done < <($(BENCH_RUNS)); \
+$(GATE_LIST): $(BENCH_JSON)
+	mkdir -p $(BENCH_DIR)
+	printf '%s\n' $(BENCH_MODELS) $(GATE_FILES) > $@
+
+bench-sim: $(BENCH_LIST) $(GATE_LIST)
+	@failed=0; \
+	$(call bench_runs,$(BENCH_RUNS),$(BENCH_DIR)/logs-sim,timeout 1800 $(SIM_CMD) -f $(BENCH_LIST) \
+		$(BENCH_INCS) --top trg_tb $$random $$args +period_ns=$(BENCH_PERIOD)); \
+	$(call bench_runs,$(GATE_RUNS),$(BENCH_DIR)/logs-sim-gates,timeout 1800 $(SIM_CMD) -f $(GATE_LIST) \
+		$(BENCH_INCS) --top trg_gate_tb $$random $$args +period_ns=$(BENCH_PERIOD)); \
 	exit $$failed

@@ -203,6 +203,13 @@ module trg_tb;
     endtask
 
     task pass();
+      string counts;
+      counts = "";
+      for (int g = 0; g < GATES; g++)
+        counts = {counts, $sformatf(" %s %0d/%0d/%0d", trg_gate_pkg::gate_name(g), gate_open_checks[g],
+                                    gate_closed_checks[g], gate_access_checks[g])};
+      if (gates_watched)
+        $display("clock gate checks, open/closed cycles/accesses:%s", counts);
       $display("FIGURE cycles %0d", cycle);
       $display("model: widest set of open alternatives %0d", model.widest);
       $display("BENCH PASS");
@@ -383,6 +390,8 @@ module trg_tb;
                  cycle, trig_strobe, trig_engine, trig_timestamp, arm_out);
       if ((cycle + 1) % 2 == 0)
         axi_monitor();
+      if (gates_watched && checking && core_known)
+        gate_phase();
 
       model.step(rst_n !== 1'b1, samp_valid === 1'b1, samp_data, arm_in);
       if (rst_n !== 1'b1)
@@ -398,6 +407,10 @@ module trg_tb;
         else if (tracing)
           $display("trace %0d: read 0x%04h", cycle + 1, begin_address);
         model.access_begin(begin_write, begin_address, begin_data, begin_strobe);
+        gate_classify(begin_write, begin_address, access_gate, access_run_needed);
+        access_run      = 0;
+        access_run_best = 0;
+        access_okay     = 1'b0;
       end
       if (!model.ok())
         fail(model.failure);
@@ -462,6 +475,7 @@ module trg_tb;
           if (tracing)
             $display("trace %0d: write response %0d", cycle, s_axi_bresp);
           model.access_response(s_axi_bresp, '0);
+          access_okay = s_axi_bresp == OKAY;
           last_bresp = s_axi_bresp;
         end else if (s_axi_bresp !== last_bresp)
           fail("s_axi_bresp changed while s_axi_bvalid was high");
@@ -490,6 +504,7 @@ module trg_tb;
           if (tracing)
             $display("trace %0d: read response %0d data 0x%08h", cycle, s_axi_rresp, s_axi_rdata);
           model.access_response(s_axi_rresp, s_axi_rdata);
+          access_okay = s_axi_rresp == OKAY;
           last_rresp = s_axi_rresp;
           last_rdata = s_axi_rdata;
         end else if (s_axi_rresp !== last_rresp || s_axi_rdata !== last_rdata)
@@ -546,6 +561,202 @@ module trg_tb;
         response_worst = taken;
       if (taken > 12)
         fail($sformatf("response %0d axi_clk cycles after the handshake", taken));
+    endtask
+
+    // ========================================================================
+    // Clock gates
+    // ========================================================================
+
+    // With +gates, trg_gate_tb binds a tap to every clock gate cell. A
+    // gate's enable is read at its latch, before the edge that it lets
+    // through, and compared with the model's state of the same cycle.
+    // Where the model still holds alternatives, a gate must be open only
+    // when all of them need it and closed only when none does.
+
+    localparam int GATES = trg_gate_pkg::GATES;
+
+    bit     gates_counted /*verilator public*/;
+    bit     gates_watched /*verilator public*/;
+
+    // model state, index 0 for this cycle and 1 for the one before
+    bit     armed_any [4][3];
+    bit     armed_all [4][3];
+    bit     active_any [6];
+    bit     active_all [6];
+    longint gate_free_until [GATES];
+    longint gate_open_checks [GATES];
+    longint gate_closed_checks [GATES];
+    longint gate_access_checks [GATES];
+
+    // the access in flight and the gate that it has to open
+    int     access_gate /*verilator public*/;
+    int     access_run_needed /*verilator public*/;
+    int     access_run /*verilator public*/;
+    int     access_run_best /*verilator public*/;
+    bit     access_okay /*verilator public*/;
+
+    // the gate that an access opens, and for how many cycles in a row
+    function void gate_classify(bit write, bit [15:0] address, output int gate, output int run);
+      bit [15:0] a;
+      a    = {address[15:2], 2'b00};
+      gate = -1;
+      run  = 0;
+      if (a >= 16'h8000 && a < 16'hC000) begin
+        gate = trg_gate_pkg::ENGINE + int'(a[13:12]);
+        run  = 2;
+      end else if (a >= 16'h4000 && a < 16'h8000) begin
+        gate = trg_gate_pkg::TABLE;
+        run  = 2;
+      end else if ((write && a >= 16'h0020 && a < 16'h0030) || (!write && a == 16'h0040)) begin
+        gate = trg_gate_pkg::GLOBAL;
+        run  = 1;
+      end else if (write && a >= 16'h0100 && a < 16'h0180) begin
+        // offset +0xC holds no register
+        gate = trg_gate_pkg::RANGE;
+        run  = a[3:2] != 2'd3 ? 1 : 0;
+      end else if (write && a >= 16'h0200 && a < 16'h0280) begin
+        gate = trg_gate_pkg::EDGE;
+        run  = 1;
+      end
+    endfunction
+
+    task gate_expect(int gate, bit open, string why);
+      if (open)
+        gate_open_checks[gate]++;
+      else
+        gate_closed_checks[gate]++;
+      if (trg_gate_pkg::enable[gate] !== open)
+        fail($sformatf("clock gate %s enable %b, expected %b: %s", trg_gate_pkg::gate_name(gate),
+                       trg_gate_pkg::enable[gate], open, why));
+    endtask
+
+    task gate_phase();
+      bit running, any_high, all_high;
+      int free_gate, unused;
+
+      // every gate has exactly one tap
+      if (!gates_counted) begin
+        gates_counted = 1'b1;
+        foreach (trg_gate_pkg::strays[i])
+          fail($sformatf("clock gate cell %s is none of the gates of trg_top", trg_gate_pkg::strays[i]));
+        for (int g = 0; g < GATES; g++)
+          if (trg_gate_pkg::taps[g] != 1)
+            fail($sformatf("clock gate %s has %0d taps, not 1", trg_gate_pkg::gate_name(g),
+                           trg_gate_pkg::taps[g]));
+      end
+      for (int g = 0; g < GATES; g++) begin
+        if ($isunknown(trg_gate_pkg::enable[g]))
+          fail($sformatf("clock gate %s enable unknown", trg_gate_pkg::gate_name(g)));
+        if (trg_gate_pkg::test_enable[g] !== scan_en)
+          fail($sformatf("clock gate %s test enable %b with scan_en %b", trg_gate_pkg::gate_name(g),
+                         trg_gate_pkg::test_enable[g], scan_en));
+      end
+
+      // history of the model's engine state
+      running = rst_n === 1'b1;
+      for (int k = 0; k < 4; k++)
+        for (int j = 2; j > 0; j--) begin
+          armed_any[k][j] = running && armed_any[k][j - 1];
+          armed_all[k][j] = running && armed_all[k][j - 1];
+        end
+      for (int j = 5; j > 0; j--) begin
+        active_any[j] = running && active_any[j - 1];
+        active_all[j] = running && active_all[j - 1];
+      end
+      active_any[0] = 1'b0;
+      active_all[0] = 1'b1;
+      for (int k = 0; k < 4; k++) begin
+        armed_any[k][0] = 1'b0;
+        armed_all[k][0] = 1'b1;
+      end
+      foreach (model.candidates[i]) begin
+        trg_state state;
+        bit       active;
+        state  = model.candidates[i];
+        active = 1'b0;
+        for (int k = 0; k < 4; k++) begin
+          armed_any[k][0] |= state.armed[k];
+          armed_all[k][0] &= state.armed[k];
+          active |= state.armed[k] || state.arm_edge[k] >= 0;
+        end
+        active_any[0] |= active;
+        active_all[0] &= active;
+      end
+
+      // accesses in flight keep their gate free
+      if (model.access_open) begin
+        gate_classify(model.access_write, model.access_address, free_gate, unused);
+        if (free_gate >= 0)
+          gate_free_until[free_gate] = cycle;
+      end
+
+      // engine k: armed, arming, disarming, 2 cycles after it disarms, a
+      // register access to it, rst_n until the partition has taken it
+      for (int k = 0; k < 4; k++) begin
+        int gate;
+        bit need_any, need_all;
+        gate     = trg_gate_pkg::ENGINE + k;
+        need_any = 1'b0;
+        need_all = 1'b1;
+        foreach (model.candidates[i]) begin
+          trg_state state;
+          bit       need;
+          state    = model.candidates[i];
+          need     = state.armed[k] || state.arm_edge[k] >= 0 || state.disarm_edge[k] >= 0;
+          need_any |= need;
+          need_all &= need;
+        end
+        if (!running || model.reset_age <= 2)
+          gate_expect(gate, 1'b1, "rst_n still held at the partition");
+        else if (need_all || armed_all[k][1] || armed_all[k][2])
+          gate_expect(gate, 1'b1, "engine armed, arming, disarming or within 2 cycles of its disarm");
+        else if (model.reset_age >= 5 && !need_any && !armed_any[k][1] && !armed_any[k][2]
+                 && cycle > gate_free_until[gate])
+          gate_expect(gate, 1'b0, "engine disarmed with no arm request and no access to it");
+      end
+
+      // recognizer: any engine armed or arming, and the 4 stages behind it
+      any_high = 1'b0;
+      all_high = 1'b0;
+      for (int j = 0; j < 6; j++) begin
+        any_high |= active_any[j];
+        if (j < 5)
+          all_high |= active_all[j];
+      end
+      if (running && all_high)
+        gate_expect(trg_gate_pkg::RECOGNIZER, 1'b1, "an engine armed or arming within the pipeline depth");
+      else if (!any_high)
+        gate_expect(trg_gate_pkg::RECOGNIZER, 1'b0, "no engine armed or arming within the pipeline depth");
+
+      // table: the recognizer's enable, or a table access
+      if (trg_gate_pkg::enable[trg_gate_pkg::RECOGNIZER] === 1'b1)
+        gate_expect(trg_gate_pkg::TABLE, 1'b1, "recognizer gate open");
+      else if (cycle > gate_free_until[trg_gate_pkg::TABLE])
+        gate_expect(trg_gate_pkg::TABLE, 1'b0, "recognizer gate closed and no table access");
+
+      // register words: a write to them
+      for (int g = trg_gate_pkg::GLOBAL; g <= trg_gate_pkg::EDGE; g++)
+        if (cycle > gate_free_until[g])
+          gate_expect(g, 1'b0, "no write to its registers");
+
+      // the access's own gate, once it has been answered
+      if (access_gate >= 0) begin
+        if (trg_gate_pkg::enable[access_gate] === 1'b1)
+          access_run++;
+        else
+          access_run = 0;
+        if (access_run > access_run_best)
+          access_run_best = access_run;
+        if (!model.access_open || !running) begin
+          if (running && access_okay && access_run_needed > 0)
+            gate_access_checks[access_gate]++;
+          if (running && access_okay && access_run_best < access_run_needed)
+            fail($sformatf("clock gate %s open for %0d cycles in a row during the access to 0x%04h, not %0d",
+                           trg_gate_pkg::gate_name(access_gate), access_run_best, begin_address,
+                           access_run_needed));
+          access_gate = -1;
+        end
+      end
     endtask
 
     // ========================================================================
@@ -750,6 +961,28 @@ module trg_tb;
       begin_data      = '0;
       begin_strobe    = '0;
       axi_jitter      = 1'b1;
+      gates_counted   = 1'b0;
+      gates_watched   = $test$plusargs("gates");
+      access_gate     = -1;
+      access_run_needed = 0;
+      access_run      = 0;
+      access_run_best = 0;
+      access_okay     = 1'b0;
+      for (int g = 0; g < GATES; g++) begin
+        gate_free_until[g]    = -1;
+        gate_open_checks[g]   = 0;
+        gate_closed_checks[g] = 0;
+        gate_access_checks[g] = 0;
+      end
+      for (int j = 0; j < 6; j++) begin
+        active_any[j] = 1'b0;
+        active_all[j] = 1'b0;
+      end
+      for (int k = 0; k < 4; k++)
+        for (int j = 0; j < 3; j++) begin
+          armed_any[k][j] = 1'b0;
+          armed_all[k][j] = 1'b0;
+        end
       axi_accesses    = 0;
       response_worst  = 0;
       for (int i = 0; i < 8; i++)
