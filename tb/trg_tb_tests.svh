@@ -1281,20 +1281,24 @@
         end
       end
 
-      // an engine that re-arms itself from its own arm output
-      set_branch(1, 0, 0, SOURCE_ONE, 1'b0, 0, 1'b1, 1'b1);
-      reg_write(arm_source_address(1), 32'h20);
-      reg_write(REG_ARM, 32'h2);
-      marker = cycle;
-      next_cycle(60);
-      if (count_reports(1, marker, cycle) < 8)
-        fail("engine 1 did not keep re-arming itself");
-      reg_write(arm_source_address(1), 32'h0);
-      next_cycle(20);
-      marker = cycle;
-      next_cycle(20);
-      if (count_reports(-1, marker, cycle) != 0)
-        fail("engine 1 kept re-arming after its source was cleared");
+      // each engine re-arms itself from its own arm output
+      for (int k = 0; k < 4; k++) begin
+        clear_program(k);
+        set_branch(k, 0, 0, SOURCE_ONE, 1'b0, 0, 1'b1, 1'b1);
+        reg_write(arm_source_address(k), 32'(1 << (4 + k)));
+        reg_write(REG_ARM, 32'(1 << k));
+        marker = cycle;
+        next_cycle(60);
+        if (count_reports(k, marker, cycle) < 8)
+          fail($sformatf("engine %0d did not keep re-arming itself", k));
+        reg_write(arm_source_address(k), 32'h0);
+        next_cycle(20);
+        marker = cycle;
+        next_cycle(20);
+        if (count_reports(-1, marker, cycle) != 0)
+          fail($sformatf("engine %0d kept re-arming after its source was cleared", k));
+        clear_program(k);
+      end
 
       // With arm_in[3] held high, engine 3 is armed again after every
       // report. A disarm can only drop one decision or kill one arm pulse,
