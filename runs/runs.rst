@@ -42,4 +42,5 @@ R5   5c779e5            trg_top     sign-off  0.683   n/a     0.113    0        
 M1   a236deb+           both        RTL       n/a     n/a     n/a      n/a       n/a  n/a       mutants_m1.rst
 M2   0e2a7d1            both        RTL       n/a     n/a     n/a      n/a       n/a  n/a       mutants_m1.rst
 B4   5c779e5+           both, flat  route     0.160   0.000   0.117    0         0    n/a       signoff_r5.rst
+T1   610121c            trg_top     RTL       n/a     n/a     n/a      n/a       n/a  n/a       bench_t1.rst
 ===  =================  ==========  ========  ======  ======  =======  ========  ===  ========  ==============
