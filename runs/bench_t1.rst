@@ -133,7 +133,41 @@ with its expectation inverted, in the simulator, and failed, for example::
     engine 1 gave no report while axi_rst_n was asserted
     the reset cut 14 and missed 20 of the transfers
 
-4 Unchecked
+4 Reset from time 0 in two-state simulation
+===========================================
+
+A random start passes only for some draws when ``rst_n`` is low from time
+0. Runs repeated with ``+verilator+seed+1`` to ``+15`` gave the results
+below. The sign-off command's bench uses seed 1, and ``make bench`` the
+default draw, which both pass.
+
+==================================================  =====================
+Run                                                 Seeds that fail
+==================================================  =====================
+``test=idle`` (an existing run)                     7, 8, 12
+``test=resets +start=subsystem``                    7, 8, 12
+``test=random +seed=2 +start=both``                 7, 8, 12 (only these
+                                                    were tried)
+``test=axi_reset +start=port``                      none
+==================================================  =====================
+
+The failures are register words that still hold their random start, for
+example ``read to 0x0118: response 0 data 0xd6241307, model allows
+0/0x00000000``. When the ``clk`` domain's reset synchronizer starts low,
+``core_rst_n`` never falls, so the asynchronous reset of the global, range
+and edge registers sees no edge. Their gated clocks do not tick either,
+unless a gate's enable happens to start high, because the enables are
+themselves reset at the first edge. An RTL
+copy whose three register-word gates are also open while ``started`` is
+low passes the same seeds, which confirms the cause. In silicon the
+asynchronous clear is level-sensitive, so this is a fault of the two-state
+simulation and not of the RTL. It does make every random-start simulation
+from a reset held at time 0 depend on the draw. The sign-off command's
+gate-level simulation, which starts from random draws too, was not run
+here. The ``+start=port`` run asserts ``rst_n`` after the clocks have run,
+and passes every seed.
+
+5 Unchecked
 ===========
 
 The following was not checked or was left free.
