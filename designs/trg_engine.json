@@ -37,6 +37,7 @@
       "rtl/trg_sync.v",
       "rtl/trg_top.v",
       "rtl/trg_word.v",
+      "tb/trg_gate_watch.sv",
       "tb/trg_model.sv",
       "tb/trg_tb.sv"
     ],
@@ -53,11 +54,11 @@
       "+test=arm_paths",
       "+test=disarmed",
       "+test=flags",
-      "+test=axi_reset",
-      "+test=resets",
+      "+test=axi_reset +start=port +verilator+rand+reset+2",
+      "+test=resets +start=subsystem +verilator+rand+reset+2",
       "+test=reports",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2 +start=both +verilator+rand+reset+2"
     ],
     "seconds": 16
   },
