@@ -6,18 +6,18 @@ trg_engine,bench_latency_cycles,8
 trg_engine,bench_throughput_msps,108
 trg_engine,bench_workload_end_ns,731512
 trg_engine,bench_workload_start_ns,703726
-trg_engine,cell_area_um2,189902
+trg_engine,cell_area_um2,188645
 trg_engine,core_area_um2,353659
 trg_engine,die_area_um2,367500
 trg_engine,excepted_endpoints,0
 trg_engine,exceptions,4
-trg_engine,hold_slack_ns,0.086459
+trg_engine,hold_slack_ns,0.086983
 trg_engine,period_ns,9.259
-trg_engine,power_mw,0.913896
-trg_engine,setup_slack_ns,0.428525
+trg_engine,power_mw,0.924004
+trg_engine,setup_slack_ns,0.328697
 trg_engine,synth_cells,17424
 trg_engine,timed_endpoints,12564
-trg_engine,wire_length_um,912352
+trg_engine,wire_length_um,895743
 trg_top,bench_cycles,81686
 trg_top,bench_idle_end_ns,98169
 trg_top,bench_idle_start_ns,319
@@ -25,16 +25,16 @@ trg_top,bench_latency_cycles,8
 trg_top,bench_throughput_msps,108
 trg_top,bench_workload_end_ns,731512
 trg_top,bench_workload_start_ns,703726
-trg_top,cell_area_um2,202737
+trg_top,cell_area_um2,204780
 trg_top,core_area_um2,5.90935e+06
 trg_top,die_area_um2,5.96131e+06
 trg_top,excepted_endpoints,4140
 trg_top,exceptions,8
-trg_top,hold_slack_ns,0.124655
+trg_top,hold_slack_ns,0.11072
 trg_top,max_delays_ns,77.777
 trg_top,period_ns,9.259
-trg_top,power_mw,56.3425
-trg_top,setup_slack_ns,0.195095
+trg_top,power_mw,57.2351
+trg_top,setup_slack_ns,1.0891
 trg_top,synth_cells,10592
 trg_top,timed_endpoints,20833
-trg_top,wire_length_um,2.74901e+06
+trg_top,wire_length_um,2.70739e+06
