@@ -235,3 +235,29 @@ every whole sign-off.
        pin count is checked, and the flat check also runs on the sign-off
        command's parasitics.
      - runs/clock_figures.rst (FT2, FT3), flat timing in ``make signoff``
+   * - C6
+     - Two mutants survived the top's draw. Each held an engine's clock gate
+       open where the specification closes it (the ``!started`` term of
+       the engine enable, and the test enable of one engine's gate), which
+       no output shows but the idle power rests on.
+     - low
+     - A bench of its own taps every ``sdlclkp_2`` and ``sdlclkp_4`` cell
+       and checks each enable against the rules of specification.rst
+       section 10 in every cycle. It runs in the mutation check, which
+       then catches 30 of 30 and 20 of 20. The sign-off command's bench
+       check and a release do not run it, and cells of drive 1 are not
+       tapped.
+     - ``test=idle +gates`` and the other ``+gates`` runs of
+       ``tb/trg_gate_tb.sv`` (run T1, R7)
+   * - C7
+     - In a two-state simulation from a random start with ``rst_n`` low
+       from time 0, the global, range and edge registers keep their random
+       values for some draws (seeds 7, 8 and 12 of 15), because their
+       asynchronous reset sees no falling edge and their gated clocks stay
+       stopped during reset. The clear is level-sensitive in silicon, so
+       this is read as a simulation effect, not a fault of the design.
+     - low
+     - No change. The bench's random-start runs assert ``rst_n`` after the
+       clocks have run, and pass every seed.
+     - runs/bench_t1.rst section 4; listed as a weakness, no run covers
+       the reset held from time 0
