@@ -257,7 +257,11 @@ every whole sign-off.
        stopped during reset. The clear is level-sensitive in silicon, so
        this is read as a simulation effect, not a fault of the design.
      - low
-     - No change. The bench's random-start runs assert ``rst_n`` after the
-       clocks have run, and pass every seed.
+     - No change. The committed runs pass at the draws that the bench and
+       the sign-off command use. Runs ``test=idle``,
+       ``test=resets +start=subsystem`` and ``test=random +seed=2
+       +start=both`` fail at seeds 7, 8 and 12, and ``test=axi_reset
+       +start=port``, which asserts ``rst_n`` after the clocks have run,
+       passes every seed.
      - runs/bench_t1.rst section 4; listed as a weakness, no run covers
        the reset held from time 0
