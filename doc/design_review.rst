@@ -265,3 +265,14 @@ every whole sign-off.
        passes every seed.
      - runs/bench_t1.rst section 4; listed as a weakness, no run covers
        the reset held from time 0
+   * - C8
+     - The IR check fed every top strap along its whole length, so its
+       figures (0.047% at the top, 0.004% in the partition) said nothing
+       about the drop that the chip's grid would see.
+     - low
+     - Both levels are fed where the chip's grid connects: the top at both
+       ends of each met5 strap, and each partition only where the top's
+       met5 straps via down to its met4 straps, at each of its four
+       positions (integration.rst section 6.2).
+     - ``make power-sources`` and its fault demonstration, the sign-off IR
+       check (runs IR1, IR2, R7)

@@ -163,6 +163,27 @@ A request that is presented with valid high in the first ``axi_clk`` cycle
 after a reset ends (either reset, or both) is accepted within 4 ``axi_clk``
 cycles and completes normally.
 
+4.5 Reset cases and the runs that cover them
+--------------------------------------------
+
+The testbench covers each reset case by the runs listed below, named by
+their plusargs in ``tb/bench.json`` (run T1 gives the details).
+
+==========================================  ==============================================
+Case                                        Run
+==========================================  ==============================================
+``rst_n`` alone in mid-traffic              ``test=resets``
+``axi_rst_n`` alone in mid-traffic          ``test=resets``, ``test=axi_reset``
+an access in the first cycle after each     ``test=resets``, ``test=axi_reset``, and the
+reset ends                                  power-up of the ``+start`` runs
+each reset at its minimum length, alone     ``test=resets +start=subsystem``,
+and together, from a random start           ``test=axi_reset +start=port``,
+                                            ``test=random +seed=2 +start=both``
+a reset in each cycle of a transfer         ``test=resets`` (``rst_n`` alone and with
+between ``clk`` and ``axi_clk``             ``axi_rst_n``), ``test=axi_reset``
+                                            (``axi_rst_n`` alone)
+==========================================  ==============================================
+
 5 Register port
 ===============
 
