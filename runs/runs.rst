@@ -61,4 +61,6 @@ IR2  d138c2a+           both        IR drop   n/a     n/a     n/a      n/a      
 T1   610121c            trg_top     RTL       n/a     n/a     n/a      n/a       n/a  n/a       bench_t1.rst
 R7   902c4a2            trg_engine  sign-off  0.329   n/a     0.087    0         0    188,645   signoff_r7.rst
 R7   902c4a2            trg_top     sign-off  1.089   n/a     0.111    0         0    204,780   signoff_r7.rst
+V1   713b59d, R7        trg_engine  release   0.329   n/a     0.087    0         0    188,645   release_1_0.rst
+V1   713b59d, R7        trg_top     release   1.089   n/a     0.111    0         0    204,780   release_1_0.rst
 ===  =================  ==========  ========  ======  ======  =======  ========  ===  ========  =================
