@@ -49,7 +49,20 @@ Where R7 gives two flat figures, the first is on the router's extraction
 and the second on the sign-off command's. The ECO stage found no clock pin
 over 135 ps at tt and no setup or hold miss, and changed no cell. The
 engine's IR figure is that of ``u_engine0``, the position that the
-configuration takes (run IR1 gives all four).
+configuration takes. ``make ir-positions`` on the same build gives every
+position, listed below (per cent of the supply).
+
+==========  ==========  ==========
+Position    VPWR        VGND
+==========  ==========  ==========
+u_engine0   0.0029      0.0015
+u_engine1   0.0029      0.0014
+u_engine2   0.0027      0.0015
+u_engine3   0.0028      0.0015
+==========  ==========  ==========
+
+With the top's 0.2066% on ``VPWR`` and 0.2059% on ``VGND``, the two levels
+add up to 0.210% and 0.207% against the 3% limit.
 
 3 Port budgets before and after
 ===============================
