@@ -17,6 +17,7 @@ include flow/flat.mk
 include flow/power.mk
 include flow/handoff.mk
 include flow/ir.mk
+include flow/eco1.mk
 include tb/checks.mk
 
 .PHONY: all

@@ -1,0 +1,51 @@
+#!/usr/bin/env python3
+# ============================================================================
+# eco_design.py: design description of an ECO level
+# ============================================================================
+# Writes the design description of an ECO level from the project's
+# design.json: the RTL, bench and include paths point into the patched copy
+# of the sources under build/, and the bench's files and runs are those of
+# the patched tb/bench.json. The output is a generated file under build/ and
+# is not committed.
+
+import argparse
+import json
+import sys
+
+
+def moved(path, source):
+    for folder in ("rtl", "tb"):
+        if path == folder or path.startswith(folder + "/"):
+            return f"{source}/{path}"
+    return path
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("design", help="the project's design.json")
+    parser.add_argument("source", help="folder that holds the patched rtl/ and tb/")
+    parser.add_argument("output")
+    args = parser.parse_args()
+
+    try:
+        with open(args.design) as stream:
+            design = json.load(stream)
+        design["files"] = [moved(path, args.source) for path in design["files"]]
+        design["inc"] = [moved(path, args.source) for path in design["inc"]]
+        with open(f"{args.source}/tb/bench.json") as stream:
+            bench = json.load(stream)
+        bench.pop("gate_bench", None)
+        design["bench"] = bench
+        bench["files"] = [moved(path, args.source) for path in bench["files"]]
+        bench["inc"] = [moved(path, args.source) for path in bench["inc"]]
+        design["model"] = moved(design["model"], args.source)
+    except (OSError, KeyError, ValueError) as error:
+        sys.exit(f"eco_design: {args.design}: {error}")
+
+    with open(args.output, "w") as stream:
+        json.dump(design, stream, indent=2)
+        stream.write("\n")
+
+
+if __name__ == "__main__":
+    main()
