@@ -45,9 +45,45 @@ ECO1_NET := $(ECO1_BUILD)/synth/netlist.v
 
 $(eval $(call stamp,$(ECO1_BUILD)/synth.stamp,$(ECO1_BUILD)/sources.stamp $(TOP_SDC) $(SRAM_LIB) tools/synth.tcl,$(SYNTH_CMD) $(KIT_LIB_ss)))
 
-$(ECO1_NET): RTL_INCLUDE := $(ECO1_SRC)/rtl
+$(ECO1_NET): private RTL_INCLUDE := $(ECO1_SRC)/rtl
 $(ECO1_NET): $(ECO1_BUILD)/synth.stamp $(ECO1_DESIGN)
 	@echo "[$(ECO1)] synthesis"
 	@$(call run_synthesis,$(TOP),$(ECO1_RTL),$(TOP_SDC),$(KIT_LIB_ss) $(SRAM_LIB),$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(SRAM_LEF),trg_engine,$(ECO1_BUILD)/synth)
 
 synth-eco1: $(ECO1_NET)
+
+# ----------------------------------------------------------------------------
+# ECO stage and final views
+# ----------------------------------------------------------------------------
+# The stage reads the filled, routed 1.0 database and writes its own chain
+# report and list of changes beside the ECO database.
+
+ECO1_ENV      := $(TOP_ENV) STAGE_SDC=$(TOP_SDC)
+ECO1_SETTINGS := flow/$(ECO1)/settings.tcl flow/$(TOP)/settings.tcl flow/$(TOP)/clocks.tcl flow/load.tcl \
+                 $(TOP_SDC) $(TOP_VIEWS) $(TOP_PNR_HOOKS)
+ECO1_FINAL    := $(ECO1_BUILD)/final.odb
+ECO1_OUTPUTS  := $(ECO1_FINAL) $(ECO1_BUILD)/final.def $(ECO1_BUILD)/final.v \
+                 $(foreach corner,ss tt ff,$(ECO1_BUILD)/final_$(corner).spef) $(ECO1_BUILD)/final.router.gds
+ECO1_GDS      := $(ECO1_BUILD)/final.gds
+
+$(eval $(call stage,$(ECO1),eco,flow/$(ECO1)/eco.tcl,$(TOP_FINAL),$(ECO1_SETTINGS),$(ECO1_BUILD)/eco.odb $(ECO1_BUILD)/scan_chains.txt $(ECO1_BUILD)/eco.changes.txt,$(ECO1_ENV) CORNERS="ss tt ff"))
+$(eval $(call stage,$(ECO1),final,flow/$(ECO1)/finish.tcl,$(ECO1_BUILD)/eco.odb,$(ECO1_SETTINGS) $(TOP_GDS_CELLS),$(ECO1_OUTPUTS),$(ECO1_ENV) TOP_GDS_CELLS="$(TOP_GDS_CELLS)"))
+
+$(ECO1_GDS): $(ECO1_BUILD)/final.router.gds flow/trg_engine/pin_shapes.py
+	@echo "[$(ECO1)] pin shapes"
+	@klayout -b -r flow/trg_engine/pin_shapes.py -rd input=$< -rd output=$@ > $(ECO1_BUILD)/pin_shapes.log 2>&1 \
+		|| { cat $(ECO1_BUILD)/pin_shapes.log; rm -f $@; exit 1; }
+
+.PHONY: eco-eco1 final-eco1 equiv-eco1
+
+eco-eco1: $(ECO1_BUILD)/eco.odb
+final-eco1: $(ECO1_FINAL) $(ECO1_GDS)
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+# The ECO netlist against the patched RTL, scan held off as for the top
+
+equiv-eco1: private RTL_INCLUDE := $(ECO1_SRC)/rtl
+equiv-eco1: $(ECO1_FINAL) $(ECO1_NET) $(SRAM_LIB)
+	$(call run_equivalence,$(TOP),$(ECO1_RTL),$(ECO1_BUILD)/final.v,$(ECO1_BUILD)/synth/stages,$(KIT_LIB_ss) $(realpath $(SRAM_LIB)),trg_engine,$(ECO1_BUILD)/equiv,clk axi_clk,scan_en=0 test_mode=0,scan_out)
