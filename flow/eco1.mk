@@ -77,7 +77,7 @@ $(ECO1_GDS): $(ECO1_BUILD)/final.router.gds flow/trg_engine/pin_shapes.py
 .PHONY: eco-eco1 final-eco1 equiv-eco1
 
 eco-eco1: $(ECO1_BUILD)/eco.odb
-final-eco1: $(ECO1_FINAL) $(ECO1_GDS)
+final-eco1: $(ECO1_FINAL) $(ECO1_GDS) $(ECO1_CHANGES)
 
 # ----------------------------------------------------------------------------
 # Equivalence
@@ -87,3 +87,44 @@ final-eco1: $(ECO1_FINAL) $(ECO1_GDS)
 equiv-eco1: private RTL_INCLUDE := $(ECO1_SRC)/rtl
 equiv-eco1: $(ECO1_FINAL) $(ECO1_NET) $(SRAM_LIB)
 	$(call run_equivalence,$(TOP),$(ECO1_RTL),$(ECO1_BUILD)/final.v,$(ECO1_BUILD)/synth/stages,$(KIT_LIB_ss) $(realpath $(SRAM_LIB)),trg_engine,$(ECO1_BUILD)/equiv,clk axi_clk,scan_en=0 test_mode=0,scan_out)
+
+# ----------------------------------------------------------------------------
+# List of changes
+# ----------------------------------------------------------------------------
+# Every cell added, fill cell removed and net rerouted, from the start and
+# result layouts. A rerouted wire across a partition fails the list.
+
+ECO1_CHANGES := $(ECO1_BUILD)/changes.txt
+ECO1_CHANGES_CMD = python3 scripts/eco_changes.py $(1) $(2) --partition $(ENGINE) --lef $(ENGINE_VIEW_LEF)
+
+$(ECO1_CHANGES): $(TOP_BUILD)/final.def $(ECO1_BUILD)/final.def scripts/eco_changes.py
+	@$(call ECO1_CHANGES_CMD,$(TOP_BUILD)/final.def,$(ECO1_BUILD)/final.def) > $@.new || { tail -5 $@.new; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+	@tail -1 $@
+
+.PHONY: eco1-changes eco1-faults
+
+eco1-changes: $(ECO1_CHANGES)
+
+eco1-faults: $(ECO1_FINAL) $(ENGINE_VIEW_LEF)
+	@mkdir -p $(ECO1_BUILD)/faults
+	python3 tests/cases/eco_route_fault.py $(ECO1_BUILD)/final.def $(ECO1_BUILD)/faults/final.def $(ENGINE_VIEW_LEF)
+	@if $(call ECO1_CHANGES_CMD,$(TOP_BUILD)/final.def,$(ECO1_BUILD)/faults/final.def) > $(ECO1_BUILD)/faults/changes.txt 2>&1; then \
+		echo "eco_changes.py passed a wire across a partition"; exit 1; fi
+	@grep "over a partition" $(ECO1_BUILD)/faults/changes.txt | head -2
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+# The new cells, highlighted on the routed ECO top. make eco1-picture also
+# writes the small copy in runs/ that the README shows.
+
+.PHONY: eco1-picture
+
+eco1-picture: $(ECO1_BUILD)/final.def $(ECO1_CHANGES)
+	PICTURE_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(SRAM_LEF) $(ENGINE_VIEW_LEF)" \
+	PICTURE_DEF=$< PICTURE_CHANGES=$(ECO1_CHANGES) PICTURE_MARGIN=30 PICTURE_RESOLUTION=0.1 \
+	PICTURE_PNG=$(ECO1_BUILD)/cells.png \
+	QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init -threads $(THREADS) flow/$(ECO1)/picture.tcl \
+		> $(ECO1_BUILD)/picture.log 2>&1 || { tail -20 $(ECO1_BUILD)/picture.log; exit 1; }
+	convert $(ECO1_BUILD)/cells.png -resize 800x -colors 64 runs/trg_top_eco1_cells.png

@@ -41,23 +41,12 @@ foreach inst [$block getInsts] {
     dict set start_place [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
 }
 
-proc wire_signature {net} {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        return ""
-    }
-    set box [$wire getBBox]
-    list [$wire getLength] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-}
-
 proc pin_signature {net} {
     lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
 }
 
-set start_wires [dict create]
-set start_pins  [dict create]
+set start_pins [dict create]
 foreach net [$block getNets] {
-    dict set start_wires [$net getName] [wire_signature $net]
     if {[$net getSigType] in {SIGNAL CLOCK}} {
         dict set start_pins [$net getName] [pin_signature $net]
     }
@@ -362,15 +351,15 @@ if {[llength $zeros] != 12 || [llength $ones] != 2} {
 set low {}
 foreach group {0 1 2} {
     set inputs [lrange $zeros [expr {4 * $group}] [expr {4 * $group + 3}]]
-    set net [new_net ${eco_prefix}status_low_$group]
+    set net [new_net ${eco_net_prefix}status_low_$group]
     new_cell $eco_nor4 ${eco_prefix}status_low_$group $bank \
         [list A [lindex $inputs 0] B [lindex $inputs 1] C [lindex $inputs 2] D [lindex $inputs 3] Y $net]
     lappend low $net
 }
-set word [new_net ${eco_prefix}status_word]
+set word [new_net ${eco_net_prefix}status_word]
 new_cell $eco_and4 ${eco_prefix}status_word $bank \
     [list A [lindex $low 0] B [lindex $low 1] C [lindex $low 2] D [lindex $ones 0] X $word]
-set select [new_net ${eco_prefix}status_select]
+set select [new_net ${eco_net_prefix}status_select]
 new_cell $eco_and3 ${eco_prefix}status_select $bank \
     [list A $word B [lindex $ones 1] C [nearest_tap $access_net $bank] X $select]
 
@@ -381,10 +370,10 @@ foreach bit $triggered_bits response $responses {
     set trigger  [nearest_tap [pin_net [$block findInst u_engine$bit] eng_trigger] $point]
     set arming   [nearest_tap [pin_net [register "u_arm_matrix.arm_delay\[$bit\]"] Q] $point]
     set flag     [new_net "u_regs.triggered\\\[$bit\\\]"]
-    set keep     [new_net ${eco_prefix}triggered_keep_$bit]
-    set next     [new_net ${eco_prefix}triggered_next_$bit]
-    set status   [new_net ${eco_prefix}triggered_status_$bit]
-    set data     [new_net ${eco_prefix}response_data_$bit]
+    set keep     [new_net ${eco_net_prefix}triggered_keep_$bit]
+    set next     [new_net ${eco_net_prefix}triggered_next_$bit]
+    set status   [new_net ${eco_net_prefix}triggered_status_$bit]
+    set data     [new_net ${eco_net_prefix}response_data_$bit]
     set old_data [pin_net $response D]
 
     set flop [new_cell $eco_flop "u_regs.triggered\\\[$bit\\\]\$_DFF_PP0_" $point \
@@ -738,20 +727,6 @@ foreach inst $new_cells {
 foreach entry $removed_fill {
     puts $changes "removed: [lindex $entry 0] [lindex $entry 1] at [lrange $entry 2 3]"
 }
-set rerouted 0
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[dict exists $start_wires $name] && [dict get $start_wires $name] eq [wire_signature $net]} continue
-    if {![dict exists $start_wires $name] && [$net getWire] eq "NULL"} continue
-    set cause neighbour
-    if {![dict exists $start_pins $name]} {
-        set cause new
-    } elseif {[dict get $start_pins $name] ne [pin_signature $net]} {
-        set cause pins
-    }
-    puts $changes "rerouted: [string map {\\ ""} $name] ($cause)"
-    incr rerouted
-}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $start_place $name] && [dict get $start_place $name] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
@@ -759,8 +734,8 @@ foreach inst [$block getInsts] {
         incr moved
     }
 }
-puts $changes [format "cells added: %d, fill cells removed: %d, nets rerouted: %d, cells moved: %d" \
-    [llength $new_cells] [llength $removed_fill] $rerouted $moved]
+puts $changes [format "cells added: %d, fill cells removed: %d, cells moved: %d" \
+    [llength $new_cells] [llength $removed_fill] $moved]
 close $changes
 
 write_db $eco.odb

@@ -14,6 +14,7 @@ set eco_nor4            sky130_fd_sc_hd__nor4_1
 set eco_and4            sky130_fd_sc_hd__and4_1
 set eco_and3            sky130_fd_sc_hd__and3_1
 set eco_prefix          eco1_
+set eco_net_prefix      eco1_net_
 
 # STATUS is global word 6: request address bits [15:2] equal 14'h0006.
 set status_word         6
