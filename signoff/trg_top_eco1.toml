@@ -11,6 +11,25 @@ def   = "build/trg_top_eco1/final.def"
 gds   = "build/trg_top_eco1/final.gds"
 
 # ----------------------------------------------------------------------------
+# Frozen layout
+# ----------------------------------------------------------------------------
+# The ECO starts from the filled, routed 1.0 top. Each new cell stands in a
+# run of fill cells of exactly its width, and only that fill is removed. The
+# frozen check counts no fill cell as a start cell, and an exception that
+# matches no change fails it, so the removed fill is listed in the ECO's
+# change list (build/trg_top_eco1/eco.changes.txt) and not here.
+
+[frozen]
+start  = "build/trg_top/final.def"
+keep   = ["placement", "pins", "pin_order", "outline"]
+reason = "ECO 1 adds cells only where fill stood and moves no start cell"
+
+# Goals on the size of the change, derived in runs/eco1_e1.rst
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 
