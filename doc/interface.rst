@@ -118,7 +118,8 @@ synchronous system. There is no asynchronous clock.
 ``rst_n`` is asserted asynchronously and released through a two-stage reset
 synchronizer in each clock domain. It clears both domains: every configuration
 register reads 0 afterwards, every engine is disarmed at level 0, the report
-unit holds no pending report and the timestamp is 0. The SRAM tables are not
+unit holds no pending report, the ``TRIGGERED`` flags (release 1.1) are 0 and
+the timestamp is 0. The SRAM tables are not
 cleared. Because the assertion clears both domains at once, an access in
 progress is abandoned without a response. The minimum length is 16 ``clk``
 cycles (8 ``axi_clk`` cycles) with both clocks running.
@@ -138,8 +139,8 @@ and the following ones R2, R3 and so on.
 -------------------------------------
 
 ``axi_rst_n`` resets only the AXI4-Lite slave. The configuration, the tables,
-the engines, the report unit and the timestamp keep running and keep their
-values. ``axi_rst_n`` passes through a two-stage synchronizer on ``axi_clk``,
+the engines, the report unit, the ``TRIGGERED`` flags and the timestamp keep
+running and keep their values. ``axi_rst_n`` passes through a two-stage synchronizer on ``axi_clk``,
 both when asserted and when released, and the synchronized reset clears the
 slave's handshake and request registers at ``axi_clk`` edges only.
 ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are forced to 0 as
@@ -253,12 +254,41 @@ Offset       Name            Acc   Bits
 0x0004       ``PARAM``       RO    [3:0] ``NUM_PAIRS``, [7:4] number of engines (4)
 0x0010       ``ARM``         WO    [k] 1 requests arming of engine k; reads 0
 0x0014       ``DISARM``      WO    [k] 1 disarms engine k; reads 0
-0x0018       ``STATUS``      RO    [3:0] engine armed, [7:4] report pending for engine k
+0x0018       ``STATUS``      RO    [3:0] engine armed, [7:4] report pending, [11:8]
+                                   ``TRIGGERED`` (from release 1.1) for engine k
 0x0020+4k    ``ARM_SOURCE``  RW    engine k: [3:0] arm on ``arm_in[j]``, [7:4] arm on the
                                    arm output of engine j (its own included)
 0x0040       ``TIME_LO``     RO    timestamp [31:0]; the read also copies [47:32] to TIME_HI
 0x0044       ``TIME_HI``     RO    [15:0] timestamp [47:32] as copied by the last TIME_LO read
 ===========  ==============  ====  ==========================================================
+
+``STATUS[11:8]`` reads 0 in release 1.0. From release 1.1 bit 8+k is
+``TRIGGERED[k] | eng_trigger[k]``, where ``TRIGGERED[k]`` is a flag of the
+register bus on ``clk``. Its events are listed below.
+
+==================================================  ================
+Event                                               ``TRIGGERED[k]``
+==================================================  ================
+``rst_n``                                           cleared
+edge that registers ``eng_trigger`` of engine k     set
+edge at which engine k is armed (edge A of section  cleared
+7.4), from an ``ARM`` write, ``arm_in`` or another
+engine
+``DISARM`` write, ``axi_rst_n``, reads              unchanged
+==================================================  ================
+
+A trigger and the arming of the same engine never fall on one edge, because
+a trigger disarms the engine and the arm matrix holds arm requests while
+``eng_trigger`` is high or the report is pending (section 7.4). The clear is
+taken from the arm request that the arm matrix delivers one edge ahead of
+edge A, so it takes effect at edge A itself. The engine's armed state falls
+at the edge at which ``eng_trigger`` rises, and the flag is set one edge
+later, so bit 8+k also reads ``eng_trigger[k]`` directly. A ``STATUS`` read
+therefore follows two rules in every cycle:
+
+* An engine that has triggered, and has not been armed again since, never
+  reads armed 0, pending 0 and ``TRIGGERED`` 0.
+* An engine never reads armed 1 with ``TRIGGERED`` 1.
 
 6.2 Range recognizers
 ---------------------
