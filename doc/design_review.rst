@@ -276,3 +276,59 @@ every whole sign-off.
        positions (integration.rst section 6.2).
      - ``make power-sources`` and its fault demonstration, the sign-off IR
        check (runs IR1, IR2, R7)
+
+3 Findings of ECO 1
+===================
+
+The plan of ECO 1 (specification.rst section 12) was worked through the
+cases below before the stage was written. Each fix is part of the stage or
+of the patches, and each is covered by a run of every whole sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Engine 1 triggers at edge e, where its ``armed`` falls and
+       ``eng_trigger`` rises. A flag set from ``eng_trigger`` reads 1 at
+       e+1 at the earliest, and ``report_pending[1]`` also first reads 1
+       in cycle e+1, so a ``STATUS`` read in cycle e returns armed 0,
+       pending 0 and ``TRIGGERED`` 0. With back-to-back polling about one
+       trigger in 14 is read so. A clear taken from ``eng_armed`` would
+       likewise land one edge after arming and read armed 1 with
+       ``TRIGGERED`` 1.
+     - high
+     - ``STATUS[8+k]`` reads ``TRIGGERED[k] | eng_trigger[k]``, and the
+       clear is taken from the arm request one edge ahead of ``armed``.
+       The path from ``eng_trigger`` to the read data joins the trigger
+       group of the partition budgets.
+     - ``test=triggered`` (reads in the cycle of a trigger and of an
+       arming), the check of both reading rules at every ``STATUS`` read
+       of every run, and flat budgets at all four positions on the ECO top
+   * - E2
+     - The top's own chains hold 396 flops (chains 0 to 5) and 395
+       (chains 6 and 7), and the scan check fails on a difference of more
+       than one. Stitched into the nearest chain, the four flops beside the
+       register file all join chain 7 (399 against 395), possibly inside
+       its ``axi_clk`` section without a lockup latch. The shift check
+       reads the chain lengths from the placement's chain report, so every
+       lengthened chain fails it.
+     - medium
+     - The flops join chains 6 and 7 and two different chains of 0 to 5,
+       inside ``clk`` sections. The ECO stage writes its own chain report,
+       and the scan checks and shift run on the ECO netlist.
+     - scan chain check and scan shift on the ECO top
+   * - E3
+     - The released top is filled, so no site is free, and the only
+       legalizer may shift any placed start cell to seat a new one. Sizing
+       a start driver that takes a new load moves it or its neighbour.
+     - medium
+     - Every start instance is set firm and kept from repair first. Only
+       new cells are sized, and each one takes the place of a run of fill
+       of exactly its width near its logic.
+     - the sign-off command's frozen check with the goal of 0 cells moved

@@ -572,3 +572,100 @@ top together come nearest 95,000 placed cells, and is held in
 Placed with scan, the two levels come to 93,426 cells at 10 pairs, 99,926
 at 11 and 107,237 at 12, taps and fill aside, so ``NUM_PAIRS`` is 10. The
 runs are recorded in ``runs/sizing.rst``.
+
+12 ECO 1 (release 1.1)
+======================
+
+12.1 Change
+-----------
+
+An engine disarms itself at its trigger exactly as a ``DISARM`` write
+disarms it, and its report is pending for a few cycles only, so software
+that polls ``STATUS`` could not tell the two apart in release 1.0. ECO 1
+adds ``STATUS[11:8]``, the ``TRIGGERED`` flags of interface.rst section
+6.1. Each flag is a register of ``trg_regs`` on the ungated ``clk``, reset
+by ``rst_n``:
+
+    TRIGGERED[k] <= eng_trigger[k] | (TRIGGERED[k] & ~arm_request[k])
+
+``arm_request`` is the arm matrix's ``arm_delay``, the arm pulse that the
+engine registers one edge later, so the clear lands on the edge at which the
+engine becomes armed. The read data is ``TRIGGERED[k] | eng_trigger[k]``
+because the armed state falls on the edge at which ``eng_trigger`` rises.
+The new path from each engine's ``eng_trigger`` pin to the read data belongs
+to the trigger group of the partition budgets (section 9.1).
+
+12.2 What stays frozen
+----------------------
+
+Release 1.0 stays exactly as signed off. ``rtl/``, ``constraints/``,
+``flow/trg_top/`` and ``flow/trg_engine/`` are not edited, the partition
+and its layout are unchanged, and ``make`` still builds the 1.0 database
+from them. The RTL and testbench changes are patches in ``eco/eco1/``,
+which ``make`` applies to a copy of ``rtl/`` and ``tb/`` under ``build/``.
+The patched RTL is synthesized only as the reference of the equivalence
+checks.
+
+12.3 ECO stage
+--------------
+
+``flow/trg_top_eco1/eco.tcl`` runs on the filled, routed 1.0 top
+(``build/trg_top/final.odb``) and makes the change as listed below.
+
+1. Every start instance is set firm and kept from repair. Fill stays
+   touchable.
+2. The cells of the change are drawn by name and wired to nets found by
+   query: the registers ``u_regs.response_data[8+k]``,
+   ``u_arm_matrix.arm_delay[k]``, ``u_regs.address[15:2]`` and
+   ``u_regs.short_access``, and each engine's ``eng_trigger`` pin. A signal
+   is tapped where its repeater tree passes nearest to the new gate, on a
+   net of the source's polarity. There are 25 cells:
+
+   ================================  =====================================
+   Cells                             Function
+   ================================  =====================================
+   4 ``sdfrtp_1``                    ``u_regs.triggered[k]``
+   4 ``and2b_1``, 4 ``or2_1``        set and clear of each flag
+   4 ``or2_1``                       ``TRIGGERED[k] | eng_trigger[k]``
+   3 ``nor4_1``, ``and4_1``,         decode of the ``STATUS`` word with
+   ``and3_1``                        ``short_access``
+   4 ``a21o_1``                      read data: the old D input of
+                                     ``response_data[8+k]`` OR the
+                                     decoded flag
+   ================================  =====================================
+
+3. Each new cell takes the place of a run of abutting fill cells of exactly
+   its width, the nearest to its logic within 150 um, and only that fill is
+   removed.
+4. Each flag is clocked from the nearest leaf of the ungated ``clk`` tree.
+5. The flags join chains 6 and 7 and two of chains 0 to 5, in ``clk``
+   sections, at the links that add the least wire, so the top's chains
+   still differ by one flop at most. The stage writes its own chain report.
+6. Repair buffers and sizes on the new nets and the nets whose pins
+   changed, with every start cell and every other start net untouchable,
+   first on placement estimates and again on the extracted routes. Cells
+   that it adds or sizes are seated in the fill in the same way.
+7. Incremental global and detailed routing on met1 to met4. The partitions
+   block those layers, and the list of changes fails on any rerouted wire
+   across a partition.
+8. ``flow/trg_top_eco1/finish.tcl`` writes the database, netlist, DEF and
+   GDS and extracts the three corners.
+
+``scripts/eco_changes.py`` lists every cell added, fill cell removed and
+net rerouted, from the 1.0 and ECO DEFs (``make eco1-changes``). The ECO
+netlist is proved equal to the patched RTL by the equivalence checker
+(``make equiv-eco1``) and by the sign-off command.
+
+12.4 Sign-off
+-------------
+
+The ECO level is ``trg_top_eco1``, configured in
+``signoff/trg_top_eco1.toml``, which includes the locked
+``signoff/trg_top_eco1.limits.toml`` (the top's limits), reads the patched
+RTL and testbench, and starts its ``[frozen]`` check from the routed 1.0
+DEF with placement, pins, pin order and outline kept. Its own goals bound
+the size of the change: no cell moved, and the cells added and nets
+rerouted that the run record derives. The frozen check counts no fill cell
+as a start cell, so the removed fill is recorded in the list of changes
+rather than excepted. The project's own checks of section 10 run again on
+the ECO top.
