@@ -24,10 +24,21 @@ start  = "build/trg_top/final.def"
 keep   = ["placement", "pins", "pin_order", "outline"]
 reason = "ECO 1 adds cells only where fill stood and moves no start cell"
 
-# Goals on the size of the change, derived in runs/eco1_e1.rst
+# Goals on the size of the change, derived in runs/eco1_e1.rst: the 25 cells
+# of the patch and two repair buffers on the long scan links; the 27 new nets
+# and 36 nets whose pins change, and the neighbours that the router moves to
+# clear its markers, as the sign-off command counts them.
 [[goal]]
 figure = "cells_moved"
 max    = 0
+
+[[goal]]
+figure = "cells_added"
+max    = 27
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 322
 
 # ----------------------------------------------------------------------------
 # Modes
