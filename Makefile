@@ -18,6 +18,7 @@ include flow/power.mk
 include flow/handoff.mk
 include flow/ir.mk
 include flow/eco1.mk
+include tb/eco1_bench.mk
 include tb/checks.mk
 
 .PHONY: all

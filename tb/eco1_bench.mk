@@ -1,0 +1,83 @@
+# ============================================================================
+# eco1_bench.mk: ECO 1 testbench runs with the STATUS watch
+# ============================================================================
+
+ECO1_BENCH_DIR   := $(ECO1_BUILD)/bench
+ECO1_BENCH_JSON  := $(ECO1_SRC)/tb/bench.json
+ECO1_WATCH_FILES := $(ECO1_SRC)/tb/trg_status_tb.sv
+ECO1_BENCH_INCS  := -I$(ECO1_SRC)/rtl -I$(ECO1_SRC)/tb
+ECO1_BENCH_BIN   := $(ECO1_BENCH_DIR)/verilator/trg_status_tb
+ECO1_BENCH_LIST  := $(ECO1_BENCH_DIR)/files.f
+
+ECO1_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join("$(ECO1_SRC)/" + f for f in json.load(open("$(ECO1_BENCH_JSON)"))["files"]))' 2>/dev/null)
+ECO1_BENCH_RUNS  = python3 -c 'import json; print("\n".join(json.load(open("$(ECO1_BENCH_JSON)"))["plusargs"]))'
+
+.PHONY: bench-eco1 bench-sim-eco1 bench-eco1-faults
+
+# ----------------------------------------------------------------------------
+# Every run of the patched bench, with the watch bound to trg_regs
+# ----------------------------------------------------------------------------
+# The watch checks the reading rules of STATUS in every cycle, which the
+# sign-off command's bench cannot do because it refuses a bench that reaches
+# inside the design. +status_watch makes a run fail where no watch is bound.
+
+$(ECO1_BENCH_BIN): $(ECO1_DESIGN) $(BENCH_MODELS)
+	mkdir -p $(ECO1_BENCH_DIR)
+	verilator --binary --timing -j $(THREADS) --top-module trg_status_tb $(ECO1_BENCH_INCS) \
+		-Wno-fatal -Wno-lint -Wno-style -Mdir $(ECO1_BENCH_DIR)/verilator -o trg_status_tb \
+		$(BENCH_MODELS) $(ECO1_BENCH_FILES) $(ECO1_WATCH_FILES) > $(ECO1_BENCH_DIR)/build.log 2>&1 \
+		|| { tail -30 $(ECO1_BENCH_DIR)/build.log; exit 1; }
+
+$(ECO1_BENCH_LIST): $(ECO1_DESIGN)
+	mkdir -p $(ECO1_BENCH_DIR)
+	printf '%s\n' $(BENCH_MODELS) $(ECO1_BENCH_FILES) $(ECO1_WATCH_FILES) > $@
+
+bench-eco1: $(ECO1_BENCH_BIN)
+	@failed=0; \
+	$(call bench_runs,$(ECO1_BENCH_RUNS),$(ECO1_BENCH_DIR)/logs,timeout 300 $(ECO1_BENCH_BIN) \
+		$$args +status_watch +period_ns=$(BENCH_PERIOD)); \
+	exit $$failed
+
+bench-sim-eco1: $(ECO1_BENCH_LIST)
+	@failed=0; \
+	$(call bench_runs,$(ECO1_BENCH_RUNS),$(ECO1_BENCH_DIR)/logs-sim,timeout 1800 $(SIM_CMD) -f $(ECO1_BENCH_LIST) \
+		$(ECO1_BENCH_INCS) --top trg_status_tb $$random $$args +status_watch +period_ns=$(BENCH_PERIOD)); \
+	exit $$failed
+
+# ----------------------------------------------------------------------------
+# Wrong variants of the ECO's RTL
+# ----------------------------------------------------------------------------
+# Each case in tests/cases/eco1/ patches a copy of the ECO sources. The main
+# bench, as the sign-off command builds it, and the watched bench must both
+# fail with a BENCH FAIL line that holds the text given for that top in the
+# case's header ("Expect TOP: TEXT"). A header line "Plusargs TOP: ARGS"
+# adds plusargs, such as +keep_going where the model fails first.
+
+ECO1_FAULT_DIR   := $(ECO1_BUILD)/faults
+ECO1_FAULT_RUN   := +test=reports,triggered
+ECO1_FAULT_CASES := $(basename $(notdir $(wildcard tests/cases/eco1/*.patch)))
+
+# $(call eco1_fault,CASE,TOP)
+define eco1_fault
+work=$(ECO1_FAULT_DIR)/$(1)/$(2); \
+expect=$$(sed -n 's/^Expect $(2): //p' tests/cases/eco1/$(1).patch); \
+if [ -z "$$expect" ]; then echo "$(1): no expected text for $(2)"; exit 1; fi; \
+rm -rf $$work && mkdir -p $$work && cp -r $(ECO1_SRC)/rtl $(ECO1_SRC)/tb $$work/; \
+patch -p1 -s -d $$work < tests/cases/eco1/$(1).patch || exit 1; \
+files="$(subst $(ECO1_SRC)/,$$work/,$(ECO1_BENCH_FILES))"; \
+watch="$$(sed -n 's/^Plusargs $(2): //p' tests/cases/eco1/$(1).patch)"; \
+if [ $(2) = trg_status_tb ]; then files="$$files $$work/tb/trg_status_tb.sv"; watch="$$watch +status_watch"; fi; \
+verilator --binary --timing -j $(THREADS) --top-module $(2) -I$$work/rtl -I$$work/tb \
+	-Wno-fatal -Wno-lint -Wno-style -Mdir $$work/obj -o bench $(BENCH_MODELS) $$files \
+	> $$work/build.log 2>&1 || { tail -30 $$work/build.log; exit 1; }; \
+timeout 300 $$work/obj/bench $(ECO1_FAULT_RUN) $$watch +period_ns=$(BENCH_PERIOD) > $$work/run.log 2>&1; \
+first=$$(grep -m1 'BENCH FAIL' $$work/run.log); \
+if [ -z "$$first" ]; then echo "$(1), $(2): the bench passed a wrong design"; exit 1; fi; \
+match=$$(grep 'BENCH FAIL' $$work/run.log | grep -m1 -F "$$expect"); \
+if [ -z "$$match" ]; then echo "$(1), $(2): failed, but not with '$$expect': $$first"; exit 1; fi; \
+echo "$(1), $(2): $$match"
+endef
+
+bench-eco1-faults: $(ECO1_DESIGN)
+	@$(foreach case,$(ECO1_FAULT_CASES),$(call eco1_fault,$(case),trg_tb); $(call eco1_fault,$(case),trg_status_tb);) \
+	test -n "$(ECO1_FAULT_CASES)" || { echo "no cases in tests/cases/eco1"; exit 1; }
