@@ -529,11 +529,11 @@ diff -ruN a/tb/trg_tb_tests.svh b/tb/trg_tb_tests.svh
 +      settle(8);
 +    endtask
 +
-+    // Engine k is armed from arm_in[0] for one cycle and triggers at its
-+    // first decision, engine j for two. STATUS then reads differently in
-+    // each cycle around the arming edge A: engine k armed alone at A, k
-+    // triggering while j is armed at A + 1. A read whose data fits exactly
-+    // one execution cycle of the model was sampled in that cycle.
++    // Engines k and j are armed from arm_in[0] at edge A. Engine k triggers
++    // at its first decision and engine j at its second, so STATUS differs
++    // from every nearby cycle in cycle A (k armed) and in cycle A + 1 (k
++    // triggering while j is still armed). A read whose data the model
++    // accepts for one execution cycle alone was sampled in that cycle.
 +    task reads_at_edges(int k, int j, inout int arming_hits, inout int trigger_hits);
 +      for (int offset = 0; offset < 12; offset++) begin
 +        longint    seen, first, last;
