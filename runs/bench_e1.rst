@@ -50,7 +50,9 @@ cycle. Each engine got one read in each, for example::
 2 Results
 =========
 
-The results on commit 74606bf are listed below.
+The results on commit 74606bf are listed below. The sign-off command's design,
+bench and coverage checks and ``make bench-eco1`` were repeated on 09c99ef,
+which changes comments only, with the same results.
 
 ======================================================  ==============================================
 Check                                                   Result
