@@ -1,9 +1,9 @@
 .. ============================================================================
-.. bench_e1.rst: ECO 1 testbench on the patched sources
+.. bench_t2.rst: ECO 1 testbench on the patched sources
 .. ============================================================================
 
 =========================================
-Run E1: ECO 1 testbench and its checks
+Run T2: ECO 1 testbench and its checks
 =========================================
 
 1 Testbench change
