@@ -304,3 +304,40 @@ time the engines through their abstracts, and flat timing checks both
 levels together. The IR figures leave out the chip's grid up to the strap
 ends and the current density. Open items, if any, are listed in the README
 and in signoff/pending.
+
+11 Release 1.1 (ECO 1)
+======================
+
+Release 1.1 is release 1.0 with ECO 1 (specification.rst section 12) made
+on the routed top. It is delivered as the level ``trg_top_eco1``, whose
+views have the same form as the top's and stand beside the 1.0 views in
+``build/handoff/trg_top_eco1/``. The changes that chip integration sees are
+listed below.
+
+==================  ==========================================================
+Item                Change
+==================  ==========================================================
+pins, outline,      none: the LEF abstract, pin shapes, pin order, layers,
+layers              keep-outs and outline are those of release 1.0
+partition           none: the four engines keep their 1.0 layout and views
+registers           ``STATUS[11:8]`` reads ``TRIGGERED[3:0]`` (interface.rst
+                    section 6.1); release 1.0 reads 0 there
+scan chains         chains 3, 4, 6 and 7 are one flop longer
+timing              the new path from each engine's ``eng_trigger`` to the
+                    register read data is inside the top; port budgets,
+                    clocks and resets are unchanged
+==================  ==========================================================
+
+The chains of release 1.1 are listed below. The engine part of each chain
+is unchanged (1,561 flops).
+
+========  ============  ===========  ==========================================
+Chain     Flops         Top flops    Sections
+========  ============  ===========  ==========================================
+0, 1, 2,  1,957 each    396 each     engine, then ``clk``
+5
+3, 4      1,958 each    397 each     engine, then ``clk``
+6         1,957         396          engine, then ``clk``
+7         1,957         396          engine, ``clk`` (297), a lockup latch,
+                                     ``axi_clk`` (99)
+========  ============  ===========  ==========================================
