@@ -470,6 +470,61 @@ def check_level(design, label, chains, scan_in, scan_out, scan_enable, sync_patt
 
 
 # ----------------------------------------------------------------------------
+# Chain reports
+# ----------------------------------------------------------------------------
+# The stitch writes one row for each chain: its own flops, lockups, wire,
+# first and last flop, and clock sections.
+
+REPORT_HEADER = re.compile(r"^chain\s+flops\s+lockups\s")
+REPORT_ROW    = re.compile(r"^(\d+)\s+(\d+)\s+(\d+)\s+[\d.]+\s+\S+\s+\S+\s+(.*)$")
+
+
+def read_report(path):
+    with open(path) as stream:
+        lines = [line.rstrip("\n") for line in stream if line.strip()]
+    if not lines or not REPORT_HEADER.match(lines[0]):
+        raise ReadError(f"{path}: no chain table header")
+    rows = {}
+    for line in lines[1:]:
+        match = REPORT_ROW.match(line)
+        if not match:
+            raise ReadError(f"{path}: unparsed line: {line}")
+        chain = int(match.group(1))
+        if chain in rows:
+            raise ReadError(f"{path}: chain {chain} listed twice")
+        rows[chain] = {"own": int(match.group(2)), "lockups": int(match.group(3)),
+                       "sections": match.group(4).strip()}
+    return rows
+
+
+# The traced chains must be those that the report states.
+def compare_report(results, path, faults):
+    rows = read_report(path)
+    if sorted(rows) != list(range(len(results))):
+        faults.append(f"{path} lists chains {sorted(rows)}, the netlist has {len(results)}")
+        return
+    for chain, result in enumerate(results):
+        row = rows[chain]
+        for key in ("own", "lockups", "sections"):
+            if row[key] != result[key]:
+                faults.append(f"chain {chain}: {key} {row[key]} in {path}, {result[key]} traced")
+
+
+# Each chain may differ from the reference by a few flops of this level.
+def compare_reference(results, path, most, faults):
+    rows = read_report(path)
+    if sorted(rows) != list(range(len(results))):
+        faults.append(f"{path} lists chains {sorted(rows)}, the netlist has {len(results)}")
+        return
+    print(f"{'chain':<8} {'reference':>9} {'traced':>7} {'change':>7}")
+    for chain, result in enumerate(results):
+        change = result["own"] - rows[chain]["own"]
+        print(f"{chain:<8} {rows[chain]['own']:9d} {result['own']:7d} {change:+7d}")
+        if abs(change) > most:
+            faults.append(f"chain {chain}: {change:+d} flops against {path}, more than {most}")
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -484,6 +539,9 @@ def main():
     parser.add_argument("--scan-in", default="scan_in")
     parser.add_argument("--scan-out", default="scan_out")
     parser.add_argument("--scan-enable", default="scan_en")
+    parser.add_argument("--report", help="the stitch's chain report of this netlist")
+    parser.add_argument("--reference", help="chain report of an earlier release")
+    parser.add_argument("--max-change", type=int, default=1, help="flops that a chain may gain or lose")
     args = parser.parse_args()
     if args.partition and not args.partition_chains:
         parser.error("--partition needs --partition-chains")
@@ -501,8 +559,16 @@ def main():
         netlist = Netlist(args.netlist)
         if partition and partition not in macros:
             raise ReadError(f"no LEF view of the partition {partition}")
-        check_level(Design(netlist, macros, partition), netlist.module, args.chains,
-                    args.scan_in, args.scan_out, args.scan_enable, args.sync_first, inner, faults)
+        results = check_level(Design(netlist, macros, partition), netlist.module, args.chains,
+                              args.scan_in, args.scan_out, args.scan_enable, args.sync_first, inner, faults)["chains"]
+        compared = []
+        if args.report:
+            compare_report(results, args.report, compared)
+        if args.reference:
+            compare_reference(results, args.reference, args.max_change, compared)
+        for text in compared:
+            print(f"FAIL  {netlist.module}: {text}")
+        faults += compared
     except (ReadError, OSError, ValueError, KeyError, IndexError) as error:
         print(f"ERROR: {error}", file=sys.stderr)
         print("SCAN CHECK FAIL")
