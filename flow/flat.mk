@@ -13,13 +13,21 @@ FLAT_CORNER_ss  := ss_100C_1v60
 FLAT_CORNER_tt  := tt_025C_1v80
 FLAT_CORNER_ff  := ff_n40C_1v95
 
+# Top level under test, sign-off level of its parasitics, results folder.
+# The ECO top sets these in a make call of its own and leaves TOP_BUILD
+# alone, so that no 1.0 stage is rebuilt into the ECO folder.
+FLAT_TOP_DIR     ?= $(TOP_BUILD)
+FLAT_TOP_LEVEL   ?= $(TOP)
+FLAT_NAME        ?= flat
+FLAT_PENDING_KEY ?= flat_timing
+
 ifeq ($(FLAT_PARASITICS),signoff)
-FLAT_DIR         := $(BUILD)/flat_signoff
-flat_top_spef     = $(BUILD)/signoff/$(TOP)/parasitics/$(FLAT_CORNER_$(1)).spef
+FLAT_DIR         := $(BUILD)/$(FLAT_NAME)_signoff
+flat_top_spef     = $(BUILD)/signoff/$(FLAT_TOP_LEVEL)/parasitics/$(FLAT_CORNER_$(1)).spef
 flat_engine_spef  = $(BUILD)/signoff/$(ENGINE)/parasitics/$(FLAT_CORNER_$(1)).spef
 else
-FLAT_DIR         := $(BUILD)/flat
-flat_top_spef     = $(TOP_BUILD)/final_$(1).spef
+FLAT_DIR         := $(BUILD)/$(FLAT_NAME)
+flat_top_spef     = $(FLAT_TOP_DIR)/final_$(1).spef
 flat_engine_spef  = $(ENGINE_BUILD)/final_$(1).spef
 endif
 
@@ -30,28 +38,38 @@ FLAT_RESULTS  := $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(session)/resul
 FLAT_PENDING  := signoff/pending
 
 # Clock tree across both levels, every sink of the flat design
-FLAT_INSERTION_MAX := 6.8
-FLAT_SKEW_MAX      := 0.8
+FLAT_INSERTION_MAX     := 6.8
+FLAT_SKEW_MAX          := 0.8
+FLAT_CLOCK_SLEW_MAX    := 0.150
+FLAT_CLOCK_SLEW_CORNER := tt
 
-FLAT_LEVELS  := $(ENGINE_BUILD)/final.v $(TOP_BUILD)/final.v \
+# Registers that must be top clk sinks, and registers that the trigger
+# group must reach from every engine, by name (none at release 1.0)
+FLAT_NEW_SINKS         ?=
+FLAT_TRIGGER_ENDPOINTS ?=
+
+FLAT_LEVELS  := $(ENGINE_BUILD)/final.v $(FLAT_TOP_DIR)/final.v \
                 $(foreach corner,$(FLAT_CORNERS),$(call flat_engine_spef,$(corner)) $(call flat_top_spef,$(corner)))
 FLAT_SCRIPTS := flow/flat_timing.tcl flow/$(TOP)/settings.tcl $(TOP_SDC) $(ENGINE_SDC) $(SRAM_LIB) $(SRAM_LEF)
 
-$(eval $(call stamp,$(FLAT_DIR)/flat.stamp,$(FLAT_LEVELS) $(FLAT_SCRIPTS),$(FLAT_TIMING_CMD) $(KIT_VIEWS) $(FLAT_INSERTION_MAX) $(FLAT_SKEW_MAX)))
+$(eval $(call stamp,$(FLAT_DIR)/flat.stamp,$(FLAT_LEVELS) $(FLAT_SCRIPTS),$(FLAT_TIMING_CMD) $(KIT_VIEWS) $(FLAT_INSERTION_MAX) $(FLAT_SKEW_MAX) $(FLAT_CLOCK_SLEW_MAX) $(FLAT_CLOCK_SLEW_CORNER) $(FLAT_NEW_SINKS) $(FLAT_TRIGGER_ENDPOINTS)))
 
 # ----------------------------------------------------------------------------
 # One session
 # ----------------------------------------------------------------------------
-# $(call flat_session,MODE,CORNER,SDC,OUTPUT_DIR)
-# A session that stops, or leaves no result, fails.
+# $(call flat_session,MODE,CORNER,SDC,OUTPUT_DIR,SETTINGS)
+# A session that stops, or leaves no result, fails. SETTINGS are NAME=VALUE
+# words that replace the ones above them, for the damaged cases.
 
 define flat_session
 rm -rf $(4) && mkdir -p $(4) && start=$$(date +%s); \
 FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) FLAT_OUTPUT=$(4) \
-FLAT_TOP_NETLIST=$(TOP_BUILD)/final.v FLAT_TOP_SPEF=$(call flat_top_spef,$(2)) \
+FLAT_TOP_NETLIST=$(FLAT_TOP_DIR)/final.v FLAT_TOP_SPEF=$(call flat_top_spef,$(2)) \
 FLAT_ENGINE_NETLIST=$(ENGINE_BUILD)/final.v FLAT_ENGINE_SPEF=$(call flat_engine_spef,$(2)) \
 FLAT_SRAM_LEF=$(SRAM_LEF) FLAT_SRAM_LIB=$(SRAM_LIB) \
 FLAT_INSERTION_MAX=$(FLAT_INSERTION_MAX) FLAT_SKEW_MAX=$(FLAT_SKEW_MAX) \
+FLAT_CLOCK_SLEW_MAX=$(FLAT_CLOCK_SLEW_MAX) FLAT_CLOCK_SLEW_CORNER=$(FLAT_CLOCK_SLEW_CORNER) \
+FLAT_NEW_SINKS='$(FLAT_NEW_SINKS)' FLAT_TRIGGER_ENDPOINTS='$(FLAT_TRIGGER_ENDPOINTS)' $(5) \
 $(FLAT_TIMING_CMD) -log $(4)/session.log flow/flat_timing.tcl > /dev/null 2>&1; \
 status=$$?; \
 echo "$(1) $(2): $$(( $$(date +%s) - start )) s, exit $$status" > $(4)/time.txt; \
@@ -79,18 +97,25 @@ report=$(1)/report.txt; failed=0; \
 { \
 	echo "Flat timing of $(TOP) with its $(ENGINE) instances as routed netlists"; \
 	echo ""; \
-	echo "Netlists:   $(TOP_BUILD)/final.v, $(ENGINE_BUILD)/final.v"; \
+	echo "Netlists:   $(FLAT_TOP_DIR)/final.v, $(ENGINE_BUILD)/final.v"; \
 	echo "Parasitics: $(call flat_top_spef,CORNER), $(call flat_engine_spef,CORNER) for each engine"; \
 	echo "            ($(FLAT_PARASITICS)'s extraction; ss with the maximum RC rules, tt nominal, ff minimum)"; \
 	echo "Paths:      $(1)/MODE_CORNER/paths.rpt"; \
-	echo "Limits:     clock insertion $(FLAT_INSERTION_MAX) ns, skew $(FLAT_SKEW_MAX) ns, slack 0 ns"; \
+	echo "Limits:     clock insertion $(FLAT_INSERTION_MAX) ns, skew $(FLAT_SKEW_MAX) ns, slack 0 ns,"; \
+	echo "            clock-pin slew $(FLAT_CLOCK_SLEW_MAX) ns at $(FLAT_CLOCK_SLEW_CORNER)"; \
 	echo ""; \
 	printf '%-6s %-6s %10s %10s %10s %10s %10s %10s  %s\n' Mode Corner "setup WNS" "setup TNS" "hold WNS" "hold TNS" insertion skew Result; \
 } > $$report; \
 for session in $(2); do \
 	awk '$$1 == "row" && NF == 10 { printf "%-6s %-6s %10.3f %10.3f %10.3f %10.3f %10.3f %10.3f  %s\n", $$2, $$3, $$4, $$5, $$6, $$7, $$8, $$9, $$10; rows++; next } \
-	     $$1 == "group" && NF == 13 { next } $$1 == "fail" { next } { exit 2 } END { if (rows != 1) exit 2 }' $(1)/$$session/result.txt >> $$report \
+	     $$1 == "group" && NF == 13 { next } $$1 == "slew" && NF == 5 { next } $$1 == "fail" { next } { exit 2 } \
+	     END { if (rows != 1) exit 2 }' $(1)/$$session/result.txt >> $$report \
 		|| { echo "flat timing: $(1)/$$session/result.txt not understood"; exit 2; }; \
+done; \
+{ echo ""; printf '%-6s %-6s %14s  %s\n' Mode Corner "clock slew ns" "worst clock pin"; } >> $$report; \
+for session in $(2); do \
+	awk '$$1 == "slew" { printf "%-6s %-6s %14.4f  %s\n", $$2, $$3, $$4, $$5; rows++ } END { if (rows != 1) exit 2 }' \
+		$(1)/$$session/result.txt >> $$report || { echo "flat timing: no slew line in $(1)/$$session/result.txt"; exit 2; }; \
 done; \
 { echo ""; echo "Failed checks"; } >> $$report; \
 for session in $(2); do \
@@ -118,14 +143,14 @@ endef
 FLAT_TABLE := $(FLAT_DIR)/budgets.rst
 
 flat-timing: $(FLAT_RESULTS)
-	@listed=0; grep -qE '^flat_timing([[:space:]]|$$)' $(FLAT_PENDING) 2> /dev/null && listed=1; \
+	@listed=0; grep -qE '^$(FLAT_PENDING_KEY)([[:space:]]|$$)' $(FLAT_PENDING) 2> /dev/null && listed=1; \
 	( $(call flat_report,$(FLAT_DIR),$(FLAT_SESSIONS)) ); status=$$?; \
 	if python3 scripts/budget_table.py $(FLAT_DIR) > $(FLAT_TABLE); then \
 		echo ""; echo "Port budgets by interface group, late at ss / early at ff (ns), $(FLAT_TABLE)"; \
 		echo ""; cat $(FLAT_TABLE); echo ""; \
 	else status=2; fi; \
 	if [ $$status -eq 0 ] && [ $$listed -eq 0 ]; then verdict=PASS; \
-	elif [ $$status -eq 0 ]; then verdict="FAIL, $(FLAT_PENDING) lists flat_timing, which passes"; \
+	elif [ $$status -eq 0 ]; then verdict="FAIL, $(FLAT_PENDING) lists $(FLAT_PENDING_KEY), which passes"; \
 	elif [ $$status -eq 1 ] && [ $$listed -eq 1 ]; then verdict="OPEN, listed in $(FLAT_PENDING)"; \
 	else verdict=FAIL; fi; \
 	echo "flat timing: $$verdict" | tee -a $(FLAT_DIR)/report.txt; \
@@ -136,11 +161,16 @@ flat-timing: $(FLAT_RESULTS)
 # ----------------------------------------------------------------------------
 # Flat timing must fail on a core clock cut to 7 ns, and on a root clock
 # buffer of one engine given a delay of 1.5 ns. The budget table must fail
-# on a session result that lacks the reset group of one engine.
+# on a session result that lacks the reset group of one engine. At tt, the
+# session must fail on a clock-pin slew limit of 50 ps, on a register that
+# is no clock sink (u_regs.triggered[0] at release 1.0), and on a register
+# that no trigger pin reaches (STATUS bit 8 at release 1.0).
 
 FLAT_FAULTS      := $(FLAT_DIR)/faults
 FLAT_LATE_ENGINE := u_engine2
 FLAT_TABLE_CASE  := tests/cases/flat_func_ss_no_reset.txt
+FLAT_NAMES_CASE  := FLAT_CLOCK_SLEW_MAX=0.050 FLAT_NEW_SINKS='u_regs.triggered[0]' \
+                    FLAT_TRIGGER_ENDPOINTS='u_regs.response_data[8]'
 
 flat-timing-faults: $(FLAT_DIR)/flat.stamp $(FLAT_RESULTS)
 	@mkdir -p $(FLAT_FAULTS)
@@ -167,3 +197,10 @@ flat-timing-faults: $(FLAT_DIR)/flat.stamp $(FLAT_RESULTS)
 	[ $$status -eq 1 ] || { echo "flat timing gave $$status, not a failure, on a late engine clock"; exit 1; }
 	@grep -E '^  func ss clock skew' $(FLAT_FAULTS)/clock/report.txt
 	@grep -E '^$(FLAT_LATE_ENGINE) registers' $(FLAT_FAULTS)/clock/report.txt
+	@$(call flat_session,func,tt,$(TOP_SDC),$(FLAT_FAULTS)/names/func_tt,$(FLAT_NAMES_CASE))
+	@( $(call flat_report,$(FLAT_FAULTS)/names,func_tt) ) > $(FLAT_FAULTS)/names.log; status=$$?; \
+	[ $$status -eq 1 ] || { echo "flat timing gave $$status, not a failure, on the named registers"; exit 1; }
+	@grep -E '^  func tt clock-pin slew' $(FLAT_FAULTS)/names/report.txt
+	@grep -F '  func tt u_regs.triggered[0] is 0 top clk sinks, not 1' $(FLAT_FAULTS)/names/report.txt
+	@test "$$(grep -cF 'eng_trigger to u_regs.response_data[8]' $(FLAT_FAULTS)/names/report.txt)" -eq 4 \
+		|| { echo "flat timing did not miss the trigger path at every engine"; exit 1; }

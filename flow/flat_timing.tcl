@@ -208,6 +208,7 @@ foreach clock [all_clocks] {
 }
 
 set groups {}
+set slews {}
 foreach pin [all_registers -clock_pins] {
     set name [get_full_name $pin]
     if {![dict exists $edges $name]} {
@@ -222,6 +223,7 @@ foreach pin [all_registers -clock_pins] {
         set group [expr {$engine eq "" ? "top $clock registers" : "$engine registers"}]
     }
     dict lappend groups $group [concat [clock_arrival $pin $clock $edge] $name]
+    dict lappend slews $group [list [get_property $pin slew_max] $name]
 }
 
 # Every group present, no other, the same registers at each engine position
@@ -270,6 +272,64 @@ puts $section [format "%-28s %7d %9s %9s %9.3f  limit %.3f  %s" "insertion, all 
 puts $section [format "%-28s %7s %9s %9s %9.3f  limit %.3f  %s" "skew, all sinks" "" "" "" \
     $skew $skew_limit [judge [expr {$skew <= $skew_limit}] [format "clock skew %.3f ns" $skew]]]
 puts $section ""
+
+# ----------------------------------------------------------------------------
+# Clock-pin slew
+# ----------------------------------------------------------------------------
+# The limit holds at the typical corner alone. The other corners give the
+# figure for comparison.
+
+set slew_limit  $::env(FLAT_CLOCK_SLEW_MAX)
+set slew_corner $::env(FLAT_CLOCK_SLEW_CORNER)
+puts $section [format "%-28s %7s %9s  %s" "Clock-pin slew" "count" "max ns" "worst pin"]
+set all_slews {}
+foreach group $expected {
+    set worst [lindex [lsort -real -decreasing -index 0 [dict get $slews $group]] 0]
+    puts $section [format "%-28s %7d %9.4f  %s" $group [llength [dict get $slews $group]] {*}$worst]
+    lappend all_slews $worst
+}
+lassign [lindex [lsort -real -decreasing -index 0 $all_slews] 0] slew slew_pin
+if {$corner eq $slew_corner} {
+    set slew_result [judge [expr {$slew <= $slew_limit}] [format "clock-pin slew %.4f ns at %s" $slew $slew_pin]]
+} else {
+    set slew_result "note"
+}
+puts $section [format "%-28s %7s %9.4f  limit %.3f at %s  %s" "slew, all sinks" "" $slew $slew_limit $slew_corner $slew_result]
+puts $section ""
+
+# ----------------------------------------------------------------------------
+# Registers that must be clock sinks
+# ----------------------------------------------------------------------------
+# Each name in FLAT_NEW_SINKS must be the register of exactly one top sink
+# of clk, so that the figures above count it.
+
+set new_sinks {}
+if {[info exists ::env(FLAT_NEW_SINKS)]} {
+    set new_sinks $::env(FLAT_NEW_SINKS)
+}
+if {[llength $new_sinks]} {
+    puts $section [format "%-32s %9s %9s  %s" "Required clk sinks" "mean ns" "slew ns" "Result"]
+    set top_sinks [dict get $groups "top clk registers"]
+    set top_slews [dict get $slews "top clk registers"]
+    foreach register $new_sinks {
+        set found {}
+        foreach sink $top_sinks slew_entry $top_slews {
+            set name [lindex $sink 3]
+            set rest [string range $name [string length $register] end]
+            if {[string equal -length [string length $register] $register $name] && [string index $rest 0] in {$ /}} {
+                lappend found [list [lindex $sink 2] [lindex $slew_entry 0]]
+            }
+        }
+        if {[llength $found] == 1} {
+            lassign [lindex $found 0] mean slew_value
+            puts $section [format "%-32s %9.3f %9.4f  %s" $register $mean $slew_value pass]
+        } else {
+            puts $section [format "%-32s %9s %9s  %s" $register - - \
+                [judge 0 "$register is [llength $found] top clk sinks, not 1"]]
+        }
+    }
+    puts $section ""
+}
 
 # ----------------------------------------------------------------------------
 # Engine boundaries
@@ -459,6 +519,7 @@ if {[llength $grouped] != [llength [lsort -unique $grouped]] || [lsort $grouped]
 }
 
 set group_lines {}
+set trigger_lines {}
 puts $section "Interface groups: the top's side of each group's ports, latest and earliest, with the"
 puts $section [format "start and end point of its path (budget at most %.3f ns late, at least 0 early)" $budget]
 puts $section [format "%-10s %-13s %5s %9s %9s  %s" "Engine" "Group" "pins" "late ns" "early ns" "Budget"]
@@ -514,6 +575,35 @@ foreach engine $engines {
             }
         }
 
+        # Each endpoint that FLAT_TRIGGER_ENDPOINTS names must be reached
+        # from the trigger pin, late and early, and is then in the group's
+        # figures.
+        if {$group eq "trigger" && [info exists ::env(FLAT_TRIGGER_ENDPOINTS)]} {
+            foreach register $::env(FLAT_TRIGGER_ENDPOINTS) {
+                set reached {}
+                foreach side {max min} {
+                    set delays {}
+                    foreach figure [dict get $figures $side] {
+                        set end [lindex $figure 3]
+                        set rest [string range $end [string length $register] end]
+                        if {[string equal -length [string length $register] $register $end] && [string index $rest 0] in {$ /}
+                            && [lindex $figure 1] ne ""} {
+                            lappend delays [lindex $figure 1]
+                        }
+                    }
+                    lappend reached $delays
+                }
+                lassign $reached late_delays early_delays
+                if {[llength $late_delays] && [llength $early_delays]} {
+                    lappend trigger_lines [format "%-10s %-28s %9.3f %9.3f" $name $register \
+                        [tcl::mathfunc::max {*}$late_delays] [tcl::mathfunc::min {*}$early_delays]]
+                } else {
+                    lappend trigger_lines [format "%-10s %-28s %9s %9s  %s" $name $register - - \
+                        [judge 0 "no timed path from $name/eng_trigger to $register"]]
+                }
+            }
+        }
+
         lassign $late  - late_delay  late_start  late_end
         lassign $early - early_delay early_start early_end
         set result [judge [expr {$late_delay <= $budget && $early_delay >= 0}] \
@@ -530,6 +620,14 @@ foreach engine $engines {
     }
 }
 puts $section ""
+if {[llength $trigger_lines]} {
+    puts $section "Trigger paths to the named registers, counted in the trigger group"
+    puts $section [format "%-10s %-28s %9s %9s" "Engine" "Endpoint" "late ns" "early ns"]
+    foreach line $trigger_lines {
+        puts $section $line
+    }
+    puts $section ""
+}
 close $section
 
 # ----------------------------------------------------------------------------
@@ -542,6 +640,7 @@ set verdict [expr {[llength $failures] ? "FAIL" : "pass"}]
 set summary [open $output/result.txt.new w]
 puts $summary [format "row %s %s %.3f %.3f %.3f %.3f %.3f %.3f %s" $mode $corner \
     $setup_wns $setup_tns $hold_wns $hold_tns $insertion $skew $verdict]
+puts $summary [format "slew %s %s %.4f %s" $mode $corner $slew $slew_pin]
 foreach line $group_lines {
     puts $summary [join $line " "]
 }

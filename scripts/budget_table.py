@@ -41,6 +41,8 @@ def read_session(folder, mode, corner):
             continue
         if words[:1] == ["fail"] and words[1:3] == [mode, corner]:
             continue
+        if words[:1] == ["slew"] and len(words) == 5:
+            continue
         if words[:1] != ["group"] or len(words) != 13:
             raise TableError(f"{where}: line not understood: {line!r}")
 
