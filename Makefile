@@ -13,11 +13,11 @@ include tools/tools.mk
 include tb/bench.mk
 include flow/engine.mk
 include flow/top.mk
+include flow/eco1.mk
 include flow/flat.mk
 include flow/power.mk
 include flow/handoff.mk
 include flow/ir.mk
-include flow/eco1.mk
 include tb/checks.mk
 
 .PHONY: all
@@ -86,9 +86,9 @@ SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_FLAGS ?=
 CI_TOOLS    := $(SIGNOFF) $(SYNTH) $(PNR) $(SIM) $(EQUIV) verilator openroad
 
-.PHONY: ci ci-tools ci-function ci-mutants ci-flow
+.PHONY: ci ci-tools ci-function ci-mutants ci-flow ci-function-eco1 ci-mutants-eco1 ci-flow-eco1
 
-ci: ci-function ci-mutants ci-flow
+ci: ci-function ci-mutants ci-flow ci-function-eco1 ci-mutants-eco1 ci-flow-eco1
 
 ci-tools:
 	@for tool in $(CI_TOOLS); do \
@@ -114,6 +114,23 @@ ci-flow: ci-tools sram-views
 	$(SIGNOFF) run signoff/trg_engine.toml --only macros,grid,routing,antenna --out $(SIGNOFF_OUT)/trg_engine.layout
 	$(SIGNOFF) run signoff/trg_top.toml --only macros,grid,routing,antenna --out $(SIGNOFF_OUT)/trg_top.layout
 
+# The ECO top follows the 1.0 levels in each of the two lanes.
+ci-function-eco1: ci-mutants
+	$(MAKE) eco1-sources synth-eco1
+	$(SIGNOFF) run signoff/$(ECO1).toml $(IR_NO_LAYOUT) --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/$(ECO1).function
+
+ci-mutants-eco1: ci-function-eco1
+	$(SIGNOFF) run signoff/$(ECO1).toml $(IR_NO_LAYOUT) --only mutants --out $(SIGNOFF_OUT)/$(ECO1).mutants
+
+ci-flow-eco1: ci-flow
+	$(MAKE) eco1-sources synth-eco1 $(ECO1_LAYOUT)
+	$(if $(ECO1_EQUIV),$(MAKE) $(ECO1_EQUIV))
+	$(MAKE) check-floorplan-eco1 check-scan-eco1 scan-shift-eco1 xcheck-eco1 eco1-checks-faults ir-sum-faults
+	$(MAKE) flat-timing-eco1
+	$(MAKE) idle-power-eco1
+	$(MAKE) power-sources-eco1
+	$(SIGNOFF) run signoff/$(ECO1).toml --only macros,grid,routing,antenna --out $(SIGNOFF_OUT)/$(ECO1).layout
+
 # ----------------------------------------------------------------------------
 # Layout picture
 # ----------------------------------------------------------------------------
@@ -128,7 +145,10 @@ runs-picture: picture-top
 # ----------------------------------------------------------------------------
 # Every level from the RTL to GDS, the sign-off command on the partition and
 # then on the top, and the project's own scripts for what the command does
-# not measure. One whole sign-off runs at a time.
+# not measure. The ECO top follows in the same order once the 1.0 levels are
+# done, since it starts from the routed 1.0 top. When its layout cannot be
+# built, nothing of it is judged and the run fails. One whole sign-off runs
+# at a time.
 
 .PHONY: signoff own-checks
 signoff: final-engine abstract-engine final-top power-sources
@@ -137,6 +157,18 @@ signoff: final-engine abstract-engine final-top power-sources
 	$(SIGNOFF) run signoff/trg_engine.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/trg_engine || status=1; \
 	$(SIGNOFF) run signoff/trg_top.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/trg_top || status=1; \
 	$(MAKE) flat-timing FLAT_PARASITICS=signoff || status=1; \
+	$(MAKE) ir-positions || status=1; \
+	$(MAKE) ir-sum || status=1; \
+	if $(MAKE) eco1-sources synth-eco1 $(ECO1_LAYOUT) power-sources-eco1; then \
+		$(SIGNOFF) run signoff/$(ECO1).toml $(SIGNOFF_FLAGS) --out $(ECO1_SIGNOFF) || status=1; \
+		$(MAKE) own-checks-eco1 || status=1; \
+		$(MAKE) flat-timing-eco1 FLAT_PARASITICS=signoff || status=1; \
+		$(MAKE) ir-positions-eco1 || status=1; \
+		$(MAKE) ir-sum-eco1 || status=1; \
+		$(MAKE) figures-eco1 || status=1; \
+	else \
+		echo "signoff: the $(ECO1) layout was not built, so it is not judged"; status=1; \
+	fi; \
 	exit $$status
 
 own-checks: final-engine abstract-engine final-top
@@ -145,3 +177,9 @@ own-checks: final-engine abstract-engine final-top
 	$(MAKE) flat-timing || status=1; \
 	$(MAKE) idle-power || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# ECO 1 top
+# ----------------------------------------------------------------------------
+
+include flow/eco1_checks.mk
