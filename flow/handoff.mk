@@ -120,6 +120,33 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(ENGINE_BUILD)/a
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_view,$(ENGINE_BUILD)/sdc_$(mode).sdc,$(ENGINE)/$(ENGINE)_$(mode).sdc)))
 $(eval $(call handoff_view,$(ENGINE_BUDGET_LIB),$(ENGINE)/$(ENGINE)_ss_budget.lib))
 
+# ----------------------------------------------------------------------------
+# ECO 1 top
+# ----------------------------------------------------------------------------
+# The ECO top's views come from its routed database through the top's own
+# scripts. LEVEL is set to trg_top, the name of the design, so that the
+# views name the cell as the GDS and the netlists do.
+
+ECO1_ENV   := $(TOP_ENV) LEVEL=$(TOP)
+ECO1_FINAL := $(ECO1_BUILD)/final.odb
+ECO1_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(ECO1_BUILD)/final_$(corner).spef)
+
+$(eval $(call stage,$(ECO1),abstract,flow/$(TOP)/abstract_lef.tcl,$(ECO1_FINAL),$(TOP_ABSTRACT_INPUTS),$(ECO1_BUILD)/abstract.lef,$(ECO1_ENV) CORNERS=ss STAGE_SDC=$(TOP_ABSTRACT_SDC)))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call stage,$(ECO1),abstract_$(corner),flow/$(TOP)/abstract_lib.tcl,$(ECO1_FINAL),$(TOP_ABSTRACT_INPUTS) $(ECO1_BUILD)/final_$(corner).spef,$(ECO1_BUILD)/abstract_$(corner).lib,$(ECO1_ENV) CORNERS=$(corner) STAGE_SDC=$(TOP_ABSTRACT_SDC) STAGE_SPEF=$(ECO1_BUILD)/final_$(corner).spef)))
+$(eval $(call stage,$(ECO1),final_pg,flow/handoff/pg_netlist.tcl,$(ECO1_FINAL),flow/$(TOP)/settings.tcl,$(ECO1_BUILD)/final_pg.v,LEVEL=$(TOP)))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call stage,$(ECO1),sdc_$(mode),flow/handoff/mode_sdc.tcl,$(ECO1_FINAL),flow/load.tcl $(TOP_SDC) $(TOP_VIEWS) $(ECO1_SPEFS),$(ECO1_BUILD)/sdc_$(mode).sdc,$(ECO1_ENV) SIGNOFF_MODE=$(mode) CORNERS="$(HANDOFF_CORNERS)" STAGE_SPEFS="$(ECO1_SPEFS)")))
+$(eval $(call pin_order,$(ECO1)))
+
+$(eval $(call handoff_view,$(ECO1_BUILD)/final.gds,$(ECO1)/$(ECO1).gds))
+$(eval $(call handoff_view,$(ECO1_BUILD)/final.v,$(ECO1)/$(ECO1).v))
+$(eval $(call handoff_view,$(ECO1_BUILD)/final_pg.v,$(ECO1)/$(ECO1).pg.v))
+$(eval $(call handoff_view,$(ECO1_BUILD)/final.def,$(ECO1)/$(ECO1).def))
+$(eval $(call handoff_view,$(ECO1_BUILD)/abstract.lef,$(ECO1)/$(ECO1).lef))
+$(eval $(call handoff_view,$(ECO1_BUILD)/pin_order.txt,$(ECO1)/$(ECO1)_pins.txt))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(ECO1_BUILD)/final_$(corner).spef,$(ECO1)/$(ECO1)_$(corner).spef)))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(ECO1_BUILD)/abstract_$(corner).lib,$(ECO1)/$(ECO1)_$(corner).lib)))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_view,$(ECO1_BUILD)/sdc_$(mode).sdc,$(ECO1)/$(ECO1)_$(mode).sdc)))
+
 handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
 	python3 scripts/check_handoff.py $(HANDOFF) $(HANDOFF_VIEWS)
 	cd $(HANDOFF) && sha256sum $(HANDOFF_VIEWS) > SHA256SUMS
@@ -127,9 +154,10 @@ handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
 # ----------------------------------------------------------------------------
 # Damaged hand-off
 # ----------------------------------------------------------------------------
-# The case holds a small stand-in for every view, less the top's typical
-# parasitics, and with the engine's fast timing view empty. The check must
-# fail on exactly those two.
+# The case holds a small stand-in for every view, less the typical
+# parasitics of the 1.0 top and the slow timing view of the ECO top, and
+# with the engine's fast timing view and the ECO top's netlist with
+# supplies empty. The check must fail on exactly those four.
 
 HANDOFF_CASE := tests/cases/handoff_missing
 
@@ -140,5 +168,7 @@ handoff-faults:
 	@cat $(BUILD)/faults/handoff.log
 	@grep -q "FAIL $(TOP)/$(TOP)_tt.spef: missing" $(BUILD)/faults/handoff.log
 	@grep -q "FAIL $(ENGINE)/$(ENGINE)_ff.lib: empty" $(BUILD)/faults/handoff.log
-	@test "$$(grep -c '^handoff: FAIL [^,]*: ' $(BUILD)/faults/handoff.log)" -eq 2 \
-		|| { echo "check_handoff.py found other faults than the two in $(HANDOFF_CASE)"; exit 1; }
+	@grep -q "FAIL $(ECO1)/$(ECO1)_ss.lib: missing" $(BUILD)/faults/handoff.log
+	@grep -q "FAIL $(ECO1)/$(ECO1).pg.v: empty" $(BUILD)/faults/handoff.log
+	@test "$$(grep -c '^handoff: FAIL [^,]*: ' $(BUILD)/faults/handoff.log)" -eq 4 \
+		|| { echo "check_handoff.py found other faults than the four in $(HANDOFF_CASE)"; exit 1; }
