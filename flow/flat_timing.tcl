@@ -303,6 +303,13 @@ puts $section ""
 # Each name in FLAT_NEW_SINKS must be the register of exactly one top sink
 # of clk, so that the figures above count it.
 
+# A pin or instance name belongs to a register when it starts with the
+# register's name followed by the cell suffix ($...) or the pin (/...).
+proc of_register {name register} {
+    set rest [string range $name [string length $register] end]
+    expr {[string equal -length [string length $register] $register $name] && [string index $rest 0] in {$ /}}
+}
+
 set new_sinks {}
 if {[info exists ::env(FLAT_NEW_SINKS)]} {
     set new_sinks $::env(FLAT_NEW_SINKS)
@@ -314,9 +321,7 @@ if {[llength $new_sinks]} {
     foreach register $new_sinks {
         set found {}
         foreach sink $top_sinks slew_entry $top_slews {
-            set name [lindex $sink 3]
-            set rest [string range $name [string length $register] end]
-            if {[string equal -length [string length $register] $register $name] && [string index $rest 0] in {$ /}} {
+            if {[of_register [lindex $sink 3] $register]} {
                 lappend found [list [lindex $sink 2] [lindex $slew_entry 0]]
             }
         }
@@ -584,10 +589,7 @@ foreach engine $engines {
                 foreach side {max min} {
                     set delays {}
                     foreach figure [dict get $figures $side] {
-                        set end [lindex $figure 3]
-                        set rest [string range $end [string length $register] end]
-                        if {[string equal -length [string length $register] $register $end] && [string index $rest 0] in {$ /}
-                            && [lindex $figure 1] ne ""} {
+                        if {[of_register [lindex $figure 3] $register] && [lindex $figure 1] ne ""} {
                             lappend delays [lindex $figure 1]
                         }
                     }
