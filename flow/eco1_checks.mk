@@ -18,11 +18,13 @@ ECO1_CHAINS      := $(ECO1_BUILD)/scan_chains.txt
 ECO1_CHECKS      := $(BUILD)/checks_eco1
 ECO1_SIGNOFF     := $(SIGNOFF_OUT)/$(ECO1)
 
-# STATUS[11:8] holds the triggered flags, read through the STATUS word
+# STATUS[8 + n] holds the triggered flag of engine n, which its trigger
+# output reaches within the cycle.
 ECO1_FLAGS       := u_regs.triggered
 ECO1_FLAG_BITS   := 0 1 2 3
 ECO1_NEW_SINKS   := $(foreach bit,$(ECO1_FLAG_BITS),$(ECO1_FLAGS)[$(bit)])
-ECO1_STATUS_BITS := $(foreach bit,8 9 10 11,u_regs.response_data[$(bit)])
+ECO1_STATUS_BITS := u_engine0:u_regs.response_data[8] u_engine1:u_regs.response_data[9] \
+                    u_engine2:u_regs.response_data[10] u_engine3:u_regs.response_data[11]
 
 .PHONY: check-floorplan-eco1 check-scan-eco1 scan-shift-eco1 xcheck-eco1 flat-timing-eco1
 .PHONY: idle-power-eco1 power-sources-eco1 ir-positions-eco1 ir-sum ir-sum-eco1
@@ -78,8 +80,8 @@ xcheck-eco1: $(ECO1_DESIGN) $(ECO1_NETLIST) $(ENGINE_PLACE)
 # Flat timing
 # ----------------------------------------------------------------------------
 # Both levels flat, with the ECO top in place of the 1.0 top. The four
-# triggered flags must be clock sinks of clk, and the trigger group must
-# reach STATUS[11:8] from every engine. FLAT_PARASITICS=signoff reads the
+# triggered flags must be clock sinks of clk, and the trigger group of
+# each engine must reach its STATUS bit. FLAT_PARASITICS=signoff reads the
 # sign-off command's extraction of the ECO top.
 
 ECO1_FLAT := FLAT_NAME=flat_eco1 FLAT_TOP_DIR=$(ECO1_BUILD) FLAT_TOP_LEVEL=$(ECO1) \

@@ -44,7 +44,8 @@ FLAT_CLOCK_SLEW_MAX    := 0.150
 FLAT_CLOCK_SLEW_CORNER := tt
 
 # Registers that must be top clk sinks, and registers that the trigger
-# group must reach from every engine, by name (none at release 1.0)
+# group must reach (ENGINE:REGISTER, or REGISTER from every engine), none
+# at release 1.0
 FLAT_NEW_SINKS         ?=
 FLAT_TRIGGER_ENDPOINTS ?=
 

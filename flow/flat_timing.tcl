@@ -580,11 +580,21 @@ foreach engine $engines {
             }
         }
 
-        # Each endpoint that FLAT_TRIGGER_ENDPOINTS names must be reached
+        # Each register that FLAT_TRIGGER_ENDPOINTS names for this engine
+        # (ENGINE:REGISTER, or REGISTER for every engine) must be reached
         # from the trigger pin, late and early, and is then in the group's
         # figures.
+        set wanted_ends {}
         if {$group eq "trigger" && [info exists ::env(FLAT_TRIGGER_ENDPOINTS)]} {
-            foreach register $::env(FLAT_TRIGGER_ENDPOINTS) {
+            foreach word $::env(FLAT_TRIGGER_ENDPOINTS) {
+                set parts [split $word :]
+                if {[llength $parts] == 1 || [lindex $parts 0] eq $name} {
+                    lappend wanted_ends [lindex $parts end]
+                }
+            }
+        }
+        if {[llength $wanted_ends]} {
+            foreach register $wanted_ends {
                 set reached {}
                 foreach side {max min} {
                     set delays {}
