@@ -86,7 +86,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_FLAGS ?=
 CI_TOOLS    := $(SIGNOFF) $(SYNTH) $(PNR) $(SIM) $(EQUIV) verilator openroad
 
-.PHONY: ci ci-tools ci-function ci-mutants ci-flow ci-function-eco1 ci-mutants-eco1 ci-flow-eco1
+.PHONY: ci ci-tools ci-function ci-mutants ci-flow ci-eco1-sources ci-function-eco1 ci-mutants-eco1 ci-flow-eco1
 
 ci: ci-function ci-mutants ci-flow ci-function-eco1 ci-mutants-eco1 ci-flow-eco1
 
@@ -114,16 +114,20 @@ ci-flow: ci-tools sram-views
 	$(SIGNOFF) run signoff/trg_engine.toml --only macros,grid,routing,antenna --out $(SIGNOFF_OUT)/trg_engine.layout
 	$(SIGNOFF) run signoff/trg_top.toml --only macros,grid,routing,antenna --out $(SIGNOFF_OUT)/trg_top.layout
 
-# The ECO top follows the 1.0 levels in each of the two lanes.
-ci-function-eco1: ci-mutants
+# The ECO top follows the 1.0 levels in each of the two lanes. Its patched
+# sources are written once, ahead of both, because the lanes would else
+# rewrite them under each other.
+ci-eco1-sources: ci-tools sram-views
 	$(MAKE) eco1-sources synth-eco1
+
+ci-function-eco1: ci-mutants ci-eco1-sources
 	$(SIGNOFF) run signoff/$(ECO1).toml $(IR_NO_LAYOUT) --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/$(ECO1).function
 
 ci-mutants-eco1: ci-function-eco1
 	$(SIGNOFF) run signoff/$(ECO1).toml $(IR_NO_LAYOUT) --only mutants --out $(SIGNOFF_OUT)/$(ECO1).mutants
 
-ci-flow-eco1: ci-flow
-	$(MAKE) eco1-sources synth-eco1 $(ECO1_LAYOUT)
+ci-flow-eco1: ci-flow ci-eco1-sources
+	$(if $(ECO1_LAYOUT),$(MAKE) $(ECO1_LAYOUT))
 	$(if $(ECO1_EQUIV),$(MAKE) $(ECO1_EQUIV))
 	$(MAKE) check-floorplan-eco1 check-scan-eco1 scan-shift-eco1 xcheck-eco1 eco1-checks-faults ir-sum-faults
 	$(MAKE) flat-timing-eco1
