@@ -90,9 +90,11 @@ def flat_trigger(folder):
     text = read(path)
     if "Trigger paths to the named registers" not in text:
         return None
+    if re.search(r"^u_engine\d\s+u_regs\.\S+\s+-\s+-", text, re.M):
+        return "not timed"
     late = [float(value) for value in re.findall(r"^u_engine\d\s+u_regs\.\S+\s+(-?[0-9.]+)\s+-?[0-9.]+\s*$", text, re.M)]
-    if not late or re.search(r"^u_engine\d\s+u_regs\.\S+\s+-\s+-", text, re.M):
-        raise Missing(f"{path}: a trigger path to STATUS was not timed")
+    if not late:
+        raise Missing(f"{path}: trigger paths to STATUS not understood")
     return max(late)
 
 
@@ -149,7 +151,12 @@ def both(figures, key, form):
     values = []
     for parasitics in ("router", "signoff"):
         value = figures[parasitics][key]
-        values.append("-" if value is None else form.format(value))
+        if value is None:
+            values.append("-")
+        elif isinstance(value, str):
+            values.append(value)
+        else:
+            values.append(form.format(value))
     return " / ".join(values)
 
 
@@ -197,8 +204,8 @@ ROWS = [
     ("slew", "flat clock-pin slew, tt (ps)"),
     ("sinks", "top clk register sinks"),
     ("top side", "worst top side, func ss (ns)"),
-    ("trigger", "trigger group, late ss / early ff"),
-    ("status", "trigger to STATUS[11:8], late ss"),
+    ("trigger", "trigger group, late ss / early ff (ns)"),
+    ("status", "trigger to STATUS[11:8], late ss (ns)"),
     ("idle power", "idle power ratio"),
     ("ir VPWR", "IR VPWR top + engine (%)"),
     ("ir VGND", "IR VGND top + engine (%)"),
@@ -230,7 +237,8 @@ def main():
         print("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
     print(rule)
     print()
-    print("Flat figures are on the router's extraction, then the sign-off command's.")
+    print("Flat figures are on the router's extraction, then on the sign-off command's (after the")
+    print("slash, or in parentheses).")
     if missing:
         print()
         for text in missing:
