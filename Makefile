@@ -129,7 +129,7 @@ ci-mutants-eco1: ci-function-eco1
 ci-flow-eco1: ci-flow ci-eco1-sources
 	$(if $(ECO1_LAYOUT),$(MAKE) $(ECO1_LAYOUT))
 	$(if $(ECO1_EQUIV),$(MAKE) $(ECO1_EQUIV))
-	$(MAKE) check-floorplan-eco1 check-scan-eco1 scan-shift-eco1 xcheck-eco1 eco1-checks-faults ir-sum-faults
+	$(MAKE) -k check-floorplan-eco1 check-scan-eco1 scan-shift-eco1 xcheck-eco1 eco1-checks-faults ir-sum-faults
 	$(MAKE) flat-timing-eco1
 	$(MAKE) idle-power-eco1
 	$(MAKE) power-sources-eco1

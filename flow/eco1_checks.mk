@@ -173,9 +173,10 @@ figures-eco1:
 # All own checks of the ECO top
 # ----------------------------------------------------------------------------
 
+# -k lets every check report, however many fail.
 own-checks-eco1:
 	@status=0; \
-	$(MAKE) check-floorplan-eco1 check-scan-eco1 scan-shift-eco1 xcheck-eco1 || status=1; \
+	$(MAKE) -k check-floorplan-eco1 check-scan-eco1 scan-shift-eco1 xcheck-eco1 || status=1; \
 	$(MAKE) flat-timing-eco1 || status=1; \
 	$(MAKE) idle-power-eco1 || status=1; \
 	exit $$status
