@@ -1,5 +1,5 @@
 # ============================================================================
-# eco1_checks.mk: own checks, IR drop and figures of the ECO 1 top
+# eco1_checks.mk: own checks and figures of the ECO 1 top
 # ============================================================================
 
 # The ECO top is judged with the release 1.0 scripts in make calls of its
@@ -186,8 +186,7 @@ own-checks-eco1:
 # ----------------------------------------------------------------------------
 # The chain comparison must fail on a report whose chain 6 holds two flops
 # more. The flag watcher must fail on the patched RTL without the flags'
-# reset, and on the 1.0 netlist, which has no flags. ir_sum.py must fail on
-# a budget of 0.1% in all.
+# reset, and on the 1.0 netlist, which has no flags.
 
 ECO1_FAULTS := $(ECO1_CHECKS)/faults
 
