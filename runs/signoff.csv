@@ -38,3 +38,23 @@ trg_top,setup_slack_ns,1.0891
 trg_top,synth_cells,10592
 trg_top,timed_endpoints,20833
 trg_top,wire_length_um,2.70739e+06
+trg_top_eco1,bench_cycles,81686
+trg_top_eco1,bench_idle_end_ns,98169
+trg_top_eco1,bench_idle_start_ns,319
+trg_top_eco1,bench_latency_cycles,8
+trg_top_eco1,bench_throughput_msps,108
+trg_top_eco1,bench_workload_end_ns,731512
+trg_top_eco1,bench_workload_start_ns,703726
+trg_top_eco1,cell_area_um2,205058
+trg_top_eco1,core_area_um2,5.90935e+06
+trg_top_eco1,die_area_um2,5.96131e+06
+trg_top_eco1,excepted_endpoints,4148
+trg_top_eco1,exceptions,8
+trg_top_eco1,hold_slack_ns,0.11072
+trg_top_eco1,max_delays_ns,77.777
+trg_top_eco1,period_ns,9.259
+trg_top_eco1,power_mw,57.2697
+trg_top_eco1,setup_slack_ns,0.723802
+trg_top_eco1,synth_cells,10652
+trg_top_eco1,timed_endpoints,20857
+trg_top_eco1,wire_length_um,2.71301e+06
