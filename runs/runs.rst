@@ -63,4 +63,24 @@ R7   902c4a2            trg_engine  sign-off  0.329   n/a     0.087    0        
 R7   902c4a2            trg_top     sign-off  1.089   n/a     0.111    0         0    204,780   signoff_r7.rst
 V1   713b59d, R7        trg_engine  release   0.329   n/a     0.087    0         0    188,645   release_1_0.rst
 V1   713b59d, R7        trg_top     release   1.089   n/a     0.111    0         0    204,780   release_1_0.rst
+T2   09c99ef            ECO 1       RTL       n/a     n/a     n/a      n/a       n/a  n/a       bench_t2.rst
+R8   7126116            trg_engine  sign-off  0.329   n/a     0.087    0         0    188,645   signoff_r8.rst
+R8   7126116            trg_top     sign-off  1.089   n/a     0.111    0         0    204,780   signoff_r8.rst
+R8   7126116            ECO 1 top   sign-off  0.724   n/a     0.111    0         0    205,058   signoff_r8.rst
 ===  =================  ==========  ========  ======  ======  =======  ========  ===  ========  =================
+
+The ECO runs on the routed 1.0 top are listed below with the size of the
+change. Slack is the stage's own at the end of the run (router's
+extraction), and nets rerouted are those of ``scripts/eco_changes.py``, with
+the sign-off command's count in parentheses where it ran.
+
+===  ========  ======  =======  ===  =====  ====  =====  ==========  ==============
+Run  Commit    WNS ns  Hold ns  DRC  Cells  Fill  Moved  Nets        Record
+                                     added  out          rerouted
+===  ========  ======  =======  ===  =====  ====  =====  ==========  ==============
+E1   draft     0.448   0.111    0    26     60    0      n/a         eco1_e1.rst
+E2   5cca109   0.590   0.111    0    27     62    0      n/a         eco1_e1.rst
+E3   bef7a65+  0.590   0.111    0    27     62    0      332 (322)   eco1_e1.rst
+E4   520a1c9   0.590   0.111    0    27     62    0      332 (322)   eco1_e1.rst
+R8   7126116   0.590   0.111    0    27     62    0      332 (322)   signoff_r8.rst
+===  ========  ======  =======  ===  =====  ====  =====  ==========  ==============
