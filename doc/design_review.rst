@@ -307,9 +307,11 @@ of the patches, and each is covered by a run of every whole sign-off.
        clear is taken from the arm request one edge ahead of ``armed``.
        The path from ``eng_trigger`` to the read data joins the trigger
        group of the partition budgets.
-     - ``test=triggered`` (reads in the cycle of a trigger and of an
-       arming), the check of both reading rules at every ``STATUS`` read
-       of every run, and flat budgets at all four positions on the ECO top
+     - ``test=reports,triggered`` (reads in the cycle of a trigger and of
+       an arming), the check of both reading rules at every ``STATUS`` read
+       of every run, the every-cycle ``STATUS`` watch of ``make bench-eco1``
+       (run T2), and flat budgets at all four positions on the ECO top
+       (run R8)
    * - E2
      - The top's own chains hold 396 flops (chains 0 to 5) and 395
        (chains 6 and 7), and the scan check fails on a difference of more
@@ -322,7 +324,7 @@ of the patches, and each is covered by a run of every whole sign-off.
      - The flops join chains 6 and 7 and two different chains of 0 to 5,
        inside ``clk`` sections. The ECO stage writes its own chain report,
        and the scan checks and shift run on the ECO netlist.
-     - scan chain check and scan shift on the ECO top
+     - scan chain check and scan shift on the ECO top (runs E2, R8)
    * - E3
      - The released top is filled, so no site is free, and the only
        legalizer may shift any placed start cell to seat a new one. Sizing
@@ -332,3 +334,4 @@ of the patches, and each is covered by a run of every whole sign-off.
        new cells are sized, and each one takes the place of a run of fill
        of exactly its width near its logic.
      - the sign-off command's frozen check with the goal of 0 cells moved
+       (runs E4, R8)
