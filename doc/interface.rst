@@ -183,6 +183,8 @@ and together, from a random start           ``test=axi_reset +start=port``,
 a reset in each cycle of a transfer         ``test=resets`` (``rst_n`` alone and with
 between ``clk`` and ``axi_clk``             ``axi_rst_n``), ``test=axi_reset``
                                             (``axi_rst_n`` alone)
+``TRIGGERED`` through ``rst_n`` alone and   ``test=reports,triggered`` of release 1.1
+``axi_rst_n`` alone                         (run T2)
 ==========================================  ==============================================
 
 5 Register port
