@@ -67,6 +67,9 @@ T2   09c99ef            ECO 1       RTL       n/a     n/a     n/a      n/a      
 R8   7126116            trg_engine  sign-off  0.329   n/a     0.087    0         0    188,645   signoff_r8.rst
 R8   7126116            trg_top     sign-off  1.089   n/a     0.111    0         0    204,780   signoff_r8.rst
 R8   7126116            ECO 1 top   sign-off  0.724   n/a     0.111    0         0    205,058   signoff_r8.rst
+V2   726cdf9, R8        trg_engine  release   0.329   n/a     0.087    0         0    188,645   release_1_1.rst
+V2   726cdf9, R8        trg_top     release   1.089   n/a     0.111    0         0    204,780   release_1_1.rst
+V2   726cdf9, R8        ECO 1 top   release   0.724   n/a     0.111    0         0    205,058   release_1_1.rst
 ===  =================  ==========  ========  ======  ======  =======  ========  ===  ========  =================
 
 The ECO runs on the routed 1.0 top are listed below with the size of the
