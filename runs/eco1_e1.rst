@@ -1,5 +1,5 @@
 .. ============================================================================
-.. eco1_e1.rst: ECO 1 stage runs E1 to E4
+.. eco1_e1.rst: ECO 1 stage runs E1 to E4 and trial E3s
 .. ============================================================================
 
 =====================================
@@ -14,19 +14,21 @@ rebuilt from the frozen flow, whose DEF equals run R7's byte for byte). The
 change is the 25 cells of specification.rst section 12.3. The runs are
 listed below.
 
-===  =======  ============================================================  ==================================
-Run  Commit   Change                                                        Outcome
-===  =======  ============================================================  ==================================
-E1   before   first whole stage: one round of repair on placement           26 cells, slew over the SDC's
-     5cca109  estimates, start nets untouchable, gated clocks counted as    1.5 ns at two scan links, chain
-              sections of their own                                         report wrong
-E2   5cca109  repair on the nets whose pins changed, a second round on the  27 cells, no limit broken, proved
-              extracted routes, scan walk fixed                             equal; sign-off netlist unreadable
-E3   bef7a65+ new nets named apart from new cells, removed fill excepted    frozen check fails on the
-              in ``[frozen]``                                               exceptions
-E4   520a1c9  no exception; goals on cells moved, cells added and nets      every layout check passes
-              rerouted
-===  =======  ============================================================  ==================================
+===  ========  ============================================================  ==================================
+Run  Commit    Change                                                        Outcome
+===  ========  ============================================================  ==================================
+E1   before    first whole stage: one round of repair on placement           26 cells, slew over the SDC's
+     5cca109   estimates, start nets untouchable, gated clocks counted as    1.5 ns at two scan links, chain
+               sections of their own                                         report wrong
+E2   5cca109   repair on the nets whose pins changed, a second round on the  27 cells, no limit broken, proved
+               extracted routes, scan walk fixed                             equal; sign-off netlist unreadable
+E3   bef7a65+  new nets named apart from new cells, removed fill excepted    frozen check fails on the
+               in ``[frozen]``                                               exceptions
+E3s  bef7a65+  trial: seats only where one site of fill stays on each        stopped: no such seat within
+               side of the new cell                                          150 um, trial dropped
+E4   520a1c9   no exception; goals on cells moved, cells added and nets      every layout check passes
+               rerouted
+===  ========  ============================================================  ==================================
 
 2 Run E1
 ========
@@ -88,7 +90,7 @@ The frozen check counts no fill cell as a start cell, so removed fill is no
 change to it. The exceptions were taken out, and the removed fill stays in
 the ECO's list of changes.
 
-A trial of seats with one site of fill kept on each side of a new cell,
+Trial run E3s seated cells only where one site of fill stays on each side,
 meant to leave the router more room beside the register file, found no
 such run of fill within 150 um of the first decode gate. The rows there are
 full, and the trial was dropped.

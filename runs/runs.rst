@@ -84,6 +84,7 @@ Run  Commit    WNS ns  Hold ns  DRC  Cells  Fill  Moved  Nets        Record
 E1   draft     0.448   0.111    0    26     60    0      n/a         eco1_e1.rst
 E2   5cca109   0.590   0.111    0    27     62    0      n/a         eco1_e1.rst
 E3   bef7a65+  0.590   0.111    0    27     62    0      332 (322)   eco1_e1.rst
+E3s  bef7a65+  n/a     n/a      n/a  0      0     0      n/a         eco1_e1.rst
 E4   520a1c9   0.590   0.111    0    27     62    0      332 (322)   eco1_e1.rst
 R8   7126116   0.590   0.111    0    27     62    0      332 (322)   signoff_r8.rst
 ===  ========  ======  =======  ===  =====  ====  =====  ==========  ==============
