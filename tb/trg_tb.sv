@@ -918,8 +918,8 @@ module trg_tb;
     function new(virtual trg_bus connection);
       bus             = connection;
       model           = new;
-      rst_n       = 1'b0;
-      axi_rst_n   = 1'b0;
+      rst_n       = 1'b1;
+      axi_rst_n   = 1'b1;
       samp_valid  = 1'b0;
       samp_data   = '0;
       arm_in      = 4'h0;
@@ -995,12 +995,14 @@ module trg_tb;
       if (!$value$plusargs("seed=%d", seed))
         seed = 1;
 
-      // +start brings the design up from the simulator's random start with
-      // the named reset alone, or both, asserted from time 0
+      // Both resets start released and fall only once the clocks have run.
+      // A two-state start that draws a reset synchronizer low would otherwise
+      // hold its reset without the falling edge that the asynchronous clears
+      // and the gated clocks need, so the run would judge the draw.
       if (!$value$plusargs("start=%s", start_kind))
         start_kind = "";
-      rst_n     = start_kind == "port";
-      axi_rst_n = start_kind == "subsystem";
+      rst_n     = 1'b1;
+      axi_rst_n = 1'b1;
       random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hD1B5_4A32_D192_ED03);
       if (random_state == 0)
         random_state = 1;

@@ -361,14 +361,18 @@
     // Run start and end
     // ========================================================================
 
+    // Clock cycles with both resets released before the first one falls:
+    // four axi_clk edges, twice what a two-stage synchronizer needs
+    localparam int SETTLE_CYCLES = 8;
+
     task start_run(longint limit);
       watchdog_cycles = limit;
       if (start_kind != "") begin
         power_up();
         return;
       end
-      rst_n           = 1'b0;
-      axi_rst_n       = 1'b0;
+      wait_until(SETTLE_CYCLES);
+      assert_resets(1'b1, 1'b1);
       next_cycle(4);
       checking = 1'b1;
       next_cycle(16);
@@ -382,7 +386,7 @@
 
     // Each reset is held for exactly its minimum length: rst_n for 16 rising
     // edges of clk and axi_rst_n for 16 of axi_clk. Outputs are judged from
-    // cycle 2, once the first edges have let the asynchronous resets act.
+    // the second edge after the fall, once the asynchronous resets have acted.
     task power_up();
       bit [31:0] data, value;
       longint    asserted;
@@ -392,13 +396,15 @@
       structured    = 1'b1;
       sample_mode   = SAMPLES_RANDOM;
       valid_percent = 90;
+      wait_until(SETTLE_CYCLES);
+      assert_resets(start_kind != "port", start_kind != "subsystem");
+      asserted = cycle;
       next_cycle(2);
       checking = 1'b1;
 
       // axi_rst_n alone: only the register port is defined afterwards
       if (start_kind == "port") begin
-        wait_until(32);
-        axi_rst_n = 1'b1;
+        release_at(asserted, 1'b0, 1'b1);
         value     = rand32();
         first_access_after_release(1'b1, range_address(5, 1), value, data);
         reg_check(range_address(5, 1), value);
@@ -407,14 +413,8 @@
         assert_resets(1'b1, 1'b0);
         asserted = cycle;
         release_at(asserted, 1'b1, 1'b0);
-      end else begin
-        wait_until(16);
-        rst_n = 1'b1;
-        if (start_kind == "both") begin
-          wait_until(32);
-          axi_rst_n = 1'b1;
-        end
-      end
+      end else
+        release_at(asserted, 1'b1, start_kind == "both");
       power_up_checks();
 
       structured    = 1'b0;

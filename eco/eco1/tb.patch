@@ -404,7 +404,7 @@ diff -ruN a/tb/trg_tb.sv b/tb/trg_tb.sv
        trace_pins      = $test$plusargs("trace_pins");
        watchdog_cycles = 200000;
        sample_mode     = SAMPLES_IDLE;
-@@ -1007,8 +1032,22 @@
+@@ -1009,8 +1034,22 @@
        axi_idle_bus();
      endfunction
  
@@ -428,7 +428,7 @@ diff -ruN a/tb/trg_tb.sv b/tb/trg_tb.sv
          "workload":  test_workload();
          "idle":      test_idle();
          "tables":    test_tables();
-@@ -1020,9 +1059,9 @@
+@@ -1022,9 +1061,9 @@
          "resets":    test_resets();
          "reports":   test_reports();
          "random":    test_random();
@@ -443,8 +443,8 @@ diff -ruN a/tb/trg_tb.sv b/tb/trg_tb.sv
 diff -ruN a/tb/trg_tb_tests.svh b/tb/trg_tb_tests.svh
 --- a/tb/trg_tb_tests.svh
 +++ b/tb/trg_tb_tests.svh
-@@ -362,7 +362,7 @@
-     // ========================================================================
+@@ -366,7 +366,7 @@
+     localparam int SETTLE_CYCLES = 8;
  
      task start_run(longint limit);
 -      watchdog_cycles = limit;
