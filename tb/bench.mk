@@ -96,3 +96,27 @@ bench-sim: $(BENCH_LIST) $(GATE_LIST)
 	$(call bench_runs,$(GATE_RUNS),$(BENCH_DIR)/logs-sim-gates,timeout 1800 $(SIM_CMD) -f $(GATE_LIST) \
 		$(BENCH_INCS) --top trg_gate_tb $$random $$args +period_ns=$(BENCH_PERIOD)); \
 	exit $$failed
+
+# ----------------------------------------------------------------------------
+# Random starts over many seeds
+# ----------------------------------------------------------------------------
+# Every run of both benches from a two-state random start at Verilator seeds
+# 1 to 30, outside CI. bench-seeds-ci repeats the three runs that failed at
+# seeds 7, 8 and 12 while the first reset was held from time 0 (run T1).
+
+BENCH_SEEDS      ?= 1-30
+BENCH_SEEDS_ONLY ?=
+BENCH_SEEDS_CI   := --seeds 7,8,12 --only "+test=idle" --only "+test=resets +start=subsystem" \
+                    --only "+test=random +seed=2 +start=both"
+
+.PHONY: bench-seeds bench-seeds-ci
+
+# $(call bench_seeds,MAIN_BIN,GATE_BIN,BENCH_JSON,LOG_DIR,OPTIONS)
+bench_seeds = python3 scripts/bench_seeds.py --bench main=$(1)=$(3) --bench gates=$(2)=$(3):gate_bench \
+	--jobs $(THREADS) --logs $(4) $(5)
+
+bench-seeds: $(BENCH_BIN) $(GATE_BIN)
+	$(call bench_seeds,$(BENCH_BIN),$(GATE_BIN),$(BENCH_JSON),$(BENCH_DIR)/seeds,--seeds $(BENCH_SEEDS) $(BENCH_SEEDS_ONLY))
+
+bench-seeds-ci: $(BENCH_BIN) $(GATE_BIN)
+	$(call bench_seeds,$(BENCH_BIN),$(GATE_BIN),$(BENCH_JSON),$(BENCH_DIR)/seeds-ci,$(BENCH_SEEDS_CI))

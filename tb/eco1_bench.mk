@@ -81,3 +81,36 @@ endef
 bench-eco1-faults: $(ECO1_DESIGN)
 	@$(foreach case,$(ECO1_FAULT_CASES),$(call eco1_fault,$(case),trg_tb); $(call eco1_fault,$(case),trg_status_tb);) \
 	test -n "$(ECO1_FAULT_CASES)" || { echo "no cases in tests/cases/eco1"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Random starts over many seeds
+# ----------------------------------------------------------------------------
+# Both benches of the patched sources, built as the sign-off command builds
+# them, at the seeds of bench-seeds and bench-seeds-ci.
+
+ECO1_SEEDS_DIR  := $(ECO1_BENCH_DIR)/seeds
+ECO1_MAIN_BIN   := $(ECO1_SEEDS_DIR)/verilator/trg_tb
+ECO1_GATE_BIN   := $(ECO1_SEEDS_DIR)/verilator-gates/trg_gate_tb
+ECO1_GATE_FILES  = $(ECO1_BENCH_FILES) $(shell python3 -c 'import json; print(" ".join("$(ECO1_SRC)/" + f for f in json.load(open("$(ECO1_BENCH_JSON)"))["gate_bench"]["files"]))' 2>/dev/null)
+
+.PHONY: bench-seeds-eco1 bench-seeds-ci-eco1
+
+$(ECO1_MAIN_BIN): $(ECO1_DESIGN) $(BENCH_MODELS)
+	mkdir -p $(ECO1_SEEDS_DIR)
+	verilator --binary --timing -j $(THREADS) --top-module trg_tb $(ECO1_BENCH_INCS) \
+		-Wno-fatal -Wno-lint -Wno-style -Mdir $(ECO1_SEEDS_DIR)/verilator -o trg_tb \
+		$(BENCH_MODELS) $(ECO1_BENCH_FILES) > $(ECO1_SEEDS_DIR)/build.log 2>&1 \
+		|| { tail -30 $(ECO1_SEEDS_DIR)/build.log; exit 1; }
+
+$(ECO1_GATE_BIN): $(ECO1_DESIGN) $(BENCH_MODELS)
+	mkdir -p $(ECO1_SEEDS_DIR)
+	verilator --binary --timing -j $(THREADS) --top-module trg_gate_tb $(ECO1_BENCH_INCS) \
+		-Wno-fatal -Wno-lint -Wno-style -Mdir $(ECO1_SEEDS_DIR)/verilator-gates -o trg_gate_tb \
+		$(BENCH_MODELS) $(ECO1_GATE_FILES) > $(ECO1_SEEDS_DIR)/build-gates.log 2>&1 \
+		|| { tail -30 $(ECO1_SEEDS_DIR)/build-gates.log; exit 1; }
+
+bench-seeds-eco1: $(ECO1_MAIN_BIN) $(ECO1_GATE_BIN)
+	$(call bench_seeds,$(ECO1_MAIN_BIN),$(ECO1_GATE_BIN),$(ECO1_BENCH_JSON),$(ECO1_SEEDS_DIR)/logs,--seeds $(BENCH_SEEDS) $(BENCH_SEEDS_ONLY))
+
+bench-seeds-ci-eco1: $(ECO1_MAIN_BIN) $(ECO1_GATE_BIN)
+	$(call bench_seeds,$(ECO1_MAIN_BIN),$(ECO1_GATE_BIN),$(ECO1_BENCH_JSON),$(ECO1_SEEDS_DIR)/logs-ci,$(BENCH_SEEDS_CI))
