@@ -48,12 +48,12 @@ check-scan-eco1: $(ECO1_NETLIST) $(ECO1_CHAINS) $(ENGINE_PLACE) $(TOP_PLACE)
 # ----------------------------------------------------------------------------
 # The shift runs the 1.0 target on the ECO netlist and chain report. The
 # reset check runs the patched bench on the patched RTL and on the ECO
-# netlist. A watcher bound into the bench must also find the triggered
-# flags known from the end of the rst_n minimum length on.
+# netlist, register reads included. A watcher bound into the bench must also
+# find the triggered flags known from the end of the rst_n minimum length on.
 
 ECO1_XCHECK_BENCH := $(ECO1_SRC)/tb/xcheck_tb.sv
 ECO1_XCHECK_RTL    = -I $(ECO1_SRC)/rtl $(ECO1_RTL) $(ECO1_SRC)/tb/models/sky130_fd_sc_hd__sdlclkp.v $(ECO1_SRC)/$(CHECKS_SRAM)
-ECO1_XCHECK_GATES  = $(CHECKS_CELLS) $(CHECKS_ENGINE_NETLIST) $(ECO1_NETLIST) $(ECO1_SRC)/$(CHECKS_SRAM)
+ECO1_XCHECK_GATES  = -I $(ECO1_SRC)/rtl $(CHECKS_CELLS) $(CHECKS_ENGINE_NETLIST) $(ECO1_NETLIST) $(ECO1_SRC)/$(CHECKS_SRAM)
 
 # $(call expect_line,LOG,TEXT) fails unless the log holds the line
 expect_line = grep -F '$(2)' $(1) || { echo "$(1): no line '$(2)'"; exit 1; }

@@ -15,6 +15,9 @@ CHECKS_TOP_CHAINS     ?= $(BUILD)/trg_top/scan_chains.txt
 CHECKS_ENGINE_RTL     ?= $(ENGINE_RTL)
 CHECKS_TOP_RTL        ?= $(TOP_RTL)
 
+# -DXCHECK_OUTPUTS_ONLY leaves the register reads out of the top's reset check
+CHECKS_XCHECK_TOP     ?=
+
 .PHONY: scan-shift scan-shift-engine scan-shift-top
 .PHONY: xcheck xcheck-rtl xcheck-netlist checks-faults
 
@@ -40,17 +43,19 @@ scan-shift-top: $(ENGINE_PLACE) $(TOP_PLACE)
 # ----------------------------------------------------------------------------
 # The design starts from X with both resets asserted for their minimum
 # lengths. No output of the top (scan_out aside) and no control output of the
-# engine may be X or Z from the end of the rst_n minimum length on.
+# engine may be X or Z from the end of the rst_n minimum length on. After both
+# resets the top's bench reads every register word but the word tables, and
+# each must hold its reset value with no X bit, in RTL and netlist alike.
 
 xcheck: xcheck-rtl xcheck-netlist
 
 xcheck-rtl:
 	@$(call run_simulation,xcheck_tb,-I $(RTL_INCLUDE) $(CHECKS_ENGINE_RTL) tb/xcheck_tb.sv,-DXCHECK_ENGINE,$(CHECKS_BUILD)/xcheck_engine_rtl.log,xcheck: PASS)
-	@$(call run_simulation,xcheck_tb,-I $(RTL_INCLUDE) $(CHECKS_TOP_RTL) $(CHECKS_GATE) $(CHECKS_SRAM) tb/xcheck_tb.sv,,$(CHECKS_BUILD)/xcheck_top_rtl.log,xcheck: PASS)
+	@$(call run_simulation,xcheck_tb,-I $(RTL_INCLUDE) $(CHECKS_TOP_RTL) $(CHECKS_GATE) $(CHECKS_SRAM) tb/xcheck_tb.sv,$(CHECKS_XCHECK_TOP),$(CHECKS_BUILD)/xcheck_top_rtl.log,xcheck: PASS)
 
 xcheck-netlist: $(ENGINE_PLACE) $(TOP_PLACE)
 	@$(call run_simulation,xcheck_tb,$(CHECKS_CELLS) $(CHECKS_ENGINE_NETLIST) tb/xcheck_tb.sv,$(SIM_NETLIST) -DXCHECK_ENGINE,$(CHECKS_BUILD)/xcheck_engine_netlist.log,xcheck: PASS)
-	@$(call run_simulation,xcheck_tb,$(CHECKS_CELLS) $(CHECKS_ENGINE_NETLIST) $(CHECKS_TOP_NETLIST) $(CHECKS_SRAM) tb/xcheck_tb.sv,$(SIM_NETLIST),$(CHECKS_BUILD)/xcheck_top_netlist.log,xcheck: PASS)
+	@$(call run_simulation,xcheck_tb,$(CHECKS_CELLS) $(CHECKS_ENGINE_NETLIST) $(CHECKS_TOP_NETLIST) $(CHECKS_SRAM) -I $(RTL_INCLUDE) tb/xcheck_tb.sv,$(SIM_NETLIST) $(CHECKS_XCHECK_TOP),$(CHECKS_BUILD)/xcheck_top_netlist.log,xcheck: PASS)
 
 # ----------------------------------------------------------------------------
 # Damaged inputs
