@@ -186,9 +186,14 @@ own-checks-eco1:
 # ----------------------------------------------------------------------------
 # The chain comparison must fail on a report whose chain 6 holds two flops
 # more. The flag watcher must fail on the patched RTL without the flags'
-# reset, and on the 1.0 netlist, which has no flags.
+# reset, where the register reads must find STATUS[11:8] unknown, and on the
+# 1.0 netlist, which has no flags. The register reads must also fail on the
+# patched RTL without the reset of one LOW register of a range recognizer,
+# which the output check alone passes.
 
 ECO1_FAULTS := $(ECO1_CHECKS)/faults
+ECO1_FAULT_RANGE_RTL = -I $(ECO1_SRC)/rtl $(filter-out %/trg_range.v,$(ECO1_RTL)) $(ECO1_FAULTS)/trg_range.v \
+	$(ECO1_SRC)/tb/models/sky130_fd_sc_hd__sdlclkp.v $(ECO1_SRC)/$(CHECKS_SRAM) $(ECO1_XCHECK_BENCH)
 
 eco1-checks-faults: $(ECO1_DESIGN) $(ECO1_NETLIST) $(ECO1_CHAINS) $(ENGINE_PLACE) $(TOP_PLACE)
 	@mkdir -p $(ECO1_FAULTS)
@@ -204,7 +209,17 @@ eco1-checks-faults: $(ECO1_DESIGN) $(ECO1_NETLIST) $(ECO1_CHAINS) $(ENGINE_PLACE
 		$(ECO1_SRC)/tb/models/sky130_fd_sc_hd__sdlclkp.v $(ECO1_SRC)/$(CHECKS_SRAM) $(ECO1_XCHECK_BENCH) $(ECO1_FAULTS)/flags_rtl.sv,,$(ECO1_FAULTS)/xcheck_rtl.log,xcheck:) ) \
 		> /dev/null || true
 	@$(call expect_line,$(ECO1_FAULTS)/xcheck_rtl.log,flags: FAIL)
+	@$(call expect_line,$(ECO1_FAULTS)/xcheck_rtl.log,register 0x0018 STATUS: read 00000x00)
 	@if python3 scripts/flag_watch.py $(ECO1_FLAGS) $(words $(ECO1_FLAG_BITS)) $(ECO1_FAULTS)/flags_1_0.sv \
 		--netlist $(TOP_BUILD)/final.v > $(ECO1_FAULTS)/flags_1_0.log 2>&1; then \
 		echo "flag_watch.py found the flags in the 1.0 netlist"; exit 1; fi
 	@cat $(ECO1_FAULTS)/flags_1_0.log
+	@rm -f $(ECO1_FAULTS)/trg_range.v
+	patch -s -r - -o - $(ECO1_SRC)/rtl/trg_range.v < tests/cases/range_low_no_reset.patch > $(ECO1_FAULTS)/trg_range.v
+	@! cmp -s $(ECO1_SRC)/rtl/trg_range.v $(ECO1_FAULTS)/trg_range.v || { echo "range_low_no_reset.patch left the patched trg_range.v as it is"; exit 1; }
+	@( $(call run_simulation,xcheck_tb,$(ECO1_FAULT_RANGE_RTL),-DXCHECK_OUTPUTS_ONLY,$(ECO1_FAULTS)/xcheck_range_outputs.log,xcheck: PASS) ) \
+		> /dev/null || { echo "the output check alone failed on a missing LOW reset"; exit 1; }
+	@if ( $(call run_simulation,xcheck_tb,$(ECO1_FAULT_RANGE_RTL),,$(ECO1_FAULTS)/xcheck_range.log,xcheck: PASS) ) > /dev/null; then \
+		echo "xcheck passed a missing LOW reset"; exit 1; fi
+	@grep "registers of trg_top differ from their reset values" $(ECO1_FAULTS)/xcheck_range.log
+	@grep "register 0x0154 range 5 LOW: read xxxxxxxx" $(ECO1_FAULTS)/xcheck_range.log

@@ -62,7 +62,8 @@ xcheck-netlist: $(ENGINE_PLACE) $(TOP_PLACE)
 # ----------------------------------------------------------------------------
 # Each check must fail on a damaged copy: a top netlist with one scan data
 # input tied low, and RTL copies that leave trig_strobe or eng_rvalid out of
-# their reset.
+# their reset. The register reads must fail on a copy without the reset of
+# one LOW register of a range recognizer, which the output check alone passes.
 
 CHECKS_FAULTS := $(CHECKS_BUILD)/faults
 
@@ -85,3 +86,14 @@ checks-faults: $(ENGINE_PLACE) $(TOP_PLACE)
 		CHECKS_ENGINE_RTL="$(filter-out rtl/trg_engine.v,$(ENGINE_RTL)) $(CHECKS_FAULTS)/trg_engine.v" > $(CHECKS_FAULTS)/xcheck_engine.log 2>&1; then \
 		echo "xcheck passed a missing eng_rvalid reset"; exit 1; fi
 	@grep "outputs of trg_engine were unknown" $(CHECKS_FAULTS)/xcheck_engine.log
+	@rm -f $(CHECKS_FAULTS)/trg_range.v
+	patch -s -r - -o - rtl/trg_range.v < tests/cases/range_low_no_reset.patch > $(CHECKS_FAULTS)/trg_range.v
+	@! cmp -s rtl/trg_range.v $(CHECKS_FAULTS)/trg_range.v || { echo "range_low_no_reset.patch left rtl/trg_range.v as it is"; exit 1; }
+	@$(MAKE) --no-print-directory xcheck-rtl CHECKS_BUILD=$(CHECKS_FAULTS) CHECKS_XCHECK_TOP=-DXCHECK_OUTPUTS_ONLY \
+		CHECKS_TOP_RTL="$(filter-out rtl/trg_range.v,$(TOP_RTL)) $(CHECKS_FAULTS)/trg_range.v" > $(CHECKS_FAULTS)/xcheck_range_outputs.log 2>&1 \
+		|| { cat $(CHECKS_FAULTS)/xcheck_range_outputs.log; echo "the output check alone failed on a missing LOW reset"; exit 1; }
+	@if $(MAKE) --no-print-directory xcheck-rtl CHECKS_BUILD=$(CHECKS_FAULTS) \
+		CHECKS_TOP_RTL="$(filter-out rtl/trg_range.v,$(TOP_RTL)) $(CHECKS_FAULTS)/trg_range.v" > $(CHECKS_FAULTS)/xcheck_range.log 2>&1; then \
+		echo "xcheck passed a missing LOW reset"; exit 1; fi
+	@grep "registers of trg_top differ from their reset values" $(CHECKS_FAULTS)/xcheck_range.log
+	@grep "register 0x0154 range 5 LOW: read xxxxxxxx" $(CHECKS_FAULTS)/xcheck_range.log
