@@ -15,6 +15,9 @@ CHECKS_TOP_CHAINS     ?= $(BUILD)/trg_top/scan_chains.txt
 CHECKS_ENGINE_RTL     ?= $(ENGINE_RTL)
 CHECKS_TOP_RTL        ?= $(TOP_RTL)
 
+# -DXCHECK_OUTPUTS_ONLY leaves the register reads out of the top's reset check
+CHECKS_XCHECK_TOP     ?=
+
 .PHONY: scan-shift scan-shift-engine scan-shift-top
 .PHONY: xcheck xcheck-rtl xcheck-netlist checks-faults
 
@@ -40,24 +43,27 @@ scan-shift-top: $(ENGINE_PLACE) $(TOP_PLACE)
 # ----------------------------------------------------------------------------
 # The design starts from X with both resets asserted for their minimum
 # lengths. No output of the top (scan_out aside) and no control output of the
-# engine may be X or Z from the end of the rst_n minimum length on.
+# engine may be X or Z from the end of the rst_n minimum length on. After both
+# resets the top's bench reads every register word but the word tables, and
+# each must hold its reset value with no X bit, in RTL and netlist alike.
 
 xcheck: xcheck-rtl xcheck-netlist
 
 xcheck-rtl:
 	@$(call run_simulation,xcheck_tb,-I $(RTL_INCLUDE) $(CHECKS_ENGINE_RTL) tb/xcheck_tb.sv,-DXCHECK_ENGINE,$(CHECKS_BUILD)/xcheck_engine_rtl.log,xcheck: PASS)
-	@$(call run_simulation,xcheck_tb,-I $(RTL_INCLUDE) $(CHECKS_TOP_RTL) $(CHECKS_GATE) $(CHECKS_SRAM) tb/xcheck_tb.sv,,$(CHECKS_BUILD)/xcheck_top_rtl.log,xcheck: PASS)
+	@$(call run_simulation,xcheck_tb,-I $(RTL_INCLUDE) $(CHECKS_TOP_RTL) $(CHECKS_GATE) $(CHECKS_SRAM) tb/xcheck_tb.sv,$(CHECKS_XCHECK_TOP),$(CHECKS_BUILD)/xcheck_top_rtl.log,xcheck: PASS)
 
 xcheck-netlist: $(ENGINE_PLACE) $(TOP_PLACE)
 	@$(call run_simulation,xcheck_tb,$(CHECKS_CELLS) $(CHECKS_ENGINE_NETLIST) tb/xcheck_tb.sv,$(SIM_NETLIST) -DXCHECK_ENGINE,$(CHECKS_BUILD)/xcheck_engine_netlist.log,xcheck: PASS)
-	@$(call run_simulation,xcheck_tb,$(CHECKS_CELLS) $(CHECKS_ENGINE_NETLIST) $(CHECKS_TOP_NETLIST) $(CHECKS_SRAM) tb/xcheck_tb.sv,$(SIM_NETLIST),$(CHECKS_BUILD)/xcheck_top_netlist.log,xcheck: PASS)
+	@$(call run_simulation,xcheck_tb,$(CHECKS_CELLS) $(CHECKS_ENGINE_NETLIST) $(CHECKS_TOP_NETLIST) $(CHECKS_SRAM) -I $(RTL_INCLUDE) tb/xcheck_tb.sv,$(SIM_NETLIST) $(CHECKS_XCHECK_TOP),$(CHECKS_BUILD)/xcheck_top_netlist.log,xcheck: PASS)
 
 # ----------------------------------------------------------------------------
 # Damaged inputs
 # ----------------------------------------------------------------------------
 # Each check must fail on a damaged copy: a top netlist with one scan data
 # input tied low, and RTL copies that leave trig_strobe or eng_rvalid out of
-# their reset.
+# their reset. The register reads must fail on a copy without the reset of
+# one LOW register of a range recognizer, which the output check alone passes.
 
 CHECKS_FAULTS := $(CHECKS_BUILD)/faults
 
@@ -80,3 +86,14 @@ checks-faults: $(ENGINE_PLACE) $(TOP_PLACE)
 		CHECKS_ENGINE_RTL="$(filter-out rtl/trg_engine.v,$(ENGINE_RTL)) $(CHECKS_FAULTS)/trg_engine.v" > $(CHECKS_FAULTS)/xcheck_engine.log 2>&1; then \
 		echo "xcheck passed a missing eng_rvalid reset"; exit 1; fi
 	@grep "outputs of trg_engine were unknown" $(CHECKS_FAULTS)/xcheck_engine.log
+	@rm -f $(CHECKS_FAULTS)/trg_range.v
+	patch -s -r - -o - rtl/trg_range.v < tests/cases/range_low_no_reset.patch > $(CHECKS_FAULTS)/trg_range.v
+	@! cmp -s rtl/trg_range.v $(CHECKS_FAULTS)/trg_range.v || { echo "range_low_no_reset.patch left rtl/trg_range.v as it is"; exit 1; }
+	@$(MAKE) --no-print-directory xcheck-rtl CHECKS_BUILD=$(CHECKS_FAULTS) CHECKS_XCHECK_TOP=-DXCHECK_OUTPUTS_ONLY \
+		CHECKS_TOP_RTL="$(filter-out rtl/trg_range.v,$(TOP_RTL)) $(CHECKS_FAULTS)/trg_range.v" > $(CHECKS_FAULTS)/xcheck_range_outputs.log 2>&1 \
+		|| { cat $(CHECKS_FAULTS)/xcheck_range_outputs.log; echo "the output check alone failed on a missing LOW reset"; exit 1; }
+	@if $(MAKE) --no-print-directory xcheck-rtl CHECKS_BUILD=$(CHECKS_FAULTS) \
+		CHECKS_TOP_RTL="$(filter-out rtl/trg_range.v,$(TOP_RTL)) $(CHECKS_FAULTS)/trg_range.v" > $(CHECKS_FAULTS)/xcheck_range.log 2>&1; then \
+		echo "xcheck passed a missing LOW reset"; exit 1; fi
+	@grep "registers of trg_top differ from their reset values" $(CHECKS_FAULTS)/xcheck_range.log
+	@grep "register 0x0154 range 5 LOW: read xxxxxxxx" $(CHECKS_FAULTS)/xcheck_range.log
