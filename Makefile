@@ -99,6 +99,7 @@ ci-tools:
 ci-function: ci-tools sram-views
 	$(SIGNOFF) run signoff/trg_top.toml $(IR_NO_LAYOUT) --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/trg_top.function
 	$(SIGNOFF) run signoff/trg_engine.toml $(IR_NO_LAYOUT) --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/trg_engine.function
+	$(MAKE) bench-seeds-ci
 
 ci-mutants: ci-function
 	$(SIGNOFF) run signoff/trg_engine.toml $(IR_NO_LAYOUT) --only mutants --out $(SIGNOFF_OUT)/trg_engine.mutants
@@ -123,6 +124,7 @@ ci-eco1-sources: ci-tools sram-views
 
 ci-function-eco1: ci-mutants ci-eco1-sources
 	$(SIGNOFF) run signoff/$(ECO1).toml $(IR_NO_LAYOUT) --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/$(ECO1).function
+	$(MAKE) bench-seeds-ci-eco1
 
 ci-mutants-eco1: ci-function-eco1
 	$(SIGNOFF) run signoff/$(ECO1).toml $(IR_NO_LAYOUT) --only mutants --out $(SIGNOFF_OUT)/$(ECO1).mutants
