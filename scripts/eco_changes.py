@@ -7,6 +7,8 @@
 # cause: new, pins (its connections changed) or neighbour (same connections,
 # other wires). The run fails where a rerouted wire crosses a hardened
 # partition, since the ECO routes round the partitions on met1 to met4.
+# A net whose wires are the same pieces written in another order is listed
+# as reordered and not counted as rerouted.
 
 import argparse
 import re
@@ -96,6 +98,11 @@ def segments(routing):
     return pieces
 
 
+def pieces(routing):
+    """Wire pieces of a net, each as written between NEW keywords, in no order."""
+    return frozenset(" ".join(part.split()) for part in re.split(r"\bNEW\b", routing))
+
+
 def crosses(piece, box):
     (x1, y1), (x2, y2) = piece
     xmin, ymin, xmax, ymax = box
@@ -128,13 +135,17 @@ def main():
     cells_removed = [name for name in removed if not FILL.match(start_cells[name][0])]
 
     rerouted = []
+    reordered = []
     for name, (pins, routing) in sorted(nets.items()):
         if name not in start_nets:
             rerouted.append((name, "new"))
         elif pins != start_nets[name][0]:
             rerouted.append((name, "pins"))
         elif routing != start_nets[name][1]:
-            rerouted.append((name, "neighbour"))
+            if pieces(routing) == pieces(start_nets[name][1]):
+                reordered.append(name)
+            else:
+                rerouted.append((name, "neighbour"))
 
     # Partitions, shrunk by the reach of their pins
     boxes = []
@@ -172,13 +183,16 @@ def main():
         print(f"resized: {name} {start_cells[name][0]} -> {cells[name][0]}")
     for name, cause in rerouted:
         print(f"rerouted: {name} ({cause})")
+    for name in reordered:
+        print(f"reordered: {name}")
     for name, partition in sorted(set(over)):
         print(f"over a partition: {name} crosses {partition}")
 
     causes = {cause: sum(1 for _, c in rerouted if c == cause) for cause in ("new", "pins", "neighbour")}
     print(f"cells added {len(added)}, fill removed {len(fill_removed)}, cells removed {len(cells_removed)}, "
           f"moved {len(moved)}, resized {len(resized)}; nets rerouted {len(rerouted)} "
-          f"(new {causes['new']}, pins {causes['pins']}, neighbour {causes['neighbour']}); "
+          f"(new {causes['new']}, pins {causes['pins']}, neighbour {causes['neighbour']}), "
+          f"reordered {len(reordered)}; "
           f"nets over a partition {len(set(name for name, _ in over))}")
     if over:
         sys.exit(1)
