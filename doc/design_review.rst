@@ -255,16 +255,23 @@ every whole sign-off.
        values for some draws (seeds 7, 8 and 12 of 15), because their
        asynchronous reset sees no falling edge and their gated clocks stay
        stopped during reset. The clear is level-sensitive in silicon, so
-       this is read as a simulation effect, not a fault of the design.
+       such a run judges the simulator's draw and not the design. In
+       release 1.1 the draw of the sign-off command's clock-gate bench on
+       the ECO top was such a start, so its mutation check could not run.
      - low
-     - No change. The committed runs pass at the draws that the bench and
-       the sign-off command use. Runs ``test=idle``,
-       ``test=resets +start=subsystem`` and ``test=random +seed=2
-       +start=both`` fail at seeds 7, 8 and 12, and ``test=axi_reset
-       +start=port``, which asserts ``rst_n`` after the clocks have run,
-       passes every seed.
-     - runs/bench_t1.rst section 4; listed as a weakness, no run covers
-       the reset held from time 0
+     - The testbench starts every run with both resets released and
+       asserts the first reset by a falling edge after 8 ``clk`` cycles
+       (4 ``axi_clk`` edges), when the synchronizers have settled. Reset
+       lengths and every other reset case are unchanged. The reset held
+       from time 0 is judged in the four-state reset check, which starts
+       from X, holds both resets from time 0 at their minimum lengths and
+       reads every register word back against its reset value.
+     - Every run of both benches at seeds 1 to 30 on the released and the
+       ECO sources (``make bench-seeds``, ``make bench-seeds-eco1``, run
+       T3); the three runs that failed, at seeds 7, 8 and 12 in CI;
+       ``make xcheck`` and ``make xcheck-eco1`` with their damaged copies
+       (run T3, run R9). runs/bench_t1.rst section 4 keeps the figures
+       measured before the fix.
    * - C8
      - The IR check fed every top strap along its whole length, so its
        figures (0.047% at the top, 0.004% in the partition) said nothing

@@ -168,7 +168,12 @@ cycles and completes normally.
 --------------------------------------------
 
 The testbench covers each reset case by the runs listed below, named by
-their plusargs in ``tb/bench.json`` (run T1 gives the details).
+their plusargs in ``tb/bench.json`` (run T1 gives the details). Every run
+starts with both resets released and asserts its first reset by a falling
+edge after 8 ``clk`` cycles, once both clocks have run, so that a two-state
+random start is reset whatever it draws (run T3). A reset held from time 0
+is covered by the four-state reset check instead, in which an unknown start
+takes the fall from X as an edge.
 
 ==========================================  ==============================================
 Case                                        Run
@@ -185,6 +190,9 @@ between ``clk`` and ``axi_clk``             ``axi_rst_n``), ``test=axi_reset``
                                             (``axi_rst_n`` alone)
 ``TRIGGERED`` through ``rst_n`` alone and   ``test=reports,triggered`` of release 1.1
 ``axi_rst_n`` alone                         (run T2)
+both resets held from time 0 at their       the four-state reset check (``make xcheck``,
+minimum lengths, from an unknown start      ``make xcheck-eco1``), which reads every
+                                            register word back (run T3)
 ==========================================  ==============================================
 
 5 Register port

@@ -554,8 +554,9 @@ because the specification does not fix them.
 The project's own scripts cover what the sign-off command does not measure:
 utilization, clock insertion delay and skew across both levels, flat timing
 across the hierarchy, the idle power ratio, a scan shift simulation through
-every chain, and a four-state simulation in which no control output is unknown
-after reset. The measured figures are recorded in runs/ and the README, each
+every chain, and a four-state simulation from an unknown start with both resets
+held from time 0, in which no control output is unknown after reset and every
+register word reads its reset value. The measured figures are recorded in runs/ and the README, each
 with the run that produced it. A limit that is not met yet is listed in
 ``signoff/pending`` with its figure.
 
