@@ -1,11 +1,11 @@
 name,figure,value
-trg_engine,bench_cycles,81686
-trg_engine,bench_idle_end_ns,98169
-trg_engine,bench_idle_start_ns,319
+trg_engine,bench_cycles,81688
+trg_engine,bench_idle_end_ns,98428
+trg_engine,bench_idle_start_ns,394
 trg_engine,bench_latency_cycles,8
 trg_engine,bench_throughput_msps,108
-trg_engine,bench_workload_end_ns,731512
-trg_engine,bench_workload_start_ns,703726
+trg_engine,bench_workload_end_ns,731530
+trg_engine,bench_workload_start_ns,703744
 trg_engine,cell_area_um2,188645
 trg_engine,core_area_um2,353659
 trg_engine,die_area_um2,367500
@@ -13,18 +13,18 @@ trg_engine,excepted_endpoints,0
 trg_engine,exceptions,4
 trg_engine,hold_slack_ns,0.086983
 trg_engine,period_ns,9.259
-trg_engine,power_mw,0.924004
+trg_engine,power_mw,0.925899
 trg_engine,setup_slack_ns,0.328697
 trg_engine,synth_cells,17424
 trg_engine,timed_endpoints,12564
 trg_engine,wire_length_um,895743
-trg_top,bench_cycles,81686
-trg_top,bench_idle_end_ns,98169
-trg_top,bench_idle_start_ns,319
+trg_top,bench_cycles,81688
+trg_top,bench_idle_end_ns,98428
+trg_top,bench_idle_start_ns,394
 trg_top,bench_latency_cycles,8
 trg_top,bench_throughput_msps,108
-trg_top,bench_workload_end_ns,731512
-trg_top,bench_workload_start_ns,703726
+trg_top,bench_workload_end_ns,731530
+trg_top,bench_workload_start_ns,703744
 trg_top,cell_area_um2,204780
 trg_top,core_area_um2,5.90935e+06
 trg_top,die_area_um2,5.96131e+06
@@ -33,18 +33,18 @@ trg_top,exceptions,8
 trg_top,hold_slack_ns,0.11072
 trg_top,max_delays_ns,77.777
 trg_top,period_ns,9.259
-trg_top,power_mw,57.2351
+trg_top,power_mw,57.2442
 trg_top,setup_slack_ns,1.0891
 trg_top,synth_cells,10592
 trg_top,timed_endpoints,20833
 trg_top,wire_length_um,2.70739e+06
-trg_top_eco1,bench_cycles,81686
-trg_top_eco1,bench_idle_end_ns,98169
-trg_top_eco1,bench_idle_start_ns,319
+trg_top_eco1,bench_cycles,81688
+trg_top_eco1,bench_idle_end_ns,98428
+trg_top_eco1,bench_idle_start_ns,394
 trg_top_eco1,bench_latency_cycles,8
 trg_top_eco1,bench_throughput_msps,108
-trg_top_eco1,bench_workload_end_ns,731512
-trg_top_eco1,bench_workload_start_ns,703726
+trg_top_eco1,bench_workload_end_ns,731530
+trg_top_eco1,bench_workload_start_ns,703744
 trg_top_eco1,cell_area_um2,205058
 trg_top_eco1,core_area_um2,5.90935e+06
 trg_top_eco1,die_area_um2,5.96131e+06
@@ -53,7 +53,7 @@ trg_top_eco1,exceptions,8
 trg_top_eco1,hold_slack_ns,0.11072
 trg_top_eco1,max_delays_ns,77.777
 trg_top_eco1,period_ns,9.259
-trg_top_eco1,power_mw,57.2697
+trg_top_eco1,power_mw,57.2789
 trg_top_eco1,setup_slack_ns,0.723802
 trg_top_eco1,synth_cells,10652
 trg_top_eco1,timed_endpoints,20857
