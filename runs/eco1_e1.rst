@@ -121,7 +121,8 @@ nets rerouted, own list      332    27 new, 36 whose pins changed (4 old read
                                     and 1 access taps, 3 clock leaves, the reset
                                     and scan-enable nets of the flags, 4 scan
                                     links), 269 neighbours that the router
-                                    moved to clear its markers
+                                    moved to clear its markers (259, and 10
+                                    only reordered, section 6)
 nets rerouted, sign-off      322    the sign-off command's count of the same
                                     layouts
 ===========================  =====  ============================================
@@ -151,10 +152,42 @@ The worst setup path of the ECO runs from ``u_regs.address[5]`` through the
 1.0 read-data logic into ``u_regs.response_data[10]``, and the new
 ``a21o_1`` in front of the register adds 0.47 ns to it.
 
-6 Not checked here
+6 Rerouted nets
+================
+
+The own list of run E4 counted 332 rerouted nets and the sign-off command
+322. The ten nets that only the own list counted are listed below. Each has
+the same connections and the same wire pieces (segments, vias and patches)
+in the start and in the result layout, and the router wrote them in another
+order when it saved the incrementally routed database. The list compared
+each net's route as text, so the order alone made them count as rerouted.
+The sign-off command's count of 322 equals the number of nets whose pieces
+differ as a set, 27 new, 36 whose pins changed and 259 neighbours.
+
+========  =========  ==============================
+Net       Pieces     Pieces at another position
+========  =========  ==============================
+_01631_   143        141
+_02538_   28         25
+net1006   146        137
+net1356   117        96
+net3013   205        193
+net3468   29         29
+net4787   185        121
+net8603   70         70
+net8885   131        89
+net8980   83         78
+========  =========  ==============================
+
+The goal bounds the sign-off command's figure ``nets_rerouted``, and 322 is
+the number of nets whose wires changed, so the goal stays. From commit
+d0ae7bd ``scripts/eco_changes.py`` compares the pieces as a set, lists such
+nets as reordered, and counts 322 on the layouts of run R8, as the command
+does. The 269 neighbours of the tables above become 259.
+
+7 Not checked here
 ==================
 
-The flags' function is checked by run T2 and the whole sign-off of run R8.
-The router's own count of the neighbours it moved is not reported; the
-list compares the DEF routes net by net, and the sign-off command counts
-ten nets fewer by its own measure, which was not examined.
+The flags' function is checked by run T2 and the whole sign-offs of runs R8
+and R9. The router does not report its own count of the neighbours it
+moved.

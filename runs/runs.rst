@@ -70,12 +70,18 @@ R8   7126116            ECO 1 top   sign-off  0.724   n/a     0.111    0        
 V2   726cdf9, R8        trg_engine  release   0.329   n/a     0.087    0         0    188,645   release_1_1.rst
 V2   726cdf9, R8        trg_top     release   1.089   n/a     0.111    0         0    204,780   release_1_1.rst
 V2   726cdf9, R8        ECO 1 top   release   0.724   n/a     0.111    0         0    205,058   release_1_1.rst
+T3   e71a758            both        RTL       n/a     n/a     n/a      n/a       n/a  n/a       bench_t3.rst
+R9   b7e7aba            trg_engine  sign-off  0.329   n/a     0.087    0         0    188,645   signoff_r9.rst
+R9   b7e7aba            trg_top     sign-off  1.089   n/a     0.111    0         0    204,780   signoff_r9.rst
+R9   b7e7aba            ECO 1 top   sign-off  0.724   n/a     0.111    0         0    205,058   signoff_r9.rst
 ===  =================  ==========  ========  ======  ======  =======  ========  ===  ========  =================
 
 The ECO runs on the routed 1.0 top are listed below with the size of the
 change. Slack is the stage's own at the end of the run (router's
 extraction), and nets rerouted are those of ``scripts/eco_changes.py``, with
-the sign-off command's count in parentheses where it ran.
+the sign-off command's count in parentheses where it ran. Up to run R8 the
+script also counted ten nets that the router had only written in another
+order (``eco1_e1.rst`` section 6).
 
 ===  ========  ======  =======  ===  =====  ====  =====  ==========  ==============
 Run  Commit    WNS ns  Hold ns  DRC  Cells  Fill  Moved  Nets        Record
@@ -87,4 +93,5 @@ E3   bef7a65+  0.590   0.111    0    27     62    0      332 (322)   eco1_e1.rst
 E3s  bef7a65+  n/a     n/a      n/a  0      0     0      n/a         eco1_e1.rst
 E4   520a1c9   0.590   0.111    0    27     62    0      332 (322)   eco1_e1.rst
 R8   7126116   0.590   0.111    0    27     62    0      332 (322)   signoff_r8.rst
+R9   b7e7aba   0.590   0.111    0    27     62    0      322 (322)   signoff_r9.rst
 ===  ========  ======  =======  ===  =====  ====  =====  ==========  ==============
