@@ -311,8 +311,9 @@ and in signoff/pending.
 Release 1.1 is release 1.0 with ECO 1 (specification.rst section 12) made
 on the routed top. It is delivered as the level ``trg_top_eco1``, whose
 views have the same form as the top's and stand beside the 1.0 views in
-``build/handoff/trg_top_eco1/``. The changes that chip integration sees are
-listed below.
+``build/handoff/trg_top_eco1/``. Release 1.1.1 changes the testbench
+only, and its views are those of release 1.1. The changes that chip
+integration sees are listed below.
 
 ==================  ==========================================================
 Item                Change

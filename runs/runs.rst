@@ -74,6 +74,9 @@ T3   e71a758            both        RTL       n/a     n/a     n/a      n/a      
 R9   b7e7aba            trg_engine  sign-off  0.329   n/a     0.087    0         0    188,645   signoff_r9.rst
 R9   b7e7aba            trg_top     sign-off  1.089   n/a     0.111    0         0    204,780   signoff_r9.rst
 R9   b7e7aba            ECO 1 top   sign-off  0.724   n/a     0.111    0         0    205,058   signoff_r9.rst
+V3   30d26a6, R9        trg_engine  release   0.329   n/a     0.087    0         0    188,645   release_1_1_1.rst
+V3   30d26a6, R9        trg_top     release   1.089   n/a     0.111    0         0    204,780   release_1_1_1.rst
+V3   30d26a6, R9        ECO 1 top   release   0.724   n/a     0.111    0         0    205,058   release_1_1_1.rst
 ===  =================  ==========  ========  ======  ======  =======  ========  ===  ========  =================
 
 The ECO runs on the routed 1.0 top are listed below with the size of the
