@@ -6,6 +6,13 @@
 
 set level $::env(LEVEL)
 
+# The module of the level, when it differs from the level's name: the
+# second-base levels keep the module names of release 1.0.
+set design $level
+if {[info exists ::env(STAGE_DESIGN)]} {
+    set design $::env(STAGE_DESIGN)
+}
+
 # ----------------------------------------------------------------------------
 # Corners and libraries
 # ----------------------------------------------------------------------------
@@ -46,14 +53,14 @@ if {[file extension $::env(STAGE_INPUT)] eq ".odb"} {
         }
     }
     read_verilog $::env(STAGE_INPUT)
-    link_design $level
+    link_design $design
 }
 
 # ----------------------------------------------------------------------------
 # Constraints and wires
 # ----------------------------------------------------------------------------
 
-set sdc constraints/$level.sdc
+set sdc constraints/$design.sdc
 if {[info exists ::env(STAGE_SDC)]} {
     set sdc $::env(STAGE_SDC)
 }

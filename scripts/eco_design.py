@@ -35,10 +35,18 @@ def main():
         with open(f"{args.source}/tb/bench.json") as stream:
             bench = json.load(stream)
         bench.pop("gate_bench", None)
+        own = design.get("bench", {})
         design["bench"] = bench
-        bench["files"] = [moved(path, args.source) for path in bench["files"]]
+        files = bench["files"]
+        if "instance" in own:
+            # A partition's bench is the top's bench around one instance, with
+            # the partition's RTL among its files.
+            bench["instance"] = own["instance"]
+            files = own["files"] + [path for path in files if path not in own["files"]]
+        bench["files"] = [moved(path, args.source) for path in files]
         bench["inc"] = [moved(path, args.source) for path in bench["inc"]]
-        design["model"] = moved(design["model"], args.source)
+        if design.get("model"):
+            design["model"] = moved(design["model"], args.source)
     except (OSError, KeyError, ValueError) as error:
         sys.exit(f"eco_design: {args.design}: {error}")
 

@@ -3,6 +3,8 @@
 # ============================================================================
 # Sourced by a placement stage right after its first global placement. Needs
 # scan_chains, the scan port names, scan_partition and scan_sync_first.
+# scan_exclude, where it is set, holds name patterns of flops that stay off
+# every chain: the tied-off spare cells of the second base.
 
 # The procs below live in the namespace scan, and the stitch runs in one of
 # them, so that no variable or proc of the stage is overwritten.
@@ -118,6 +120,15 @@ proc scan::move_input {iterm net} {
     }
 }
 
+proc scan::excluded {name patterns} {
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc scan::center_of {object} {
     set box [$object getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
@@ -152,9 +163,15 @@ proc scan::clock_root {net} {
 }
 
 proc scan::stitch {} {
-    global scan_chains scan_in_port scan_out_port scan_enable_port scan_partition scan_sync_first
+    global scan_chains scan_in_port scan_out_port scan_enable_port scan_partition scan_sync_first scan_exclude
     set block [ord::get_db_block]
     set db    [ord::get_db]
+
+    set exclude {}
+    if {[info exists scan_exclude]} {
+        set exclude $scan_exclude
+    }
+    set excluded [dict create]
 
     # ------------------------------------------------------------------------
     # Scan flip-flops
@@ -167,6 +184,10 @@ proc scan::stitch {} {
         set flop [sta::sta_to_db_inst $cell]
         if {[[$flop getMaster] isBlock]} continue
         set name [$flop getName]
+        if {[excluded $name $exclude]} {
+            dict set excluded $flop 1
+            continue
+        }
         if {[$flop findITerm SCD] eq "NULL" || [$flop findITerm CLK] eq "NULL"} {
             error "scan stitch: $name is a [[$flop getMaster] getName], not a rising-edge scan flop"
         }
@@ -396,7 +417,7 @@ proc scan::stitch {} {
         dict set stitched $flop 1
     }
     foreach inst [$block getInsts] {
-        if {[$inst findITerm SCD] ne "NULL" && ![dict exists $stitched $inst]} {
+        if {[$inst findITerm SCD] ne "NULL" && ![dict exists $stitched $inst] && ![dict exists $excluded $inst]} {
             error "scan stitch: [$inst getName] is on no chain"
         }
     }
@@ -443,6 +464,9 @@ proc scan::stitch {} {
     }
     close $stream
     puts "scan stitch: [llength $flops] flops in $scan_chains chains, report in $path"
+    if {[llength $exclude]} {
+        puts "scan stitch: [dict size $excluded] flops left off the chains by name ($exclude)"
+    }
 }
 
 scan::stitch
