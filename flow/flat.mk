@@ -21,14 +21,20 @@ FLAT_TOP_LEVEL   ?= $(TOP)
 FLAT_NAME        ?= flat
 FLAT_PENDING_KEY ?= flat_timing
 
+# Partition under test and its sign-off level, and the spare flops that
+# stay out of the sink groups (the second base sets these)
+FLAT_ENGINE_DIR   ?= $(ENGINE_BUILD)
+FLAT_ENGINE_LEVEL ?= $(ENGINE)
+FLAT_SPARES       ?=
+
 ifeq ($(FLAT_PARASITICS),signoff)
 FLAT_DIR         := $(BUILD)/$(FLAT_NAME)_signoff
 flat_top_spef     = $(BUILD)/signoff/$(FLAT_TOP_LEVEL)/parasitics/$(FLAT_CORNER_$(1)).spef
-flat_engine_spef  = $(BUILD)/signoff/$(ENGINE)/parasitics/$(FLAT_CORNER_$(1)).spef
+flat_engine_spef  = $(BUILD)/signoff/$(FLAT_ENGINE_LEVEL)/parasitics/$(FLAT_CORNER_$(1)).spef
 else
 FLAT_DIR         := $(BUILD)/$(FLAT_NAME)
 flat_top_spef     = $(FLAT_TOP_DIR)/final_$(1).spef
-flat_engine_spef  = $(ENGINE_BUILD)/final_$(1).spef
+flat_engine_spef  = $(FLAT_ENGINE_DIR)/final_$(1).spef
 endif
 
 FLAT_MODES    := func scan
@@ -49,11 +55,11 @@ FLAT_CLOCK_SLEW_CORNER := tt
 FLAT_NEW_SINKS         ?=
 FLAT_TRIGGER_ENDPOINTS ?=
 
-FLAT_LEVELS  := $(ENGINE_BUILD)/final.v $(FLAT_TOP_DIR)/final.v \
+FLAT_LEVELS  := $(FLAT_ENGINE_DIR)/final.v $(FLAT_TOP_DIR)/final.v \
                 $(foreach corner,$(FLAT_CORNERS),$(call flat_engine_spef,$(corner)) $(call flat_top_spef,$(corner)))
 FLAT_SCRIPTS := flow/flat_timing.tcl flow/$(TOP)/settings.tcl $(TOP_SDC) $(ENGINE_SDC) $(SRAM_LIB) $(SRAM_LEF)
 
-$(eval $(call stamp,$(FLAT_DIR)/flat.stamp,$(FLAT_LEVELS) $(FLAT_SCRIPTS),$(FLAT_TIMING_CMD) $(KIT_VIEWS) $(FLAT_INSERTION_MAX) $(FLAT_SKEW_MAX) $(FLAT_CLOCK_SLEW_MAX) $(FLAT_CLOCK_SLEW_CORNER) $(FLAT_NEW_SINKS) $(FLAT_TRIGGER_ENDPOINTS)))
+$(eval $(call stamp,$(FLAT_DIR)/flat.stamp,$(FLAT_LEVELS) $(FLAT_SCRIPTS),$(FLAT_TIMING_CMD) $(KIT_VIEWS) $(FLAT_INSERTION_MAX) $(FLAT_SKEW_MAX) $(FLAT_CLOCK_SLEW_MAX) $(FLAT_CLOCK_SLEW_CORNER) $(FLAT_NEW_SINKS) $(FLAT_TRIGGER_ENDPOINTS) $(FLAT_SPARES)))
 
 # ----------------------------------------------------------------------------
 # One session
@@ -66,11 +72,11 @@ define flat_session
 rm -rf $(4) && mkdir -p $(4) && start=$$(date +%s); \
 FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) FLAT_OUTPUT=$(4) \
 FLAT_TOP_NETLIST=$(FLAT_TOP_DIR)/final.v FLAT_TOP_SPEF=$(call flat_top_spef,$(2)) \
-FLAT_ENGINE_NETLIST=$(ENGINE_BUILD)/final.v FLAT_ENGINE_SPEF=$(call flat_engine_spef,$(2)) \
+FLAT_ENGINE_NETLIST=$(FLAT_ENGINE_DIR)/final.v FLAT_ENGINE_SPEF=$(call flat_engine_spef,$(2)) \
 FLAT_SRAM_LEF=$(SRAM_LEF) FLAT_SRAM_LIB=$(SRAM_LIB) \
 FLAT_INSERTION_MAX=$(FLAT_INSERTION_MAX) FLAT_SKEW_MAX=$(FLAT_SKEW_MAX) \
 FLAT_CLOCK_SLEW_MAX=$(FLAT_CLOCK_SLEW_MAX) FLAT_CLOCK_SLEW_CORNER=$(FLAT_CLOCK_SLEW_CORNER) \
-FLAT_NEW_SINKS='$(FLAT_NEW_SINKS)' FLAT_TRIGGER_ENDPOINTS='$(FLAT_TRIGGER_ENDPOINTS)' $(5) \
+FLAT_NEW_SINKS='$(FLAT_NEW_SINKS)' FLAT_TRIGGER_ENDPOINTS='$(FLAT_TRIGGER_ENDPOINTS)' FLAT_SPARES='$(FLAT_SPARES)' $(5) \
 $(FLAT_TIMING_CMD) -log $(4)/session.log flow/flat_timing.tcl > /dev/null 2>&1; \
 status=$$?; \
 echo "$(1) $(2): $$(( $$(date +%s) - start )) s, exit $$status" > $(4)/time.txt; \
@@ -98,7 +104,7 @@ report=$(1)/report.txt; failed=0; \
 { \
 	echo "Flat timing of $(TOP) with its $(ENGINE) instances as routed netlists"; \
 	echo ""; \
-	echo "Netlists:   $(FLAT_TOP_DIR)/final.v, $(ENGINE_BUILD)/final.v"; \
+	echo "Netlists:   $(FLAT_TOP_DIR)/final.v, $(FLAT_ENGINE_DIR)/final.v"; \
 	echo "Parasitics: $(call flat_top_spef,CORNER), $(call flat_engine_spef,CORNER) for each engine"; \
 	echo "            ($(FLAT_PARASITICS)'s extraction; ss with the maximum RC rules, tt nominal, ff minimum)"; \
 	echo "Paths:      $(1)/MODE_CORNER/paths.rpt"; \

@@ -207,10 +207,37 @@ foreach clock [all_clocks] {
     }
 }
 
+# Spare flops of the second base (FLAT_SPARES, instance name patterns at
+# either level) stay out of the sink groups. Their clock pins are tied low,
+# so each must have no clock.
+set spare_patterns {}
+if {[info exists ::env(FLAT_SPARES)]} {
+    set spare_patterns $::env(FLAT_SPARES)
+}
+set spare_pins    0
+set spare_clocked {}
+
+proc is_spare {pin} {
+    set leaf [get_name [get_cells -of_objects $pin]]
+    foreach pattern $::spare_patterns {
+        if {[string match $pattern $leaf]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set groups {}
 set slews {}
 foreach pin [all_registers -clock_pins] {
     set name [get_full_name $pin]
+    if {[llength $spare_patterns] && [is_spare $pin]} {
+        incr spare_pins
+        if {[dict exists $edges $name]} {
+            lappend spare_clocked $name
+        }
+        continue
+    }
     if {![dict exists $edges $name]} {
         error "flat: no clock at $name"
     }
@@ -251,6 +278,13 @@ foreach port {clk0 clk1} {
     if {[llength [dict get $groups "SRAM $port pins"]] != $sram_count} {
         error "flat: [llength [dict get $groups "SRAM $port pins"]] SRAM $port pins, not $sram_count"
     }
+}
+
+if {[llength $spare_patterns]} {
+    set text [format "%d spare clock pins (%s), %d with a clock" $spare_pins $spare_patterns [llength $spare_clocked]]
+    puts $section [format "%-60s %s" $text [judge [expr {$spare_pins > 0 && ![llength $spare_clocked]}] \
+        "spare clock pins: $spare_pins found, clocked: [lrange $spare_clocked 0 4]"]]
+    puts $section ""
 }
 
 puts $section [format "%-28s %7s %9s %9s %9s" "Clock sinks" "count" "min ns" "mean ns" "max ns"]

@@ -9,8 +9,9 @@ POWER_RUNS    := idle workload
 
 # The top level under test and the folder that holds its tb/ and rtl/. The
 # ECO top sets these in its own make call (flow/eco1_checks.mk).
-POWER_TOP_DIR ?= $(TOP_BUILD)
-POWER_SOURCE  ?= .
+POWER_TOP_DIR    ?= $(TOP_BUILD)
+POWER_ENGINE_DIR ?= $(ENGINE_BUILD)
+POWER_SOURCE     ?= .
 
 IDLE_POWER_LIMIT_PCT := 15
 SRAM_POWER_MW        := 5
@@ -25,7 +26,7 @@ SRAM_POWER_MW        := 5
 # reports, and the second dumps the DUT over exactly that window.
 
 POWER_KIT_MODELS := $(addprefix $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/,primitives.v sky130_fd_sc_hd.v)
-POWER_NETLISTS   := $(ENGINE_BUILD)/final.v $(POWER_TOP_DIR)/final.v
+POWER_NETLISTS   := $(POWER_ENGINE_DIR)/final.v $(POWER_TOP_DIR)/final.v
 POWER_BENCH      := $(shell python3 -c 'import json; print(" ".join("$(POWER_SOURCE)/" + f for f in json.load(open("$(POWER_SOURCE)/tb/bench.json"))["files"] if f.startswith("tb/")))')
 POWER_INCLUDES   := $(shell python3 -c 'import json; print(" ".join("-I$(POWER_SOURCE)/" + d for d in json.load(open("$(POWER_SOURCE)/tb/bench.json"))["inc"]))')
 POWER_PERIOD     := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
@@ -50,7 +51,7 @@ $(POWER_BUILD)/%.vcd: $(POWER_BUILD)/%.window
 # Flat across both levels, with each level's extracted parasitics and the
 # functional mode of the top's constraints.
 
-POWER_VIEWS := $(SRAM_LEF) $(SRAM_LIB) $(POWER_TOP_DIR)/final_tt.spef $(ENGINE_BUILD)/final_tt.spef
+POWER_VIEWS := $(SRAM_LEF) $(SRAM_LIB) $(POWER_TOP_DIR)/final_tt.spef $(POWER_ENGINE_DIR)/final_tt.spef
 
 $(POWER_BUILD)/%.groups.json $(POWER_BUILD)/%.instances.json $(POWER_BUILD)/%.annotation.txt: \
 		$(POWER_BUILD)/%.vcd $(POWER_NETLISTS) $(POWER_VIEWS) $(TOP_SDC) flow/power.tcl
@@ -59,7 +60,7 @@ $(POWER_BUILD)/%.groups.json $(POWER_BUILD)/%.instances.json $(POWER_BUILD)/%.an
 	SIGNOFF_MODE=func POWER_OUTPUT=$(POWER_BUILD)/$* POWER_VCD=$< POWER_SCOPE=power_window/bench/dut \
 	POWER_TOP=$(TOP) POWER_NETLISTS="$(POWER_NETLISTS)" POWER_LEFS=$(SRAM_LEF) POWER_LIBS=$(SRAM_LIB) \
 	POWER_SDC=$(TOP_SDC) POWER_TOP_SPEF=$(POWER_TOP_DIR)/final_tt.spef \
-	POWER_PARTITION_SPEF=$(ENGINE_BUILD)/final_tt.spef \
+	POWER_PARTITION_SPEF=$(POWER_ENGINE_DIR)/final_tt.spef \
 	$(PNR_CMD) flow/power.tcl > $(POWER_BUILD)/$*.power.log 2>&1 \
 		|| { grep -E '^(\[?ERROR|Error)' $(POWER_BUILD)/$*.power.log | tail -5; exit 1; }; \
 	echo "power $* $$(( $$(date +%s) - start )) s"

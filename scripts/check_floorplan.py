@@ -110,11 +110,13 @@ def is_fill(name):
     return "__decap_" in name or "__fill_" in name or "__fakediode" in name
 
 
-def standard_cell_area(design, macros):
+def standard_cell_area(design, macros, leave_out=()):
     total = 0.0
     for component in design["components"]:
         if component["master"] not in macros:
             raise defread.ReadError(f"master {component['master']} is in no LEF given")
+        if any(fnmatch.fnmatchcase(component["name"], pattern) for pattern in leave_out):
+            continue
         master = macros[component["master"]]
         if is_standard_cell(master) and not is_fill(component["master"]):
             total += area(component, macros)
@@ -169,7 +171,7 @@ def check_settings(findings, paths, level, top_signal, top_power):
 # Levels
 # ----------------------------------------------------------------------------
 
-def check_top(findings, design, macros, engine_cells_area):
+def check_top(findings, design, macros, engine_cells_area, spares=(), engine_spare_area=0.0):
     x0, y0, x1, y1 = design["die"]
     width, height = x1 - x0, y1 - y0
     die_area = width * height
@@ -235,6 +237,17 @@ def check_top(findings, design, macros, engine_cells_area):
     findings.check("floorplan_utilization", abs(utilization - UTILIZATION_PCT) <= UTILIZATION_BAND,
                    f"starting utilization {utilization:.2f}% against {UTILIZATION_PCT} +- {UTILIZATION_BAND}")
 
+    # the same measure without the spare cells of both levels
+    if spares:
+        top_spares = top_cells - standard_cell_area(design, macros, spares)
+        without = 100.0 * (top_cells - top_spares + ENGINE_COUNT * (engine_cells_area - engine_spare_area) + macro_area) / core_area
+        print(f"FIGURE top_spare_area_um2 {top_spares:.0f}")
+        print(f"FIGURE engine_spare_area_um2 {engine_spare_area:.0f}")
+        print(f"FIGURE utilization_without_spares_pct {without:.2f}")
+        findings.check("floorplan_utilization", top_spares > 0 and engine_spare_area > 0,
+                       f"spare cells of {top_spares:.0f} um2 at the top and {engine_spare_area:.0f} um2 in each engine, "
+                       f"utilization {without:.2f}% without them")
+
 
 def check_engine(findings, design, macros):
     x0, y0, x1, y1 = design["die"]
@@ -252,6 +265,8 @@ def main():
     parser.add_argument("--engine-lef", action="append", default=[])
     parser.add_argument("--settings", action="append", default=[])
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--spares", action="append", default=[],
+                        help="name pattern of spare cells, whose area is also given apart")
     args = parser.parse_args()
 
     try:
@@ -267,7 +282,8 @@ def main():
             engine_design = defread.read_def(args.engine_def)
             engine_macros = defread.read_lef_macros(args.engine_lef or args.lef)
             engine_area = standard_cell_area(engine_design, engine_macros)
-            check_top(findings, design, macros, engine_area)
+            engine_spares = engine_area - standard_cell_area(engine_design, engine_macros, args.spares)
+            check_top(findings, design, macros, engine_area, args.spares, engine_spares)
             check_pins(findings, design, TOP_PIN_SIDES, "top")
             check_settings(findings, args.settings, "top", "met4", "met5")
         else:

@@ -294,13 +294,20 @@ def natural_key(name):
     return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
 
 
-def check_level(design, label, chains, scan_in, scan_out, scan_enable, sync_patterns, inner, faults):
+def check_level(design, label, chains, scan_in, scan_out, scan_enable, sync_patterns, inner, faults, exclude=()):
     level_faults = []
 
     def fault(text):
         level_faults.append(f"{label}: {text}")
 
+    # Spare flops stay off the chains by name. The spare check judges them.
     flops = sorted(name for name in design.masters if design.kind(name) == "scan")
+    if exclude:
+        left_out = [name for name in flops if any(fnmatch.fnmatchcase(name, p) for p in exclude)]
+        print(f"{label}: {len(left_out)} scan flops left out by name ({', '.join(exclude)})")
+        if not left_out:
+            fault(f"no scan flop matches {', '.join(exclude)}")
+        flops = [name for name in flops if name not in set(left_out)]
     plain = sorted(name for name in design.masters if design.kind(name) == "flop")
     if plain:
         fault(f"{len(plain)} flops without scan, such as {', '.join(plain[:3])}")
@@ -542,6 +549,7 @@ def main():
     parser.add_argument("--report", help="the stitch's chain report of this netlist")
     parser.add_argument("--reference", help="chain report of an earlier release")
     parser.add_argument("--max-change", type=int, default=1, help="flops that a chain may gain or lose")
+    parser.add_argument("--exclude", action="append", default=[], help="name pattern of flops left off the chains")
     args = parser.parse_args()
     if args.partition and not args.partition_chains:
         parser.error("--partition needs --partition-chains")
@@ -555,12 +563,12 @@ def main():
             inner_netlist = Netlist(args.partition)
             partition = inner_netlist.module
             inner = check_level(Design(inner_netlist, macros, None), partition, args.partition_chains,
-                                args.scan_in, args.scan_out, args.scan_enable, [], None, faults)
+                                args.scan_in, args.scan_out, args.scan_enable, [], None, faults, args.exclude)
         netlist = Netlist(args.netlist)
         if partition and partition not in macros:
             raise ReadError(f"no LEF view of the partition {partition}")
         results = check_level(Design(netlist, macros, partition), netlist.module, args.chains,
-                              args.scan_in, args.scan_out, args.scan_enable, args.sync_first, inner, faults)["chains"]
+                              args.scan_in, args.scan_out, args.scan_enable, args.sync_first, inner, faults, args.exclude)["chains"]
         compared = []
         if args.report:
             compare_report(results, args.report, compared)
