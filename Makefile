@@ -14,6 +14,7 @@ include tb/bench.mk
 include flow/engine.mk
 include flow/top.mk
 include flow/eco1.mk
+include flow/b2.mk
 include flow/flat.mk
 include flow/power.mk
 include flow/handoff.mk
@@ -190,3 +191,4 @@ own-checks: final-engine abstract-engine final-top
 # ----------------------------------------------------------------------------
 
 include flow/eco1_checks.mk
+include flow/b2_checks.mk

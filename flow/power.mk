@@ -12,6 +12,7 @@ POWER_RUNS    := idle workload
 POWER_TOP_DIR    ?= $(TOP_BUILD)
 POWER_ENGINE_DIR ?= $(ENGINE_BUILD)
 POWER_SOURCE     ?= .
+POWER_SPARES     ?=
 
 IDLE_POWER_LIMIT_PCT := 15
 SRAM_POWER_MW        := 5
@@ -73,7 +74,7 @@ POWER_REPORTS := $(foreach run,$(POWER_RUNS),$(addprefix $(POWER_BUILD)/$(run),.
 POWER_REPORT   = python3 scripts/idle_power.py report \
 	$(foreach netlist,$(POWER_NETLISTS),--netlist $(netlist)) --top $(TOP) \
 	--liberty $(KIT_LIB_tt) --macro-liberty $(SRAM_LIB) --axi-clock axi_clk --axi-ports 's_axi_*' \
-	--limit $(IDLE_POWER_LIMIT_PCT) --macro-mw $(SRAM_POWER_MW)
+	--limit $(IDLE_POWER_LIMIT_PCT) --macro-mw $(SRAM_POWER_MW) $(foreach pattern,$(POWER_SPARES),--spares '$(pattern)')
 
 idle-power: $(POWER_REPORTS)
 	@$(POWER_REPORT) --idle $(POWER_BUILD)/idle --workload $(POWER_BUILD)/workload \

@@ -111,3 +111,68 @@ def core_box(design):
 def fail(message):
     print(f"ERROR: {message}", file=sys.stderr)
     sys.exit(2)
+
+
+# LEF pins
+def read_lef_pins(paths):
+    """Pins of every LEF macro: {macro: {pin: {"direction", "use"}}}, with
+    direction None for a pin that gives none."""
+    pins = {}
+    for path in paths:
+        macro = None
+        pin = None
+        with open(path, errors="replace") as stream:
+            for line in stream:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO" and len(words) > 1:
+                    macro = words[1]
+                    pins[macro] = {}
+                elif macro and words[0] == "PIN" and len(words) > 1 and pin is None:
+                    pin = words[1]
+                    pins[macro][pin] = {"direction": None, "use": "SIGNAL"}
+                elif pin and words[0] == "DIRECTION" and len(words) > 1:
+                    pins[macro][pin]["direction"] = words[1]
+                elif pin and words[0] == "USE" and len(words) > 1:
+                    pins[macro][pin]["use"] = words[1]
+                elif words[0] == "END" and len(words) > 1:
+                    if pin and words[1] == pin:
+                        pin = None
+                    elif macro and words[1] == macro:
+                        macro = None
+                        pin = None
+    return pins
+
+
+# DEF nets
+def read_def_nets(path):
+    """Connections of every regular net: {net: [(instance, pin), ...]}, with
+    instance "PIN" for a port. Backslashes are dropped from names, as in
+    read_def."""
+    with open(path, errors="replace") as stream:
+        text = stream.read()
+    section = re.search(r"^NETS\s+(\d+)\s*;(.*?)^END NETS", text, re.M | re.S)
+    if not section:
+        raise ReadError(f"{path}: no NETS section")
+
+    nets = {}
+    for entry in section.group(2).split(";"):
+        words = entry.split()
+        if not words:
+            continue
+        if words[0] != "-" or len(words) < 2:
+            raise ReadError(f"{path}: unreadable net entry '{' '.join(words[:6])}'")
+        name = words[1].replace("\\", "")
+        head = words[2:words.index("+")] if "+" in words else words[2:]
+        connections = []
+        index = 0
+        while index < len(head):
+            if head[index] != "(" or index + 3 >= len(head) or head[index + 3] != ")":
+                raise ReadError(f"{path}: unreadable connection in net {name}")
+            connections.append((head[index + 1].replace("\\", ""), head[index + 2]))
+            index += 4
+        nets[name] = connections
+    if len(nets) != int(section.group(1)):
+        raise ReadError(f"{path}: NETS declares {section.group(1)} but {len(nets)} were read")
+    return nets

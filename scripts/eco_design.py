@@ -39,10 +39,11 @@ def main():
         design["bench"] = bench
         files = bench["files"]
         if "instance" in own:
-            # A partition's bench is the top's bench around one instance, with
-            # the partition's RTL among its files.
+            # A partition's bench is the top's bench around one instance. Its
+            # files leave out the partition's RTL, which the design names.
             bench["instance"] = own["instance"]
-            files = own["files"] + [path for path in files if path not in own["files"]]
+            files = own["files"] + [path for path in files
+                                    if path not in own["files"] and moved(path, args.source) not in design["files"]]
         bench["files"] = [moved(path, args.source) for path in files]
         bench["inc"] = [moved(path, args.source) for path in bench["inc"]]
         if design.get("model"):

@@ -408,13 +408,22 @@ def trace_clocks(design):
     return registers, tree
 
 
-def classify(design, axi_clock, axi_ports):
+def is_spare(instance, patterns):
+    leaf = re.split(r"[/.]", instance)[-1]
+    return any(fnmatch.fnmatchcase(leaf, pattern) for pattern in patterns)
+
+
+def classify(design, axi_clock, axi_ports, spares=()):
     registers, tree = trace_clocks(design)
+    # Spare cells, whose clock pins are tied low, form a group of their own.
+    category = {instance: "spare cells" for instance in design.instances if spares and is_spare(instance, spares)}
+    if spares and not category:
+        fail(f"no cell matches {', '.join(spares)}")
+    registers = {instance: value for instance, value in registers.items() if instance not in category}
     strange = sorted({root for root, _gate in registers.values() if root not in design.top.ports})
     if strange:
         fail(f"register clocks from outside the clock ports: {', '.join(strange[:5])}")
 
-    category = {}
     for instance, (cell, _pins) in design.instances.items():
         if cell.macro:
             category[instance] = "macro"
@@ -511,7 +520,8 @@ def command_report(args):
     for path in args.netlist:
         read_netlist(path, modules)
     design = Design(modules, args.top, cells)
-    category, registers = classify(design, args.axi_clock, args.axi_ports)
+    category, registers = classify(design, args.axi_clock, args.axi_ports, args.spares)
+    categories = CATEGORIES + (("spare cells",) if args.spares else ())
 
     runs = {}
     for run, prefix in (("idle", args.idle), ("workload", args.workload)):
@@ -523,7 +533,7 @@ def command_report(args):
         missing = sorted(set(design.instances) - set(power))
         if missing:
             fail(f"{prefix}: no power for {len(missing)} cells, such as {missing[0]}")
-        sums = {name: 0.0 for name in CATEGORIES}
+        sums = {name: 0.0 for name in categories}
         for instance, values in power.items():
             if instance in category and category[instance] != "macro":
                 sums[category[instance]] += values[3]
@@ -536,7 +546,7 @@ def command_report(args):
             window = stream.read().split()
         runs[run] = (cells_w, sums, share, annotated, pins, window)
 
-    counts = {name: 0 for name in CATEGORIES}
+    counts = {name: 0 for name in categories}
     for instance, name in category.items():
         if name in counts:
             counts[name] += 1
@@ -549,7 +559,7 @@ def command_report(args):
     ratio = 100.0 * idle_w / load_w
 
     print(f"{'':30}{'cells':>8}{'idle mW':>12}{'share':>8}{'workload mW':>14}{'share':>8}")
-    for name in CATEGORIES:
+    for name in categories:
         print(f"{name:30}{counts[name]:8d}{idle_sums[name] * 1e3:12.3f}{100 * idle_sums[name] / idle_w:7.1f}%"
               f"{load_sums[name] * 1e3:14.3f}{100 * load_sums[name] / load_w:7.1f}%")
     print(f"{'standard cells':30}{sum(counts.values()):8d}{idle_w * 1e3:12.3f}{'':8}{load_w * 1e3:14.3f}")
@@ -608,6 +618,7 @@ def main():
     report.add_argument("--min-annotated", type=float, default=0.95)
     report.add_argument("--macro-mw", type=float, required=True)
     report.add_argument("--pending", default="signoff/pending")
+    report.add_argument("--spares", action="append", default=[], help="name pattern of spare cells")
 
     args = parser.parse_args()
     if args.command == "window":

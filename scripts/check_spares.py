@@ -1,0 +1,468 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_spares.py: spare groups of a routed level
+# ============================================================================
+
+import argparse
+import math
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import defread
+
+# OpenDB orientations, as the insertion stage writes them, against DEF
+ORIENTS = {"R0": "N", "R90": "W", "R180": "S", "R270": "E",
+           "MY": "FN", "MYR90": "FE", "MX": "FS", "MXR90": "FW"}
+ROTATED = {"W", "E", "FW", "FE"}
+
+SCAN_CLOCK_PINS = ("SCD", "SCE", "CLK")
+SHOWN           = 5
+
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+def read_mix(path):
+    kinds = []
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) != 4 or not words[2].isdigit():
+                raise defread.ReadError(f"{path}:{number}: expected kind, cell, count and high pins")
+            kind, cell, count, high = words
+            kinds.append({"kind": kind, "cell": cell, "count": int(count),
+                          "high": set() if high == "-" else set(high.split(","))})
+    ties = [entry["kind"] for entry in kinds if "conb" in entry["cell"]]
+    if len(ties) != 1:
+        raise defread.ReadError(f"{path}: needs exactly one tie cell kind, has {ties}")
+    return kinds, ties[0]
+
+
+def read_spares(path):
+    spares = []
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) != 6:
+                raise defread.ReadError(f"{path}:{number}: expected name, cell, group, x, y and orientation")
+            name, cell, group, x, y, orient = words
+            spares.append({"name": name, "cell": cell, "group": int(group),
+                           "x": float(x), "y": float(y), "orient": orient})
+    if not spares:
+        raise defread.ReadError(f"{path} lists no spare")
+    return spares
+
+
+def read_used(path):
+    if not path:
+        return []
+    names = []
+    with open(path) as stream:
+        for line in stream:
+            line = line.split("#", 1)[0].strip()
+            if line:
+                names.extend(line.split())
+    return names
+
+
+# Expected members of one group: {name: (kind, cell, high pins)}
+def members_of(group, kinds):
+    members = {}
+    for entry in kinds:
+        for n in range(entry["count"]):
+            members[f"spare_g{group}_{entry['kind']}{n}"] = (entry["kind"], entry["cell"], entry["high"])
+    return members
+
+
+# ----------------------------------------------------------------------------
+# Geometry
+# ----------------------------------------------------------------------------
+
+def box_of(component, macros):
+    master = macros[component["master"]]
+    width, height = master["width"], master["height"]
+    if component["orient"] in ROTATED:
+        width, height = height, width
+    return (component["x"], component["y"], component["x"] + width, component["y"] + height)
+
+
+def centre_of(box):
+    return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+
+def inside(point, box):
+    return box[0] <= point[0] <= box[2] and box[1] <= point[1] <= box[3]
+
+
+# Halos and the channels between two macros that face each other across at
+# most channel_max, in the same way as the insertion stage
+def excluded_boxes(macro_boxes, halo, channel_max):
+    boxes = [(m[0] - halo, m[1] - halo, m[2] + halo, m[3] + halo) for m in macro_boxes]
+    channels = 0
+    for a in macro_boxes:
+        for b in macro_boxes:
+            if a is b:
+                continue
+            x0, x1 = max(a[0], b[0]), min(a[2], b[2])
+            gap = b[1] - a[3]
+            if x1 > x0 and 0 < gap <= channel_max:
+                boxes.append((x0, a[3], x1, b[1]))
+                channels += 1
+            y0, y1 = max(a[1], b[1]), min(a[3], b[3])
+            gap = b[0] - a[2]
+            if y1 > y0 and 0 < gap <= channel_max:
+                boxes.append((a[2], y0, b[0], y1))
+                channels += 1
+    return boxes, channels
+
+
+class Group:
+    """Centres of a complete group, reduced to the two ends of each row of
+    centres: the farthest centre from any point is always one of them."""
+
+    def __init__(self, number, centres):
+        self.number = number
+        rows = {}
+        for x, y in centres:
+            low, high = rows.get(y, (x, x))
+            rows[y] = (min(low, x), max(high, x))
+        self.ends = [(x, y) for y, span in rows.items() for x in set(span)]
+        self.middle = (sum(c[0] for c in centres) / len(centres), sum(c[1] for c in centres) / len(centres))
+
+    def reach(self, point):
+        return max(math.hypot(point[0] - x, point[1] - y) for x, y in self.ends)
+
+
+# Nearest complete group, judged by its farthest cell. A group's reach is at
+# least the distance to its middle, so groups are tried by that distance and
+# the search stops once it exceeds the best reach found.
+def nearest_group(point, groups):
+    order = sorted(groups, key=lambda g: math.hypot(point[0] - g.middle[0], point[1] - g.middle[1]))
+    best, best_group = math.inf, None
+    for group in order:
+        if math.hypot(point[0] - group.middle[0], point[1] - group.middle[1]) >= best:
+            break
+        reach = group.reach(point)
+        if reach < best:
+            best, best_group = reach, group
+    return best, best_group
+
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+
+class Findings:
+    def __init__(self):
+        self.errors = 0
+
+    def check(self, key, problems, text):
+        if problems:
+            self.errors += 1
+            shown = "; ".join(problems[:SHOWN])
+            more = f" (and {len(problems) - SHOWN} more)" if len(problems) > SHOWN else ""
+            print(f"FAIL  {key}: {text}: {shown}{more}")
+        else:
+            print(f"PASS  {key}: {text}")
+
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+def check_used(findings, used, listed):
+    unknown = [f"{name} is no spare" for name in used if name not in listed]
+    repeated = sorted({name for name in used if used.count(name) > 1})
+    unknown += [f"{name} listed twice" for name in repeated]
+    findings.check("spare_used", unknown, f"{len(set(used))} spares used by an ECO")
+
+
+def check_groups(findings, kinds, spares, components, groups):
+    problems = []
+    for group in groups:
+        expected = members_of(group, kinds)
+        listed = {row["name"]: row for row in spares if row["group"] == group}
+        for name, (kind, cell, high) in expected.items():
+            if name not in listed:
+                problems.append(f"{name} not in the spare list")
+            elif listed[name]["cell"] != cell:
+                problems.append(f"{name} listed as {listed[name]['cell']}, mix has {cell}")
+            if name not in components:
+                problems.append(f"{name} missing from the DEF")
+            elif components[name]["master"] != cell:
+                problems.append(f"{name} is {components[name]['master']} in the DEF, mix has {cell}")
+        for name in sorted(listed.keys() - expected.keys()):
+            problems.append(f"{name} of group {group} is not in the mix")
+    listed_names = {row["name"] for row in spares}
+    for name in sorted(components):
+        if name.startswith("spare_") and name not in listed_names:
+            problems.append(f"{name} in the DEF is not in the spare list")
+    size = sum(entry["count"] for entry in kinds)
+    findings.check("spare_groups", problems,
+                   f"{len(groups)} groups of {size} cells against the mix, {len(listed_names)} spares listed")
+
+
+def tie_nets(group, tie_kind, pin_net):
+    tie = f"spare_g{group}_{tie_kind}0"
+    return tie, pin_net.get((tie, "LO")), pin_net.get((tie, "HI"))
+
+
+def check_ties(findings, kinds, tie_kind, groups, components, pins, pin_net, nets, used):
+    problems = []
+    checked = 0
+    for group in groups:
+        members = members_of(group, kinds)
+        tie, low, high = tie_nets(group, tie_kind, pin_net)
+        if tie not in components:
+            problems.append(f"group {group} has no tie cell")
+            continue
+        if low is None or high is None or low == high:
+            problems.append(f"{tie} LO on {low or 'no net'}, HI on {high or 'no net'}")
+            continue
+        for name, (kind, cell, high_pins) in members.items():
+            if kind == tie_kind or name in used or name not in components:
+                continue
+            for pin, view in pins[components[name]["master"]].items():
+                if view["use"] in ("POWER", "GROUND"):
+                    continue
+                if view["direction"] not in ("INPUT", "OUTPUT"):
+                    problems.append(f"{name} {pin} has direction {view['direction']} in the LEF")
+                    continue
+                if view["direction"] != "INPUT":
+                    continue
+                want = high if pin in high_pins else low
+                got = pin_net.get((name, pin))
+                checked += 1
+                if got != want:
+                    problems.append(f"{name} {pin} on {got or 'no net'}, not {want}")
+
+        # The tie nets reach this group's spares alone, unless an ECO uses the
+        # tie itself as a constant.
+        if tie in used:
+            continue
+        for net, tie_pin in ((low, "LO"), (high, "HI")):
+            for inst, pin in nets[net]:
+                if (inst, pin) == (tie, tie_pin):
+                    continue
+                if inst == tie or inst not in members:
+                    problems.append(f"{net} also reaches {inst} {pin}")
+    findings.check("spare_ties", problems, f"{checked} inputs of unused spares against their group's tie nets")
+
+
+def check_outputs(findings, kinds, tie_kind, groups, components, pins, pin_net, nets, used):
+    problems = []
+    checked = 0
+    for group in groups:
+        for name, (kind, cell, high) in members_of(group, kinds).items():
+            if kind == tie_kind or name in used or name not in components:
+                continue
+            for pin, view in pins[components[name]["master"]].items():
+                if view["direction"] != "OUTPUT" or view["use"] in ("POWER", "GROUND"):
+                    continue
+                checked += 1
+                net = pin_net.get((name, pin))
+                if net is not None and len(nets[net]) > 1:
+                    problems.append(f"{name} {pin} drives {net} ({len(nets[net]) - 1} other pins)")
+    findings.check("spare_outputs", problems, f"{checked} outputs of unused spares, on no net or alone on one")
+
+
+def check_scan(findings, kinds, tie_kind, groups, components, pins, pin_net, used):
+    problems = []
+    flops = 0
+    for group in groups:
+        tie, low, high = tie_nets(group, tie_kind, pin_net)
+        for name, (kind, cell, high_pins) in members_of(group, kinds).items():
+            if name in used or name not in components:
+                continue
+            view = pins[components[name]["master"]]
+            if "SCD" not in view:
+                continue
+            flops += 1
+            for pin in SCAN_CLOCK_PINS:
+                if pin not in view:
+                    problems.append(f"{name} has no {pin}")
+                    continue
+                want = high if pin in high_pins else low
+                got = pin_net.get((name, pin))
+                if got is None or got != want:
+                    problems.append(f"{name} {pin} on {got or 'no net'}, not {want or 'a tie net'}")
+    if not flops:
+        problems.append("no unused spare flop found")
+    findings.check("spare_scan", problems,
+                   f"no unused spare in a scan chain or on a clock net, {flops} flops with SCD, SCE and CLK tied")
+
+
+def check_places(findings, spares, components):
+    problems = []
+    for row in spares:
+        name = row["name"]
+        component = components.get(name)
+        if component is None:
+            problems.append(f"{name} missing from the DEF")
+            continue
+        orient = ORIENTS.get(row["orient"], row["orient"])
+        if component["master"] != row["cell"]:
+            problems.append(f"{name} is {component['master']}, listed as {row['cell']}")
+        if component["x"] is None:
+            problems.append(f"{name} unplaced")
+            continue
+        if abs(component["x"] - row["x"]) > 0.0005 or abs(component["y"] - row["y"]) > 0.0005:
+            problems.append(f"{name} at ({component['x']:.3f}, {component['y']:.3f}), listed at ({row['x']:.3f}, {row['y']:.3f}) um")
+        if component["orient"] != orient:
+            problems.append(f"{name} {component['orient']}, listed {row['orient']} ({orient})")
+        # The DEF has no FIRM status, and the writer turns it into FIXED.
+        if component["status"] != "FIXED":
+            problems.append(f"{name} {component['status']}, not FIXED")
+    findings.check("spare_places", problems, f"{len(spares)} spares against their listed cell, origin, orientation and FIXED")
+
+
+def check_coverage(findings, logic, excluded, complete, radius):
+    judged = [cell for cell in logic if not any(inside(cell[1], box) for box in excluded)]
+    left_out = len(logic) - len(judged)
+    if not complete:
+        findings.check("spare_coverage", ["no complete group"], f"{len(judged)} logic cells")
+        return
+    if not judged:
+        findings.check("spare_coverage", ["no logic cell outside the halos and channels"], f"{left_out} left out")
+        return
+    far = []
+    for name, centre in judged:
+        distance, group = nearest_group(centre, complete)
+        far.append((distance, name, centre, group.number))
+    far.sort(key=lambda entry: (-entry[0], entry[1]))
+    problems = [f"{name} at ({centre[0]:.1f}, {centre[1]:.1f}) is {distance:.1f} um from group {number}"
+                for distance, name, centre, number in far if distance > radius]
+    distance, name, centre, number = far[0]
+    text = (f"{len(judged)} logic cells judged, {left_out} left out in halos and channels, "
+            f"worst {name} at {distance:.1f} um from complete group {number} (limit {radius:.0f} um)")
+    if problems:
+        text += f", {len(problems)} beyond"
+    findings.check("spare_coverage", problems, text)
+
+
+def check_regfile(findings, logic, prefix, complete, radius, wanted):
+    cells = [centre for name, centre in logic if name.startswith(prefix)]
+    if not cells:
+        findings.check("spare_regfile", [f"no logic cell named {prefix}*"], "register file")
+        return
+    centre = (sum(c[0] for c in cells) / len(cells), sum(c[1] for c in cells) / len(cells))
+    reaches = sorted((group.reach(centre), group.number) for group in complete)
+    near = [pair for pair in reaches if pair[0] <= radius]
+    shown = ", ".join(f"g{number} {reach:.0f}" for reach, number in reaches[:wanted + 1])
+    problems = [] if len(near) >= wanted else [f"{len(near)} within {radius:.0f} um, {wanted} needed"]
+    findings.check("spare_regfile", problems,
+                   f"{len(near)} complete groups within {radius:.0f} um of the centre of {len(cells)} {prefix}* cells "
+                   f"at ({centre[0]:.1f}, {centre[1]:.1f}), nearest {shown} um")
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--mix", default="flow/spares/mix.txt")
+    parser.add_argument("--spares", required=True)
+    parser.add_argument("--used")
+    parser.add_argument("--regfile")
+    parser.add_argument("--regfile-groups", type=int, default=4)
+    parser.add_argument("--radius", type=float, default=200.0)
+    parser.add_argument("--halo", type=float, default=10.0)
+    parser.add_argument("--channel-max", type=float, default=70.0)
+    args = parser.parse_args()
+
+    try:
+        kinds, tie_kind = read_mix(args.mix)
+        spares = read_spares(args.spares)
+        used = read_used(args.used)
+        macros = defread.read_lef_macros(args.lef)
+        pins = defread.read_lef_pins(args.lef)
+        design = defread.read_def(args.def_path)
+        nets = defread.read_def_nets(args.def_path)
+    except (defread.ReadError, OSError, ValueError) as error:
+        defread.fail(str(error))
+
+    components = {c["name"]: c for c in design["components"]}
+    missing = sorted({c["master"] for c in design["components"]} - macros.keys())
+    if missing:
+        defread.fail(f"masters in no LEF: {', '.join(missing[:SHOWN])}")
+    no_pins = sorted({c["master"] for c in design["components"] if c["name"].startswith("spare_")} - pins.keys())
+    if no_pins:
+        defread.fail(f"no LEF pins of {', '.join(no_pins)}")
+    pin_net = {}
+    for net, connections in nets.items():
+        for connection in connections:
+            pin_net[connection] = net
+
+    findings = Findings()
+    listed = {row["name"] for row in spares}
+    check_used(findings, used, listed)
+    used = set(used)
+    groups = sorted({row["group"] for row in spares})
+
+    check_groups(findings, kinds, spares, components, groups)
+    check_ties(findings, kinds, tie_kind, groups, components, pins, pin_net, nets, used)
+    check_outputs(findings, kinds, tie_kind, groups, components, pins, pin_net, nets, used)
+    check_scan(findings, kinds, tie_kind, groups, components, pins, pin_net, used)
+    check_places(findings, spares, components)
+
+    # Logic cells, macros and complete groups
+    logic, macro_boxes = [], []
+    unplaced = []
+    placed_cells, placed_area = 0, 0.0
+    for component in design["components"]:
+        kind = macros[component["master"]]["class"] or ""
+        if component["x"] is None:
+            if kind.startswith("CORE") or kind.startswith("BLOCK"):
+                unplaced.append(component["name"])
+            continue
+        box = box_of(component, macros)
+        if kind.startswith("BLOCK"):
+            macro_boxes.append(box)
+        if kind.startswith("CORE") and kind != "CORE SPACER":
+            placed_cells += 1
+            placed_area += (box[2] - box[0]) * (box[3] - box[1])
+        if kind == "CORE" and not component["name"].startswith("spare_"):
+            logic.append((component["name"], centre_of(box)))
+    if unplaced:
+        findings.check("spare_coverage", [f"{name} unplaced" for name in unplaced], f"{len(unplaced)} cells unplaced")
+
+    complete = []
+    for group in groups:
+        names = members_of(group, kinds)
+        if any(name in used or name not in components or components[name]["x"] is None
+               or components[name]["master"] != cell for name, (kind, cell, high) in names.items()):
+            continue
+        complete.append(Group(group, [centre_of(box_of(components[name], macros)) for name in names]))
+    excluded, channels = excluded_boxes(macro_boxes, args.halo, args.channel_max)
+    print(f"FIGURE complete_groups {len(complete)} of {len(groups)}, {len(macro_boxes)} macros, {channels} channels")
+    check_coverage(findings, logic, excluded, complete, args.radius)
+    if args.regfile:
+        check_regfile(findings, logic, args.regfile, complete, args.radius, args.regfile_groups)
+
+    # Figures
+    present = [components[row["name"]] for row in spares if row["name"] in components]
+    spare_area = sum(macros[c["master"]]["width"] * macros[c["master"]]["height"] for c in present)
+    print(f"FIGURE spare_groups {len(groups)}")
+    print(f"FIGURE spare_cells {len(present)}")
+    print(f"FIGURE spare_area_um2 {spare_area:.1f}")
+    if placed_cells:
+        print(f"FIGURE spare_share {100.0 * len(present) / placed_cells:.2f}% of {placed_cells} placed cells, "
+              f"{100.0 * spare_area / placed_area:.2f}% of their {placed_area:.0f} um2 (fill left out)")
+
+    if findings.errors:
+        print("SPARE CHECK FAIL")
+        sys.exit(1)
+    print("SPARE CHECK PASS")
+
+
+if __name__ == "__main__":
+    main()
