@@ -89,8 +89,9 @@ SIGNOFF_FLAGS ?=
 CI_TOOLS    := $(SIGNOFF) $(SYNTH) $(PNR) $(SIM) $(EQUIV) verilator openroad
 
 .PHONY: ci ci-tools ci-function ci-mutants ci-flow ci-eco1-sources ci-function-eco1 ci-mutants-eco1 ci-flow-eco1
+.PHONY: ci-function-b2 ci-flow-b2
 
-ci: ci-function ci-mutants ci-flow ci-function-eco1 ci-mutants-eco1 ci-flow-eco1
+ci: ci-function ci-mutants ci-flow ci-function-eco1 ci-mutants-eco1 ci-flow-eco1 ci-function-b2 ci-flow-b2
 
 ci-tools:
 	@for tool in $(CI_TOOLS); do \
@@ -139,6 +140,23 @@ ci-flow-eco1: ci-flow ci-eco1-sources
 	$(MAKE) power-sources-eco1
 	$(SIGNOFF) run signoff/$(ECO1).toml --only macros,grid,routing,antenna --out $(SIGNOFF_OUT)/$(ECO1).layout
 
+# The second base follows the ECO top in each lane, since it takes the ECO's
+# patched sources. CI builds both of its levels to the routed layout.
+ci-function-b2: ci-mutants-eco1
+	$(MAKE) b2-sources
+	$(SIGNOFF) run signoff/$(ENGINE_B2).toml $(IR_NO_LAYOUT) --only lock,design --out $(SIGNOFF_OUT)/$(ENGINE_B2).function
+	$(SIGNOFF) run signoff/$(TOP_B2).toml $(IR_NO_LAYOUT) --only lock,design --out $(SIGNOFF_OUT)/$(TOP_B2).function
+
+ci-flow-b2: ci-flow-eco1
+	$(MAKE) final-engine-b2 abstract-engine-b2 final-top-b2
+	$(MAKE) equiv-engine-b2 equiv-top-b2
+	$(MAKE) -k check-floorplan-b2 check-scan-b2 check-slack-b2 check-spares-b2 scan-shift-b2 xcheck-b2 b2-checks-faults
+	$(MAKE) flat-timing-b2
+	$(MAKE) idle-power-b2
+	$(MAKE) power-sources-b2 eco1-spare-map
+	$(SIGNOFF) run signoff/$(ENGINE_B2).toml --only macros,grid,routing,antenna --out $(SIGNOFF_OUT)/$(ENGINE_B2).layout
+	$(SIGNOFF) run signoff/$(TOP_B2).toml --only macros,grid,routing,antenna --out $(SIGNOFF_OUT)/$(TOP_B2).layout
+
 # ----------------------------------------------------------------------------
 # Layout picture
 # ----------------------------------------------------------------------------
@@ -154,7 +172,8 @@ runs-picture: picture-top
 # Every level from the RTL to GDS, the sign-off command on the partition and
 # then on the top, and the project's own scripts for what the command does
 # not measure. The ECO top follows in the same order once the 1.0 levels are
-# done, since it starts from the routed 1.0 top. When its layout cannot be
+# done, since it starts from the routed 1.0 top, and the second base last,
+# since it starts from the ECO's patched sources. When a layout cannot be
 # built, nothing of it is judged and the run fails. One whole sign-off runs
 # at a time.
 
@@ -176,6 +195,18 @@ signoff: final-engine abstract-engine final-top power-sources
 		$(MAKE) figures-eco1 || status=1; \
 	else \
 		echo "signoff: the $(ECO1) layout was not built, so it is not judged"; status=1; \
+	fi; \
+	if $(MAKE) b2-sources final-engine-b2 abstract-engine-b2 final-top-b2 power-sources-b2; then \
+		$(SIGNOFF) run signoff/$(ENGINE_B2).toml $(SIGNOFF_FLAGS) --out $(B2_SIGNOFF_ENGINE) || status=1; \
+		$(SIGNOFF) run signoff/$(TOP_B2).toml $(SIGNOFF_FLAGS) --out $(B2_SIGNOFF_TOP) || status=1; \
+		$(MAKE) own-checks-b2 || status=1; \
+		$(MAKE) flat-timing-b2 FLAT_PARASITICS=signoff || status=1; \
+		$(MAKE) ir-positions-b2 || status=1; \
+		$(MAKE) ir-sum-b2 || status=1; \
+		$(MAKE) eco1-spare-map || status=1; \
+		$(MAKE) figures-b2 || status=1; \
+	else \
+		echo "signoff: the second base was not built, so it is not judged"; status=1; \
 	fi; \
 	exit $$status
 

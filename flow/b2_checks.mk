@@ -167,6 +167,15 @@ picture-b2: $(ENGINE_B2_BUILD)/final.def $(TOP_B2_BUILD)/final.def
 	done
 
 # ----------------------------------------------------------------------------
+# Figures beside release 1.1
+# ----------------------------------------------------------------------------
+
+figures-b2:
+	@python3 scripts/eco1_figures.py --build $(BUILD) --column "release 1.1" $(ECO1) flat_eco1 power_eco1 ir_sum_eco1.txt \
+		--column "second base" $(TOP_B2) flat_b2 power_b2 ir_sum_b2.txt | tee $(BUILD)/figures_b2.rst; \
+	exit $${PIPESTATUS[0]}
+
+# ----------------------------------------------------------------------------
 # All own checks
 # ----------------------------------------------------------------------------
 

@@ -147,6 +147,52 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(ECO1_BUILD)/fin
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(ECO1_BUILD)/abstract_$(corner).lib,$(ECO1)/$(ECO1)_$(corner).lib)))
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_view,$(ECO1_BUILD)/sdc_$(mode).sdc,$(ECO1)/$(ECO1)_$(mode).sdc)))
 
+# ----------------------------------------------------------------------------
+# Second base
+# ----------------------------------------------------------------------------
+# Written as the 1.0 views are, from each level's routed database, with LEVEL
+# set to the module's name so that the views name the cell as the GDS and
+# the netlists do. Each level also hands off its spare-cell map.
+
+B2_ENGINE_ENV := LEVEL=$(ENGINE)
+B2_TOP_ENV    := $(TOP_B2_ENV) LEVEL=$(TOP)
+ENGINE_B2_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(ENGINE_B2_BUILD)/final_$(corner).spef)
+TOP_B2_SPEFS    := $(foreach corner,$(HANDOFF_CORNERS),$(TOP_B2_BUILD)/final_$(corner).spef)
+TOP_B2_ABSTRACT_INPUTS := flow/load.tcl $(TOP_ABSTRACT_SDC) $(TOP_B2_VIEWS)
+
+$(eval $(call stage,$(TOP_B2),abstract,flow/$(TOP)/abstract_lef.tcl,$(TOP_B2_FINAL),$(TOP_B2_ABSTRACT_INPUTS),$(TOP_B2_BUILD)/abstract.lef,$(B2_TOP_ENV) CORNERS=ss STAGE_SDC=$(TOP_ABSTRACT_SDC)))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call stage,$(TOP_B2),abstract_$(corner),flow/$(TOP)/abstract_lib.tcl,$(TOP_B2_FINAL),$(TOP_B2_ABSTRACT_INPUTS) $(TOP_B2_BUILD)/final_$(corner).spef,$(TOP_B2_BUILD)/abstract_$(corner).lib,$(B2_TOP_ENV) CORNERS=$(corner) STAGE_SDC=$(TOP_ABSTRACT_SDC) STAGE_SPEF=$(TOP_B2_BUILD)/final_$(corner).spef)))
+$(eval $(call stage,$(ENGINE_B2),final_pg,flow/handoff/pg_netlist.tcl,$(ENGINE_B2_FINAL),flow/$(ENGINE)/settings.tcl,$(ENGINE_B2_BUILD)/final_pg.v,$(B2_ENGINE_ENV)))
+$(eval $(call stage,$(TOP_B2),final_pg,flow/handoff/pg_netlist.tcl,$(TOP_B2_FINAL),flow/$(TOP)/settings.tcl,$(TOP_B2_BUILD)/final_pg.v,LEVEL=$(TOP)))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call stage,$(ENGINE_B2),sdc_$(mode),flow/handoff/mode_sdc.tcl,$(ENGINE_B2_FINAL),flow/load.tcl $(ENGINE_SDC) $(ENGINE_B2_SPEFS),$(ENGINE_B2_BUILD)/sdc_$(mode).sdc,$(B2_ENGINE_ENV) SIGNOFF_MODE=$(mode) CORNERS="$(HANDOFF_CORNERS)" STAGE_SPEFS="$(ENGINE_B2_SPEFS)")))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call stage,$(TOP_B2),sdc_$(mode),flow/handoff/mode_sdc.tcl,$(TOP_B2_FINAL),flow/load.tcl $(TOP_SDC) $(TOP_B2_VIEWS) $(TOP_B2_SPEFS),$(TOP_B2_BUILD)/sdc_$(mode).sdc,$(B2_TOP_ENV) SIGNOFF_MODE=$(mode) CORNERS="$(HANDOFF_CORNERS)" STAGE_SPEFS="$(TOP_B2_SPEFS)")))
+$(eval $(call pin_order,$(ENGINE_B2)))
+$(eval $(call pin_order,$(TOP_B2)))
+
+# trg_engine_b2
+$(eval $(call handoff_view,$(ENGINE_B2_GDS),$(ENGINE_B2)/$(ENGINE_B2).gds))
+$(eval $(call handoff_view,$(ENGINE_B2_BUILD)/final.v,$(ENGINE_B2)/$(ENGINE_B2).v))
+$(eval $(call handoff_view,$(ENGINE_B2_BUILD)/final_pg.v,$(ENGINE_B2)/$(ENGINE_B2).pg.v))
+$(eval $(call handoff_view,$(ENGINE_B2_VIEW_LEF),$(ENGINE_B2)/$(ENGINE_B2).lef))
+$(eval $(call handoff_view,$(ENGINE_B2_BUILD)/pin_order.txt,$(ENGINE_B2)/$(ENGINE_B2)_pins.txt))
+$(eval $(call handoff_view,$(ENGINE_B2_BUILD)/spares.txt,$(ENGINE_B2)/$(ENGINE_B2)_spares.txt))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(ENGINE_B2_BUILD)/final_$(corner).spef,$(ENGINE_B2)/$(ENGINE_B2)_$(corner).spef)))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(ENGINE_B2_BUILD)/abstract_$(corner).lib,$(ENGINE_B2)/$(ENGINE_B2)_$(corner).lib)))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_view,$(ENGINE_B2_BUILD)/sdc_$(mode).sdc,$(ENGINE_B2)/$(ENGINE_B2)_$(mode).sdc)))
+$(eval $(call handoff_view,$(ENGINE_B2_BUDGET_LIB),$(ENGINE_B2)/$(ENGINE_B2)_ss_budget.lib))
+
+# trg_top_b2
+$(eval $(call handoff_view,$(TOP_B2_GDS),$(TOP_B2)/$(TOP_B2).gds))
+$(eval $(call handoff_view,$(TOP_B2_BUILD)/final.v,$(TOP_B2)/$(TOP_B2).v))
+$(eval $(call handoff_view,$(TOP_B2_BUILD)/final_pg.v,$(TOP_B2)/$(TOP_B2).pg.v))
+$(eval $(call handoff_view,$(TOP_B2_BUILD)/final.def,$(TOP_B2)/$(TOP_B2).def))
+$(eval $(call handoff_view,$(TOP_B2_BUILD)/abstract.lef,$(TOP_B2)/$(TOP_B2).lef))
+$(eval $(call handoff_view,$(TOP_B2_BUILD)/pin_order.txt,$(TOP_B2)/$(TOP_B2)_pins.txt))
+$(eval $(call handoff_view,$(TOP_B2_BUILD)/spares.txt,$(TOP_B2)/$(TOP_B2)_spares.txt))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(TOP_B2_BUILD)/final_$(corner).spef,$(TOP_B2)/$(TOP_B2)_$(corner).spef)))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(TOP_B2_BUILD)/abstract_$(corner).lib,$(TOP_B2)/$(TOP_B2)_$(corner).lib)))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_view,$(TOP_B2_BUILD)/sdc_$(mode).sdc,$(TOP_B2)/$(TOP_B2)_$(mode).sdc)))
+
 handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
 	python3 scripts/check_handoff.py $(HANDOFF) $(HANDOFF_VIEWS)
 	cd $(HANDOFF) && sha256sum $(HANDOFF_VIEWS) > SHA256SUMS
