@@ -158,4 +158,4 @@ SPARE_PLAN = python3 scripts/spare_plan.py --lef $(KIT_CELL_LEF)
 spare-plan: $(ENGINE_BUILD)/final.def $(TOP_BUILD)/final.def $(ENGINE_VIEW_LEF) $(SRAM_LEF)
 	$(SPARE_PLAN) --level $(ENGINE_B2) --def $(ENGINE_BUILD)/final.def --output flow/$(ENGINE_B2)/spare_groups.txt
 	$(SPARE_PLAN) --level $(TOP_B2) --def $(TOP_BUILD)/final.def --lef $(SRAM_LEF) --lef $(ENGINE_VIEW_LEF) \
-		--regfile u_regs. --output flow/$(TOP_B2)/spare_groups.txt
+		--regfile u_regs. --regfile-radius 100 --output flow/$(TOP_B2)/spare_groups.txt

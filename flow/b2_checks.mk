@@ -155,7 +155,8 @@ eco1-spare-map: $(ECO1_BUILD)/eco.changes.txt $(ECO1_BUILD)/final.def $(TOP_B2_F
 # ----------------------------------------------------------------------------
 # Picture
 # ----------------------------------------------------------------------------
-# The routed layout of each level with its spare groups highlighted
+# The routed layout of each level with its spare cells highlighted and a
+# frame round each group
 
 picture-b2: $(ENGINE_B2_BUILD)/final.def $(TOP_B2_BUILD)/final.def
 	@for level in $(ENGINE_B2) $(TOP_B2); do \
@@ -163,7 +164,8 @@ picture-b2: $(ENGINE_B2_BUILD)/final.def $(TOP_B2_BUILD)/final.def
 		PICTURE_PNG=$(BUILD)/$$level/spares.png PICTURE_RESOLUTION=$$([ $$level = $(TOP_B2) ] && echo 1.2 || echo 0.4) \
 		QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init -threads $(THREADS) flow/spares/picture.tcl \
 			> $(BUILD)/$$level/picture.log 2>&1 || { tail -20 $(BUILD)/$$level/picture.log; exit 1; }; \
-		convert $(BUILD)/$$level/spares.png -resize 800x -colors 64 runs/$${level}_spares.png || exit 1; \
+		python3 scripts/mark_groups.py $(BUILD)/$$level/spares.png $(BUILD)/$$level/spares.txt \
+			$(BUILD)/$$level/final.def runs/$${level}_spares.png || exit 1; \
 	done
 
 # ----------------------------------------------------------------------------
