@@ -342,3 +342,72 @@ of the patches, and each is covered by a run of every whole sign-off.
        of exactly its width near its logic.
      - the sign-off command's frozen check with the goal of 0 cells moved
        (runs E4, R8)
+
+4 Findings of the second base
+=============================
+
+The second base (specification.rst section 13) raised the cases below in
+its plan and its first builds. Each fix is part of the flow, the mix or the
+checks. The runs are recorded in runs/b2_b1.rst (run B1) and
+runs/signoff_r10.rst (run R10).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The tied-off spare flops stopped the scan stitch ("cannot trace
+       clock ... back to a port without inversion"). The scan check would
+       have failed them three ways: ``SCE`` not driven from ``scan_en``,
+       the clock not traced to a port, and a flop on no chain.
+     - high
+     - The stitch and the scan check leave every ``spare_*`` instance out
+       by name and report the count. The spare check judges the unused
+       spares alone, so that a spare used by an ECO can join a chain.
+     - placement of both levels in CI, the scan check and scan shift on
+       the second base, and the spare check failing on a damaged copy of
+       a routed DEF
+   * - S2
+     - Flat timing stopped with "no clock at NAME" at the first spare
+       clock pin (about 73 groups x 4 flops at the top and 80 in each
+       engine copy). Flat timing, the budgets at the four positions and
+       the clock figures were then lost.
+     - high
+     - ``FLAT_SPARES`` leaves the spares out of the sink groups, and flat
+       timing checks that none of their clock pins has a clock.
+     - flat timing on the second base in every mode and corner, with the
+       budgets at all four positions and the clock figures, and a damaged
+       run without ``FLAT_SPARES`` that stops
+   * - S3
+     - A first mix without AND2B, A21O, NOR4, AND4 and AND3 could not
+       rebuild ECO 1. Thirteen of its 25 cells had no spare of their
+       function, and each group had one OR2 against the eight needed. The
+       change would have taken about 40 cells, all beside the register
+       file, where the 200 um rule promised one group only.
+     - high
+     - The mix is taken from ECO 1's cells and the commonest fixes. At
+       least four groups lie within 200 um of the register file. The ECO 1
+       mapping counts the functions built from several spares.
+     - the spare check's mix and coverage items, and the ECO 1 mapping
+       (``make eco1-spare-map``)
+   * - S4
+     - Every register of the engine sits behind the top's engine clock
+       gate, so a spare flop in the engine has no ungated clock to take.
+     - medium
+     - A spare flop in the engine takes the engine's own tree and is held
+       by its own enable. The mix carries two flops with enable and two
+       MUX2 for the clear flops.
+     - the spare check's mix item, integration.rst section 12
+   * - S5
+     - Coverage could not be met in the channels between the engines
+       (37.68 um high and 750 um long). They hold taps and a few repair
+       buffers between the halos, about 375 um from any group.
+     - medium
+     - Coverage is measured over the logic cells outside the channels and
+       halos, with taps and fill left out.
+     - the spare check's coverage item on both levels

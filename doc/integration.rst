@@ -342,3 +342,81 @@ Chain     Flops         Top flops    Sections
 7         1,957         396          engine, ``clk`` (297), a lockup latch,
                                      ``axi_clk`` (99)
 ========  ============  ===========  ==========================================
+
+12 Release 1.2 (second base)
+============================
+
+Release 1.2 has the function of release 1.1, built afresh with groups of
+tied-off spare cells at both levels for later metal-only ECOs
+(specification.rst section 13). It is delivered as the levels
+``trg_engine_b2`` and ``trg_top_b2``, whose views have the same form as
+the 1.0 views and stand beside the 1.0 and 1.1 views in the hand-off,
+named after the level. The modules inside keep the names ``trg_engine``
+and ``trg_top``, so views of two releases cannot be read into one chip
+netlist together. The changes that chip integration sees against release
+1.1 are listed below.
+
+==================  ==========================================================
+Item                Change
+==================  ==========================================================
+pins, outline,      none: the LEF abstract, pin shapes, pin order, layers,
+layers              keep-outs and outline are those of release 1.0
+partition           rebuilt with its spare groups, with the 1.0 outline,
+                    pins and straps; its layout and views are new
+registers           as release 1.1: ``STATUS[11:8]`` reads ``TRIGGERED[3:0]``
+spare cells         73 groups (1,825 cells) at the top and 20 (500 cells) in
+                    each engine, in the netlist, DEF and GDS, every output
+                    unconnected
+scan chains         the flops of release 1.1, stitched by placement; no
+                    spare is on a chain
+timing              port budgets, clocks and resets are unchanged; the
+                    figures of run R10 are in runs/signoff_r10.rst
+==================  ==========================================================
+
+12.1 Spare-cell map
+-------------------
+
+Each level's hand-off carries its spare-cell map, the ``spares.txt`` that
+the insertion stage writes, with one line for each spare. Its columns are
+listed below.
+
+===========  ==================================================================
+Column       Contents
+===========  ==================================================================
+name         instance name, ``spare_g<group>_<kind><n>``
+cell         library cell, such as ``sky130_fd_sc_hd__sdfrtp_1``
+group        group number
+x, y         origin in um, in the level's own coordinates
+orient       orientation of the row (``R0`` or ``MX``)
+===========  ==================================================================
+
+The engines are placed in orientation R0, so a spare of an engine lies at
+the engine's origin plus its listed position. The group's tie nets are
+``spare_g<group>_lo`` and ``spare_g<group>_hi``. The spares that an ECO
+has used are listed in ``flow/LEVEL/spares_used.txt``, which is empty in
+release 1.2.
+
+12.2 Using a spare
+------------------
+
+At the top a spare flop is clocked from the nearest ungated ``clk`` leaf,
+or from its register group's gated leaf with an enable of its own (``DE``
+of a ``sedfxtp_1``, or a ``mux2_1`` in front of the D input of a clear
+flop). In the engine every register sits behind the top's engine clock
+gate, so a spare flop there takes the engine's own tree and is held by its
+own enable, and the function never depends on a gate (specification.rst
+section 8.1). A used flop joins a scan chain inside a ``clk`` section, so
+that the chains stay within one flop of each other. A change inside the
+partition appears in all four engine copies.
+
+A metal-only ECO on the second base is made as listed below.
+
+1. Spares are chosen from the map, nearest the logic that they join.
+2. Each used pin is reconnected from the group's tie net to its new net.
+   Pins that the change does not use stay on the tie.
+3. The touched nets are destroyed and rerouted. Every other cell and net
+   is kept as it is, and no cell is added, moved or resized.
+4. Every spare used is named in ``flow/LEVEL/spares_used.txt``.
+5. The spare check (``make check-spares-b2``) is run. It judges the
+   unused spares, and the used ones are judged like any other cell by the
+   scan, timing and equivalence checks and by the sign-off command.

@@ -670,3 +670,263 @@ rerouted that the run record derives. The frozen check counts no fill cell
 as a start cell, so the removed fill is recorded in the list of changes
 rather than excepted. The project's own checks of section 10 run again on
 the ECO top.
+
+13 Second base (release 1.2)
+============================
+
+13.1 Levels and sources
+-----------------------
+
+Release 1.2 is the second base for later metal-only ECOs. It has the
+function of release 1.1, built afresh, with groups of tied-off spare cells
+placed at both levels. The levels are ``trg_engine_b2`` and ``trg_top_b2``
+(``flow/b2.mk``), and their modules keep the names ``trg_engine`` and
+``trg_top``. The ``STATUS[11:8]`` flags of ECO 1 are now synthesized from
+``rtl/`` with ``eco/eco1/rtl.patch`` applied, and are no longer drawn into a
+routed layout. The partition's RTL is that of release 1.0, so the
+partition's layout starts from the 1.0 partition's netlist and the top's
+from the patched top's netlist. The sign-off configurations are
+``signoff/trg_engine_b2.toml`` and ``signoff/trg_top_b2.toml``.
+
+13.2 What stays as release 1.0
+------------------------------
+
+The outline (2817.04 x 2116.16 um), the pins, the fences and channels, the
+power grid, the clock-tree plan, the scan plan and the constraints are those
+of release 1.0. Each level runs the 1.0 stage scripts and settings in a
+build folder of its own. One stage is added between the power grid and
+global placement, which inserts the spare groups (``flow/spares/insert.tcl``).
+The settings of each level (``flow/LEVEL/settings.tcl``) read the 1.0
+settings and add only the spare settings and the scan exclusion of
+sections 13.5 and 13.6.
+
+13.3 Spare group
+----------------
+
+Every group holds the same 25 cells at both levels
+(``flow/spares/mix.txt``). The mix is taken from the cells that ECO 1 added
+and from the commonest logic fixes. ECO 1 added 27 cells: the 25 of its
+patch (4 ``sdfrtp_1``, 4 ``and2b_1``, 8 ``or2_1``, 4 ``a21o_1``,
+3 ``nor4_1``, an ``and4_1`` and an ``and3_1``) and 2 repair buffers. The
+logic cells of the group have drive 1 or 2. The cells and the reason for
+each are listed below, by the kind that names them (section 13.7).
+
+===========  ==============  =====  ==================================================
+Kind         Cell            Count  Reason
+===========  ==============  =====  ==================================================
+``sdfrtp``   ``sdfrtp_1``    2      scan flop with asynchronous clear, the cell that
+                                    the scan swap makes of a register like ECO 1's
+                                    flags
+``sedfxtp``  ``sedfxtp_1``   2      scan flop with enable, for a register on a gated
+                                    or shared clock leaf (section 13.8)
+``mux2``     ``mux2_1``      2      enable in front of the D input of a clear flop
+``and2b``    ``and2b_1``     1      set and clear of ECO 1's flags
+``or2``      ``or2_1``       1      set and clear, and read data of ECO 1's flags
+``a21o``     ``a21o_1``      1      read-data merge of ECO 1
+``and3``     ``and3_1``      1      register decode of ECO 1
+``and4``     ``and4_1``      1      register decode of ECO 1
+``nor4``     ``nor4_1``      1      register decode of ECO 1
+``nand2``    ``nand2_1``     3      common fix, and with ``nor2`` and ``inv`` builds
+                                    wider AND and OR functions
+``nor2``     ``nor2_1``      3      common fix, as ``nand2``
+``aoi21``    ``a21oi_1``     1      common fix
+``oai21``    ``o21ai_1``     1      common fix
+``xor2``     ``xor2_1``      1      compare and parity fixes
+``inv``      ``inv_2``       2      polarity, and the output of a NAND or NOR
+                                    turned into AND or OR
+``buf``      ``buf_4``       1      repeater on a long new net
+``tie``      ``conb_1``      1      the group's constant low and high
+===========  ==============  =====  ==================================================
+
+The cells of a group are 95.68 um wide in all, about 260 um2.
+
+13.4 Count
+----------
+
+The number of groups at a level is 2% of the level's placed cells (fill
+excluded, taps counted) divided by 25, rounded up, and is raised where the
+coverage rule of section 13.9 needs more. The counts, from the placed cells
+of the 1.0 layouts, are listed below.
+
+=================  ============  ========  ============  =============  ======  ===========
+Level              1.0 placed    By share  Added for     Added near     Groups  Spare cells
+                   cells                   coverage      register file
+=================  ============  ========  ============  =============  ======  ===========
+``trg_engine_b2``  24,318        20        0             0              20      500
+``trg_top_b2``     42,426        34        36            3              73      1,825
+=================  ============  ========  ============  =============  ======  ===========
+
+Coverage sets the top's count. The five bank strips (about 1.4 mm long
+between the SRAM rows), the west strip and the east strip are long and
+narrow, and need a group about every 300 um to keep every cell within
+200 um of one. With four engine copies the subsystem holds 153 groups and
+3,825 spare cells, about 0.040 mm2. The floorplan check gives the
+utilization with and without the spares.
+
+13.5 Placement
+--------------
+
+The plan of each level is generated by ``scripts/spare_plan.py``
+(``make spare-plan``) from the routed 1.0 layout and committed as
+``flow/LEVEL/spare_groups.txt``, one centre for each group. The flow reads
+the committed plan and never regenerates it. The plan is made in four steps.
+
+1. Centres are found by a k-means over the logic cells, weighted so that
+   groups are denser where the logic is dense.
+2. Each centre is moved to the nearest point outside the keep-outs below.
+3. While a logic cell outside the channels and halos lies farther than
+   170 um from every centre, a group is added at the allowed point nearest
+   to it.
+4. At the top, groups are added near the centre of the register file's
+   cells (``u_regs``) until at least four centres lie within 100 um of it.
+   The margin allows for the register file, which the second base places
+   about 60 um north of its 1.0 place, and for the group's own extent.
+
+The plan radius of 170 um lies below the check's 200 um because the second
+base's own placement moves the logic a little. The keep-outs of a centre
+are listed below.
+
+==================  ==========  =============================================
+Keep-out            Distance    Reason
+==================  ==========  =============================================
+die edge            15 um       pin keep-out
+every macro         15 um       10 um halo, and the row that the flow gives
+                                to cells beside the SRAM read-data pins
+channels            whole gap   gap of at most 70 um between two facing
+                                macros: the 37.68 um channels between the
+                                engines and the 60 um SRAM column gaps
+==================  ==========  =============================================
+
+The 87 um bank strips are wider than 70 um and are not channels.
+
+The insertion stage places each group in two abutting rows, at the free
+row pair and column nearest its centre. The cells alternate between the two
+rows, widest first, and the tie cell stands in the middle of the upper
+row. One free site is left beside every cell, which also keeps ``conb_1``
+off the neighbours that break rule npc.2 beside it. A row of a group spans
+at most 70 um. A group that finds no room stops the stage.
+
+13.6 Tie-off and protection
+---------------------------
+
+Every spare is placed FIRM and set don't-touch, and the group's tie nets
+are set don't-touch. A FIRM cell is fixed for the placers and a don't-touch
+cell is kept from repair, so placement, repair, the clock tree, hold
+repair, fill and routing go round the spares. The
+pins of each spare are connected as listed below.
+
+=================================================  ============================
+Pins                                               Connection
+=================================================  ============================
+data, select, scan data, scan enable, enable and   ``spare_g<group>_lo`` (tie
+clock inputs                                       ``LO``)
+``RESET_B`` of ``sdfrtp_1``                        ``spare_g<group>_hi`` (tie
+                                                   ``HI``), clear inactive
+outputs                                            unconnected
+=================================================  ============================
+
+The spares drive nothing and take no part in the function, so the
+equivalence checks of both levels need no exception for them. The clock
+pins of the spare flops carry no clock, so the clock tree has no sink
+there. The scripts that would judge a spare flop as a register leave every
+instance named ``spare_*`` out by name and report the count: the scan
+stitch (``scan_exclude``), the scan check (``--exclude``) and flat timing
+(``FLAT_SPARES``). Flat timing also checks that no spare clock pin has a
+clock. Seen flat, there are 612 spare clock pins, 292 at the top and 80 in
+each engine copy.
+
+13.7 Names
+----------
+
+The names of the spares and their nets are listed below.
+
+=============================  ====================================================
+Object                         Name
+=============================  ====================================================
+spare cell                     ``spare_g<group>_<kind><n>``, with n counted from 0
+                               within the group
+kind                           ``sdfrtp``, ``sedfxtp``, ``mux2``, ``and2b``,
+                               ``or2``, ``a21o``, ``and3``, ``and4``, ``nor4``,
+                               ``nand2``, ``nor2``, ``aoi21``, ``oai21``, ``xor2``,
+                               ``inv``, ``buf``, ``tie``
+tie nets                       ``spare_g<group>_lo`` and ``spare_g<group>_hi``
+spare-cell map                 ``build/LEVEL/spares.txt``, written by the
+                               insertion stage: name, cell, group, origin x and y
+                               (um) and orientation of every spare
+spares used                    ``flow/LEVEL/spares_used.txt``, one name a line,
+                               empty in release 1.2
+=============================  ====================================================
+
+The hand-off carries each level's ``spares.txt`` as its spare-cell map
+(integration.rst section 12).
+
+13.8 Use in a later ECO
+-----------------------
+
+A spare is used by reconnecting its pins from the group's tie nets to the
+new nets and rerouting the touched nets, with no cell added or moved. At the
+top a spare flop is clocked from the nearest ungated ``clk`` leaf, or from
+its register group's gated leaf with an enable of its own (``DE`` of a
+``sedfxtp_1``, or a ``mux2_1`` in front of the D input of a clear flop).
+Every register of the engine sits behind the top's engine clock gate, so a
+spare flop in the engine takes the engine's own tree and is held by its own
+enable. The function then never depends on a gate (section 8.1). A used
+flop joins a scan chain inside a ``clk`` section, so that the chains stay
+within one flop of each other. A change inside the partition appears in all
+four engine copies.
+
+The ECO names every spare that it uses in ``flow/LEVEL/spares_used.txt``.
+The spare check then judges only the others, and a used spare is judged
+like any other cell by the scan, timing and equivalence checks and by the
+sign-off command.
+
+13.9 Checks
+-----------
+
+``scripts/check_spares.py`` (``make check-spares-b2``) reads each routed
+level's DEF, its spare-cell map, the mix and the list of used spares, and
+checks the items below. It first checks that every name in
+``spares_used.txt`` is a listed spare and is listed once. A complete group
+is one whose 25 cells are all placed as listed and none of which is used.
+
+====  ==================  ======================================================
+Item  Report key          Rule
+====  ==================  ======================================================
+a     ``spare_groups``    every group holds exactly the cells of the mix, with
+                          the listed cell, and every ``spare_*`` instance of the
+                          DEF is in the map
+b     ``spare_ties``      every input of an unused spare is on its group's tie
+                          net as section 13.6 specifies, and the tie nets reach
+                          no cell outside the group
+c     ``spare_outputs``   every output of an unused spare is on no net or alone
+                          on its net
+d     ``spare_scan``      no unused spare flop is in a scan chain or on a clock
+                          net: its ``SCD``, ``SCE`` and ``CLK`` are on the tie
+                          net
+e     ``spare_places``    every spare keeps the cell, origin and orientation at
+                          which it was inserted, and is FIXED in the DEF
+f     ``spare_coverage``  every logic cell outside the channels and halos, taps
+                          and fill excluded, lies within 200 um of every cell of
+                          at least one complete group
+g     ``spare_regfile``   at the top, at least four complete groups lie within
+                          200 um of the centre of the ``u_regs`` cells
+====  ==================  ======================================================
+
+``scripts/eco1_spare_map.py`` (``make eco1-spare-map``) maps ECO 1 onto the
+top of the second base in spares alone. Each cell that ECO 1 added is built
+from free spares nearest the point where it joins the logic of the ECO 1
+top. A spare of the cell's own function is taken where one is free within
+200 um, and several spares otherwise (an OR2 from a NOR2 and an INV, for
+example). The result is a count over positions, with the distance of every
+spare used, the spares beyond 200 um and the functions built from several
+spares. No net is changed and no timing is run. The map fails when a cell
+cannot be built. runs/signoff_r10.rst gives its figures.
+
+Every check of release 1.0 (section 10) runs again on the second base:
+the floorplan, scan chain, slack, scan shift, reset X, flat timing, idle
+power and IR checks (``make own-checks-b2``), the equivalence checks of
+both levels and the sign-off command on both configurations. The reset X
+check and flat timing watch the ``TRIGGERED`` flags as on the ECO 1 top.
+The development builds are recorded in runs/b2_b1.rst (run B1), the whole
+sign-off in runs/signoff_r10.rst (run R10) and the release runs in
+runs/release_1_2.rst (run V4).
