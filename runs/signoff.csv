@@ -18,6 +18,25 @@ trg_engine,setup_slack_ns,0.328697
 trg_engine,synth_cells,17424
 trg_engine,timed_endpoints,12564
 trg_engine,wire_length_um,895743
+trg_engine_b2,bench_cycles,81688
+trg_engine_b2,bench_idle_end_ns,98428
+trg_engine_b2,bench_idle_start_ns,394
+trg_engine_b2,bench_latency_cycles,8
+trg_engine_b2,bench_throughput_msps,108
+trg_engine_b2,bench_workload_end_ns,731530
+trg_engine_b2,bench_workload_start_ns,703744
+trg_engine_b2,cell_area_um2,193913
+trg_engine_b2,core_area_um2,353659
+trg_engine_b2,die_area_um2,367500
+trg_engine_b2,excepted_endpoints,0
+trg_engine_b2,exceptions,4
+trg_engine_b2,hold_slack_ns,0.08944
+trg_engine_b2,period_ns,9.259
+trg_engine_b2,power_mw,0.925039
+trg_engine_b2,setup_slack_ns,0.402341
+trg_engine_b2,synth_cells,17424
+trg_engine_b2,timed_endpoints,12564
+trg_engine_b2,wire_length_um,899135
 trg_top,bench_cycles,81688
 trg_top,bench_idle_end_ns,98428
 trg_top,bench_idle_start_ns,394
@@ -38,6 +57,26 @@ trg_top,setup_slack_ns,1.0891
 trg_top,synth_cells,10592
 trg_top,timed_endpoints,20833
 trg_top,wire_length_um,2.70739e+06
+trg_top_b2,bench_cycles,81688
+trg_top_b2,bench_idle_end_ns,98428
+trg_top_b2,bench_idle_start_ns,394
+trg_top_b2,bench_latency_cycles,8
+trg_top_b2,bench_throughput_msps,108
+trg_top_b2,bench_workload_end_ns,731530
+trg_top_b2,bench_workload_start_ns,703744
+trg_top_b2,cell_area_um2,226081
+trg_top_b2,core_area_um2,5.90935e+06
+trg_top_b2,die_area_um2,5.96131e+06
+trg_top_b2,excepted_endpoints,4148
+trg_top_b2,exceptions,8
+trg_top_b2,hold_slack_ns,0.117573
+trg_top_b2,max_delays_ns,77.777
+trg_top_b2,period_ns,9.259
+trg_top_b2,power_mw,57.5391
+trg_top_b2,setup_slack_ns,0.786513
+trg_top_b2,synth_cells,10652
+trg_top_b2,timed_endpoints,20859
+trg_top_b2,wire_length_um,2.75657e+06
 trg_top_eco1,bench_cycles,81688
 trg_top_eco1,bench_idle_end_ns,98428
 trg_top_eco1,bench_idle_start_ns,394
