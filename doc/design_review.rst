@@ -348,7 +348,7 @@ of the patches, and each is covered by a run of every whole sign-off.
 
 The second base (specification.rst section 13) raised the cases below in
 its plan and its first builds. Each fix is part of the flow, the mix or the
-checks. The runs are recorded in runs/b2_b1.rst (run B1) and
+checks. The runs are recorded in runs/b2_sb1.rst (runs SB1 and SB2) and
 runs/signoff_r10.rst (run R10).
 
 .. list-table::

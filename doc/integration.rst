@@ -351,7 +351,8 @@ tied-off spare cells at both levels for later metal-only ECOs
 (specification.rst section 13). It is delivered as the levels
 ``trg_engine_b2`` and ``trg_top_b2``, whose views have the same form as
 the 1.0 views and stand beside the 1.0 and 1.1 views in the hand-off,
-named after the level. The modules inside keep the names ``trg_engine``
+named after the level (``trg_top_b2/trg_top_b2.gds``,
+``trg_engine_b2/trg_engine_b2_ss.lib`` and so on). The modules inside keep the names ``trg_engine``
 and ``trg_top``, so views of two releases cannot be read into one chip
 netlist together. The changes that chip integration sees against release
 1.1 are listed below.
@@ -376,8 +377,10 @@ timing              port budgets, clocks and resets are unchanged; the
 12.1 Spare-cell map
 -------------------
 
-Each level's hand-off carries its spare-cell map, the ``spares.txt`` that
-the insertion stage writes, with one line for each spare. Its columns are
+Each level's hand-off carries its spare-cell map
+(``trg_top_b2/trg_top_b2_spares.txt`` and
+``trg_engine_b2/trg_engine_b2_spares.txt``), the ``spares.txt`` that the
+insertion stage writes, with one line for each spare. Its columns are
 listed below.
 
 ===========  ==================================================================

@@ -927,6 +927,6 @@ the floorplan, scan chain, slack, scan shift, reset X, flat timing, idle
 power and IR checks (``make own-checks-b2``), the equivalence checks of
 both levels and the sign-off command on both configurations. The reset X
 check and flat timing watch the ``TRIGGERED`` flags as on the ECO 1 top.
-The development builds are recorded in runs/b2_b1.rst (run B1), the whole
-sign-off in runs/signoff_r10.rst (run R10) and the release runs in
-runs/release_1_2.rst (run V4).
+The development builds are recorded in runs/b2_sb1.rst (runs SB1 and
+SB2), the whole sign-off in runs/signoff_r10.rst (run R10) and the release
+runs in runs/release_1_2.rst (run V4).

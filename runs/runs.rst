@@ -77,6 +77,14 @@ R9   b7e7aba            ECO 1 top   sign-off  0.724   n/a     0.111    0        
 V3   30d26a6, R9        trg_engine  release   0.329   n/a     0.087    0         0    188,645   release_1_1_1.rst
 V3   30d26a6, R9        trg_top     release   1.089   n/a     0.111    0         0    204,780   release_1_1_1.rst
 V3   30d26a6, R9        ECO 1 top   release   0.724   n/a     0.111    0         0    205,058   release_1_1_1.rst
+SB1  e7aa09a            engine b2   route     0.220   0.000   0.090    0         0    n/a       b2_sb1.rst
+SB1  e7aa09a            top b2      route     0.427   0.000   0.111    0         0    n/a       b2_sb1.rst
+SB2  7ca4e04            top b2      route     0.735   0.000   0.123    0         0    n/a       b2_sb1.rst
+R10  04b03b3            trg_engine  sign-off  0.329   n/a     0.087    0         0    188,645   signoff_r10.rst
+R10  04b03b3            trg_top     sign-off  1.089   n/a     0.111    0         0    204,780   signoff_r10.rst
+R10  04b03b3            ECO 1 top   sign-off  0.724   n/a     0.111    0         0    205,058   signoff_r10.rst
+R10  04b03b3            engine b2   sign-off  0.402   n/a     0.089    0         0    193,913   signoff_r10.rst
+R10  04b03b3            top b2      sign-off  0.787   n/a     0.118    0         0    226,081   signoff_r10.rst
 ===  =================  ==========  ========  ======  ======  =======  ========  ===  ========  =================
 
 The ECO runs on the routed 1.0 top are listed below with the size of the
@@ -97,4 +105,5 @@ E3s  bef7a65+  n/a     n/a      n/a  0      0     0      n/a         eco1_e1.rst
 E4   520a1c9   0.590   0.111    0    27     62    0      332 (322)   eco1_e1.rst
 R8   7126116   0.590   0.111    0    27     62    0      332 (322)   signoff_r8.rst
 R9   b7e7aba   0.590   0.111    0    27     62    0      322 (322)   signoff_r9.rst
+R10  04b03b3   0.590   0.111    0    27     62    0      322 (322)   signoff_r10.rst
 ===  ========  ======  =======  ===  =====  ====  =====  ==========  ==============
