@@ -85,6 +85,8 @@ R10  04b03b3            trg_top     sign-off  1.089   n/a     0.111    0        
 R10  04b03b3            ECO 1 top   sign-off  0.724   n/a     0.111    0         0    205,058   signoff_r10.rst
 R10  04b03b3            engine b2   sign-off  0.402   n/a     0.089    0         0    193,913   signoff_r10.rst
 R10  04b03b3            top b2      sign-off  0.787   n/a     0.118    0         0    226,081   signoff_r10.rst
+V4   2519182, R10       engine b2   release   0.402   n/a     0.089    0         0    193,913   release_1_2.rst
+V4   2519182, R10       top b2      release   0.787   n/a     0.118    0         0    226,081   release_1_2.rst
 ===  =================  ==========  ========  ======  ======  =======  ========  ===  ========  =================
 
 The ECO runs on the routed 1.0 top are listed below with the size of the
