@@ -371,7 +371,7 @@ runs/signoff_r10.rst (run R10).
        spares alone, so that a spare used by an ECO can join a chain.
      - placement of both levels in CI, the scan check and scan shift on
        the second base, and the spare check failing on a damaged copy of
-       a routed DEF
+       a routed DEF (runs SB1, SB2, R10)
    * - S2
      - Flat timing stopped with "no clock at NAME" at the first spare
        clock pin (about 73 groups x 4 flops at the top and 80 in each
@@ -382,7 +382,7 @@ runs/signoff_r10.rst (run R10).
        timing checks that none of their clock pins has a clock.
      - flat timing on the second base in every mode and corner, with the
        budgets at all four positions and the clock figures, and a damaged
-       run without ``FLAT_SPARES`` that stops
+       run without ``FLAT_SPARES`` that stops (runs SB1, R10)
    * - S3
      - A first mix without AND2B, A21O, NOR4, AND4 and AND3 could not
        rebuild ECO 1. Thirteen of its 25 cells had no spare of their
@@ -393,8 +393,9 @@ runs/signoff_r10.rst (run R10).
      - The mix is taken from ECO 1's cells and the commonest fixes. At
        least four groups lie within 200 um of the register file. The ECO 1
        mapping counts the functions built from several spares.
-     - the spare check's mix and coverage items, and the ECO 1 mapping
-       (``make eco1-spare-map``)
+     - the spare check's mix, coverage and register file items, and the
+       ECO 1 mapping (``make eco1-spare-map``, 30 spares for 27 cells,
+       run R10)
    * - S4
      - Every register of the engine sits behind the top's engine clock
        gate, so a spare flop in the engine has no ungated clock to take.
@@ -410,4 +411,5 @@ runs/signoff_r10.rst (run R10).
      - medium
      - Coverage is measured over the logic cells outside the channels and
        halos, with taps and fill left out.
-     - the spare check's coverage item on both levels
+     - the spare check's coverage item on both levels (320 top cells
+       left out in halos and channels, run R10)
