@@ -73,8 +73,8 @@ netlists of run SB2.
 4 Sign-off trial
 ================
 
-The sign-off command ran on the run SB1 build before ``runs/signoff.csv``
-had rows for the new levels. The partition passed every check but two:
+The sign-off command ran on the run SB1 build (run ST1) before
+``runs/signoff.csv`` had rows for the new levels. The partition passed every check but two:
 ``record``, for want of a row, and ``design``, because the first
 description of the partition listed the partition's RTL among the bench's
 files as well, which the command read as two overrides of its parameters.

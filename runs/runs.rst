@@ -13,7 +13,10 @@ the standard-cell area by the plan's measure (taps in, fill out). Overflow
 and DRC are not judged before routing. Routed slack is from the flow's own
 extraction, sign-off slack from the sign-off command's. Run FT3 is the flat
 check on the sign-off command's parasitics of run R4. The top's DRC entry
-for run R3 counts the antenna violation that sign-off found.
+for run R3 counts the antenna violation that sign-off found. Runs ST1 are
+the sign-off trials on the run SB1 build, which failed the design check
+(engine) and the levels check (top), besides the record that neither had
+yet (``b2_sb1.rst`` section 4).
 
 ===  =================  ==========  ========  ======  ======  =======  ========  ===  ========  =================
 Run  Commit             Level       Stage     WNS ns  TNS ns  Hold ns  Overflow  DRC  Area um2  Record
@@ -79,6 +82,8 @@ V3   30d26a6, R9        trg_top     release   1.089   n/a     0.111    0        
 V3   30d26a6, R9        ECO 1 top   release   0.724   n/a     0.111    0         0    205,058   release_1_1_1.rst
 SB1  e7aa09a            engine b2   route     0.220   0.000   0.090    0         0    n/a       b2_sb1.rst
 SB1  e7aa09a            top b2      route     0.427   0.000   0.111    0         0    n/a       b2_sb1.rst
+ST1  e7aa09a+           engine b2   sign-off  0.402   n/a     0.089    0         0    193,913   b2_sb1.rst
+ST1  e7aa09a+           top b2      sign-off  n/a     n/a     n/a      0         0    n/a       b2_sb1.rst
 SB2  7ca4e04            top b2      route     0.735   0.000   0.123    0         0    n/a       b2_sb1.rst
 R10  04b03b3            trg_engine  sign-off  0.329   n/a     0.087    0         0    188,645   signoff_r10.rst
 R10  04b03b3            trg_top     sign-off  1.089   n/a     0.111    0         0    204,780   signoff_r10.rst
