@@ -15,6 +15,7 @@ include flow/engine.mk
 include flow/top.mk
 include flow/eco1.mk
 include flow/b2.mk
+include flow/eco2.mk
 include flow/flat.mk
 include flow/power.mk
 include flow/handoff.mk
