@@ -137,3 +137,18 @@ eco2-spare-list: $(ECO2_BUILD)/eco.spares_used.txt
 	  echo "# Each used spare with its function and every signal pin's net."; \
 	  echo "#"; \
 	  cat $<; } > flow/$(ECO2)/spares_used.txt
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+# The used spares and the changed nets beside the register file. make
+# eco2-picture also writes the small copy in runs/ that the README shows.
+
+.PHONY: eco2-picture
+eco2-picture: $(ECO2_BUILD)/final.def
+	PICTURE_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(SRAM_LEF) $(ENGINE_B2_VIEW_LEF)" \
+	PICTURE_DEF=$< PICTURE_SPARES=$(ECO2_BUILD)/eco.spares_used.txt PICTURE_NETS=$(ECO2_BUILD)/eco.nets.txt \
+	PICTURE_MARGIN=60 PICTURE_RESOLUTION=0.15 PICTURE_PNG=$(ECO2_BUILD)/change.png \
+	QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init -threads $(THREADS) flow/$(ECO2)/picture.tcl \
+		> $(ECO2_BUILD)/picture.log 2>&1 || { tail -20 $(ECO2_BUILD)/picture.log; exit 1; }
+	convert $(ECO2_BUILD)/change.png -resize 800x -colors 64 runs/$(ECO2)_change.png
