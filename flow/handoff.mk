@@ -193,6 +193,38 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(TOP_B2_BUILD)/f
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(TOP_B2_BUILD)/abstract_$(corner).lib,$(TOP_B2)/$(TOP_B2)_$(corner).lib)))
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_view,$(TOP_B2_BUILD)/sdc_$(mode).sdc,$(TOP_B2)/$(TOP_B2)_$(mode).sdc)))
 
+# ----------------------------------------------------------------------------
+# ECO 2 top
+# ----------------------------------------------------------------------------
+# Written as the second base's top views are. The spare-cell map marks each
+# used spare with its function, and the change list and mask list give the
+# metal-only revision against the second base.
+
+ECO2_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(ECO2_BUILD)/final_$(corner).spef)
+ECO2_ABSTRACT_INPUTS := flow/load.tcl $(TOP_ABSTRACT_SDC) $(TOP_B2_VIEWS)
+
+$(eval $(call stage,$(ECO2),abstract,flow/$(TOP)/abstract_lef.tcl,$(ECO2_FINAL),$(ECO2_ABSTRACT_INPUTS),$(ECO2_BUILD)/abstract.lef,$(B2_TOP_ENV) CORNERS=ss STAGE_SDC=$(TOP_ABSTRACT_SDC)))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call stage,$(ECO2),abstract_$(corner),flow/$(TOP)/abstract_lib.tcl,$(ECO2_FINAL),$(ECO2_ABSTRACT_INPUTS) $(ECO2_BUILD)/final_$(corner).spef,$(ECO2_BUILD)/abstract_$(corner).lib,$(B2_TOP_ENV) CORNERS=$(corner) STAGE_SDC=$(TOP_ABSTRACT_SDC) STAGE_SPEF=$(ECO2_BUILD)/final_$(corner).spef)))
+$(eval $(call stage,$(ECO2),final_pg,flow/handoff/pg_netlist.tcl,$(ECO2_FINAL),flow/$(TOP)/settings.tcl,$(ECO2_BUILD)/final_pg.v,LEVEL=$(TOP)))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call stage,$(ECO2),sdc_$(mode),flow/handoff/mode_sdc.tcl,$(ECO2_FINAL),flow/load.tcl $(TOP_SDC) $(TOP_B2_VIEWS) $(ECO2_SPEFS),$(ECO2_BUILD)/sdc_$(mode).sdc,$(B2_TOP_ENV) SIGNOFF_MODE=$(mode) CORNERS="$(HANDOFF_CORNERS)" STAGE_SPEFS="$(ECO2_SPEFS)")))
+$(eval $(call pin_order,$(ECO2)))
+
+$(ECO2_BUILD)/spare_map.txt: $(TOP_B2_BUILD)/spares.txt flow/$(ECO2)/spares_used.txt scripts/spare_map.py
+	python3 scripts/spare_map.py $(TOP_B2_BUILD)/spares.txt flow/$(ECO2)/spares_used.txt $@
+
+$(eval $(call handoff_view,$(ECO2_GDS),$(ECO2)/$(ECO2).gds))
+$(eval $(call handoff_view,$(ECO2_BUILD)/final.v,$(ECO2)/$(ECO2).v))
+$(eval $(call handoff_view,$(ECO2_BUILD)/final_pg.v,$(ECO2)/$(ECO2).pg.v))
+$(eval $(call handoff_view,$(ECO2_BUILD)/final.def,$(ECO2)/$(ECO2).def))
+$(eval $(call handoff_view,$(ECO2_BUILD)/abstract.lef,$(ECO2)/$(ECO2).lef))
+$(eval $(call handoff_view,$(ECO2_BUILD)/pin_order.txt,$(ECO2)/$(ECO2)_pins.txt))
+$(eval $(call handoff_view,$(ECO2_BUILD)/spare_map.txt,$(ECO2)/$(ECO2)_spares.txt))
+$(eval $(call handoff_view,$(ECO2_BUILD)/eco.changes.txt,$(ECO2)/$(ECO2)_changes.txt))
+$(eval $(call handoff_view,$(ECO2_BUILD)/masks.txt,$(ECO2)/$(ECO2)_masks.txt))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(ECO2_BUILD)/final_$(corner).spef,$(ECO2)/$(ECO2)_$(corner).spef)))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(ECO2_BUILD)/abstract_$(corner).lib,$(ECO2)/$(ECO2)_$(corner).lib)))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_view,$(ECO2_BUILD)/sdc_$(mode).sdc,$(ECO2)/$(ECO2)_$(mode).sdc)))
+
 handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
 	python3 scripts/check_handoff.py $(HANDOFF) $(HANDOFF_VIEWS)
 	cd $(HANDOFF) && sha256sum $(HANDOFF_VIEWS) > SHA256SUMS
