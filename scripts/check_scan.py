@@ -294,7 +294,8 @@ def natural_key(name):
     return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
 
 
-def check_level(design, label, chains, scan_in, scan_out, scan_enable, sync_patterns, inner, faults, exclude=()):
+def check_level(design, label, chains, scan_in, scan_out, scan_enable, sync_patterns, inner, faults, exclude=(),
+                used=()):
     level_faults = []
 
     def fault(text):
@@ -303,8 +304,13 @@ def check_level(design, label, chains, scan_in, scan_out, scan_enable, sync_patt
     # Spare flops stay off the chains by name. The spare check judges them.
     flops = sorted(name for name in design.masters if design.kind(name) == "scan")
     if exclude:
-        left_out = [name for name in flops if any(fnmatch.fnmatchcase(name, p) for p in exclude)]
+        left_out = [name for name in flops if any(fnmatch.fnmatchcase(name, p) for p in exclude)
+                    and name not in used]
         print(f"{label}: {len(left_out)} scan flops left out by name ({', '.join(exclude)})")
+        if used:
+            counted = [name for name in flops if name in used]
+            print(f"{label}: {len(counted)} used spare flops counted like any other")
+
         if not left_out:
             fault(f"no scan flop matches {', '.join(exclude)}")
         flops = [name for name in flops if name not in set(left_out)]
@@ -550,6 +556,7 @@ def main():
     parser.add_argument("--reference", help="chain report of an earlier release")
     parser.add_argument("--max-change", type=int, default=1, help="flops that a chain may gain or lose")
     parser.add_argument("--exclude", action="append", default=[], help="name pattern of flops left off the chains")
+    parser.add_argument("--used", help="list of used spares, whose flops are counted despite --exclude")
     args = parser.parse_args()
     if args.partition and not args.partition_chains:
         parser.error("--partition needs --partition-chains")
@@ -567,8 +574,18 @@ def main():
         netlist = Netlist(args.netlist)
         if partition and partition not in macros:
             raise ReadError(f"no LEF view of the partition {partition}")
+        used = set()
+        if args.used:
+            with open(args.used) as stream:
+                for line in stream:
+                    words = line.split("#", 1)[0].split()
+                    if words:
+                        used.add(words[0])
+            if not used:
+                raise ReadError(f"{args.used} lists no spare")
         results = check_level(Design(netlist, macros, partition), netlist.module, args.chains,
-                              args.scan_in, args.scan_out, args.scan_enable, args.sync_first, inner, faults, args.exclude)["chains"]
+                              args.scan_in, args.scan_out, args.scan_enable, args.sync_first, inner, faults, args.exclude,
+                              used)["chains"]
         compared = []
         if args.report:
             compare_report(results, args.report, compared)

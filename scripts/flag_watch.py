@@ -5,8 +5,9 @@
 # Writes a module, bound into the reset check's bench, that counts the
 # cycles in which a named register bit is X or Z while the bench checks its
 # outputs. In RTL the bits are named as they are. In a netlist each bit is
-# the Q net of the flop whose instance carries its name, so a netlist that
-# lacks one of the flops fails here, before any simulation.
+# the Q net of the flop whose instance carries its name, or for a used
+# spare flop the Q net that carries it, so a netlist that lacks one of the
+# flops fails here, before any simulation.
 
 import argparse
 import re
@@ -23,6 +24,12 @@ def netlist_nets(path, register, width):
         name = re.escape(f"{register}[{bit}]")
         pattern = re.compile(r"^\s*(sky130_fd_sc_hd__\w+)\s+\\(" + name + r"\$\S*)\s*\((.*?)\);", re.M | re.S)
         found = pattern.findall(text)
+        if not found:
+            # A used spare flop keeps its own name, and its output net
+            # carries the register's name.
+            escaped = re.escape(f"\\{register}[{bit}] ")
+            found = [match for match in re.findall(r"^\s*(sky130_fd_sc_hd__\w+)\s+(\S+)\s*\((.*?)\);", text, re.M | re.S)
+                     if re.search(r"\.Q\(\s*" + escaped, match[2])]
         if len(found) != 1:
             raise ValueError(f"{path}: {len(found)} flops named {register}[{bit}], not 1")
         cell, instance, pins = found[0]
@@ -36,17 +43,20 @@ def netlist_nets(path, register, width):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("register", help="register path under the design, such as u_regs.triggered")
+    parser.add_argument("register", help="register path under the design, such as u_regs.triggered, or several "
+                        "of one width parted by commas")
     parser.add_argument("width", type=int)
     parser.add_argument("output")
     parser.add_argument("--netlist", help="flat netlist of the design; without it the register is read in RTL")
     args = parser.parse_args()
 
     try:
-        if args.netlist:
-            bits = [f"{BENCH}.dut.{net}" for net in netlist_nets(args.netlist, args.register, args.width)]
-        else:
-            bits = [f"{BENCH}.dut.{args.register}[{bit}]" for bit in range(args.width)]
+        bits = []
+        for register in args.register.split(","):
+            if args.netlist:
+                bits += [f"{BENCH}.dut.{net}" for net in netlist_nets(args.netlist, register, args.width)]
+            else:
+                bits += [f"{BENCH}.dut.{register}[{bit}]" for bit in range(args.width)]
     except (OSError, ValueError) as error:
         sys.exit(f"flag_watch: {error}")
 
@@ -55,7 +65,7 @@ def main():
         "",
         "module xcheck_flags;",
         "",
-        f"    wire [{args.width - 1}:0] flags;",
+        f"    wire [{len(bits) - 1}:0] flags;",
     ]
     lines += [f"    assign flags[{bit}] = {name};" for bit, name in enumerate(bits)]
     lines += [
