@@ -22,10 +22,12 @@ FLAT_NAME        ?= flat
 FLAT_PENDING_KEY ?= flat_timing
 
 # Partition under test and its sign-off level, and the spare flops that
-# stay out of the sink groups (the second base sets these)
+# stay out of the sink groups (the second base sets these). An ECO level
+# names its list of used spares, which are timed as registers.
 FLAT_ENGINE_DIR   ?= $(ENGINE_BUILD)
 FLAT_ENGINE_LEVEL ?= $(ENGINE)
 FLAT_SPARES       ?=
+FLAT_SPARES_USED  ?=
 
 ifeq ($(FLAT_PARASITICS),signoff)
 FLAT_DIR         := $(BUILD)/$(FLAT_NAME)_signoff
@@ -57,7 +59,7 @@ FLAT_TRIGGER_ENDPOINTS ?=
 
 FLAT_LEVELS  := $(FLAT_ENGINE_DIR)/final.v $(FLAT_TOP_DIR)/final.v \
                 $(foreach corner,$(FLAT_CORNERS),$(call flat_engine_spef,$(corner)) $(call flat_top_spef,$(corner)))
-FLAT_SCRIPTS := flow/flat_timing.tcl flow/$(TOP)/settings.tcl $(TOP_SDC) $(ENGINE_SDC) $(SRAM_LIB) $(SRAM_LEF)
+FLAT_SCRIPTS := flow/flat_timing.tcl flow/$(TOP)/settings.tcl $(TOP_SDC) $(ENGINE_SDC) $(SRAM_LIB) $(SRAM_LEF) $(FLAT_SPARES_USED)
 
 $(eval $(call stamp,$(FLAT_DIR)/flat.stamp,$(FLAT_LEVELS) $(FLAT_SCRIPTS),$(FLAT_TIMING_CMD) $(KIT_VIEWS) $(FLAT_INSERTION_MAX) $(FLAT_SKEW_MAX) $(FLAT_CLOCK_SLEW_MAX) $(FLAT_CLOCK_SLEW_CORNER) $(FLAT_NEW_SINKS) $(FLAT_TRIGGER_ENDPOINTS) $(FLAT_SPARES)))
 
@@ -76,7 +78,8 @@ FLAT_ENGINE_NETLIST=$(FLAT_ENGINE_DIR)/final.v FLAT_ENGINE_SPEF=$(call flat_engi
 FLAT_SRAM_LEF=$(SRAM_LEF) FLAT_SRAM_LIB=$(SRAM_LIB) \
 FLAT_INSERTION_MAX=$(FLAT_INSERTION_MAX) FLAT_SKEW_MAX=$(FLAT_SKEW_MAX) \
 FLAT_CLOCK_SLEW_MAX=$(FLAT_CLOCK_SLEW_MAX) FLAT_CLOCK_SLEW_CORNER=$(FLAT_CLOCK_SLEW_CORNER) \
-FLAT_NEW_SINKS='$(FLAT_NEW_SINKS)' FLAT_TRIGGER_ENDPOINTS='$(FLAT_TRIGGER_ENDPOINTS)' FLAT_SPARES='$(FLAT_SPARES)' $(5) \
+FLAT_NEW_SINKS='$(FLAT_NEW_SINKS)' FLAT_TRIGGER_ENDPOINTS='$(FLAT_TRIGGER_ENDPOINTS)' FLAT_SPARES='$(FLAT_SPARES)' \
+FLAT_SPARES_USED='$(FLAT_SPARES_USED)' $(5) \
 $(FLAT_TIMING_CMD) -log $(4)/session.log flow/flat_timing.tcl > /dev/null 2>&1; \
 status=$$?; \
 echo "$(1) $(2): $$(( $$(date +%s) - start )) s, exit $$status" > $(4)/time.txt; \

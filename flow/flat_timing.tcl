@@ -217,6 +217,28 @@ if {[info exists ::env(FLAT_SPARES)]} {
 set spare_pins    0
 set spare_clocked {}
 
+# Spares that an ECO has used (FLAT_SPARES_USED, its list of used spares,
+# instance first on each line) are top registers like any other. Each used
+# flop must have a clock.
+set spare_used [dict create]
+if {[info exists ::env(FLAT_SPARES_USED)] && $::env(FLAT_SPARES_USED) ne ""} {
+    set stream [open $::env(FLAT_SPARES_USED)]
+    foreach line [split [read $stream] \n] {
+        if {[regexp {^\s*([^#\s]+)} $line -> name]} {
+            if {![llength [get_cells -quiet $name]]} {
+                error "flat: used spare $name of $::env(FLAT_SPARES_USED) is not in the netlist"
+            }
+            dict set spare_used $name 1
+        }
+    }
+    close $stream
+    if {![dict size $spare_used]} {
+        error "flat: $::env(FLAT_SPARES_USED) lists no spare"
+    }
+}
+set used_pins      {}
+set used_unclocked {}
+
 proc is_spare {pin} {
     set leaf [get_name [get_cells -of_objects $pin]]
     foreach pattern $::spare_patterns {
@@ -231,7 +253,13 @@ set groups {}
 set slews {}
 foreach pin [all_registers -clock_pins] {
     set name [get_full_name $pin]
-    if {[llength $spare_patterns] && [is_spare $pin]} {
+    if {[dict size $spare_used] && [dict exists $spare_used [get_full_name [get_cells -of_objects $pin]]]} {
+        lappend used_pins $name
+        if {![dict exists $edges $name]} {
+            lappend used_unclocked $name
+            continue
+        }
+    } elseif {[llength $spare_patterns] && [is_spare $pin]} {
         incr spare_pins
         if {[dict exists $edges $name]} {
             lappend spare_clocked $name
@@ -284,6 +312,13 @@ if {[llength $spare_patterns]} {
     set text [format "%d spare clock pins (%s), %d with a clock" $spare_pins $spare_patterns [llength $spare_clocked]]
     puts $section [format "%-60s %s" $text [judge [expr {$spare_pins > 0 && ![llength $spare_clocked]}] \
         "spare clock pins: $spare_pins found, clocked: [lrange $spare_clocked 0 4]"]]
+}
+if {[dict size $spare_used]} {
+    set text [format "%d clock pins of used spares, %d without a clock" [llength $used_pins] [llength $used_unclocked]]
+    puts $section [format "%-60s %s" $text [judge [expr {[llength $used_pins] > 0 && ![llength $used_unclocked]}] \
+        "used spare clock pins: [llength $used_pins] found, no clock at: [lrange $used_unclocked 0 4]"]]
+}
+if {[llength $spare_patterns] || [dict size $spare_used]} {
     puts $section ""
 }
 

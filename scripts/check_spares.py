@@ -6,6 +6,7 @@
 import argparse
 import math
 import os
+import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -59,16 +60,31 @@ def read_spares(path):
     return spares
 
 
+# Spares used by an ECO, one a line: the instance, optionally its function
+# and its pins as PIN=NET. A line with the name alone is the older form.
 def read_used(path):
     if not path:
         return []
-    names = []
+    entries = []
     with open(path) as stream:
-        for line in stream:
-            line = line.split("#", 1)[0].strip()
-            if line:
-                names.extend(line.split())
-    return names
+        for number, line in enumerate(stream, 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            name, rest = words[0], words[1:]
+            function = None
+            if rest and "=" not in rest[0]:
+                function, rest = rest[0], rest[1:]
+            pins = {}
+            for word in rest:
+                pin, _, net = word.partition("=")
+                if not pin or not net or "=" in net:
+                    raise defread.ReadError(f"{path}:{number}: expected PIN=NET, found '{word}'")
+                if pin in pins:
+                    raise defread.ReadError(f"{path}:{number}: pin {pin} of {name} given twice")
+                pins[pin] = net
+            entries.append({"name": name, "function": function, "pins": pins})
+    return entries
 
 
 # Expected members of one group: {name: (kind, cell, high pins)}
@@ -152,6 +168,130 @@ def nearest_group(point, groups):
         if reach < best:
             best, best_group = reach, group
     return best, best_group
+
+
+class Grid:
+    """Points in square buckets, for the nearest point to a query."""
+
+    def __init__(self, points, size=100.0):
+        self.size = size
+        self.buckets = {}
+        for x, y in points:
+            self.buckets.setdefault((int(x // size), int(y // size)), []).append((x, y))
+        keys = list(self.buckets)
+        self.span = max(max(abs(i) for i, j in keys), max(abs(j) for i, j in keys)) + 1 if keys else 0
+
+    # After ring r of buckets round the query, every point not yet seen is at
+    # least r bucket widths away.
+    def nearest(self, point):
+        column, row = int(point[0] // self.size), int(point[1] // self.size)
+        best = math.inf
+        for ring in range(2 * self.span + 2):
+            for i in range(column - ring, column + ring + 1):
+                for j in range(row - ring, row + ring + 1):
+                    if max(abs(i - column), abs(j - row)) != ring:
+                        continue
+                    for x, y in self.buckets.get((i, j), ()):
+                        best = min(best, math.hypot(point[0] - x, point[1] - y))
+            if best <= ring * self.size:
+                break
+        return best
+
+
+# ----------------------------------------------------------------------------
+# Connectivity
+# ----------------------------------------------------------------------------
+
+class Netlist:
+    """Nets of the DEF with the LEF pin directions. A port drives its net
+    when no cell output does."""
+
+    def __init__(self, nets, components, pins, macros):
+        self.nets = nets
+        self.components = components
+        self.pins = pins
+        self.macros = macros
+        self.pin_net = {}
+        self.drivers = {}
+        self.kinds = {}
+        for net, connections in nets.items():
+            outputs, ports = [], []
+            for inst, pin in connections:
+                self.pin_net[(inst, pin)] = net
+                if inst == "PIN":
+                    ports.append((inst, pin))
+                elif self.direction(inst, pin) == "OUTPUT":
+                    outputs.append((inst, pin))
+            self.drivers[net] = outputs or ports
+
+    def view(self, inst):
+        return self.pins.get(self.components[inst]["master"], {})
+
+    def direction(self, inst, pin):
+        return self.view(inst).get(pin, {}).get("direction")
+
+    def signal_pins(self, inst, direction=None):
+        return [pin for pin, data in self.view(inst).items() if data["use"] not in ("POWER", "GROUND")
+                and (direction is None or data["direction"] == direction)]
+
+    def kind(self, inst):
+        if inst not in self.kinds:
+            master = self.components[inst]["master"]
+            view = self.view(inst)
+            if (self.macros[master]["class"] or "").startswith("BLOCK"):
+                kind = "block"
+            elif "SCD" in view:
+                kind = "scan"
+            elif re.search(r"__dl[xr]", master):
+                kind = "latch"
+            elif "GCLK" in view:
+                kind = "gate"
+            elif len(self.signal_pins(inst, "INPUT")) == 1 and len(self.signal_pins(inst, "OUTPUT")) == 1:
+                kind = "repeater"
+            else:
+                kind = "logic"
+            self.kinds[inst] = kind
+        return self.kinds[inst]
+
+    # Source of a net through buffers and inverters:
+    # ((instance or "PIN", pin) or None, stages, inversions, problem)
+    def source(self, net):
+        stages = inversions = 0
+        seen = set()
+        while net not in seen:
+            seen.add(net)
+            drivers = self.drivers.get(net, [])
+            if len(drivers) != 1:
+                return None, stages, inversions, f"{net} has {len(drivers)} drivers"
+            inst, pin = drivers[0]
+            if inst == "PIN" or self.kind(inst) != "repeater":
+                return drivers[0], stages, inversions, None
+            stages += 1
+            if "inv" in self.components[inst]["master"]:
+                inversions += 1
+            net = self.pin_net.get((inst, self.signal_pins(inst, "INPUT")[0]))
+            if net is None:
+                return None, stages, inversions, f"{inst} has no input net"
+        return None, stages, inversions, f"repeater loop at {net}"
+
+    # Loads of a net and of the buffers and inverters that it feeds
+    def loads(self, net):
+        found, queue, seen = [], [net], {net}
+        while queue:
+            for inst, pin in self.nets.get(queue.pop(), []):
+                if inst == "PIN":
+                    found.append((inst, pin))
+                    continue
+                if self.direction(inst, pin) != "INPUT":
+                    continue
+                if self.kind(inst) == "repeater":
+                    following = self.pin_net.get((inst, self.signal_pins(inst, "OUTPUT")[0]))
+                    if following is not None and following not in seen:
+                        seen.add(following)
+                        queue.append(following)
+                    continue
+                found.append((inst, pin))
+        return found
 
 
 # ----------------------------------------------------------------------------
@@ -322,6 +462,207 @@ def check_places(findings, spares, components):
     findings.check("spare_places", problems, f"{len(spares)} spares against their listed cell, origin, orientation and FIXED")
 
 
+def tie_net_names(groups, tie_kind, pin_net):
+    names = {}
+    for group in groups:
+        tie, low, high = tie_nets(group, tie_kind, pin_net)
+        for net in (low, high):
+            if net is not None:
+                names[net] = tie
+    return names
+
+
+def check_used_pins(findings, entries, netlist, ties, tie_cell):
+    problems = []
+    checked = 0
+    for entry in entries:
+        name, listed = entry["name"], entry["pins"]
+        label = f"{name} ({entry['function']})" if entry["function"] else name
+        if name not in netlist.components:
+            problems.append(f"{label} missing from the DEF")
+            continue
+        signal = netlist.signal_pins(name)
+        problems += [f"{label} has no pin {pin}" for pin in sorted(listed) if pin not in signal]
+        for pin in signal:
+            net = netlist.pin_net.get((name, pin))
+            checked += 1
+            if pin not in listed:
+                problems.append(f"{label} {pin} on {net or 'no net'} is not listed")
+            elif net != listed[pin]:
+                problems.append(f"{label} {pin} on {net or 'no net'}, listed on {listed[pin]}")
+            if net in ties and netlist.components[name]["master"] != tie_cell:
+                problems.append(f"{label} {pin} left on the tie net {net}")
+        if netlist.components[name]["master"] == tie_cell:
+            continue
+        loaded = [pin for pin in netlist.signal_pins(name, "OUTPUT")
+                  if netlist.pin_net.get((name, pin)) and len(netlist.nets[netlist.pin_net[(name, pin)]]) > 1]
+        if not loaded:
+            problems.append(f"{label} drives nothing")
+    findings.check("spare_used_pins", problems,
+                   f"{checked} pins of {len(entries)} used spares on their listed nets, none on a tie net, "
+                   f"every used spare driving a load")
+
+
+def check_used_clocks(findings, flops, netlist, ties, clock_ports):
+    problems = []
+    depths = []
+    for name in flops:
+        net = netlist.pin_net.get((name, "CLK"))
+        if net is None or net in ties:
+            problems.append(f"{name} CLK on {'the tie net ' + net if net else 'no net'}")
+            continue
+        root, stages, inversions, problem = netlist.source(net)
+        if problem:
+            problems.append(f"{name} CLK: {problem}")
+        elif root[0] != "PIN" or root[1] not in clock_ports:
+            where = f"port {root[1]}" if root[0] == "PIN" else f"{root[0]} ({netlist.components[root[0]]['master']})"
+            problems.append(f"{name} CLK on {net} reaches {where}, not port {' or '.join(clock_ports)}")
+        elif inversions % 2:
+            problems.append(f"{name} CLK on {net} passes {inversions} inverters, so it is clocked on the falling edge")
+        else:
+            depths.append(stages)
+    span = ""
+    if depths:
+        span = f", {min(depths)} stages" if min(depths) == max(depths) else f", {min(depths)} to {max(depths)} stages"
+    findings.check("spare_used_clocks", problems,
+                   f"CLK of {len(flops)} used flops from port {' or '.join(clock_ports)} through buffers and "
+                   f"inverters alone, none gated or inverted{span}")
+
+
+# A used flop's reset and scan enable must come from a source, and with the
+# polarity, that also reaches those pins of the design's own scan flops.
+def check_used_controls(findings, flops, netlist, ties):
+    problems = []
+    sources = {}
+    own = [name for name in netlist.components
+           if not name.startswith("spare_") and netlist.kind(name) == "scan"]
+    for pin in ("RESET_B", "SCE"):
+        found = set()
+        for name in own:
+            net = netlist.pin_net.get((name, pin))
+            if net is not None:
+                root, stages, inversions, problem = netlist.source(net)
+                if root is not None:
+                    found.add((root, inversions % 2))
+        sources[pin] = found
+    checked = 0
+    for name in flops:
+        for pin in ("RESET_B", "SCE"):
+            if pin not in netlist.view(name):
+                continue
+            checked += 1
+            net = netlist.pin_net.get((name, pin))
+            if net is None or net in ties:
+                problems.append(f"{name} {pin} on {'the tie net ' + net if net else 'no net'}")
+                continue
+            root, stages, inversions, problem = netlist.source(net)
+            if problem:
+                problems.append(f"{name} {pin}: {problem}")
+            elif (root, inversions % 2) not in sources[pin]:
+                problems.append(f"{name} {pin} on {net} comes from {root[0]} {root[1]}"
+                                f"{' inverted' if inversions % 2 else ''}, which reaches no {pin} of the design's own flops")
+    if not sources["RESET_B"] or not sources["SCE"]:
+        problems.append(f"no reset or scan enable source among {len(own)} own scan flops")
+    findings.check("spare_used_controls", problems,
+                   f"{checked} RESET_B and SCE pins of used flops from the {len(sources['RESET_B'])} reset and "
+                   f"{len(sources['SCE'])} scan enable sources of {len(own)} own scan flops")
+
+
+# Chain inputs among the loads of a net: a flop's SCD, a lockup latch, a
+# partition's scan input or a scan output port
+def chain_loads(netlist, net, scan_in, scan_out):
+    loads = []
+    for inst, pin in netlist.loads(net):
+        kind = "port" if inst == "PIN" else netlist.kind(inst)
+        if ((kind == "scan" and pin == "SCD") or (kind == "latch" and inst.startswith("scan_lockup") and pin == "D")
+                or (kind == "block" and pin.startswith(f"{scan_in}[")) or (kind == "port" and pin.startswith(f"{scan_out}["))):
+            loads.append((inst, pin))
+    return loads
+
+
+def check_used_chains(findings, flops, netlist, ties, scan_in, scan_out):
+    problems = []
+    for name in flops:
+        net = netlist.pin_net.get((name, "SCD"))
+        if net is None or net in ties:
+            problems.append(f"{name} SCD on {'the tie net ' + net if net else 'no net'}")
+        else:
+            root, stages, inversions, problem = netlist.source(net)
+            kind = None if root is None else "port" if root[0] == "PIN" else netlist.kind(root[0])
+            if problem:
+                problems.append(f"{name} SCD: {problem}")
+            elif root[0] == name or not (
+                    (kind == "scan" and netlist.direction(*root) == "OUTPUT")
+                    or (kind == "latch" and root[0].startswith("scan_lockup"))
+                    or (kind == "block" and root[1].startswith(f"{scan_out}["))
+                    or (kind == "port" and root[1].startswith(f"{scan_in}["))):
+                problems.append(f"{name} SCD on {net} comes from {root[0]} {root[1]}, "
+                                f"not from a flop, lockup latch, partition scan output or scan input")
+            else:
+                start = netlist.pin_net[root] if root[0] != "PIN" else net
+                shared = [f"{inst} {pin}" for inst, pin in chain_loads(netlist, start, scan_in, scan_out) if inst != name]
+                if shared:
+                    problems.append(f"{name} SCD shares the chain output of {root[0]} {root[1]} with {', '.join(shared[:3])}")
+        net = netlist.pin_net.get((name, "Q"))
+        following = [] if net is None else chain_loads(netlist, net, scan_in, scan_out)
+        if len(following) != 1 or following[0][0] == name:
+            shown = ", ".join(f"{inst} {pin}" for inst, pin in following[:3]) or "none"
+            problems.append(f"{name} Q on {net or 'no net'} reaches {len(following)} chain inputs ({shown}), not one")
+    findings.check("spare_used_chains", problems,
+                   f"{len(flops)} used flops in a scan chain, SCD from one flop, lockup latch, partition or scan "
+                   f"input, Q to exactly one SCD, lockup latch, partition or scan output")
+
+
+# Used on an ECO level in place of the coverage rule. Reports how far the
+# logic is from the spares left, and fails only when that cannot be worked out.
+def report_left(findings, logic, excluded, kinds, spares, components, macros, used, base_complete, complete,
+                radius, path):
+    judged = [cell for cell in logic if not any(inside(cell[1], box) for box in excluded)]
+    problems = []
+    if not judged:
+        problems.append("no logic cell outside the halos and channels")
+    if not base_complete:
+        problems.append("no complete group at the base")
+    rows = []
+    for entry in kinds:
+        centres = [centre_of(box_of(components[row["name"]], macros)) for row in spares
+                   if row["cell"] == entry["cell"] and row["name"] not in used
+                   and row["name"] in components and components[row["name"]]["x"] is not None]
+        if not centres:
+            problems.append(f"no unused {entry['kind']} left")
+            continue
+        if not judged:
+            continue
+        grid = Grid(centres)
+        distance, name = max((grid.nearest(centre), name) for name, centre in judged)
+        rows.append((entry["kind"], len(centres), distance, name))
+    lost = []
+    if judged and base_complete:
+        for name, centre in judged:
+            before, group = nearest_group(centre, base_complete)
+            after = nearest_group(centre, complete)[0] if complete else math.inf
+            if before <= radius < after:
+                lost.append((name, centre, group.number, after))
+
+    lines = [f"# {'kind':<10} {'unused':>6} {'worst (um)':>10}  logic cell"]
+    lines += [f"  {kind:<10} {count:>6} {distance:>10.1f}  {name}" for kind, count, distance, name in rows]
+    lines += ["", f"# logic cells with a complete group within {radius:.0f} um at the base and none now",
+              f"# {'logic cell':<48} {'x (um)':>8} {'y (um)':>8}  base group  nearest complete now (um)"]
+    lines += [f"  {name:<48} {centre[0]:>8.1f} {centre[1]:>8.1f}  {number:>10}  {after:>.1f}"
+              for name, centre, number, after in sorted(lost)]
+    for kind, count, distance, name in rows:
+        print(f"FIGURE spare_left {kind:<8} {count:>4} unused, worst logic cell {distance:6.1f} um away ({name})")
+    if path:
+        with open(path, "w") as stream:
+            stream.write("\n".join(lines) + "\n")
+    shown = ", ".join(name for name, *rest in sorted(lost)[:SHOWN])
+    text = (f"{len(judged)} logic cells against the spares left of {len(kinds)} kinds, "
+            f"{len(lost)} lost their last complete group within {radius:.0f} um")
+    if lost:
+        text += f" ({shown}{', ...' if len(lost) > SHOWN else ''})"
+    findings.check("spare_left", problems, text)
+
+
 def check_coverage(findings, logic, excluded, complete, radius):
     judged = [cell for cell in logic if not any(inside(cell[1], box) for box in excluded)]
     left_out = len(logic) - len(judged)
@@ -377,6 +718,10 @@ def main():
     parser.add_argument("--radius", type=float, default=200.0)
     parser.add_argument("--halo", type=float, default=10.0)
     parser.add_argument("--channel-max", type=float, default=70.0)
+    parser.add_argument("--report-left", metavar="FILE")
+    parser.add_argument("--clock-port", action="append")
+    parser.add_argument("--scan-in", default="scan_in")
+    parser.add_argument("--scan-out", default="scan_out")
     args = parser.parse_args()
 
     try:
@@ -404,8 +749,9 @@ def main():
 
     findings = Findings()
     listed = {row["name"] for row in spares}
-    check_used(findings, used, listed)
-    used = set(used)
+    check_used(findings, [entry["name"] for entry in used], listed)
+    entries = used
+    used = {entry["name"] for entry in entries}
     groups = sorted({row["group"] for row in spares})
 
     check_groups(findings, kinds, spares, components, groups)
@@ -413,6 +759,18 @@ def main():
     check_outputs(findings, kinds, tie_kind, groups, components, pins, pin_net, nets, used)
     check_scan(findings, kinds, tie_kind, groups, components, pins, pin_net, used)
     check_places(findings, spares, components)
+
+    # Spares used by an ECO
+    if entries:
+        netlist = Netlist(nets, components, pins, macros)
+        ties = tie_net_names(groups, tie_kind, pin_net)
+        tie_cell = next(entry["cell"] for entry in kinds if entry["kind"] == tie_kind)
+        check_used_pins(findings, entries, netlist, ties, tie_cell)
+        flops = [name for name in sorted(used) if name in components and netlist.kind(name) == "scan"]
+        if flops:
+            check_used_clocks(findings, flops, netlist, ties, args.clock_port or ["clk"])
+            check_used_controls(findings, flops, netlist, ties)
+            check_used_chains(findings, flops, netlist, ties, args.scan_in, args.scan_out)
 
     # Logic cells, macros and complete groups
     logic, macro_boxes = [], []
@@ -435,16 +793,25 @@ def main():
     if unplaced:
         findings.check("spare_coverage", [f"{name} unplaced" for name in unplaced], f"{len(unplaced)} cells unplaced")
 
-    complete = []
+    # A group complete at the base has every member placed as in the mix. It
+    # stays complete while no member is used.
+    base_complete, complete = [], []
     for group in groups:
         names = members_of(group, kinds)
-        if any(name in used or name not in components or components[name]["x"] is None
+        if any(name not in components or components[name]["x"] is None
                or components[name]["master"] != cell for name, (kind, cell, high) in names.items()):
             continue
-        complete.append(Group(group, [centre_of(box_of(components[name], macros)) for name in names]))
+        entry = Group(group, [centre_of(box_of(components[name], macros)) for name in names])
+        base_complete.append(entry)
+        if not used & names.keys():
+            complete.append(entry)
     excluded, channels = excluded_boxes(macro_boxes, args.halo, args.channel_max)
     print(f"FIGURE complete_groups {len(complete)} of {len(groups)}, {len(macro_boxes)} macros, {channels} channels")
-    check_coverage(findings, logic, excluded, complete, args.radius)
+    if args.report_left:
+        report_left(findings, logic, excluded, kinds, spares, components, macros, used, base_complete, complete,
+                    args.radius, args.report_left)
+    else:
+        check_coverage(findings, logic, excluded, complete, args.radius)
     if args.regfile:
         check_regfile(findings, logic, args.regfile, complete, args.radius, args.regfile_groups)
 
