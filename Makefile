@@ -21,6 +21,7 @@ include flow/power.mk
 include flow/handoff.mk
 include flow/ir.mk
 include tb/eco1_bench.mk
+include tb/eco2_bench.mk
 include tb/checks.mk
 
 .PHONY: all
@@ -90,9 +91,10 @@ SIGNOFF_FLAGS ?=
 CI_TOOLS    := $(SIGNOFF) $(SYNTH) $(PNR) $(SIM) $(EQUIV) verilator openroad
 
 .PHONY: ci ci-tools ci-function ci-mutants ci-flow ci-eco1-sources ci-function-eco1 ci-mutants-eco1 ci-flow-eco1
-.PHONY: ci-function-b2 ci-flow-b2
+.PHONY: ci-function-b2 ci-flow-b2 ci-eco2-sources ci-function-eco2 ci-mutants-eco2 ci-flow-eco2
 
-ci: ci-function ci-mutants ci-flow ci-function-eco1 ci-mutants-eco1 ci-flow-eco1 ci-function-b2 ci-flow-b2
+ci: ci-function ci-mutants ci-flow ci-function-eco1 ci-mutants-eco1 ci-flow-eco1 ci-function-b2 ci-flow-b2 \
+	ci-function-eco2 ci-mutants-eco2 ci-flow-eco2
 
 ci-tools:
 	@for tool in $(CI_TOOLS); do \
@@ -158,6 +160,26 @@ ci-flow-b2: ci-flow-eco1
 	$(SIGNOFF) run signoff/$(ENGINE_B2).toml --only macros,grid,routing,antenna --out $(SIGNOFF_OUT)/$(ENGINE_B2).layout
 	$(SIGNOFF) run signoff/$(TOP_B2).toml --only macros,grid,routing,antenna --out $(SIGNOFF_OUT)/$(TOP_B2).layout
 
+# ECO 2 follows the second base in each lane: its sources take both patches,
+# and its layout starts from the routed second-base top.
+ci-eco2-sources: ci-eco1-sources
+	$(MAKE) eco2-sources synth-eco2
+
+ci-function-eco2: ci-function-b2 ci-eco2-sources
+	$(SIGNOFF) run signoff/$(ECO2).toml $(IR_NO_LAYOUT) --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/$(ECO2).function
+	$(MAKE) bench-eco2
+
+ci-mutants-eco2: ci-function-eco2
+	$(SIGNOFF) run signoff/$(ECO2).toml $(IR_NO_LAYOUT) --only mutants --out $(SIGNOFF_OUT)/$(ECO2).mutants
+
+ci-flow-eco2: ci-flow-b2 ci-eco2-sources
+	$(MAKE) final-eco2 equiv-eco2 power-sources-eco2
+	$(MAKE) -k check-floorplan-eco2 check-scan-eco2 check-slack-eco2 check-spares-eco2 eco2-masks \
+		scan-shift-eco2 xcheck-eco2 eco2-checks-faults
+	$(MAKE) flat-timing-eco2
+	$(MAKE) idle-power-eco2
+	$(SIGNOFF) run signoff/$(ECO2).toml --only frozen,macros,grid,routing,antenna --out $(SIGNOFF_OUT)/$(ECO2).layout
+
 # ----------------------------------------------------------------------------
 # Layout picture
 # ----------------------------------------------------------------------------
@@ -209,6 +231,15 @@ signoff: final-engine abstract-engine final-top power-sources
 	else \
 		echo "signoff: the second base was not built, so it is not judged"; status=1; \
 	fi; \
+	if $(MAKE) eco2-sources synth-eco2 $(ECO2_LAYOUT) power-sources-eco2; then \
+		$(SIGNOFF) run signoff/$(ECO2).toml $(SIGNOFF_FLAGS) --out $(ECO2_SIGNOFF) || status=1; \
+		$(MAKE) own-checks-eco2 || status=1; \
+		$(MAKE) flat-timing-eco2 FLAT_PARASITICS=signoff || status=1; \
+		$(MAKE) ir-sum-eco2 || status=1; \
+		$(MAKE) figures-eco2 || status=1; \
+	else \
+		echo "signoff: the $(ECO2) layout was not built, so it is not judged"; status=1; \
+	fi; \
 	exit $$status
 
 own-checks: final-engine abstract-engine final-top
@@ -224,3 +255,4 @@ own-checks: final-engine abstract-engine final-top
 
 include flow/eco1_checks.mk
 include flow/b2_checks.mk
+include flow/eco2_checks.mk
