@@ -7,6 +7,7 @@ ECO2_BUILD   := $(BUILD)/$(ECO2)
 ECO2_SRC     := $(ECO2_BUILD)/src
 ECO2_PATCHES := $(ECO1_PATCHES) $(sort $(wildcard eco/eco2/*.patch))
 ECO2_DESIGN  := $(ECO2_BUILD)/design.json
+ECO2_USED_BUILT := $(ECO2_BUILD)/spares_used.txt
 
 .PHONY: eco2-sources synth-eco2
 
@@ -95,7 +96,7 @@ $(ECO2_GDS): $(ECO2_BUILD)/final.router.gds flow/$(ENGINE)/pin_shapes.py
 		|| { cat $(ECO2_BUILD)/pin_shapes.log; rm -f $@; exit 1; }
 
 .PHONY: final-eco2
-final-eco2: $(ECO2_FINAL) $(ECO2_GDS)
+final-eco2: $(ECO2_FINAL) $(ECO2_GDS) $(ECO2_USED_BUILT)
 
 # ----------------------------------------------------------------------------
 # Equivalence
@@ -124,19 +125,22 @@ power-sources-eco2: $(ECO2_IR_SOURCES)
 # ----------------------------------------------------------------------------
 # List of used spares
 # ----------------------------------------------------------------------------
-# Writes the committed list flow/trg_top_b2_eco2/spares_used.txt from the ECO
-# stage of this build. The spare check compares the layout with the
-# committed list, so a stage that takes other spares fails it.
+# The stage's list with its banner. make eco2-spare-list copies it to the
+# committed flow/trg_top_b2_eco2/spares_used.txt, which the spare check
+# reads and the sign-off command compares with this build's ([[rebuilt]]).
 
-.PHONY: eco2-spare-list
-eco2-spare-list: $(ECO2_BUILD)/eco.spares_used.txt
-	{ echo "# ============================================================================"; \
+$(ECO2_USED_BUILT): $(ECO2_BUILD)/eco.spares_used.txt
+	@{ echo "# ============================================================================"; \
 	  echo "# spares_used.txt: spare cells of trg_top_b2 taken by ECO 2"; \
 	  echo "# ============================================================================"; \
 	  echo "# Generated from the ECO stage's list (make eco2-spare-list); do not edit."; \
 	  echo "# Each used spare with its function and every signal pin's net."; \
 	  echo "#"; \
-	  cat $<; } > flow/$(ECO2)/spares_used.txt
+	  cat $<; } > $@
+
+.PHONY: eco2-spare-list
+eco2-spare-list: $(ECO2_USED_BUILT)
+	cp $< flow/$(ECO2)/spares_used.txt
 
 # ----------------------------------------------------------------------------
 # Picture

@@ -79,22 +79,27 @@ eco2-spares-faults: $(ECO2_CHECK_USED) $(ECO2_CHECK_DEF) $(TOP_B2_FINAL)
 	[ $$status -eq 1 ] || { echo "check_spares.py gave $$status with every XOR2 used"; exit 1; }
 	@grep -E '^FAIL  spare_left: .*no unused xor2 left' $(ECO2_FAULTS)/xor2.log
 
-ECO2_MASK_DIFF = $(ECO2_PYTHON) scripts/mask_diff.py $(TOP_B2_GDS) $(1) --threads $(THREADS) > $(2) 2>&1
+ECO2_MASK_DIFF = $(ECO2_PYTHON) scripts/mask_diff.py $(TOP_B2_GDS) $(1) --threads 1 > $(2) 2>&1
 
+# The three comparisons run side by side, each on one core.
 eco2-masks-faults: $(TOP_B2_GDS) $(ECO2_CHECK_GDS)
 	@mkdir -p $(ECO2_FAULTS)
 	$(ECO2_PYTHON) tests/cases/mask_fault.py $(TOP_B2_GDS) $(ECO2_FAULTS)/met2.gds met2
-	@$(call ECO2_MASK_DIFF,$(ECO2_FAULTS)/met2.gds,$(ECO2_FAULTS)/masks_met2.log) \
+	$(ECO2_PYTHON) tests/cases/mask_fault.py $(ECO2_CHECK_GDS) $(ECO2_FAULTS)/li1_met5.gds li1 met5
+	$(ECO2_PYTHON) tests/cases/mask_fault.py $(ECO2_CHECK_GDS) $(ECO2_FAULTS)/move.gds move
+	@for case in met2 li1_met5 move; do \
+		( $(call ECO2_MASK_DIFF,$(ECO2_FAULTS)/$$case.gds,$(ECO2_FAULTS)/masks_$$case.log); \
+		  echo $$? > $(ECO2_FAULTS)/masks_$$case.status ) & \
+	done; wait
+	@[ "$$(cat $(ECO2_FAULTS)/masks_met2.status)" -eq 0 ] \
 		|| { echo "mask_diff.py failed a met2 square"; tail -3 $(ECO2_FAULTS)/masks_met2.log; exit 1; }
 	@grep -E '^met2 +69/20 +changed +1\.000 ' $(ECO2_FAULTS)/masks_met2.log
-	$(ECO2_PYTHON) tests/cases/mask_fault.py $(ECO2_CHECK_GDS) $(ECO2_FAULTS)/li1_met5.gds li1 met5
-	@$(call ECO2_MASK_DIFF,$(ECO2_FAULTS)/li1_met5.gds,$(ECO2_FAULTS)/masks_li1_met5.log); status=$$?; \
-	[ $$status -eq 1 ] || { echo "mask_diff.py gave $$status on li1 and met5 squares"; exit 1; }
+	@[ "$$(cat $(ECO2_FAULTS)/masks_li1_met5.status)" -eq 1 ] \
+		|| { echo "mask_diff.py gave $$(cat $(ECO2_FAULTS)/masks_li1_met5.status) on li1 and met5 squares"; exit 1; }
 	@grep -E '^li1: changed$$' $(ECO2_FAULTS)/masks_li1_met5.log
 	@grep -E '^MASK DIFF FAIL: .*li1 changed.*met5 changed' $(ECO2_FAULTS)/masks_li1_met5.log
-	$(ECO2_PYTHON) tests/cases/mask_fault.py $(ECO2_CHECK_GDS) $(ECO2_FAULTS)/move.gds move
-	@$(call ECO2_MASK_DIFF,$(ECO2_FAULTS)/move.gds,$(ECO2_FAULTS)/masks_move.log); status=$$?; \
-	[ $$status -eq 1 ] || { echo "mask_diff.py gave $$status on a moved cell"; exit 1; }
+	@[ "$$(cat $(ECO2_FAULTS)/masks_move.status)" -eq 1 ] \
+		|| { echo "mask_diff.py gave $$(cat $(ECO2_FAULTS)/masks_move.status) on a moved cell"; exit 1; }
 	@grep -E '^hierarchy: changed, .*1 placement gone' $(ECO2_FAULTS)/masks_move.log | cut -c1-200
 
 eco2-flat-faults: $(ENGINE_B2_FINAL) $(TOP_B2_FINAL)

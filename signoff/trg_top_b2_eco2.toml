@@ -42,11 +42,18 @@ figure = "cells_resized"
 max    = 0
 
 # Every net whose pins change is routed again, and no other: the router
-# works on a copy in which the other nets are fixed shapes (run E2A).
+# works on a copy in which the other nets are fixed shapes. The first run
+# (X4, runs/eco2_x1.rst) rerouted exactly the 124 changed nets.
 [[goal]]
 figure = "nets_rerouted"
 max    = 124
 
+
+# The committed list of used spares, which the spare check reads, must be
+# the one that the ECO stage of this build wrote.
+[[rebuilt]]
+committed = "flow/trg_top_b2_eco2/spares_used.txt"
+built     = "build/trg_top_b2_eco2/spares_used.txt"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -803,6 +803,7 @@ foreach name [dict keys $start_pins] {
 set stream [open $eco.nets.txt w]
 foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $changed] {
     puts $stream [$net getName]
+    puts $changes "net rerouted: [bare [$net getName]]"
 }
 close $stream
 
