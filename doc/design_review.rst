@@ -413,3 +413,64 @@ runs/signoff_r10.rst (run R10).
        halos, with taps and fill left out.
      - the spare check's coverage item on both levels (320 top cells
        left out in halos and channels, run R10)
+
+5 Findings of ECO 2
+===================
+
+The plan of ECO 2 (specification.rst section 14) raised the cases below.
+Each fix is part of the RTL patch, the ECO stage or the sign-off
+configuration of the ECO level, and each is covered by a check of the ECO
+level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A clear on which only a trigger at the same edge wins (set wins)
+       erased triggers that software had not read. Engine 0, armed from
+       ``arm_in``, triggers, and firmware reads ``STATUS`` bit 8 = 1 and
+       writes 0x100. Meanwhile ``arm_in`` re-arms engine 0 and it triggers
+       again. With the write handshake at edge H, the access starts at
+       about H+5, the clear strobe registers at H+6 and the clear lands at
+       H+7. A trigger registered by the engine at any edge from H+1 to
+       H+5, or between the firmware's read and H, has set the flag by H+6
+       and is cleared at H+7. The slave takes one access at a time, so no
+       read sees it, and once its report is sent ``STATUS`` reads armed 0,
+       pending 0 and ``TRIGGERED`` 0, the reading that ECO 1 removed.
+     - high
+     - ``SEEN[k]`` marks a flag that a ``STATUS`` read has returned, and a
+       write clears only such a flag. A new trigger, an arming or a clear
+       drops ``SEEN[k]``, and a trigger at the clear edge itself is kept.
+       The change takes eight flops instead of four, one for each of the
+       top's chains.
+     - ``test=acknowledge`` (re-arming from ``arm_in`` and a trigger in
+       each cycle between the read and the clear edge, and a clear of a
+       flag that no read has returned), and the every-cycle watch that an
+       unread trigger is never cleared
+   * - M2
+     - Holding li1 in the frozen table could not pass. The router puts an
+       mcon on the li1 output pin of each used spare, and the mcon's
+       shapes reach from li1 to met1, so the used outputs and the pins of
+       rerouted neighbours would show new li1 shapes.
+     - high
+     - The frozen layers are via4 and met5 only. li1 is shown unchanged by
+       the layer-by-layer comparison of the ECO's GDS with the second
+       base's.
+     - the frozen check of the ECO level's sign-off run, and its mask list
+   * - M3
+     - Joining a scan chain needs a pin move that the plan forbade. When a
+       used flop F joins chain 3 between flops A and B, the scan input of
+       B must move from A's output to F's (or, at the end of the chain,
+       the ``scan_out`` connection).
+     - medium
+     - One scan input of a start cell, or one ``scan_out`` connection,
+       moves for each joined chain, eight in all, and the change list
+       names each of them.
+     - the ECO change list, the scan check, and scan shift through every
+       chain at its new length

@@ -423,3 +423,96 @@ A metal-only ECO on the second base is made as listed below.
 5. The spare check (``make check-spares-b2``) is run. It judges the
    unused spares, and the used ones are judged like any other cell by the
    scan, timing and equivalence checks and by the sign-off command.
+
+13 Release 1.3 (ECO 2)
+======================
+
+Release 1.3 is release 1.2 with ECO 2 (specification.rst section 14) made
+on the routed second-base top from its spare cells. It is delivered as the
+level ``trg_top_b2_eco2``, whose module keeps the name ``trg_top``,
+together with the partition ``trg_engine_b2`` and its views of release 1.2.
+
+13.1 Acknowledging a trigger
+----------------------------
+
+From release 1.3 ``STATUS[11:8]`` is write-one-to-clear for the flags that
+software has read (interface.rst section 6.1). Firmware acknowledges
+triggers in the steps below.
+
+1. Poll ``STATUS``.
+2. Handle each engine whose bit 8+k is set.
+3. Write the bits just read back to ``STATUS`` to clear them.
+4. Poll again.
+
+A trigger that falls between the read and the clear stays set and is seen
+at the next poll, because a write clears only a flag that a read has
+returned. A write of a bit that was not read has no effect, and the other
+bits of a ``STATUS`` write are ignored. Arming an engine still clears its
+flag, as in releases 1.1 and 1.2, so firmware that re-arms the engine
+after each trigger need not write ``STATUS``. After ``axi_rst_n`` firmware
+should read ``STATUS`` again before it writes any bit back (interface.rst
+section 4.3).
+
+13.2 Changes against release 1.2
+--------------------------------
+
+The changes that chip integration sees against release 1.2 are listed
+below.
+
+==================  ==========================================================
+Item                Change
+==================  ==========================================================
+pins, outline,      none: the LEF abstract, pin shapes, pin order, layers,
+layers              keep-outs and outline are those of release 1.0
+partition           none: ``trg_engine_b2`` keeps its 1.2 layout and views,
+                    timing views included
+supply              none: one supply pair, with the met5 straps and their
+                    vias of release 1.2
+registers           ``STATUS[11:8]`` is write-one-to-clear for flags that a
+                    read has returned (interface.rst section 6.1)
+spare cells         the spares used by ECO 2 are connected and marked in the
+                    spare-cell map, and the others are as in release 1.2
+scan chains         every chain is one flop longer, so the top's part of
+                    chains 0 and 1 holds 398 flops and that of the others 397
+masks               only mcon, met1 to met4 and the vias between them may
+                    change (section 13.3)
+timing              port budgets, clocks and resets are unchanged, and the
+                    figures of the ECO level are recorded in the README and
+                    in runs/
+==================  ==========================================================
+
+13.3 Masks
+----------
+
+Against release 1.2 only metal and via masks change. No cell is added,
+removed, moved or resized, so every base layer is reused. The mask list
+names the layers whose shapes differ between the ECO's GDS and the second
+base's, from a layer-by-layer comparison. Only mcon, met1, via, met2, via2,
+met3, via3 and met4 may appear there, li1 is expected unchanged, and via4
+and met5 are held by the frozen check. With the change list, the mask list
+is the mask order for the metal-only revision.
+
+13.4 Views
+----------
+
+``make handoff`` writes the views of ``trg_top_b2_eco2`` beside those of the
+other levels, in the form of the second base's views and named after the
+level (``trg_top_b2_eco2/trg_top_b2_eco2.gds``,
+``trg_top_b2_eco2/trg_top_b2_eco2_ss.lib`` and so on). The module inside
+is still ``trg_top``, so these views cannot be read into one chip netlist
+together with those of an earlier release. The partition's views are those
+of ``trg_engine_b2``. The ECO level adds the views below.
+
+====================  ========================================================
+View                  Contents
+====================  ========================================================
+spare-cell map        ``trg_top_b2_eco2/trg_top_b2_eco2_spares.txt``, the map
+                      of section 12.1 with the spares used by ECO 2 marked
+change list           ``trg_top_b2_eco2/trg_top_b2_eco2_changes.txt``, every
+                      used spare, every moved pin of a start cell, the taps,
+                      clock leaves and scan joins (specification.rst section
+                      14.5)
+mask list             ``trg_top_b2_eco2/trg_top_b2_eco2_masks.txt``, the
+                      layers whose shapes changed against release 1.2, and
+                      what was found on li1
+====================  ========================================================

@@ -118,11 +118,11 @@ synchronous system. There is no asynchronous clock.
 ``rst_n`` is asserted asynchronously and released through a two-stage reset
 synchronizer in each clock domain. It clears both domains: every configuration
 register reads 0 afterwards, every engine is disarmed at level 0, the report
-unit holds no pending report, the ``TRIGGERED`` flags (release 1.1) are 0 and
-the timestamp is 0. The SRAM tables are not
-cleared. Because the assertion clears both domains at once, an access in
-progress is abandoned without a response. The minimum length is 16 ``clk``
-cycles (8 ``axi_clk`` cycles) with both clocks running.
+unit holds no pending report, the ``TRIGGERED`` flags (release 1.1) are 0,
+no flag is marked as read (``SEEN``, release 1.3) and the timestamp is 0. The
+SRAM tables are not cleared. Because the assertion clears both domains at
+once, an access in progress is abandoned without a response. The minimum
+length is 16 ``clk`` cycles (8 ``axi_clk`` cycles) with both clocks running.
 
 While ``rst_n`` is low, ``s_axi_awready``, ``s_axi_wready`` and
 ``s_axi_arready`` are 0, ``s_axi_bvalid`` and ``s_axi_rvalid`` are 0, and
@@ -139,8 +139,8 @@ and the following ones R2, R3 and so on.
 -------------------------------------
 
 ``axi_rst_n`` resets only the AXI4-Lite slave. The configuration, the tables,
-the engines, the report unit, the ``TRIGGERED`` flags and the timestamp keep
-running and keep their values. ``axi_rst_n`` passes through a two-stage synchronizer on ``axi_clk``,
+the engines, the report unit, the ``TRIGGERED`` and ``SEEN`` flags and the
+timestamp keep running and keep their values. ``axi_rst_n`` passes through a two-stage synchronizer on ``axi_clk``,
 both when asserted and when released, and the synchronized reset clears the
 slave's handshake and request registers at ``axi_clk`` edges only.
 ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are forced to 0 as
@@ -156,6 +156,12 @@ completed is not executed. An access whose handshake completed in the last
 two ``axi_clk`` cycles before ``axi_rst_n`` fell may or may not be executed;
 that order is free, but a write is executed whole or not at all. The minimum length of ``axi_rst_n`` is 16
 ``axi_clk`` cycles, which covers the longest access.
+
+Note that a ``STATUS`` read executed in this way still marks the
+``TRIGGERED`` bits that it returned as read (section 6.1), although the
+master never receives them. A later ``STATUS`` write can then clear those
+flags, so software should read ``STATUS`` again after ``axi_rst_n`` before it
+writes any bit back.
 
 4.4 First transfer after a reset
 --------------------------------
@@ -264,41 +270,96 @@ Offset       Name            Acc   Bits
 0x0004       ``PARAM``       RO    [3:0] ``NUM_PAIRS``, [7:4] number of engines (4)
 0x0010       ``ARM``         WO    [k] 1 requests arming of engine k; reads 0
 0x0014       ``DISARM``      WO    [k] 1 disarms engine k; reads 0
-0x0018       ``STATUS``      RO    [3:0] engine armed, [7:4] report pending, [11:8]
-                                   ``TRIGGERED`` (from release 1.1) for engine k
+0x0018       ``STATUS``      RW1C  [3:0] engine armed, [7:4] report pending, [11:8]
+                                   ``TRIGGERED`` (from release 1.1) for engine k, write 1
+                                   to clear (from release 1.3)
 0x0020+4k    ``ARM_SOURCE``  RW    engine k: [3:0] arm on ``arm_in[j]``, [7:4] arm on the
                                    arm output of engine j (its own included)
 0x0040       ``TIME_LO``     RO    timestamp [31:0]; the read also copies [47:32] to TIME_HI
 0x0044       ``TIME_HI``     RO    [15:0] timestamp [47:32] as copied by the last TIME_LO read
 ===========  ==============  ====  ==========================================================
 
+``STATUS`` is RO in releases 1.0 to 1.2. From release 1.3 its bits [11:8]
+are cleared by writing 1 as described below, and its other bits stay RO.
+
 ``STATUS[11:8]`` reads 0 in release 1.0. From release 1.1 bit 8+k is
 ``TRIGGERED[k] | eng_trigger[k]``, where ``TRIGGERED[k]`` is a flag of the
-register bus on ``clk``. Its events are listed below.
+register bus on ``clk``. From release 1.3 software acknowledges a trigger by
+writing 1 to its bit, and the write clears only a flag that a ``STATUS`` read
+has returned. The register bus keeps a second flag ``SEEN[k]`` for this,
+which cannot be read. ``SEEN[k]`` is 1 when the set ``TRIGGERED[k]`` has been
+returned by a ``STATUS`` read since the flag was last set.
 
-==================================================  ================
-Event                                               ``TRIGGERED[k]``
-==================================================  ================
-``rst_n``                                           cleared
-edge that registers ``eng_trigger`` of engine k     set
-edge at which engine k is armed (edge A of section  cleared
-7.4), from an ``ARM`` write, ``arm_in`` or another
-engine
-``DISARM`` write, ``axi_rst_n``, reads              unchanged
-==================================================  ================
+Each event of the two flags takes effect at one ``clk`` edge, as below.
 
-A trigger and the arming of the same engine never fall on one edge, because
-a trigger disarms the engine and the arm matrix holds arm requests while
-``eng_trigger`` is high or the report is pending (section 7.4). The clear is
-taken from the arm request that the arm matrix delivers one edge ahead of
-edge A, so it takes effect at edge A itself. The engine's armed state falls
-at the edge at which ``eng_trigger`` rises, and the flag is set one edge
-later, so bit 8+k also reads ``eng_trigger[k]`` directly. A ``STATUS`` read
-therefore follows two rules in every cycle:
+* A trigger takes effect one edge after the edge at which ``eng_trigger[k]``
+  rises, at the edge that registers it.
+* An arming takes effect at edge A (section 7.4), whether the request came
+  from an ``ARM`` write, ``arm_in`` or an engine.
+* A ``STATUS`` read takes effect at the edge that registers its read data.
+* A clear takes effect at the edge after a ``STATUS`` write with bit 8+k set
+  has registered its clear strobe (the clear edge).
 
-* An engine that has triggered, and has not been armed again since, never
-  reads armed 0, pending 0 and ``TRIGGERED`` 0.
+The events are listed below. ``SEEN[k]`` and the clear exist from release
+1.3, and in releases 1.1 and 1.2 a ``STATUS`` write changes nothing.
+
+========================================  =======================  ==========================
+Event                                     ``TRIGGERED[k]``         ``SEEN[k]``
+========================================  =======================  ==========================
+``rst_n``                                 cleared                  cleared
+trigger of engine k                       set                      cleared, unless the same
+                                                                   edge registers a ``STATUS``
+                                                                   read that returns bit
+                                                                   8+k = 1
+arming of engine k                        cleared                  cleared
+``STATUS`` read that returns bit 8+k = 1  unchanged                set
+clear of bit 8+k                          cleared if ``SEEN[k]``   cleared
+                                          is 1 and no trigger
+                                          takes effect at the
+                                          same edge, else
+                                          unchanged
+``STATUS`` write with bit 8+k = 0         unchanged                unchanged
+``DISARM`` write, ``axi_rst_n``           unchanged                unchanged
+other reads                               unchanged                unchanged
+========================================  =======================  ==========================
+
+Where two events fall on one edge, a trigger wins over a clear, so a
+trigger at the clear edge itself is kept. An arming and a clear at one edge
+both clear, and an arming or a clear wins over a read for ``SEEN[k]``. A
+trigger and the arming of the same engine never fall on one edge, because a
+trigger disarms the engine and the arm matrix holds arm requests while
+``eng_trigger`` is high or the report is pending (section 7.4). A read and a
+clear never fall on one edge either, because the slave takes one access at
+a time. The outcome of every pair is given in specification.rst section 14.2.
+
+The clear of an arming is taken from the arm request that the arm matrix
+delivers one edge ahead of edge A, so it takes effect at edge A itself.
+
+A ``STATUS`` write is executed as ``ARM`` and ``DISARM`` writes are. At the
+edge after the access starts, a clear strobe takes bits [11:8] of the write
+data, and the flags that it names are cleared at the following edge as the
+table above gives. The clear edge is the
+seventh ``clk`` edge after the write handshake, before ``s_axi_bvalid``
+rises, so a ``STATUS`` read issued after the write response reads a cleared
+bit as 0 unless the engine has triggered since. The other bits of the write
+are ignored, ``s_axi_wstrb`` is ignored as for every register outside the
+tables, and the write is answered with OKAY.
+
+An engine that is re-armed from ``arm_in`` or by an engine can trigger again
+between a read and the clear that follows it. That trigger clears
+``SEEN[k]``, so the clear keeps it and the next read returns it as 1.
+
+The engine's armed state falls at the edge at which ``eng_trigger`` rises,
+and the flag is set one edge later, so bit 8+k also reads ``eng_trigger[k]``
+directly. A ``STATUS`` read therefore follows two rules in every cycle:
+
+* An engine that has triggered, and has since been neither armed again nor
+  cleared by a ``STATUS`` write, never reads armed 0, pending 0 and
+  ``TRIGGERED`` 0.
 * An engine never reads armed 1 with ``TRIGGERED`` 1.
+
+From release 1.3 one more rule holds: after a trigger that no ``STATUS``
+read has returned, no write clears the flag.
 
 6.2 Range recognizers
 ---------------------

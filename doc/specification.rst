@@ -930,3 +930,247 @@ check and flat timing watch the ``TRIGGERED`` flags as on the ECO 1 top.
 The development builds are recorded in runs/b2_sb1.rst (runs SB1 and
 SB2), the whole sign-off in runs/signoff_r10.rst (run R10) and the release
 runs in runs/release_1_2.rst (run V4).
+
+14 ECO 2 (release 1.3)
+======================
+
+14.1 Change
+-----------
+
+``TRIGGERED[k]`` is cleared only by arming engine k again, and an arming
+restarts the engine's sequence at level 0 and clears its counters and
+timers. Firmware that handles a trigger and leaves the engine disarmed
+therefore has no way to acknowledge the flag in releases 1.1 and 1.2. ECO 2
+makes ``STATUS[11:8]`` write-one-to-clear for the flags that software has
+read (interface.rst section 6.1). A 4-bit clear strobe and the internal
+flags ``SEEN[3:0]`` are added to ``trg_regs`` as registers on the ungated
+``clk``, reset by ``rst_n``, and the flags become::
+
+    clear[k]     <= status_write & data[8+k]
+    SEEN[k]      <= ~(arm_request[k] | clear[k])
+                    & ((status_read & (TRIGGERED[k] | eng_trigger[k]))
+                       | (SEEN[k] & ~eng_trigger[k]))
+    TRIGGERED[k] <= eng_trigger[k]
+                    | (TRIGGERED[k] & ~(arm_request[k] | (clear[k] & SEEN[k])))
+
+``status_write`` is high in the first cycle of a write to the ``STATUS``
+word (``write_start``, the cycle in which ``ARM`` and ``DISARM`` writes are
+decoded), and ``status_read`` in the cycle in which a ``STATUS`` read
+registers its data (``short_access`` of a read). The read data is still
+``TRIGGERED[k] | eng_trigger[k]``.
+
+``SEEN[k]`` is 1 when the set flag has been returned by a ``STATUS`` read
+since it was last set, so a clear removes only a trigger that software has
+read. An engine re-armed from ``arm_in`` or by an engine can trigger again
+between the firmware's read and the clear edge. That trigger clears
+``SEEN[k]`` and is kept, and the next poll reads it as set
+(design_review.rst section 5, case M1).
+
+The new paths from each engine's ``eng_trigger`` pin to ``SEEN[k]`` belong
+to the trigger group of the partition budgets (section 9.1), as the path
+of ECO 1 to the read data does.
+
+14.2 Events on one edge
+-----------------------
+
+For one engine k, five events change the flags: a trigger, an arming, a
+``STATUS`` read that returns bit 8+k = 1, a clear and ``rst_n``. The edge
+at which each one takes effect is defined in interface.rst section 6.1.
+Every pair of them is listed below with its outcome.
+
+====================  =========  ===============================  =============
+Pair                  Can meet   ``TRIGGERED[k]``                 ``SEEN[k]``
+====================  =========  ===============================  =============
+trigger, arming       no         set                              cleared
+trigger, read         yes        set                              set
+trigger, clear        yes        set, the trigger is kept         cleared
+arming, read          yes        cleared                          cleared
+arming, clear         yes        cleared                          cleared
+read, clear           no         cleared if ``SEEN[k]`` was 1,    cleared
+                                 else unchanged
+``rst_n``, any other  yes        cleared                          cleared
+====================  =========  ===============================  =============
+
+For the two pairs that cannot meet, the table gives the outcome that the
+equations of section 14.1 define.
+
+A trigger and an arming of one engine cannot meet. The flag takes a trigger
+at edge e+1, one edge after the edge e at which the engine registers it. An
+arming at edge e+1 would need an arm request in cycle e-2 (interface.rst
+section 7.4), which the arm matrix drops because the engine is then armed
+or an earlier request for it is still on its way. A request from cycle e on
+is held while ``eng_trigger`` is high or the report is pending, so the
+engine is armed again at edge e+5 at the earliest.
+
+A read and a clear cannot meet. The slave takes one access at a time and
+hands the next access to the ``clk`` domain only after the response of the
+previous one has been taken (interface.rst section 5.1). A read registers
+its data, and a write reaches its clear edge, before the response, so the
+events of two accesses lie at least 14 ``clk`` edges apart. An access that
+``axi_rst_n`` cuts off still completes in the ``clk`` domain long before the
+next one starts, because ``axi_rst_n`` lasts at least 16 ``axi_clk``
+cycles.
+
+``rst_n`` clears both flags, the clear strobe and every source of the other
+events, so it wins over any of them, and no event is pending when it is
+released. No three of the other four events can meet, because every set of
+three holds either a trigger and an arming or a read and a clear.
+
+14.3 Levels and sources
+-----------------------
+
+The ECO level is ``trg_top_b2_eco2`` (``flow/eco2.mk``), whose module is
+``trg_top``. Its partition is ``trg_engine_b2`` with the views of release
+1.2, unchanged. The RTL is ``rtl/`` with ``eco/eco1/rtl.patch`` and then
+``eco/eco2/rtl.patch`` applied under ``build/``, and the testbench is
+patched in the same way with the testbench patches of both ECOs. The
+synthesized patched RTL is the reference of the equivalence checks. The
+files of releases 1.0, 1.1 and 1.2 are not edited, the sign-off command's
+lock compares them, and their layouts stay byte for byte as signed off.
+
+14.4 Metal-only change
+----------------------
+
+ECO 2 is made on the routed and filled database of ``trg_top_b2``, so that
+only metal and via masks would be remade after tape-out. No cell is added,
+removed, moved or resized, fill and taps included. Every cell of the change
+is a spare of ``trg_top_b2``, taken by query. The candidates are the
+complete groups whose centre lies within 300 um of the centre of the
+``u_regs`` cells. The two groups nearest the access registers (``start``,
+``write``, ``short_access``) take the zero test of the address, and each
+flag then takes the remaining group nearest to its ``TRIGGERED`` flop, so
+that its logic is local and only the two strobes cross between groups.
+Within a group the spare nearest to the point of use is taken. The cells
+are listed below.
+
+=============  =====  ===========================================================
+Cell           Count  Function
+=============  =====  ===========================================================
+``sdfrtp_1``   8      ``clear[3:0]`` and ``SEEN[3:0]``, two in each flag group
+``nor2_1``     14     six for the 12 address bits that are 0 in the ``STATUS``
+                      word (two bits a gate, three gates in each zero group),
+                      and two in each flag group for the ``SEEN`` terms below
+``and3_1``     4      the three NOR2 outputs of each zero group, and the two
+                      strobes from both zero tests and the one term
+``and4_1``     2      the two address bits that are 1, with ``start`` and
+                      ``write`` for the write strobe and with ``short_access``
+                      and the inverted ``write`` for the read strobe
+``inv_2``      3      ``write``, the write strobe and the buffered read strobe,
+                      inverted
+``buf_4``      9      the read strobe to the four flag groups, and eight scan
+                      links (see below)
+``and2b_1``    4      clear strobe data, the data bit AND NOT the inverted write
+                      strobe
+``a21o_1``     4      ``arm_request | (clear & SEEN)``, into the flag's
+                      next-state gate in place of ``arm_request``
+``or2_1``      4      ``arm_request | clear``
+``a21oi_1``    4      ``~((status_read & TRIGGERED) | SEEN)``
+``mux2_1``     4      ``SEEN`` next: the hold term (NOR2 of the ``or2_1`` and
+                      ``a21oi_1`` outputs) while ``eng_trigger`` is low, the
+                      renew term (NOR2 of the ``or2_1`` output and the inverted
+                      read strobe) while it is high
+=============  =====  ===========================================================
+
+The trigger arrives late in the cycle from the partition (its output
+budget), so it selects between the two outcomes right ahead of the ``SEEN``
+flop. The address is decoded in two levels of small gates within each
+group, since a NOR4 or AND4 that drives a wire between groups was too slow
+at the slow corner (run X1, runs/eco2_x1.rst). Signals are taken from their
+repeater trees where these pass nearest to the gate that reads them, on a
+net of the right polarity, and never at the output of a repeater of the
+smallest size.
+
+Setup or hold repair, if it is needed, uses spare buffers and inverters
+only. The ECO lists every spare that it uses, with its function and nets,
+in ``flow/trg_top_b2_eco2/spares_used.txt``. A used spare keeps its
+instance name, and its inputs leave the group's tie nets, whose tie cell
+stays for the rest of the group.
+
+Pins of start cells move in two places only, and the change list names each
+one:
+
+* the arm input of each flag's existing next-state gate, which takes the
+  ``a21o_1`` output (four pins),
+* for each joined scan chain, the scan input (``SCD``) of the flop that
+  follows the new one, or the ``scan_out`` connection at the end of the
+  chain (eight pins, case M3).
+
+Each used flop is clocked from the nearest leaf of the ungated ``clk`` tree
+that clocks ``u_regs`` flops, with at most two new sinks on a leaf, and no
+clock cell is added. ``RESET_B`` takes the reset net of the ``TRIGGERED``
+flops, and ``SCE`` the scan enable tree where it passes nearest. Each flop
+joins a different one of the top's eight chains inside a ``clk`` section,
+so that no lockup latch is needed. The assignment takes the least added
+wire, with the wire from the link's driver counted twice, since it loads a
+flop's functional output or a small repeater. A link longer than 250 um
+gets a spare ``buf_4`` at its driving end, near the link's driver from the
+nearest group that has one, or after the new flop from a candidate group.
+The chains of 397 and 396 top flops then hold 398 and 397, and still differ
+by one flop at most. The ECO stage writes its own chain report.
+
+Only the changed nets are rerouted, on met1 to met4 and their vias, and
+via4 and met5 are not touched. To keep every other wire exactly as it was,
+the router works in a scratch copy of the layout in which every unchanged
+net is a special net with its wires as fixed shapes. It routes the changed
+nets alone, and their wiring is spliced back into the ECO's DEF. An antenna
+violation is mended by a change of layer only, never by a diode, because a
+diode would be a new cell.
+
+14.5 Frozen check, change list and mask list
+--------------------------------------------
+
+The ``[frozen]`` check of the ECO level is set as listed below.
+
+===========  ================================================================
+Item         Setting
+===========  ================================================================
+start        ``build/trg_top_b2/final.def``, the routed second-base top
+kept         ``base_layers``, ``pins``, ``pin_order``, ``outline`` and
+             ``clock_tree``, with the used spare flops as the tree's new sinks
+layers       ``via4`` and ``met5``
+goals        cells added, removed, moved and resized 0, nets rerouted at most
+             the changed nets plus what the first run's record derives
+===========  ================================================================
+
+li1 is not held, because the mcon that the router puts on a used spare's
+li1 output pin brings its own li1 enclosure (case M2). li1 is shown
+unchanged by the mask comparison instead.
+
+The mask comparison compares the ECO's GDS with the second base's layer by
+layer and lists the layers whose shapes changed. Only mcon, met1, via,
+met2, via2, met3, via3 and met4 may appear in the list, li1 is expected
+unchanged, and the list states what it found on li1. The change list names
+every used spare, every rerouted net and every moved pin of a start cell.
+With the change list, the mask list is the mask order of a metal-only
+revision.
+
+14.6 Checks
+-----------
+
+On the ECO level the spare check reads the list of used spares and judges
+the unused ones as at the base (items a to e of section 13.9). It also
+checks that each used spare is connected as listed, and that each used
+flop is clocked, reset and in a scan chain. Coverage stays a rule of
+``trg_top_b2``. On the ECO level the check reports the worst distance from
+a logic cell to an unused spare of each kind, and the cells that no longer
+have a complete group within 200 um.
+
+Every own check of section 10 runs again on the ECO top: the floorplan,
+scan chain and scan shift checks at the new chain lengths, slack, flat
+timing in every mode and corner with the budgets at all four positions and
+the trigger group, clock insertion, skew and clock-pin slew, the four-state
+reset check with its register reads, idle power and IR drop. The name
+exclusions of section 13.6 leave out only unused spares, so the scan
+stitch, the scan check and flat timing count a used spare like any other
+cell, and flat timing's check that no spare clock pin has a clock skips the
+used flops.
+
+14.7 Sign-off
+-------------
+
+The ECO level is configured in ``signoff/trg_top_b2_eco2.toml``, which
+includes the locked ``signoff/trg_top_b2_eco2.limits.toml`` (the limits of
+``trg_top``) and reads the patched RTL and testbench. ``make signoff``
+builds and signs off the ECO level after the second base, and
+``make handoff`` writes its views beside the others (integration.rst
+section 13). The result is release 1.3.
