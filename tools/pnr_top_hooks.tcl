@@ -64,3 +64,14 @@ proc pnr_top_router_violations {report} {
     close $stream
     return $count
 }
+
+# ----------------------------------------------------------------------------
+# Metal-only change
+# ----------------------------------------------------------------------------
+
+# Detailed route of a change that may add no cell: antennas are cured by
+# metal bridges to another layer alone, never by a diode or a repeater.
+proc pnr_top_route_metal_only {report bottom top} {
+    detailed_route -output_drc $report -verbose 1 -bridge_antennas \
+        -bottom_routing_layer $bottom -top_routing_layer $top
+}
