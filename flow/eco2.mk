@@ -74,7 +74,7 @@ $(ECO2_BUILD)/hold.def: $(ECO2_BUILD)/eco.def $(ECO2_BUILD)/eco.nets.txt scripts
 	@echo "[$(ECO2)] hold"
 	@$(call ECO2_HOLD_CMD,$(ECO2_BUILD)/eco.def,$(ECO2_BUILD)/eco.nets.txt,$@.new) && mv $@.new $@
 
-$(eval $(call stage,$(ECO2),route,flow/$(ECO2)/route.tcl,$(ECO2_BUILD)/hold.def,flow/$(ECO2)/settings.tcl flow/$(TOP)/settings.tcl $(SRAM_LEF) $(ENGINE_B2_VIEW_LEF),$(ECO2_BUILD)/route.def,STAGE_LEFS="$(SRAM_LEF) $(ENGINE_B2_VIEW_LEF)"))
+$(eval $(call stage,$(ECO2),route,flow/$(ECO2)/route.tcl,$(ECO2_BUILD)/hold.def,flow/$(ECO2)/settings.tcl flow/$(TOP)/settings.tcl $(TOP_PNR_HOOKS) $(SRAM_LEF) $(ENGINE_B2_VIEW_LEF),$(ECO2_BUILD)/route.def,STAGE_LEFS="$(SRAM_LEF) $(ENGINE_B2_VIEW_LEF)"))
 
 .PHONY: route-eco2
 route-eco2: $(ECO2_BUILD)/route.def

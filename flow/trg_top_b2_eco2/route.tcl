@@ -4,6 +4,7 @@
 
 source flow/trg_top/settings.tcl
 source flow/trg_top_b2_eco2/settings.tcl
+source $::env(TOP_PNR_HOOKS)
 
 set reports $::env(STAGE_OUTPUT)
 
@@ -33,8 +34,7 @@ global_route -congestion_report_file $reports.congestion.rpt -verbose
 # Antennas are cured by bridges to another layer alone, so the router adds
 # no diode or other cell.
 set cells [llength [[ord::get_db_block] getInsts]]
-detailed_route -output_drc $reports.drc.rpt -verbose 1 -bridge_antennas \
-    -bottom_routing_layer $eco_route_bottom -top_routing_layer $eco_route_top
+pnr_top_route_metal_only $reports.drc.rpt $eco_route_bottom $eco_route_top
 
 set antennas [check_antennas -report_file $reports.antenna.rpt]
 if {[llength [[ord::get_db_block] getInsts]] != $cells} {
