@@ -77,6 +77,26 @@ trg_top_b2,setup_slack_ns,0.786513
 trg_top_b2,synth_cells,10652
 trg_top_b2,timed_endpoints,20859
 trg_top_b2,wire_length_um,2.75657e+06
+trg_top_b2_eco2,bench_cycles,81688
+trg_top_b2_eco2,bench_idle_end_ns,98428
+trg_top_b2_eco2,bench_idle_start_ns,394
+trg_top_b2_eco2,bench_latency_cycles,8
+trg_top_b2_eco2,bench_throughput_msps,108
+trg_top_b2_eco2,bench_workload_end_ns,731530
+trg_top_b2_eco2,bench_workload_start_ns,703744
+trg_top_b2_eco2,cell_area_um2,226081
+trg_top_b2_eco2,core_area_um2,5.90935e+06
+trg_top_b2_eco2,die_area_um2,5.96131e+06
+trg_top_b2_eco2,excepted_endpoints,4164
+trg_top_b2_eco2,exceptions,8
+trg_top_b2_eco2,hold_slack_ns,0.117573
+trg_top_b2_eco2,max_delays_ns,77.777
+trg_top_b2_eco2,period_ns,9.259
+trg_top_b2_eco2,power_mw,57.6226
+trg_top_b2_eco2,setup_slack_ns,0.46301
+trg_top_b2_eco2,synth_cells,10705
+trg_top_b2_eco2,timed_endpoints,20907
+trg_top_b2_eco2,wire_length_um,2.77122e+06
 trg_top_eco1,bench_cycles,81688
 trg_top_eco1,bench_idle_end_ns,98428
 trg_top_eco1,bench_idle_start_ns,394
