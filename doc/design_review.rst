@@ -451,8 +451,10 @@ level.
        top's chains.
      - ``test=acknowledge`` (re-arming from ``arm_in`` and a trigger in
        each cycle between the read and the clear edge, and a clear of a
-       flag that no read has returned), and the every-cycle watch that an
-       unread trigger is never cleared
+       flag that no read has returned), the every-cycle watch that an
+       unread trigger is never cleared, and the wrong variant
+       ``clear_without_seen``, which both benches fail (run T4; the
+       sign-off command's bench and mutation checks in run R11)
    * - M2
      - Holding li1 in the frozen table could not pass. The router puts an
        mcon on the li1 output pin of each used spare, and the mcon's
@@ -463,6 +465,7 @@ level.
        the layer-by-layer comparison of the ECO's GDS with the second
        base's.
      - the frozen check of the ECO level's sign-off run, and its mask list
+       (run R11)
    * - M3
      - Joining a scan chain needs a pin move that the plan forbade. When a
        used flop F joins chain 3 between flops A and B, the scan input of
@@ -473,4 +476,4 @@ level.
        moves for each joined chain, eight in all, and the change list
        names each of them.
      - the ECO change list, the scan check, and scan shift through every
-       chain at its new length
+       chain at its new length (run R11)

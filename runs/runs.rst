@@ -92,6 +92,13 @@ R10  04b03b3            engine b2   sign-off  0.402   n/a     0.089    0        
 R10  04b03b3            top b2      sign-off  0.787   n/a     0.118    0         0    226,081   signoff_r10.rst
 V4   2519182, R10       engine b2   release   0.402   n/a     0.089    0         0    193,913   release_1_2.rst
 V4   2519182, R10       top b2      release   0.787   n/a     0.118    0         0    226,081   release_1_2.rst
+R11  ac7ee87            trg_engine  sign-off  0.329   n/a     0.087    0         0    188,645   signoff_r11.rst
+R11  ac7ee87            trg_top     sign-off  1.089   n/a     0.111    0         0    204,780   signoff_r11.rst
+R11  ac7ee87            ECO 1 top   sign-off  0.724   n/a     0.111    0         0    205,058   signoff_r11.rst
+R11  ac7ee87            engine b2   sign-off  0.402   n/a     0.089    0         0    193,913   signoff_r11.rst
+R11  ac7ee87            top b2      sign-off  0.787   n/a     0.118    0         0    226,081   signoff_r11.rst
+R11  ac7ee87            ECO 2 top   sign-off  0.463   n/a     0.118    0         0    226,081   signoff_r11.rst
+V5   ac7ee87+, R11      ECO 2 top   release   0.463   n/a     0.118    0         0    226,081   release_1_3.rst
 ===  =================  ==========  ========  ======  ======  =======  ========  ===  ========  =================
 
 The ECO runs on the routed 1.0 top are listed below with the size of the
@@ -113,4 +120,27 @@ E4   520a1c9   0.590   0.111    0    27     62    0      332 (322)   eco1_e1.rst
 R8   7126116   0.590   0.111    0    27     62    0      332 (322)   signoff_r8.rst
 R9   b7e7aba   0.590   0.111    0    27     62    0      322 (322)   signoff_r9.rst
 R10  04b03b3   0.590   0.111    0    27     62    0      322 (322)   signoff_r10.rst
+R11  ac7ee87   0.590   0.111    0    27     62    0      322 (322)   signoff_r11.rst
 ===  ========  ======  =======  ===  =====  ====  =====  ==========  ==============
+
+The runs of the metal-only ECO 2 on the routed second-base top are listed
+below. Slack is the stage's own (router's extraction), with the sign-off
+command's in parentheses where it ran. Slew is the worst transition of the
+design against the 1.5 ns limit, spares the spare cells used, pins the pins
+of start cells moved, and nets the nets routed again, with the sign-off
+command's count in parentheses. No run added, removed, moved or resized a
+cell.
+
+===  ========  ========  ========  =======  ======  ====  ==========  ===============
+Run  Commit    WNS ns    Hold ns   Slew ns  Spares  Pins  Nets        Record
+                                                          rerouted
+===  ========  ========  ========  =======  ======  ====  ==========  ===============
+X1   draft     -2.220    0.123     2.60     41      12    103         eco2_x1.rst
+X2   draft     -0.967    0.123     1.66     59      12    n/a         eco2_x1.rst
+X3   draft     0.306     0.123     2.22     56      12    n/a         eco2_x1.rst
+X4   7206963   0.330     0.123     < 1.5    60      12    124 (124)   eco2_x1.rst
+               (+0.463)  (+0.118)
+X4b  draft     0.179     n/a       < 1.5    60      12    n/a         eco2_x1.rst
+R11  ac7ee87   0.330     0.123     < 1.5    60      12    124 (124)   signoff_r11.rst
+               (+0.463)  (+0.118)
+===  ========  ========  ========  =======  ======  ====  ==========  ===============
