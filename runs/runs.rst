@@ -16,7 +16,10 @@ check on the sign-off command's parasitics of run R4. The top's DRC entry
 for run R3 counts the antenna violation that sign-off found. Runs ST1 are
 the sign-off trials on the run SB1 build, which failed the design check
 (engine) and the levels check (top), besides the record that neither had
-yet (``b2_sb1.rst`` section 4).
+yet (``b2_sb1.rst`` section 4). Runs ST2 are the sign-off trials with
+``--only`` on the run X4 layout of the ECO 2 top: the frozen check failed on
+the clock tree's eight new sinks until they were excepted, and every other
+check that ran passed (``eco2_x1.rst`` section 4).
 
 ===  =================  ==========  ========  ======  ======  =======  ========  ===  ========  =================
 Run  Commit             Level       Stage     WNS ns  TNS ns  Hold ns  Overflow  DRC  Area um2  Record
@@ -92,6 +95,8 @@ R10  04b03b3            engine b2   sign-off  0.402   n/a     0.089    0        
 R10  04b03b3            top b2      sign-off  0.787   n/a     0.118    0         0    226,081   signoff_r10.rst
 V4   2519182, R10       engine b2   release   0.402   n/a     0.089    0         0    193,913   release_1_2.rst
 V4   2519182, R10       top b2      release   0.787   n/a     0.118    0         0    226,081   release_1_2.rst
+T4   7e0e79b            ECO 2 top   RTL       n/a     n/a     n/a      n/a       n/a  n/a       bench_t4.rst
+ST2  7206963            ECO 2 top   sign-off  0.463   n/a     0.118    0         0    n/a       eco2_x1.rst
 R11  ac7ee87            trg_engine  sign-off  0.329   n/a     0.087    0         0    188,645   signoff_r11.rst
 R11  ac7ee87            trg_top     sign-off  1.089   n/a     0.111    0         0    204,780   signoff_r11.rst
 R11  ac7ee87            ECO 1 top   sign-off  0.724   n/a     0.111    0         0    205,058   signoff_r11.rst
