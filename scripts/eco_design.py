@@ -5,8 +5,9 @@
 # Writes the design description of an ECO level from the project's
 # design.json: the RTL, bench and include paths point into the patched copy
 # of the sources under build/, and the bench's files and runs are those of
-# the patched tb/bench.json. The output is a generated file under build/ and
-# is not committed.
+# the patched tb/bench.json. A speed grade gives its clock periods and the
+# bench's period argument (--clock, --plusarg). The output is a generated
+# file under build/ and is not committed.
 
 import argparse
 import json
@@ -25,6 +26,10 @@ def main():
     parser.add_argument("design", help="the project's design.json")
     parser.add_argument("source", help="folder that holds the patched rtl/ and tb/")
     parser.add_argument("output")
+    parser.add_argument("--clock", action="append", default=[], metavar="PORT=NS",
+                        help="another period (and target) for a clock port, as for a speed grade")
+    parser.add_argument("--plusarg", action="append", default=[],
+                        help="added to every run of the bench, such as +period_ns=8.0")
     args = parser.parse_args()
 
     try:
@@ -48,6 +53,15 @@ def main():
         bench["inc"] = [moved(path, args.source) for path in bench["inc"]]
         if design.get("model"):
             design["model"] = moved(design["model"], args.source)
+        for item in args.clock:
+            port, _, value = item.partition("=")
+            clocks = [clock for clock in design["clocks"] if clock["port"] == port]
+            if len(clocks) != 1:
+                raise KeyError(f"no clock port {port}")
+            clocks[0]["period_ns"] = clocks[0]["target_ns"] = float(value)
+        if args.plusarg:
+            extra = " ".join(args.plusarg)
+            bench["plusargs"] = [f"{runs} {extra}" for runs in bench["plusargs"]]
     except (OSError, KeyError, ValueError) as error:
         sys.exit(f"eco_design: {args.design}: {error}")
 
