@@ -23,6 +23,7 @@ include flow/handoff.mk
 include flow/ir.mk
 include tb/eco1_bench.mk
 include tb/eco2_bench.mk
+include tb/g125_bench.mk
 include tb/checks.mk
 
 .PHONY: all
