@@ -258,3 +258,4 @@ own-checks: final-engine abstract-engine final-top
 include flow/eco1_checks.mk
 include flow/b2_checks.mk
 include flow/eco2_checks.mk
+include flow/g125_checks.mk

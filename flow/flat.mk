@@ -18,6 +18,7 @@ FLAT_CORNER_ff  := ff_n40C_1v95
 # alone, so that no 1.0 stage is rebuilt into the ECO folder.
 FLAT_TOP_DIR     ?= $(TOP_BUILD)
 FLAT_TOP_LEVEL   ?= $(TOP)
+FLAT_TOP_SDC     ?= $(TOP_SDC)
 FLAT_NAME        ?= flat
 FLAT_PENDING_KEY ?= flat_timing
 
@@ -26,6 +27,7 @@ FLAT_PENDING_KEY ?= flat_timing
 # names its list of used spares, which are timed as registers.
 FLAT_ENGINE_DIR   ?= $(ENGINE_BUILD)
 FLAT_ENGINE_LEVEL ?= $(ENGINE)
+FLAT_ENGINE_SDC   ?= $(ENGINE_SDC)
 FLAT_SPARES       ?=
 FLAT_SPARES_USED  ?=
 
@@ -59,7 +61,7 @@ FLAT_TRIGGER_ENDPOINTS ?=
 
 FLAT_LEVELS  := $(FLAT_ENGINE_DIR)/final.v $(FLAT_TOP_DIR)/final.v \
                 $(foreach corner,$(FLAT_CORNERS),$(call flat_engine_spef,$(corner)) $(call flat_top_spef,$(corner)))
-FLAT_SCRIPTS := flow/flat_timing.tcl flow/$(TOP)/settings.tcl $(TOP_SDC) $(ENGINE_SDC) $(SRAM_LIB) $(SRAM_LEF) $(FLAT_SPARES_USED)
+FLAT_SCRIPTS := flow/flat_timing.tcl flow/$(TOP)/settings.tcl $(FLAT_TOP_SDC) $(FLAT_ENGINE_SDC) $(SRAM_LIB) $(SRAM_LEF) $(FLAT_SPARES_USED)
 
 $(eval $(call stamp,$(FLAT_DIR)/flat.stamp,$(FLAT_LEVELS) $(FLAT_SCRIPTS),$(FLAT_TIMING_CMD) $(KIT_VIEWS) $(FLAT_INSERTION_MAX) $(FLAT_SKEW_MAX) $(FLAT_CLOCK_SLEW_MAX) $(FLAT_CLOCK_SLEW_CORNER) $(FLAT_NEW_SINKS) $(FLAT_TRIGGER_ENDPOINTS) $(FLAT_SPARES)))
 
@@ -79,7 +81,7 @@ FLAT_SRAM_LEF=$(SRAM_LEF) FLAT_SRAM_LIB=$(SRAM_LIB) \
 FLAT_INSERTION_MAX=$(FLAT_INSERTION_MAX) FLAT_SKEW_MAX=$(FLAT_SKEW_MAX) \
 FLAT_CLOCK_SLEW_MAX=$(FLAT_CLOCK_SLEW_MAX) FLAT_CLOCK_SLEW_CORNER=$(FLAT_CLOCK_SLEW_CORNER) \
 FLAT_NEW_SINKS='$(FLAT_NEW_SINKS)' FLAT_TRIGGER_ENDPOINTS='$(FLAT_TRIGGER_ENDPOINTS)' FLAT_SPARES='$(FLAT_SPARES)' \
-FLAT_SPARES_USED='$(FLAT_SPARES_USED)' $(5) \
+FLAT_SPARES_USED='$(FLAT_SPARES_USED)' FLAT_ENGINE_SDC=$(FLAT_ENGINE_SDC) $(5) \
 $(FLAT_TIMING_CMD) -log $(4)/session.log flow/flat_timing.tcl > /dev/null 2>&1; \
 status=$$?; \
 echo "$(1) $(2): $$(( $$(date +%s) - start )) s, exit $$status" > $(4)/time.txt; \
@@ -92,7 +94,7 @@ endef
 
 $(FLAT_DIR)/%/result.txt: $(FLAT_DIR)/flat.stamp
 	@echo "[flat] $*"
-	@$(call flat_session,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(TOP_SDC),$(FLAT_DIR)/$*)
+	@$(call flat_session,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(FLAT_TOP_SDC),$(FLAT_DIR)/$*)
 
 # ----------------------------------------------------------------------------
 # Report
@@ -179,8 +181,10 @@ flat-timing: $(FLAT_RESULTS)
 FLAT_FAULTS      := $(FLAT_DIR)/faults
 FLAT_LATE_ENGINE := u_engine2
 FLAT_TABLE_CASE  := tests/cases/flat_func_ss_no_reset.txt
-FLAT_NAMES_CASE  := FLAT_CLOCK_SLEW_MAX=0.050 FLAT_NEW_SINKS='u_regs.triggered[0]' \
-                    FLAT_TRIGGER_ENDPOINTS='u_regs.response_data[8]'
+FLAT_NAMES_SINK     ?= u_regs.triggered[0]
+FLAT_NAMES_ENDPOINT ?= u_regs.response_data[8]
+FLAT_NAMES_CASE  := FLAT_CLOCK_SLEW_MAX=0.050 FLAT_NEW_SINKS='$(FLAT_NAMES_SINK)' \
+                    FLAT_TRIGGER_ENDPOINTS='$(FLAT_NAMES_ENDPOINT)'
 
 flat-timing-faults: $(FLAT_DIR)/flat.stamp $(FLAT_RESULTS)
 	@mkdir -p $(FLAT_FAULTS)
@@ -192,25 +196,25 @@ flat-timing-faults: $(FLAT_DIR)/flat.stamp $(FLAT_RESULTS)
 	@if python3 scripts/budget_table.py $(FLAT_FAULTS)/table > $(FLAT_FAULTS)/table.log 2>&1; then \
 		echo "budget_table.py passed a result without a reset group"; exit 1; fi
 	@grep -F 'no reset line for u_engine2' $(FLAT_FAULTS)/table.log
-	sed -E 's/^set period 9\.259$$/set period 7.0/' $(TOP_SDC) > $(FLAT_FAULTS)/period.sdc
-	@! cmp -s $(TOP_SDC) $(FLAT_FAULTS)/period.sdc || { echo "no period line to cut in $(TOP_SDC)"; exit 1; }
+	sed -E 's/^set period [0-9.]+$$/set period 7.0/' $(FLAT_TOP_SDC) > $(FLAT_FAULTS)/period.sdc
+	@! cmp -s $(FLAT_TOP_SDC) $(FLAT_FAULTS)/period.sdc || { echo "no period line to cut in $(FLAT_TOP_SDC)"; exit 1; }
 	@$(call flat_session,func,ss,$(FLAT_FAULTS)/period.sdc,$(FLAT_FAULTS)/period/func_ss)
 	@( $(call flat_report,$(FLAT_FAULTS)/period,func_ss) ) > $(FLAT_FAULTS)/period.log; status=$$?; \
 	[ $$status -eq 1 ] || { echo "flat timing gave $$status, not a failure, on a 7 ns clock"; exit 1; }
 	@grep -E '^  func ss setup slack' $(FLAT_FAULTS)/period/report.txt
-	@root=$$(sed -nE 's/^ *sky130_fd_sc_hd__clkbuf_[0-9]+ ([^ ]+) \(\.A\(clk\),$$/\1/p' $(ENGINE_BUILD)/final.v); \
-	[ $$(echo "$$root" | wc -w) -eq 1 ] || { echo "no single root clock buffer in $(ENGINE_BUILD)/final.v"; exit 1; }; \
-	{ cat $(TOP_SDC); echo "set_assigned_delay -cell -from $(FLAT_LATE_ENGINE)/$$root/A -to $(FLAT_LATE_ENGINE)/$$root/X 1.5"; } \
+	@root=$$(sed -nE 's/^ *sky130_fd_sc_hd__clkbuf_[0-9]+ ([^ ]+) \(\.A\(clk\),$$/\1/p' $(FLAT_ENGINE_DIR)/final.v); \
+	[ $$(echo "$$root" | wc -w) -eq 1 ] || { echo "no single root clock buffer in $(FLAT_ENGINE_DIR)/final.v"; exit 1; }; \
+	{ cat $(FLAT_TOP_SDC); echo "set_assigned_delay -cell -from $(FLAT_LATE_ENGINE)/$$root/A -to $(FLAT_LATE_ENGINE)/$$root/X 1.5"; } \
 		> $(FLAT_FAULTS)/clock.sdc; tail -1 $(FLAT_FAULTS)/clock.sdc
 	@$(call flat_session,func,ss,$(FLAT_FAULTS)/clock.sdc,$(FLAT_FAULTS)/clock/func_ss)
 	@( $(call flat_report,$(FLAT_FAULTS)/clock,func_ss) ) > $(FLAT_FAULTS)/clock.log; status=$$?; \
 	[ $$status -eq 1 ] || { echo "flat timing gave $$status, not a failure, on a late engine clock"; exit 1; }
 	@grep -E '^  func ss clock skew' $(FLAT_FAULTS)/clock/report.txt
 	@grep -E '^$(FLAT_LATE_ENGINE) registers' $(FLAT_FAULTS)/clock/report.txt
-	@$(call flat_session,func,tt,$(TOP_SDC),$(FLAT_FAULTS)/names/func_tt,$(FLAT_NAMES_CASE))
+	@$(call flat_session,func,tt,$(FLAT_TOP_SDC),$(FLAT_FAULTS)/names/func_tt,$(FLAT_NAMES_CASE))
 	@( $(call flat_report,$(FLAT_FAULTS)/names,func_tt) ) > $(FLAT_FAULTS)/names.log; status=$$?; \
 	[ $$status -eq 1 ] || { echo "flat timing gave $$status, not a failure, on the named registers"; exit 1; }
 	@grep -E '^  func tt clock-pin slew' $(FLAT_FAULTS)/names/report.txt
-	@grep -F '  func tt u_regs.triggered[0] is 0 top clk sinks, not 1' $(FLAT_FAULTS)/names/report.txt
-	@test "$$(grep -cF 'eng_trigger to u_regs.response_data[8]' $(FLAT_FAULTS)/names/report.txt)" -eq 4 \
+	@grep -F '  func tt $(FLAT_NAMES_SINK) is 0 top clk sinks, not 1' $(FLAT_FAULTS)/names/report.txt
+	@test "$$(grep -cF 'eng_trigger to $(FLAT_NAMES_ENDPOINT)' $(FLAT_FAULTS)/names/report.txt)" -eq 4 \
 		|| { echo "flat timing did not miss the trigger path at every engine"; exit 1; }

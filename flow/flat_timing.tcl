@@ -416,13 +416,17 @@ if {[llength $new_sinks]} {
 # Paths under a path delay exception (the raw resets) have no clock to count
 # from and give slack only.
 
-set budget_text [read [set stream [open constraints/$engine_master.sdc]]]
+set engine_sdc constraints/$engine_master.sdc
+if {[info exists ::env(FLAT_ENGINE_SDC)] && $::env(FLAT_ENGINE_SDC) ne ""} {
+    set engine_sdc $::env(FLAT_ENGINE_SDC)
+}
+set budget_text [read [set stream [open $engine_sdc]]]
 close $stream
 # The first value is the functional budget, the one under the scan test
 # the shift budget.
 set budgets [regexp -all -inline -line {^\s*set top_side\s+([0-9.]+)} $budget_text]
 if {[llength $budgets] != 4} {
-    error "flat: no functional and shift top_side budgets in constraints/$engine_master.sdc"
+    error "flat: no functional and shift top_side budgets in $engine_sdc"
 }
 set budget [lindex $budgets [expr {$::env(SIGNOFF_MODE) eq "scan" ? 3 : 1}]]
 set period [get_property [get_clocks clk] period]
@@ -581,7 +585,7 @@ set interface_groups {
 
 set budget_start [string first "# Port budgets" $budget_text]
 if {$budget_start < 0} {
-    error "flat: no port budget section in constraints/$engine_master.sdc"
+    error "flat: no port budget section in $engine_sdc"
 }
 set budget_ports {}
 foreach {-> braced single} [regexp -all -inline {get_ports\s+(?:\{([^\}]*)\}|([^\s\]]+))} [string range $budget_text $budget_start end]] {

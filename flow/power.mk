@@ -13,9 +13,10 @@ POWER_TOP_DIR    ?= $(TOP_BUILD)
 POWER_ENGINE_DIR ?= $(ENGINE_BUILD)
 POWER_SOURCE     ?= .
 POWER_SPARES     ?=
+POWER_SDC        ?= $(TOP_SDC)
 
 IDLE_POWER_LIMIT_PCT := 15
-SRAM_POWER_MW        := 5
+SRAM_POWER_MW        ?= 5
 
 .PHONY: idle-power idle-power-faults
 
@@ -30,7 +31,7 @@ POWER_KIT_MODELS := $(addprefix $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/ver
 POWER_NETLISTS   := $(POWER_ENGINE_DIR)/final.v $(POWER_TOP_DIR)/final.v
 POWER_BENCH      := $(shell python3 -c 'import json; print(" ".join("$(POWER_SOURCE)/" + f for f in json.load(open("$(POWER_SOURCE)/tb/bench.json"))["files"] if f.startswith("tb/")))')
 POWER_INCLUDES   := $(shell python3 -c 'import json; print(" ".join("-I$(POWER_SOURCE)/" + d for d in json.load(open("$(POWER_SOURCE)/tb/bench.json"))["inc"]))')
-POWER_PERIOD     := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+POWER_PERIOD     ?= $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 POWER_FILES      := $(POWER_KIT_MODELS) $(POWER_NETLISTS) $(POWER_SOURCE)/tb/models/$(SRAM).v $(POWER_BENCH) $(POWER_SOURCE)/tb/power_window.sv
 POWER_SIM         = $(SIM_NETLIST) $(call sim_random_start,$(TOP),1) $(POWER_INCLUDES) +period_ns=$(POWER_PERIOD)
 
@@ -55,12 +56,12 @@ $(POWER_BUILD)/%.vcd: $(POWER_BUILD)/%.window
 POWER_VIEWS := $(SRAM_LEF) $(SRAM_LIB) $(POWER_TOP_DIR)/final_tt.spef $(POWER_ENGINE_DIR)/final_tt.spef
 
 $(POWER_BUILD)/%.groups.json $(POWER_BUILD)/%.instances.json $(POWER_BUILD)/%.annotation.txt: \
-		$(POWER_BUILD)/%.vcd $(POWER_NETLISTS) $(POWER_VIEWS) $(TOP_SDC) flow/power.tcl
+		$(POWER_BUILD)/%.vcd $(POWER_NETLISTS) $(POWER_VIEWS) $(POWER_SDC) flow/power.tcl
 	@echo "[power] $*"
 	@start=$$(date +%s); \
 	SIGNOFF_MODE=func POWER_OUTPUT=$(POWER_BUILD)/$* POWER_VCD=$< POWER_SCOPE=power_window/bench/dut \
 	POWER_TOP=$(TOP) POWER_NETLISTS="$(POWER_NETLISTS)" POWER_LEFS=$(SRAM_LEF) POWER_LIBS=$(SRAM_LIB) \
-	POWER_SDC=$(TOP_SDC) POWER_TOP_SPEF=$(POWER_TOP_DIR)/final_tt.spef \
+	POWER_SDC=$(POWER_SDC) POWER_TOP_SPEF=$(POWER_TOP_DIR)/final_tt.spef \
 	POWER_PARTITION_SPEF=$(POWER_ENGINE_DIR)/final_tt.spef \
 	$(PNR_CMD) flow/power.tcl > $(POWER_BUILD)/$*.power.log 2>&1 \
 		|| { grep -E '^(\[?ERROR|Error)' $(POWER_BUILD)/$*.power.log | tail -5; exit 1; }; \

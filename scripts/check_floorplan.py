@@ -171,7 +171,7 @@ def check_settings(findings, paths, level, top_signal, top_power):
 # Levels
 # ----------------------------------------------------------------------------
 
-def check_top(findings, design, macros, engine_cells_area, spares=(), engine_spare_area=0.0):
+def check_top(findings, design, macros, engine_cells_area, spares=(), engine_spare_area=0.0, utilization_max=None):
     x0, y0, x1, y1 = design["die"]
     width, height = x1 - x0, y1 - y0
     die_area = width * height
@@ -234,8 +234,12 @@ def check_top(findings, design, macros, engine_cells_area, spares=(), engine_spa
     print(f"FIGURE core_area_um2 {core_area:.0f}")
     print(f"FIGURE die_area_um2 {die_area:.0f}")
     print(f"FIGURE utilization_pct {utilization:.2f}")
-    findings.check("floorplan_utilization", abs(utilization - UTILIZATION_PCT) <= UTILIZATION_BAND,
-                   f"starting utilization {utilization:.2f}% against {UTILIZATION_PCT} +- {UTILIZATION_BAND}")
+    if utilization_max is None:
+        findings.check("floorplan_utilization", abs(utilization - UTILIZATION_PCT) <= UTILIZATION_BAND,
+                       f"starting utilization {utilization:.2f}% against {UTILIZATION_PCT} +- {UTILIZATION_BAND}")
+    else:
+        findings.check("floorplan_utilization", utilization <= utilization_max,
+                       f"utilization {utilization:.2f}% against at most {utilization_max}")
 
     # the same measure without the spare cells of both levels
     if spares:
@@ -267,6 +271,8 @@ def main():
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--spares", action="append", default=[],
                         help="name pattern of spare cells, whose area is also given apart")
+    parser.add_argument("--utilization-max", type=float,
+                        help="an upper bound in place of the band around the starting utilization")
     args = parser.parse_args()
 
     try:
@@ -283,7 +289,7 @@ def main():
             engine_macros = defread.read_lef_macros(args.engine_lef or args.lef)
             engine_area = standard_cell_area(engine_design, engine_macros)
             engine_spares = engine_area - standard_cell_area(engine_design, engine_macros, args.spares)
-            check_top(findings, design, macros, engine_area, args.spares, engine_spares)
+            check_top(findings, design, macros, engine_area, args.spares, engine_spares, args.utilization_max)
             check_pins(findings, design, TOP_PIN_SIDES, "top")
             check_settings(findings, args.settings, "top", "met4", "met5")
         else:

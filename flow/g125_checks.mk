@@ -1,0 +1,203 @@
+# ============================================================================
+# g125_checks.mk: own checks and figures of the 125 MHz speed grade
+# ============================================================================
+
+# The grade is judged with the second base's scripts in make calls that set
+# the checks' own variables (CHECKS_*, FLAT_*, POWER_*), never ENGINE_BUILD
+# or TOP_BUILD, so that no released stage is rebuilt into a grade folder.
+# Its constraints, period and SRAM power are the grade's.
+
+G125_CHECKS      := $(BUILD)/checks_g125
+G125_SIGNOFF_TOP := $(SIGNOFF_OUT)/$(G125_TOP)
+G125_LEFS_TOP    := $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(SRAM_LEF) $(G125_ENGINE_VIEW_LEF)
+G125_UTILIZATION_MAX := 60
+G125_SRAM_MW     := 5.8
+
+# The triggered flags with the clear strobe and SEEN, as at the ECO 2 top
+G125_FLAGS       := $(ECO2_FLAGS)
+
+.PHONY: check-floorplan-g125 check-scan-g125 check-slack-g125 check-spares-g125 scan-shift-g125 xcheck-g125
+.PHONY: flat-timing-g125 idle-power-g125 power-sources-g125 ir-positions-g125 ir-sum-g125 sram-nets-g125
+.PHONY: own-checks-g125 g125-checks-faults figures-g125 picture-g125
+
+# ----------------------------------------------------------------------------
+# Floorplan, scan chains and slack
+# ----------------------------------------------------------------------------
+# Utilization by the plan's measure is held at 60% at most, spares counted.
+
+G125_FLOORPLAN_TOP = python3 scripts/check_floorplan.py --level top --def $(1) \
+	$(foreach lef,$(G125_LEFS_TOP),--lef $(lef)) --engine-def $(G125_ENGINE_BUILD)/place.def \
+	$(foreach file,$(wildcard flow/$(TOP)/*.tcl),--settings $(file)) --spares '$(B2_SPARES)' --utilization-max $(2)
+
+check-floorplan-g125: $(G125_ENGINE_BUILD)/place.def $(G125_TOP_BUILD)/place.def
+	python3 scripts/check_floorplan.py --level engine --def $(G125_ENGINE_BUILD)/place.def \
+		$(foreach lef,$(ENGINE_LEFS),--lef $(lef)) $(foreach file,$(wildcard flow/$(ENGINE)/*.tcl),--settings $(file))
+	$(call G125_FLOORPLAN_TOP,$(G125_TOP_BUILD)/place.def,$(G125_UTILIZATION_MAX))
+
+G125_SCAN_TOP = python3 scripts/check_scan.py --netlist $(1) --chains 8 \
+	--partition $(G125_ENGINE_BUILD)/place.v --partition-chains 2 \
+	$(foreach pattern,$(SYNC_FIRST),--sync-first '$(pattern)') \
+	$(foreach lef,$(KIT_CELL_LEF) $(SRAM_LEF) $(G125_ENGINE_VIEW_LEF),--lef $(lef)) --exclude '$(B2_SPARES)'
+
+check-scan-g125: $(G125_ENGINE_BUILD)/place.v $(G125_TOP_BUILD)/place.v
+	python3 scripts/check_scan.py --netlist $(G125_ENGINE_BUILD)/place.v --chains 2 --lef $(KIT_CELL_LEF) \
+		--exclude '$(B2_SPARES)' --report $(G125_ENGINE_BUILD)/scan_chains.txt
+	$(call G125_SCAN_TOP,$(G125_TOP_BUILD)/place.v) --report $(G125_TOP_BUILD)/scan_chains.txt
+
+check-slack-g125: $(G125_ENGINE_FINAL) $(G125_TOP_FINAL)
+	python3 scripts/check_slack.py trg_engine $(G125_ENGINE_BUILD)/final.summary.txt
+	python3 scripts/check_slack.py trg_top $(G125_TOP_BUILD)/final.summary.txt
+
+# ----------------------------------------------------------------------------
+# Spare check
+# ----------------------------------------------------------------------------
+# Release 1.2's plan at both levels, none used
+
+check-spares-g125: $(G125_ENGINE_FINAL) $(G125_TOP_FINAL)
+	$(call CHECK_SPARES,$(G125_ENGINE_BUILD)/final.def,$(G125_ENGINE_BUILD)/spares.txt,flow/$(G125_ENGINE)/spares_used.txt,$(KIT_CELL_LEF))
+	$(call CHECK_SPARES,$(G125_TOP_BUILD)/final.def,$(G125_TOP_BUILD)/spares.txt,flow/$(G125_TOP)/spares_used.txt,$(KIT_CELL_LEF) $(SRAM_LEF) $(G125_ENGINE_VIEW_LEF)) \
+		--regfile u_regs. --regfile-groups 4
+
+# ----------------------------------------------------------------------------
+# Scan shift and reset X check
+# ----------------------------------------------------------------------------
+# The reset check runs the released bench, register reads included, on the
+# grade's RTL and on both stitched netlists, with the triggered flags, the
+# clear strobe and SEEN watched.
+
+G125_XCHECK_BENCH := $(G125_SRC)/tb/xcheck_tb.sv
+G125_XCHECK_RTL    = -I $(G125_SRC)/rtl $(G125_RTL) $(G125_SRC)/tb/models/sky130_fd_sc_hd__sdlclkp.v $(G125_SRC)/$(CHECKS_SRAM)
+G125_XCHECK_GATES  = -I $(G125_SRC)/rtl $(CHECKS_CELLS) $(G125_ENGINE_BUILD)/place.v $(G125_TOP_BUILD)/place.v $(G125_SRC)/$(CHECKS_SRAM)
+
+scan-shift-g125: $(G125_ENGINE_BUILD)/place.v $(G125_TOP_BUILD)/place.v
+	@$(MAKE) --no-print-directory scan-shift CHECKS_BUILD=$(G125_CHECKS) -o $(ENGINE_PLACE) -o $(TOP_PLACE) \
+		CHECKS_ENGINE_NETLIST=$(G125_ENGINE_BUILD)/place.v CHECKS_TOP_NETLIST=$(G125_TOP_BUILD)/place.v \
+		CHECKS_ENGINE_CHAINS=$(G125_ENGINE_BUILD)/scan_chains.txt CHECKS_TOP_CHAINS=$(G125_TOP_BUILD)/scan_chains.txt
+
+xcheck-g125: $(G125_DESIGN) $(G125_ENGINE_BUILD)/place.v $(G125_TOP_BUILD)/place.v
+	@mkdir -p $(G125_CHECKS)
+	@$(call run_simulation,xcheck_tb,$(CHECKS_CELLS) $(G125_ENGINE_BUILD)/place.v $(G125_XCHECK_BENCH),$(SIM_NETLIST) -DXCHECK_ENGINE,$(G125_CHECKS)/xcheck_engine_netlist.log,xcheck: PASS)
+	python3 scripts/flag_watch.py $(G125_FLAGS) $(words $(ECO1_FLAG_BITS)) $(G125_CHECKS)/flags_rtl.sv
+	@$(call run_simulation,xcheck_tb,$(G125_XCHECK_RTL) $(G125_XCHECK_BENCH) $(G125_CHECKS)/flags_rtl.sv,,$(G125_CHECKS)/xcheck_top_rtl.log,xcheck: PASS)
+	@$(call expect_line,$(G125_CHECKS)/xcheck_top_rtl.log,flags: PASS)
+	python3 scripts/flag_watch.py $(G125_FLAGS) $(words $(ECO1_FLAG_BITS)) $(G125_CHECKS)/flags_netlist.sv --netlist $(G125_TOP_BUILD)/place.v
+	@$(call run_simulation,xcheck_tb,$(G125_XCHECK_GATES) $(G125_XCHECK_BENCH) $(G125_CHECKS)/flags_netlist.sv,$(SIM_NETLIST),$(G125_CHECKS)/xcheck_top_netlist.log,xcheck: PASS)
+	@$(call expect_line,$(G125_CHECKS)/xcheck_top_netlist.log,flags: PASS)
+
+# ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+# Both grade levels flat at 8.000 ns, the budgets from the grade's engine
+# constraints (4.8 ns) at all four positions and in the trigger group.
+
+G125_FLAT := FLAT_NAME=flat_g125 FLAT_TOP_DIR=$(G125_TOP_BUILD) FLAT_TOP_LEVEL=$(G125_TOP) \
+             FLAT_ENGINE_DIR=$(G125_ENGINE_BUILD) FLAT_ENGINE_LEVEL=$(G125_ENGINE) \
+             FLAT_TOP_SDC=$(G125_TOP_SDC) FLAT_ENGINE_SDC=$(G125_ENGINE_SDC) \
+             FLAT_PENDING_KEY=flat_timing_g125 FLAT_NEW_SINKS='$(ECO1_NEW_SINKS)' \
+             FLAT_TRIGGER_ENDPOINTS='$(ECO1_STATUS_BITS)' FLAT_SPARES='$(B2_SPARES)'
+
+flat-timing-g125: $(G125_ENGINE_FINAL) $(G125_TOP_FINAL)
+	@$(MAKE) --no-print-directory flat-timing $(G125_FLAT)
+
+# The grade has the triggered flags of ECO 1 as clk sinks and the trigger
+# paths to STATUS, so the named-register case takes a register that is not
+# in the design and one that no trigger reaches.
+flat-timing-faults-g125: $(G125_ENGINE_FINAL) $(G125_TOP_FINAL)
+	@$(MAKE) --no-print-directory flat-timing-faults $(G125_FLAT) \
+		FLAT_NAMES_SINK='u_regs.triggered[4]' FLAT_NAMES_ENDPOINT='u_capture.sample[0]'
+
+# ----------------------------------------------------------------------------
+# Idle power
+# ----------------------------------------------------------------------------
+
+G125_POWER := POWER_BUILD=$(BUILD)/power_g125 POWER_TOP_DIR=$(G125_TOP_BUILD) \
+              POWER_ENGINE_DIR=$(G125_ENGINE_BUILD) POWER_SOURCE=$(G125_SRC) POWER_SPARES='$(B2_SPARES)' \
+              POWER_PERIOD=$(G125_PERIOD) POWER_SDC=$(G125_TOP_SDC) SRAM_POWER_MW=$(G125_SRAM_MW)
+
+idle-power-g125: $(G125_DESIGN) $(G125_ENGINE_FINAL) $(G125_TOP_FINAL)
+	@$(MAKE) --no-print-directory idle-power $(G125_POWER)
+
+# ----------------------------------------------------------------------------
+# IR drop
+# ----------------------------------------------------------------------------
+# Fed as the second base: the top at both ends of every met5 strap at the
+# die edge, the partition where the top's straps via down to it.
+
+G125_IR_SOURCES   := $(G125_TOP_BUILD)/power_sources.toml
+G125_IR_ENGINE    := $(G125_ENGINE_BUILD)/power_sources.toml
+G125_IR_POSITIONS := $(G125_ENGINE_BUILD)/power_sources
+
+$(G125_IR_SOURCES): $(G125_TOP_BUILD)/final.def scripts/power_sources.py
+	python3 scripts/power_sources.py top $< --layer met5 --edge-um $(IR_EDGE_UM) --output $@
+
+$(G125_IR_ENGINE): $(G125_ENGINE_BUILD)/final.def $(G125_TOP_BUILD)/final.def scripts/power_sources.py
+	@rm -rf $(G125_IR_POSITIONS)
+	python3 scripts/power_sources.py partition $< --top-def $(G125_TOP_BUILD)/final.def --master $(ENGINE) \
+		--layer met4 --top-layer met5 --output $@ --positions $(G125_IR_POSITIONS)
+
+power-sources-g125: $(G125_IR_SOURCES) $(G125_IR_ENGINE)
+
+ir-positions-g125: $(G125_IR_ENGINE)
+	@status=0; for position in $(IR_ENGINE_POSITIONS); do \
+		$(SIGNOFF) run signoff/$(G125_ENGINE).toml --only ir -j $(THREADS) -D power_sources=$(G125_IR_POSITIONS)/$$position.toml \
+			--out $(SIGNOFF_OUT)/engine_ir_g125.$$position || status=1; \
+	done; exit $$status
+
+ir-sum-g125:
+	@$(call ir_sum,$(G125_SIGNOFF_TOP),$(SIGNOFF_OUT)/engine_ir_g125,$(BUILD)/ir_sum_g125.txt)
+
+# ----------------------------------------------------------------------------
+# SRAM read-data loads
+# ----------------------------------------------------------------------------
+# The read-data nets of the routed top with their wires and extracted
+# capacitance at ss
+
+$(eval $(call stage,$(G125_TOP),final_sram_nets,flow/$(TOP)/report_sram_nets.tcl,$(G125_TOP_FINAL),$(G125_TOP_SETTINGS) $(G125_TOP_BUILD)/final_ss.spef,$(G125_TOP_BUILD)/final_sram_nets.txt,$(G125_TOP_ENV) CORNERS=ss STAGE_SPEF=$(G125_TOP_BUILD)/final_ss.spef))
+
+sram-nets-g125: $(G125_TOP_BUILD)/final_sram_nets.txt
+	@tail -7 $<
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+picture-g125: $(G125_TOP_BUILD)/final.def
+	PICTURE_LEFS="$(G125_LEFS_TOP)" PICTURE_DEF=$< PICTURE_PNG=$(G125_TOP_BUILD)/final.png PICTURE_RESOLUTION=2 \
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(THREADS) flow/$(TOP)/picture.tcl \
+		> $(G125_TOP_BUILD)/picture.log 2>&1 || { tail -20 $(G125_TOP_BUILD)/picture.log; exit 1; }
+	convert $(G125_TOP_BUILD)/final.png -resize 1000x -colors 64 runs/$(G125_TOP)_layout.png
+
+# ----------------------------------------------------------------------------
+# Figures beside the second base and ECO 2
+# ----------------------------------------------------------------------------
+
+figures-g125:
+	@python3 scripts/eco1_figures.py --build $(BUILD) --column "ECO 2" $(ECO2) flat_eco2 power_eco2 ir_sum_eco2.txt \
+		--column "125 MHz" $(G125_TOP) flat_g125 power_g125 ir_sum_g125.txt | tee $(BUILD)/figures_g125.rst; \
+	exit $${PIPESTATUS[0]}
+
+# ----------------------------------------------------------------------------
+# All own checks
+# ----------------------------------------------------------------------------
+
+own-checks-g125:
+	@status=0; \
+	$(MAKE) -k check-floorplan-g125 check-scan-g125 check-slack-g125 check-spares-g125 scan-shift-g125 xcheck-g125 \
+		sram-nets-g125 || status=1; \
+	$(MAKE) flat-timing-g125 || status=1; \
+	$(MAKE) idle-power-g125 || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Damaged inputs
+# ----------------------------------------------------------------------------
+# The floorplan check must fail the grade's top against a bound below its
+# utilization, and flat timing must fail the damaged cases of release 1.0
+# on the grade's layouts.
+
+g125-checks-faults: $(G125_ENGINE_BUILD)/place.def $(G125_TOP_BUILD)/place.def
+	@mkdir -p $(G125_CHECKS)/faults
+	@if $(call G125_FLOORPLAN_TOP,$(G125_TOP_BUILD)/place.def,50) > $(G125_CHECKS)/faults/utilization.log 2>&1; then \
+		echo "check_floorplan.py passed a utilization over 50%"; exit 1; fi
+	@grep -E '^FAIL  floorplan_utilization: utilization [0-9.]+% against at most 50' $(G125_CHECKS)/faults/utilization.log
+	@$(MAKE) --no-print-directory flat-timing-faults-g125
