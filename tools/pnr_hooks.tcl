@@ -31,3 +31,23 @@ proc pnr_clock_tree {root_buffer max_skew} {
 proc pnr_write_gds {technology cells gds} {
     write_gds -tech $technology -cells $cells $gds
 }
+
+# ----------------------------------------------------------------------------
+# Routed design
+# ----------------------------------------------------------------------------
+
+# Repairs setup, hold and limits on extracted parasitics, routing and
+# extracting each round again; rounds that lose are taken back.
+proc pnr_repair_routed {setup_margin hold_margin route_args extract_args} {
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+        -route_args $route_args -extract_args $extract_args
+}
+
+# Markers of the router's checker on the routed design, written to a report.
+proc pnr_router_violations {report} {
+    detailed_route -check_only -output_drc $report
+    set stream [open $report]
+    set count [regexp -all -line {^\s*violation type:} [read $stream]]
+    close $stream
+    return $count
+}
