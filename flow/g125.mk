@@ -79,6 +79,8 @@ synth-top-g125: $(G125_TOP_NET)
 # ----------------------------------------------------------------------------
 # Partition
 # ----------------------------------------------------------------------------
+# The second base's stages, and a repair stage on the routed database
+# between routing and the final views (flow/trg_engine_g125/eco.tcl).
 
 G125_ENGINE_ENV      := STAGE_DESIGN=$(ENGINE) STAGE_SDC=$(G125_ENGINE_SDC)
 G125_ENGINE_SETTINGS := flow/$(G125_ENGINE)/settings.tcl flow/$(ENGINE_B2)/settings.tcl flow/$(ENGINE)/settings.tcl \
@@ -99,7 +101,8 @@ G125_ENGINE_FINAL_OUTPUTS := $(G125_ENGINE_FINAL) $(G125_ENGINE_BUILD)/final.def
 	$(foreach corner,ss tt ff,$(G125_ENGINE_BUILD)/final_$(corner).spef) $(G125_ENGINE_BUILD)/final.router.gds
 G125_ENGINE_GDS   := $(G125_ENGINE_BUILD)/final.gds
 
-$(eval $(call stage,$(G125_ENGINE),final,flow/$(ENGINE)/final.tcl,$(G125_ENGINE_BUILD)/route.odb,$(G125_ENGINE_ROUTE_SETTINGS),$(G125_ENGINE_FINAL_OUTPUTS),$(G125_ENGINE_ENV)))
+$(eval $(call stage,$(G125_ENGINE),eco,flow/$(G125_ENGINE)/eco.tcl,$(G125_ENGINE_BUILD)/route.odb,$(G125_ENGINE_ROUTE_SETTINGS) $(G125_ENGINE_BUILD)/route_ss.spef $(G125_ENGINE_BUILD)/route_ff.spef,,$(G125_ENGINE_ENV) ECO_SPEF_PREFIX=$(G125_ENGINE_BUILD)/route))
+$(eval $(call stage,$(G125_ENGINE),final,flow/$(ENGINE)/final.tcl,$(G125_ENGINE_BUILD)/eco.odb,$(G125_ENGINE_ROUTE_SETTINGS),$(G125_ENGINE_FINAL_OUTPUTS),$(G125_ENGINE_ENV)))
 
 $(G125_ENGINE_GDS): $(G125_ENGINE_BUILD)/final.router.gds flow/$(ENGINE)/pin_shapes.py
 	@echo "[$(G125_ENGINE)] pin shapes"

@@ -13,6 +13,9 @@ G125_LEFS_TOP    := $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(SRAM_LEF) $(G125_ENGINE_VI
 G125_UTILIZATION_MAX := 60
 G125_SRAM_MW     := 5.8
 
+# The grade's open items stand in the one pending list of the project.
+G125_PENDING     := tb/pending
+
 # The triggered flags with the clear strobe and SEEN, as at the ECO 2 top
 G125_FLAGS       := $(ECO2_FLAGS)
 
@@ -45,8 +48,8 @@ check-scan-g125: $(G125_ENGINE_BUILD)/place.v $(G125_TOP_BUILD)/place.v
 	$(call G125_SCAN_TOP,$(G125_TOP_BUILD)/place.v) --report $(G125_TOP_BUILD)/scan_chains.txt
 
 check-slack-g125: $(G125_ENGINE_FINAL) $(G125_TOP_FINAL)
-	python3 scripts/check_slack.py trg_engine $(G125_ENGINE_BUILD)/final.summary.txt
-	python3 scripts/check_slack.py trg_top $(G125_TOP_BUILD)/final.summary.txt
+	python3 scripts/check_slack.py $(G125_ENGINE) $(G125_ENGINE_BUILD)/final.summary.txt $(G125_PENDING)
+	python3 scripts/check_slack.py $(G125_TOP) $(G125_TOP_BUILD)/final.summary.txt $(G125_PENDING)
 
 # ----------------------------------------------------------------------------
 # Spare check
