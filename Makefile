@@ -93,10 +93,10 @@ SIGNOFF_FLAGS ?=
 CI_TOOLS    := $(SIGNOFF) $(SYNTH) $(PNR) $(SIM) $(EQUIV) verilator openroad
 
 .PHONY: ci ci-tools ci-function ci-mutants ci-flow ci-eco1-sources ci-function-eco1 ci-mutants-eco1 ci-flow-eco1
-.PHONY: ci-function-b2 ci-flow-b2 ci-eco2-sources ci-function-eco2 ci-mutants-eco2 ci-flow-eco2
+.PHONY: ci-function-b2 ci-flow-b2 ci-eco2-sources ci-function-eco2 ci-mutants-eco2 ci-flow-eco2 ci-g125
 
 ci: ci-function ci-mutants ci-flow ci-function-eco1 ci-mutants-eco1 ci-flow-eco1 ci-function-b2 ci-flow-b2 \
-	ci-function-eco2 ci-mutants-eco2 ci-flow-eco2
+	ci-function-eco2 ci-mutants-eco2 ci-flow-eco2 ci-g125
 
 ci-tools:
 	@for tool in $(CI_TOOLS); do \
@@ -181,6 +181,23 @@ ci-flow-eco2: ci-flow-b2 ci-eco2-sources
 	$(MAKE) flat-timing-eco2
 	$(MAKE) idle-power-eco2
 	$(SIGNOFF) run signoff/$(ECO2).toml --only frozen,macros,grid,routing,antenna --out $(SIGNOFF_OUT)/$(ECO2).layout
+
+# The speed grade is a third lane: its sources, layouts and checks take
+# nothing that the other lanes build.
+ci-g125: ci-tools sram-views
+	$(MAKE) g125-sources
+	$(SIGNOFF) run signoff/$(G125_ENGINE).toml $(IR_NO_LAYOUT) --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/$(G125_ENGINE).function
+	$(SIGNOFF) run signoff/$(G125_TOP).toml $(IR_NO_LAYOUT) --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/$(G125_TOP).function
+	$(MAKE) bench-g125
+	$(MAKE) final-engine-g125 abstract-engine-g125 final-top-g125
+	$(MAKE) early-engine-g125 early-top-g125 equiv-engine-g125 equiv-top-g125
+	$(MAKE) -k check-classes-g125 check-floorplan-g125 check-scan-g125 check-slack-g125 check-spares-g125 \
+		scan-shift-g125 xcheck-g125 sram-nets-g125 g125-checks-faults
+	$(MAKE) flat-timing-g125
+	$(MAKE) idle-power-g125
+	$(MAKE) power-sources-g125
+	$(SIGNOFF) run signoff/$(G125_ENGINE).toml --only macros,grid,routing,antenna --out $(SIGNOFF_OUT)/$(G125_ENGINE).layout
+	$(SIGNOFF) run signoff/$(G125_TOP).toml --only macros,grid,routing,antenna --out $(SIGNOFF_OUT)/$(G125_TOP).layout
 
 # ----------------------------------------------------------------------------
 # Layout picture

@@ -207,9 +207,24 @@ $(eval $(call stage,$(G125_ENGINE),classes_final,flow/classes.tcl,$(G125_ENGINE_
 $(eval $(call stage,$(G125_TOP),classes_place,flow/classes.tcl,$(G125_TOP_BUILD)/place.odb,$(G125_CLASS_SCRIPTS) flow/$(G125_TOP)/classes.txt $(G125_TOP_SETTINGS),$(G125_TOP_BUILD)/classes_place.txt,$(G125_TOP_ENV) CLASS_TABLE=flow/$(G125_TOP)/classes.txt CLASS_TARGET=$(G125_CLASS_TARGET)))
 $(eval $(call stage,$(G125_TOP),classes_final,flow/classes.tcl,$(G125_TOP_FINAL),$(G125_CLASS_SCRIPTS) flow/$(G125_TOP)/classes.txt $(G125_TOP_SETTINGS) $(G125_TOP_BUILD)/final_ss.spef,$(G125_TOP_BUILD)/classes_final.txt,$(G125_TOP_ENV) CLASS_TABLE=flow/$(G125_TOP)/classes.txt CLASS_TARGET=0 STAGE_SPEF=$(G125_TOP_BUILD)/final_ss.spef))
 
-.PHONY: classes-g125 classes-final-g125
+.PHONY: classes-g125 classes-final-g125 check-classes-g125
 classes-g125: $(G125_ENGINE_BUILD)/classes_place.txt $(G125_TOP_BUILD)/classes_place.txt
 	@cat $^
 
+# The exit bar of the timing work, on the placed tables of both levels
+check-classes-g125: $(G125_ENGINE_BUILD)/classes_place.txt $(G125_TOP_BUILD)/classes_place.txt
+	python3 scripts/check_classes.py $^ --target $(G125_CLASS_TARGET)
+
 classes-final-g125: $(G125_ENGINE_BUILD)/classes_final.txt $(G125_TOP_BUILD)/classes_final.txt
 	@cat $^
+
+# ----------------------------------------------------------------------------
+# Early checks
+# ----------------------------------------------------------------------------
+
+.PHONY: early-engine-g125 early-top-g125
+early-engine-g125: $(G125_ENGINE_BUILD)/place.def
+	$(SIGNOFF) run signoff/$(G125_ENGINE).toml $(IR_NO_LAYOUT) --early $< --out $(SIGNOFF_OUT)/$(G125_ENGINE).early
+
+early-top-g125: $(G125_TOP_BUILD)/place.def
+	$(SIGNOFF) run signoff/$(G125_TOP).toml $(IR_NO_LAYOUT) --early $< --out $(SIGNOFF_OUT)/$(G125_TOP).early

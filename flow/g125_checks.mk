@@ -195,11 +195,20 @@ own-checks-g125:
 # Damaged inputs
 # ----------------------------------------------------------------------------
 # The floorplan check must fail the grade's top against a bound below its
-# utilization, and flat timing must fail the damaged cases of release 1.0
-# on the grade's layouts.
+# utilization, the class check a bar above every class and a table cut
+# short, and flat timing the damaged cases of release 1.0 on the grade's
+# layouts.
 
-g125-checks-faults: $(G125_ENGINE_BUILD)/place.def $(G125_TOP_BUILD)/place.def
+g125-checks-faults: $(G125_ENGINE_BUILD)/place.def $(G125_TOP_BUILD)/place.def \
+		$(G125_ENGINE_BUILD)/classes_place.txt $(G125_TOP_BUILD)/classes_place.txt
 	@mkdir -p $(G125_CHECKS)/faults
+	@if python3 scripts/check_classes.py $(G125_ENGINE_BUILD)/classes_place.txt --target 5.0 \
+		> $(G125_CHECKS)/faults/classes.log 2>&1; then echo "check_classes.py passed a bar of 5 ns"; exit 1; fi
+	@grep -E '^FAIL  .*: level_loop ' $(G125_CHECKS)/faults/classes.log
+	@sed '$$s/ [0-9]\+  / x  /' $(G125_TOP_BUILD)/classes_place.txt > $(G125_CHECKS)/faults/classes_cut.txt
+	@if python3 scripts/check_classes.py $(G125_CHECKS)/faults/classes_cut.txt --target 0 \
+		> $(G125_CHECKS)/faults/classes_cut.log 2>&1; then echo "check_classes.py passed a line it cannot read"; exit 1; fi
+	@grep -F 'line not understood' $(G125_CHECKS)/faults/classes_cut.log
 	@if $(call G125_FLOORPLAN_TOP,$(G125_TOP_BUILD)/place.def,50) > $(G125_CHECKS)/faults/utilization.log 2>&1; then \
 		echo "check_floorplan.py passed a utilization over 50%"; exit 1; fi
 	@grep -E '^FAIL  floorplan_utilization: utilization [0-9.]+% against at most 50' $(G125_CHECKS)/faults/utilization.log
