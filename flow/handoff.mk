@@ -225,6 +225,72 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(ECO2_BUILD)/fin
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(ECO2_BUILD)/abstract_$(corner).lib,$(ECO2)/$(ECO2)_$(corner).lib)))
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_view,$(ECO2_BUILD)/sdc_$(mode).sdc,$(ECO2)/$(ECO2)_$(mode).sdc)))
 
+# ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+# Written as the second base's views are, from the grade's routed databases
+# and its constraints at 8.000 ns, with the grade's own budget table.
+
+G125_BUDGETS     := constraints/partition_budgets_g125.txt
+G125_BUDGETS_CMD := python3 scripts/budgets.py --engine $(G125_ENGINE_SDC)
+
+.PHONY: budgets-g125
+budgets-g125:
+	$(G125_BUDGETS_CMD) > $(G125_BUDGETS).new && mv $(G125_BUDGETS).new $(G125_BUDGETS)
+
+$(HANDOFF)/partition_budgets_g125.txt: scripts/budgets.py $(G125_ENGINE_SDC) $(G125_BUDGETS)
+	@mkdir -p $(@D)
+	$(G125_BUDGETS_CMD) > $@.new
+	@cmp -s $@.new $(G125_BUDGETS) || { diff $(G125_BUDGETS) $@.new; rm -f $@.new; \
+		echo "$(G125_BUDGETS) is out of date: run make budgets-g125"; exit 1; }
+	mv $@.new $@
+
+HANDOFF_VIEWS += partition_budgets_g125.txt
+
+G125_ENGINE_HANDOFF_ENV := LEVEL=$(ENGINE) STAGE_SDC=$(G125_ENGINE_SDC)
+G125_TOP_HANDOFF_ENV    := $(G125_TOP_ENV) LEVEL=$(TOP)
+G125_ENGINE_SPEFS       := $(foreach corner,$(HANDOFF_CORNERS),$(G125_ENGINE_BUILD)/final_$(corner).spef)
+G125_TOP_SPEFS          := $(foreach corner,$(HANDOFF_CORNERS),$(G125_TOP_BUILD)/final_$(corner).spef)
+G125_TOP_ABSTRACT_SDC   := $(G125_TOP_BUILD)/abstract.sdc
+G125_TOP_ABSTRACT_INPUTS := flow/load.tcl $(G125_TOP_ABSTRACT_SDC) $(G125_TOP_VIEWS)
+
+$(G125_TOP_ABSTRACT_SDC): $(G125_TOP_SDC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(eval $(call stage,$(G125_TOP),abstract,flow/$(TOP)/abstract_lef.tcl,$(G125_TOP_FINAL),$(G125_TOP_ABSTRACT_INPUTS),$(G125_TOP_BUILD)/abstract.lef,$(G125_TOP_HANDOFF_ENV) CORNERS=ss STAGE_SDC=$(G125_TOP_ABSTRACT_SDC)))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call stage,$(G125_TOP),abstract_$(corner),flow/$(TOP)/abstract_lib.tcl,$(G125_TOP_FINAL),$(G125_TOP_ABSTRACT_INPUTS) $(G125_TOP_BUILD)/final_$(corner).spef,$(G125_TOP_BUILD)/abstract_$(corner).lib,$(G125_TOP_HANDOFF_ENV) CORNERS=$(corner) STAGE_SDC=$(G125_TOP_ABSTRACT_SDC) STAGE_SPEF=$(G125_TOP_BUILD)/final_$(corner).spef)))
+$(eval $(call stage,$(G125_ENGINE),final_pg,flow/handoff/pg_netlist.tcl,$(G125_ENGINE_FINAL),flow/$(ENGINE)/settings.tcl,$(G125_ENGINE_BUILD)/final_pg.v,LEVEL=$(ENGINE)))
+$(eval $(call stage,$(G125_TOP),final_pg,flow/handoff/pg_netlist.tcl,$(G125_TOP_FINAL),flow/$(TOP)/settings.tcl,$(G125_TOP_BUILD)/final_pg.v,LEVEL=$(TOP)))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call stage,$(G125_ENGINE),sdc_$(mode),flow/handoff/mode_sdc.tcl,$(G125_ENGINE_FINAL),flow/load.tcl $(G125_ENGINE_SDC) $(G125_ENGINE_SPEFS),$(G125_ENGINE_BUILD)/sdc_$(mode).sdc,$(G125_ENGINE_HANDOFF_ENV) SIGNOFF_MODE=$(mode) CORNERS="$(HANDOFF_CORNERS)" STAGE_SPEFS="$(G125_ENGINE_SPEFS)")))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call stage,$(G125_TOP),sdc_$(mode),flow/handoff/mode_sdc.tcl,$(G125_TOP_FINAL),flow/load.tcl $(G125_TOP_SDC) $(G125_TOP_VIEWS) $(G125_TOP_SPEFS),$(G125_TOP_BUILD)/sdc_$(mode).sdc,$(G125_TOP_HANDOFF_ENV) SIGNOFF_MODE=$(mode) CORNERS="$(HANDOFF_CORNERS)" STAGE_SPEFS="$(G125_TOP_SPEFS)")))
+$(eval $(call pin_order,$(G125_ENGINE)))
+$(eval $(call pin_order,$(G125_TOP)))
+
+# trg_engine_g125
+$(eval $(call handoff_view,$(G125_ENGINE_GDS),$(G125_ENGINE)/$(G125_ENGINE).gds))
+$(eval $(call handoff_view,$(G125_ENGINE_BUILD)/final.v,$(G125_ENGINE)/$(G125_ENGINE).v))
+$(eval $(call handoff_view,$(G125_ENGINE_BUILD)/final_pg.v,$(G125_ENGINE)/$(G125_ENGINE).pg.v))
+$(eval $(call handoff_view,$(G125_ENGINE_VIEW_LEF),$(G125_ENGINE)/$(G125_ENGINE).lef))
+$(eval $(call handoff_view,$(G125_ENGINE_BUILD)/pin_order.txt,$(G125_ENGINE)/$(G125_ENGINE)_pins.txt))
+$(eval $(call handoff_view,$(G125_ENGINE_BUILD)/spares.txt,$(G125_ENGINE)/$(G125_ENGINE)_spares.txt))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(G125_ENGINE_BUILD)/final_$(corner).spef,$(G125_ENGINE)/$(G125_ENGINE)_$(corner).spef)))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(G125_ENGINE_BUILD)/abstract_$(corner).lib,$(G125_ENGINE)/$(G125_ENGINE)_$(corner).lib)))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_view,$(G125_ENGINE_BUILD)/sdc_$(mode).sdc,$(G125_ENGINE)/$(G125_ENGINE)_$(mode).sdc)))
+$(eval $(call handoff_view,$(G125_ENGINE_BUDGET_LIB),$(G125_ENGINE)/$(G125_ENGINE)_ss_budget.lib))
+
+# trg_top_g125
+$(eval $(call handoff_view,$(G125_TOP_GDS),$(G125_TOP)/$(G125_TOP).gds))
+$(eval $(call handoff_view,$(G125_TOP_BUILD)/final.v,$(G125_TOP)/$(G125_TOP).v))
+$(eval $(call handoff_view,$(G125_TOP_BUILD)/final_pg.v,$(G125_TOP)/$(G125_TOP).pg.v))
+$(eval $(call handoff_view,$(G125_TOP_BUILD)/final.def,$(G125_TOP)/$(G125_TOP).def))
+$(eval $(call handoff_view,$(G125_TOP_BUILD)/abstract.lef,$(G125_TOP)/$(G125_TOP).lef))
+$(eval $(call handoff_view,$(G125_TOP_BUILD)/pin_order.txt,$(G125_TOP)/$(G125_TOP)_pins.txt))
+$(eval $(call handoff_view,$(G125_TOP_BUILD)/spares.txt,$(G125_TOP)/$(G125_TOP)_spares.txt))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(G125_TOP_BUILD)/final_$(corner).spef,$(G125_TOP)/$(G125_TOP)_$(corner).spef)))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(G125_TOP_BUILD)/abstract_$(corner).lib,$(G125_TOP)/$(G125_TOP)_$(corner).lib)))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_view,$(G125_TOP_BUILD)/sdc_$(mode).sdc,$(G125_TOP)/$(G125_TOP)_$(mode).sdc)))
+
 handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
 	python3 scripts/check_handoff.py $(HANDOFF) $(HANDOFF_VIEWS)
 	cd $(HANDOFF) && sha256sum $(HANDOFF_VIEWS) > SHA256SUMS
