@@ -214,8 +214,9 @@ runs-picture: picture-top
 # Every level from the RTL to GDS, the sign-off command on the partition and
 # then on the top, and the project's own scripts for what the command does
 # not measure. The ECO top follows in the same order once the 1.0 levels are
-# done, since it starts from the routed 1.0 top, and the second base last,
-# since it starts from the ECO's patched sources. When a layout cannot be
+# done, since it starts from the routed 1.0 top, then the second base, since
+# it starts from the ECO's patched sources, ECO 2 on the second base, and
+# the speed grade last. When a layout cannot be
 # built, nothing of it is judged and the run fails. One whole sign-off runs
 # at a time.
 
@@ -258,6 +259,17 @@ signoff: final-engine abstract-engine final-top power-sources
 		$(MAKE) figures-eco2 || status=1; \
 	else \
 		echo "signoff: the $(ECO2) layout was not built, so it is not judged"; status=1; \
+	fi; \
+	if $(MAKE) g125-sources final-engine-g125 abstract-engine-g125 final-top-g125 power-sources-g125; then \
+		$(SIGNOFF) run signoff/$(G125_ENGINE).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(G125_ENGINE) || status=1; \
+		$(SIGNOFF) run signoff/$(G125_TOP).toml $(SIGNOFF_FLAGS) --out $(G125_SIGNOFF_TOP) || status=1; \
+		$(MAKE) own-checks-g125 check-classes-g125 || status=1; \
+		$(MAKE) flat-timing-g125 FLAT_PARASITICS=signoff || status=1; \
+		$(MAKE) ir-positions-g125 || status=1; \
+		$(MAKE) ir-sum-g125 || status=1; \
+		$(MAKE) figures-g125 || status=1; \
+	else \
+		echo "signoff: the speed grade was not built, so it is not judged"; status=1; \
 	fi; \
 	exit $$status
 
