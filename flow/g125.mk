@@ -34,7 +34,7 @@ G125_BENCH_ARGS   := --plusarg +period_ns=$(G125_PERIOD)
 G125_DESIGN        := $(G125_TOP_BUILD)/design.json
 G125_ENGINE_DESIGN := $(G125_ENGINE_BUILD)/design.json
 
-$(eval $(call stamp,$(G125_TOP_BUILD)/sources.stamp,$(wildcard rtl/*) $(wildcard tb/*.sv tb/*.svh tb/*.json tb/models/*) $(G125_PATCHES) design.json designs/$(ENGINE).json scripts/eco_design.py,patch -p1 $(G125_CLOCKS) $(G125_BENCH_ARGS)))
+$(eval $(call stamp,$(G125_TOP_BUILD)/sources.stamp,$(wildcard rtl/*) $(wildcard tb/*.sv tb/*.svh tb/*.json tb/models/*) $(G125_PATCHES) design.json designs/$(ENGINE).json scripts/eco_design.py,patch -p1 $(G125_CLOCKS) $(G125_BENCH_ARGS) $(G125_TOP_SDC) $(G125_ENGINE_SDC)))
 
 $(G125_DESIGN) $(G125_ENGINE_DESIGN) &: $(G125_TOP_BUILD)/sources.stamp
 	@echo "[$(G125_TOP)] patched sources"
@@ -44,8 +44,10 @@ $(G125_DESIGN) $(G125_ENGINE_DESIGN) &: $(G125_TOP_BUILD)/sources.stamp
 		patch -p1 --forward --no-backup-if-mismatch -s -d $(G125_SRC) < $$file \
 			|| { echo "$$file does not apply"; exit 1; }; \
 	done
-	@python3 scripts/eco_design.py design.json $(G125_SRC) $(G125_DESIGN) $(G125_CLOCKS) $(G125_BENCH_ARGS)
-	@python3 scripts/eco_design.py designs/$(ENGINE).json $(G125_SRC) $(G125_ENGINE_DESIGN) --clock clk=$(G125_PERIOD) $(G125_BENCH_ARGS)
+	@python3 scripts/eco_design.py design.json $(G125_SRC) $(G125_DESIGN) $(G125_CLOCKS) $(G125_BENCH_ARGS) \
+		--flow flow/g125.mk $(G125_TOP_SDC)
+	@python3 scripts/eco_design.py designs/$(ENGINE).json $(G125_SRC) $(G125_ENGINE_DESIGN) --clock clk=$(G125_PERIOD) $(G125_BENCH_ARGS) \
+		--flow flow/g125.mk $(G125_ENGINE_SDC)
 
 g125-sources: $(G125_DESIGN) $(G125_ENGINE_DESIGN)
 
@@ -79,8 +81,9 @@ synth-top-g125: $(G125_TOP_NET)
 # ----------------------------------------------------------------------------
 # Partition
 # ----------------------------------------------------------------------------
-# The second base's stages, and a repair stage on the routed database
-# between routing and the final views (flow/trg_engine_g125/eco.tcl).
+# The second base's stages, with the port buffers fixed at their pins after
+# placement (ports.tcl) and a repair stage on the routed database between
+# routing and the final views (eco.tcl), both in flow/trg_engine_g125/.
 
 G125_ENGINE_ENV      := STAGE_DESIGN=$(ENGINE) STAGE_SDC=$(G125_ENGINE_SDC)
 G125_ENGINE_SETTINGS := flow/$(G125_ENGINE)/settings.tcl flow/$(ENGINE_B2)/settings.tcl flow/$(ENGINE)/settings.tcl \
@@ -92,7 +95,8 @@ $(eval $(call stage,$(G125_ENGINE),floorplan,flow/$(ENGINE)/floorplan.tcl,$(G125
 $(eval $(call stage,$(G125_ENGINE),pdn,flow/$(ENGINE)/pdn.tcl,$(G125_ENGINE_BUILD)/floorplan.odb,$(G125_ENGINE_SETTINGS),,$(G125_ENGINE_ENV)))
 $(eval $(call stage,$(G125_ENGINE),spares,flow/spares/insert.tcl,$(G125_ENGINE_BUILD)/pdn.odb,$(G125_ENGINE_SETTINGS),$(G125_ENGINE_BUILD)/spares.odb $(G125_ENGINE_BUILD)/spares.txt,$(G125_ENGINE_ENV)))
 $(eval $(call stage,$(G125_ENGINE),place,flow/$(ENGINE)/place.tcl,$(G125_ENGINE_BUILD)/spares.odb,$(G125_ENGINE_SETTINGS),$(G125_ENGINE_BUILD)/place.odb $(G125_ENGINE_BUILD)/place.def $(G125_ENGINE_BUILD)/place.v $(G125_ENGINE_BUILD)/scan_chains.txt,$(G125_ENGINE_ENV)))
-$(eval $(call stage,$(G125_ENGINE),cts,flow/$(ENGINE)/cts.tcl,$(G125_ENGINE_BUILD)/place.odb,$(G125_ENGINE_ROUTE_SETTINGS),,$(G125_ENGINE_ENV)))
+$(eval $(call stage,$(G125_ENGINE),ports,flow/$(G125_ENGINE)/ports.tcl,$(G125_ENGINE_BUILD)/place.odb,$(G125_ENGINE_SETTINGS),,$(G125_ENGINE_ENV)))
+$(eval $(call stage,$(G125_ENGINE),cts,flow/$(ENGINE)/cts.tcl,$(G125_ENGINE_BUILD)/ports.odb,$(G125_ENGINE_ROUTE_SETTINGS),,$(G125_ENGINE_ENV)))
 $(eval $(call stage,$(G125_ENGINE),groute,flow/$(ENGINE)/groute.tcl,$(G125_ENGINE_BUILD)/cts.odb,$(G125_ENGINE_ROUTE_SETTINGS),,$(G125_ENGINE_ENV)))
 $(eval $(call stage,$(G125_ENGINE),route,flow/$(ENGINE)/route.tcl,$(G125_ENGINE_BUILD)/groute.odb,$(G125_ENGINE_ROUTE_SETTINGS),,$(G125_ENGINE_ENV)))
 

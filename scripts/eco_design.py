@@ -30,6 +30,8 @@ def main():
                         help="another period (and target) for a clock port, as for a speed grade")
     parser.add_argument("--plusarg", action="append", default=[],
                         help="added to every run of the bench, such as +period_ns=8.0")
+    parser.add_argument("--flow", nargs=2, metavar=("CONFIG", "SDC"),
+                        help="the level's own make include and constraints")
     args = parser.parse_args()
 
     try:
@@ -59,6 +61,8 @@ def main():
             if len(clocks) != 1:
                 raise KeyError(f"no clock port {port}")
             clocks[0]["period_ns"] = clocks[0]["target_ns"] = float(value)
+        if args.flow:
+            design["flow"] = {"config": args.flow[0], "sdc": [args.flow[1]]}
         if args.plusarg:
             extra = " ".join(args.plusarg)
             bench["plusargs"] = [f"{runs} {extra}" for runs in bench["plusargs"]]
