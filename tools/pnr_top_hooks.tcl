@@ -21,12 +21,17 @@ proc pnr_top_repair_settings {} {
 
 # Without -max_skew the tree builder spends skew on timing. -max_slew bounds
 # the slew at the register clock pins, and the clustering options the span
-# and count of the sinks on each leaf.
+# and count of the sinks on each leaf. A level that sets cts_timing_driven
+# to 0 has the tree built without looking at the data paths (-no_timing).
 proc pnr_top_clock_tree {root_buffer buffers max_skew max_slew leaf_diameter leaf_size} {
+    set extra {}
+    if {[info exists ::cts_timing_driven] && !$::cts_timing_driven} {
+        lappend extra -no_timing
+    }
     clock_tree_synthesis -root_buf $root_buffer -buf_list $buffers \
         -max_skew $max_skew -max_slew $max_slew \
         -sink_clustering_max_diameter $leaf_diameter \
-        -sink_clustering_size $leaf_size
+        -sink_clustering_size $leaf_size {*}$extra
 }
 
 # ----------------------------------------------------------------------------
