@@ -477,3 +477,109 @@ level.
        names each of them.
      - the ECO change list, the scan check, and scan shift through every
        chain at its new length (run R11)
+
+6 Findings of the speed grade
+=============================
+
+The plan of the 125 MHz speed grade (specification.rst section 15) raised
+the cases below. Each fix is part of the exit of the timing work, the
+pending list, the grade's RTL patch or the floorplan check, and each is
+covered by a check of the grade levels. The timing runs are recorded in
+runs/g125_timing.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - An exit from the timing work at a placed slack within about 5% of
+       the period (-0.40 ns) would have led to a routed setup miss. On the
+       released layouts' figures every class starts negative at 8.000 ns,
+       with the engine loop at about -0.86 ns (+0.402 ns at 9.259 ns), the
+       flat read-back at -1.04 ns, the second-base top at -0.47 ns and the
+       ECO 2 decode into ``SEEN`` at -0.80 ns. At 108 MHz the clock tree
+       and routing took 0.31 to 0.46 ns from the engine (+0.741 ns placed,
+       +0.283 ns on the router's extraction, +0.429 ns at sign-off, runs
+       P1, R1 and R2). A
+       placed -0.40 ns would then route to about -0.8 ns, which driver
+       sizing cannot recover on a loop that fans out to about 1,000 bits,
+       and the exit gave no number to check.
+     - high
+     - The timing work ends at a placed setup slack of at least +0.45 ns
+       at ss in every class at both levels.
+     - the slack-by-class tables of the first trial and of each placement
+       attempt (runs GT1 and GA1 onwards)
+   * - G2
+     - The locked pending row ``*`` has two readings. Read as a key
+       without a colon, it is a project-only key that licenses no sign-off
+       item, and CI would fail on every commit of the early steps. Read as
+       a glob over the whole key, it also licenses misses at the six
+       released levels. The sign-off command's lock check accepted the
+       project rows ``trg_top_g125:slack`` and ``flat_timing_g125`` under
+       the row, and also ``trg_top:slack`` (run LK1), so it takes the row
+       as a glob over every level.
+     - high
+     - The project's rows name only the two grade levels, and the list is
+       empty for the release run. ``tb/pending`` is the only list, since
+       the command refuses a project with both ``tb/pending`` and
+       ``signoff/pending``.
+     - the lock check in CI, and the release runs at both grade levels
+   * - G3
+     - A longer engine read-back would freeze ``eng_rvalid`` behind the
+       engine gate. The gate's access window passes engine edges s+2 to
+       s+4, which fits the released read-back, with the input register at
+       s+2 and ``eng_rvalid`` rising at s+3 and falling at s+4. With one
+       more stage ``eng_rvalid`` rises at s+4 and must fall at s+5, which
+       the gate of a disarmed engine does not pass. It then stays 1, and
+       the next read of that engine returns the previous word, so the
+       function would depend on a gate.
+     - high
+     - The register bus keeps its released edges, ``eng_rvalid`` at n+2
+       among them. Read paths are cured by decoding earlier into
+       registered selects.
+     - the locked bench's register reads of disarmed engines and the
+       clock-gate bench at 8.0 ns (``make bench-g125``, and the sign-off
+       command's bench at both grade levels)
+   * - G4
+     - The locked ECO 2 watch is bound to the register bus's edges of
+       release 1.3 (``start``, ``short_access``, the clear strobe and
+       ``SEEN``). Suppose the ``STATUS`` data register moved one edge
+       later to cure the decode path. With ``SEEN`` left on
+       ``short_access``, a read that returns a trigger of the next cycle
+       leaves ``SEEN`` at 0. The firmware's clear is then ignored and the
+       same trigger handled twice, and the watch, which follows the RTL,
+       does not see it. With ``SEEN`` moved along with the data, the watch
+       fails a correct design.
+     - medium
+     - Access start, short access, the clear strobe and ``SEEN`` keep
+       their edges of release 1.3, and the ``STATUS`` word is decoded into
+       a register when the request is taken.
+     - the ECO 2 watch and ``test=acknowledge`` on the grade's RTL at
+       8.0 ns (``make bench-g125``)
+   * - G5
+     - A test for a surviving mutant in an extra bench counts for the
+       mutation check but not at a release. A mutant of the grade's patch
+       that only the extra bench catches is therefore a survivor in the
+       release run.
+     - medium
+     - None to the bench, which stays locked so that the grade is judged
+       by the released bench unchanged. The release run judges the locked
+       bench alone, and a survivor that only the extra bench catches is
+       listed as such.
+     - the mutation check at both grade levels and the draws of the
+       release runs
+   * - G6
+     - The floorplan check's utilization band left no room for upsizing.
+       The check holds utilization within 2 points of 55%, and the second
+       base is at 55.75%. Inside the fixed outline, about 74,000 um2 more
+       of cells (9.5% of the four engines) would fail it, and upsizing and
+       duplication for 125 MHz could take that much.
+     - risk
+     - The floorplan check reports the grade's utilization and holds it
+       at 60% at most, which keeps room for routing in the engine column.
+     - the floorplan check at the grade levels

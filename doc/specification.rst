@@ -1174,3 +1174,227 @@ includes the locked ``signoff/trg_top_b2_eco2.limits.toml`` (the limits of
 builds and signs off the ECO level after the second base, and
 ``make handoff`` writes its views beside the others (integration.rst
 section 13). The result is release 1.3.
+
+15 Speed grade at 125 MHz (release 1.4)
+=======================================
+
+15.1 Design
+-----------
+
+Release 1.4 is the 125 Msample/s member of the board family. It has the
+die, pins, memories, register map and function of release 1.3, with ECO 1
+and ECO 2 synthesized, and runs the core clock ``clk`` at 8.000 ns. Both
+levels are built afresh from the RTL, as the second base was.
+
+15.2 Levels and sources
+-----------------------
+
+The levels are ``trg_engine_g125`` (module ``trg_engine``, placed four
+times) and ``trg_top_g125`` (module ``trg_top``), built by
+``flow/g125.mk``. They are configured in ``signoff/trg_engine_g125.toml``
+and ``signoff/trg_top_g125.toml``, which include the locked limits of the
+same names. The RTL is ``rtl/`` with ``eco/eco1/rtl.patch``,
+``eco/eco2/rtl.patch`` and then ``grade/g125/rtl.patch`` applied under
+``build/trg_top_g125/src``. ``NUM_PAIRS`` stays 10. The files of releases
+1.0 to 1.3 are locked and their builds are not changed, so their layouts
+stay byte for byte as signed off.
+
+15.3 Clocks and modes
+---------------------
+
+The clock periods, of which only the functional ones differ from
+section 3.1, are listed below.
+
+===========  ==========================================  ==============  ==============
+Clock        Source                                      Mode ``func``   Mode ``scan``
+===========  ==========================================  ==============  ==============
+``clk``      port ``clk``                                8.000 ns        50 ns
+``axi_clk``  port ``axi_clk``, ``clk`` divided by 2,     16.000 ns       50 ns, same
+             edge-aligned at the boundary                                source and
+                                                                         phase as ``clk``
+===========  ==========================================  ==============  ==============
+
+Setup uncertainty is 0.3 ns and hold uncertainty 0.05 ns, with 5% on-chip
+variation. Setup is met at ss, 1.60 V, 100 C, hold at ff, and the
+clock-pin slew is measured at tt. The constraints
+``constraints/trg_engine_g125.sdc`` and ``constraints/trg_top_g125.sdc``
+are the release constraints with only the period and the partition budget
+changed.
+
+15.4 Top-level port budgets
+---------------------------
+
+The external delays of the top-level ports stay in nanoseconds, because
+board and neighbour delays do not scale with the clock. They are listed
+below with the time that remains inside after the 0.3 ns setup
+uncertainty.
+
+================  ============  ==============  ==============  ========
+Ports             Clock         Input delay     Output delay    Inside
+================  ============  ==============  ==============  ========
+``samp_*``        ``clk``       3.7 ns                          4.0 ns
+``trig_*``        ``clk``                       4.6 ns          3.1 ns
+``arm_*``         ``clk``       5.0 ns          5.0 ns          2.7 ns
+``s_axi_*``       ``axi_clk``   8.3 ns          8.3 ns          7.4 ns
+``scan_*``        ``clk``       20% of period   20% of period
+all, mode scan    ``clk``       10 ns           10 ns
+================  ============  ==============  ==============  ========
+
+Minimum delays, drivers, loads and the reference at the mean clock arrival
+are those of section 9.2.
+
+15.5 Partition budgets
+----------------------
+
+The budgets are derived as in section 9.1. The top's side of every port
+has 0.6 x 8.000 = 4.8 ns exactly, and the partition's side has
+8.000 - 0.3 - 4.8 = 2.9 ns for a pin-to-register or register-to-pin path.
+The slow copy of the engine's view that the top's layout reads carries
+them as below, with I the engine's insertion delay:
+
+* input setup = 8.000 - 0.3 - 4.8 - I,
+* output clock-to-output = (I + 8.000 - 0.3 - 4.8) / 1.05.
+
+The scan ports keep their 30 ns shift budget. The paths from each engine's
+``eng_trigger`` pin to the ``STATUS`` registers (the trigger group of
+sections 12.1 and 14.1) keep a budget of their own, which equals the top's
+side and is now 4.8 ns. Flat timing judges the budgets and the trigger
+group at all four engine positions.
+
+15.6 What stays as release 1.3
+------------------------------
+
+The grade is a drop-in for the 108 MHz part, and the items listed below
+stay exactly as in release 1.3.
+
+======================  =========================================================
+Item                    As in release 1.3
+======================  =========================================================
+ports, pin order        interface.rst sections 2 and 3
+outline, floorplan      2817.04 x 2116.16 um, section 7
+register map            interface.rst section 6
+cycle counts            at most 8 cycles from sample to strobe, 7 for event
+                        triggers, one sample per cycle (125.0 Msample/s)
+register bus edges      access start, short access, the ``STATUS`` clear strobe
+                        and ``SEEN``, and ``eng_rvalid`` at n+2 (interface.rst
+                        section 3)
+======================  =========================================================
+
+The register bus keeps its edges because the engine gate and the checks of
+release 1.3 are bound to them. For an access that starts at edge s, the
+gate's access window passes engine edges s+2 to s+4, and the clock-gate
+bench and the ECO 2 watch check the released edges (design_review.rst
+section 6, cases G3 and G4). The AXI response time may change, within the
+12 ``axi_clk`` cycles of interface.rst section 5.1.
+
+15.7 Timing changes
+-------------------
+
+``grade/g125/rtl.patch`` changes only the timing inside the design. Logic
+is moved across existing register stages, duplicated, encoded differently
+or precomputed, and no stage is added between a sample and its strobe. The
+level-update loop of section 5.4 stays one cycle, because a branch must see
+every update through the previous cycle, and is cured by shorter logic.
+Read paths are cured by decoding into registered selects one stage
+earlier, so that the read data keeps its edge. The changes and the paths that called
+for each of them are listed in the run records of the timing work
+(runs/g125_timing.rst) and in the README.
+
+15.8 Timing closure
+-------------------
+
+Setup is judged by path class at both levels. ``flow/classes.tcl`` reports
+the worst setup slack at ss of each class in the tables
+``flow/trg_engine_g125/classes.txt`` and ``flow/trg_top_g125/classes.txt``,
+on the placed databases (``make classes-g125``) and after routing
+(``make classes-final-g125``). The classes are listed below.
+
+======  ===================  ===================================================
+Level   Class                Paths
+======  ===================  ===================================================
+engine  ``level_loop``       level-update loop
+engine  ``flag_precompute``  into counters, timers, run bits and flags
+engine  ``read_back``        read mux into ``eng_rdata`` and ``eng_rvalid``
+engine  ``register_bus``     register writes into the configuration registers
+engine  ``inputs``           input ports into their registers
+engine  ``outputs``          registers to the output ports
+top     ``read_back``        read-back mux into the response and AXI read data
+top     ``range_compares``   range and edge compares into their match registers
+top     ``seen_decode``      ECO 2 decode into ``SEEN``, ``TRIGGERED``, clear
+top     ``sram_read``        half-cycle SRAM read into the rows beside it
+top     ``event_hub``        event hub (E4)
+top     ``event_crossing``   event hub into the engines (E4 to E5)
+top     ``register_bus``     register bus into the engines
+top     ``trigger_report``   trigger into the report unit and ``STATUS``
+top     ``arming``           from ``eng_armed`` and ``eng_arm_out``
+top     ``ports_in``         input ports into their registers
+top     ``ports_out``        registers to the output ports
+top     ``clock_gates``      clock-gate enables, timed to the gate's clock pin
+======  ===================  ===================================================
+
+The timing work ends when the placed setup slack at ss is at least
++0.45 ns in every class at both levels. The margin covers the 0.31 to
+0.46 ns that the clock tree and routing took from the engine at 108 MHz
+(design_review.rst case G1). A floorplan or placement change is made only
+for a cause read in a report, and the run record names it.
+
+15.9 Floorplan, spares, power and clock
+---------------------------------------
+
+The floorplan and outline are those of release 1.0. The floorplan check
+reports the utilization by the measure of section 7.1, and it must be at
+most 60% for the grade. The band around 55% that the bases were held to
+would leave no room for upsizing (case G6).
+
+Both levels take release 1.2's spare plan, with its mix, count, places,
+tie-off, protection and coverage within 200 um (section 13), and reuse
+``flow/trg_engine_b2/spare_groups.txt`` and ``flow/trg_top_b2/spare_groups.txt``,
+because every base from release 1.2 on takes metal-only changes.
+
+The power and clock limits of section 8, taken at 125 MHz, are listed
+below.
+
+========================  ======================================================
+Figure                    Limit
+========================  ======================================================
+SRAM power for IR drop    5.8 mW for each macro at full rate (5 mW at 108 MHz,
+                          scaled with the clock)
+static IR drop            2% at the top, 1% inside the partition
+idle power                15% of full-load standard-cell power, both at 125 MHz
+clock insertion delay     6.8 ns across both levels
+clock skew                0.8 ns across both levels
+clock-pin slew at tt      150 ps, with 135 ps as the aim
+========================  ======================================================
+
+15.10 Testbench
+---------------
+
+The testbench of release 1.3 (``tb/`` with the testbench patches of both
+ECOs) is locked and runs unchanged with ``+period_ns=8.0``, which the
+grade's design descriptions add to every run. ``make bench-g125`` and
+``make bench-sim-g125`` run it with the ECO 2 watch in Verilator and in
+the simulator.
+
+The project keeps a single pending list, ``tb/pending``, in place of
+``signoff/pending``. It narrows the locked row ``*`` to rows that name only
+``trg_engine_g125`` or ``trg_top_g125``, each with its figure and cause,
+and it is empty for the release run (case G2). A mutant that survives on
+the grade's changes gets a test in an extra bench beside the locked one.
+The release run judges the locked bench alone, so a survivor that only the
+extra bench catches is listed in the README (case G5).
+
+15.11 Checks and sign-off
+-------------------------
+
+Every own check of the second base runs at both grade levels, namely the
+floorplan check with utilization, the scan chain check and scan shift,
+routed slack, flat timing in every mode and corner with the budgets at all
+four positions and the trigger group, the clock figures, the four-state
+reset check with its register reads, idle power, IR drop, the spare check
+and the SRAM read-data loads. Both grade levels must give SIGNOFF PASS.
+``make signoff`` builds and signs them off after the released levels, and
+``make handoff`` writes their views beside the others (integration.rst).
+
+A target that three different attempts, each founded on a report, still
+miss stays in ``tb/pending`` with its best figure, the fastest clock at
+which the design closes, and its cause. The result is release 1.4.
