@@ -7,7 +7,7 @@ source flow/$level/settings.tcl
 
 # At 8 ns the tree stage's setup repair pulled input buffers up to 110 um
 # from their pins, and the long met3 stubs inside the partition broke the
-# antenna rule at the top (run ST1). The port buffers, each alone on its
+# antenna rule at the top (run GS1). The port buffers, each alone on its
 # port's net, are locked where placement put them, at the pins. The clock
 # port's net, which reaches every register before the tree, is left alone.
 set fixed 0
