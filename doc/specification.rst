@@ -1321,6 +1321,7 @@ engine  ``outputs``          registers to the output ports
 top     ``read_back``        read-back mux into the response and AXI read data
 top     ``range_compares``   range and edge compares into their match registers
 top     ``seen_decode``      ECO 2 decode into ``SEEN``, ``TRIGGERED``, clear
+top     ``table_access``     register file into the SRAMs' address and write pins
 top     ``sram_read``        half-cycle SRAM read into the rows beside it
 top     ``event_hub``        event hub (E4)
 top     ``event_crossing``   event hub into the engines (E4 to E5)
@@ -1337,6 +1338,25 @@ The timing work ends when the placed setup slack at ss is at least
 0.46 ns that the clock tree and routing took from the engine at 108 MHz
 (design_review.rst case G1). A floorplan or placement change is made only
 for a cause read in a report, and the run record names it.
+
+The layout differs from the second base's in four settings, each made for
+a cause found in a run (runs/g125_timing.rst), as listed below.
+
+====================================  ============================================
+Setting                               Cause
+====================================  ============================================
+partition port buffers locked at      the tree stage's setup repair moved input
+their pins after placement            buffers up to 110 um inside, and the stubs
+(``flow/trg_engine_g125/ports.tcl``)  broke the antenna rule at the top (run GS1)
+repair of the routed partition,       the routed read-back missed by 0.073 ns
+0.10 ns setup and hold margins        (run GT1)
+(``flow/trg_engine_g125/eco.tcl``)
+top clock tree built for balance      built with the data paths in view, it
+alone                                 clocked the top's registers 0.5 ns after
+                                      the engines' (flat skew 0.95 ns, run GA2)
+routed repair of the top with a       the final extraction took 0.12 ns from the
+0.15 ns setup margin                  route stage's repair (run GA3)
+====================================  ============================================
 
 15.9 Floorplan, spares, power and clock
 ---------------------------------------

@@ -98,7 +98,7 @@ $(eval $(call stage,$(G125_ENGINE),place,flow/$(ENGINE)/place.tcl,$(G125_ENGINE_
 $(eval $(call stage,$(G125_ENGINE),ports,flow/$(G125_ENGINE)/ports.tcl,$(G125_ENGINE_BUILD)/place.odb,$(G125_ENGINE_SETTINGS),,$(G125_ENGINE_ENV)))
 $(eval $(call stage,$(G125_ENGINE),cts,flow/$(ENGINE)/cts.tcl,$(G125_ENGINE_BUILD)/ports.odb,$(G125_ENGINE_ROUTE_SETTINGS),,$(G125_ENGINE_ENV)))
 $(eval $(call stage,$(G125_ENGINE),groute,flow/$(ENGINE)/groute.tcl,$(G125_ENGINE_BUILD)/cts.odb,$(G125_ENGINE_ROUTE_SETTINGS),,$(G125_ENGINE_ENV)))
-$(eval $(call stage,$(G125_ENGINE),route,flow/$(ENGINE)/route.tcl,$(G125_ENGINE_BUILD)/groute.odb,$(G125_ENGINE_ROUTE_SETTINGS),,$(G125_ENGINE_ENV)))
+$(eval $(call stage,$(G125_ENGINE),route,flow/$(ENGINE)/route.tcl,$(G125_ENGINE_BUILD)/groute.odb,$(G125_ENGINE_ROUTE_SETTINGS),$(G125_ENGINE_BUILD)/route.odb $(G125_ENGINE_BUILD)/route_ss.spef $(G125_ENGINE_BUILD)/route_ff.spef,$(G125_ENGINE_ENV)))
 
 G125_ENGINE_FINAL := $(G125_ENGINE_BUILD)/final.odb
 G125_ENGINE_FINAL_OUTPUTS := $(G125_ENGINE_FINAL) $(G125_ENGINE_BUILD)/final.def $(G125_ENGINE_BUILD)/final.v \
