@@ -18,23 +18,25 @@ with the placement's wire estimate and ideal clocks. Routed tables time the
 final database with the router's extraction and the built tree. Flat timing
 is ``make flat-timing-g125``. The runs are listed below.
 
-====  ============  ==========================================================  ====================================
-Run   Commit        Change                                                      Outcome
-====  ============  ==========================================================  ====================================
-GT1   df88a39       release 1.3's function, no grade patch                      engine flag precompute +0.374 placed,
-                                                                                read-back -0.073 routed; flat -0.073
-GT1b  462c373       routed repair stage at the partition, 0.10 ns margins       engine +0.109 routed (from -0.072)
-GS1   462c373       sign-off command on the GT1b layouts                        engine every check but record; top
-                                                                                antenna (14 nets at engine pins)
-GS2   ae35539       partition port buffers locked at their pins                 top antenna check passes
-GA1   ae35539       grade patch of the top's units                              top classes +0.81 placed or better;
-                                                                                ports_in +0.097 routed
-GA2   2a5fe4d       grade patch of the partition added                          engine +0.58 placed or better; flat
-                                                                                skew 0.953 ns, setup -0.643 ns
-GA3   before 71c4c8e  top tree built for balance alone                          flat skew 0.448 ns, setup -0.001 ns
-GA4   f0b42c0       routed repair of the top with a 0.15 ns setup margin        flat setup +0.128 ns, hold +0.113 ns,
-                                                                                skew 0.663 ns: every limit met
-====  ============  ==========================================================  ====================================
+=====  ===============  =======================================================  ======================================
+Run    Commit           Change                                                   Outcome
+=====  ===============  =======================================================  ======================================
+GT1    df88a39          release 1.3's function, no grade patch                   engine flag precompute +0.374 placed,
+                                                                                 read-back -0.073 routed; flat -0.073
+GT1b   462c373          routed repair stage at the partition, 0.10 ns margins    engine +0.109 routed (from -0.072)
+GS1    462c373          sign-off command on the GT1b layouts                     engine every check but record; top
+                                                                                 antenna (14 nets at engine pins)
+GS2    ae35539          partition port buffers locked at their pins              top antenna check passes
+GA1    ae35539          grade patch of the top's units                           top classes +0.81 placed or better;
+                                                                                 ports_in +0.097 routed
+GA2    ae35539 and      grade patch of the partition added                       engine +0.58 placed or better; flat
+                                                                                 skew 0.953 ns, setup -0.643 ns
+       2a5fe4d's patch
+GA3    71c4c8e          top tree built for balance alone                         flat skew 0.448 ns, setup -0.001 ns
+GA4    2a5fe4d          routed repair of the top with a 0.15 ns setup margin     flat setup +0.128 ns, hold +0.113 ns,
+                                                                                 skew 0.663 ns: every limit met
+GS3    a7c37b5          sign-off command on the GA4 layouts                      see section 7
+=====  ===============  =======================================================  ======================================
 
 2 First trial (GT1)
 ===================
@@ -230,3 +232,40 @@ few registers, and the routed figures by more; the tables are single
 draws, not averages. The lock check's reading of the pending row ``*`` was
 tried in run LK1 (rows ``trg_top_g125:slack``, ``flat_timing_g125`` and
 ``trg_top:slack`` each passed ``signoff lock``).
+
+7 Sign-off trial (GS3)
+======================
+
+The sign-off command on the GA4 layouts (commit a7c37b5, the layouts of
+commit 2a5fe4d) passed every check of both grade levels but the record,
+which has no row yet, and the top's levels check, which reads the
+partition's verdict and so failed with it. Its figures are listed below.
+
+=======================  =================  =================
+Figure                   trg_engine_g125    trg_top_g125
+=======================  =================  =================
+setup WNS, ss (ns)       +0.228             +0.121
+hold WNS, ff (ns)        +0.128             +0.113
+clock latency (ns)       1.404              4.417
+clock skew (ns)          0.044              0.776
+clock-pin slew (ps)      107.2              100.9
+cells after synthesis    21,476             12,069
+mutants, all / control   29 of 30, 20/20    27 of 30, 20/20
+=======================  =================  =================
+
+The mutation draws left four survivors. The partition's is
+``pair[6].u_pair.timer[27]`` inverted in ``&timer``, the timer's wrap
+term, which only a timer at all ones reaches (2^40 cycles). At the top:
+
+* ``trg_engine_pair.v:110``, ``level[0]`` stuck at 0 in the one-hot
+  select of a counter action (``u_engine2.pair[2]``),
+* ``trg_engine_pair.v:164``, ``reached_hold && !counter_full`` stuck at 1,
+  the counter's wrap term (``u_engine3.pair[1]``),
+* ``trg_range.v:33``, bit 1 of ``left & ~right`` stuck at 0 in a nibble
+  of a bound compare (``u_range.recognizer[4]``).
+
+All three lie in the grade's patch. With the clock-gate bench's two
+catches left out, the released bench alone caught 25 of the top's 30
+(83.3%), below the 26 that a release run takes; the extra bench of the
+grade (``grade/g125/tb/``) answers the survivors outside the release, as
+finding G5 of the design review expects.
