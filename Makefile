@@ -24,6 +24,7 @@ include flow/ir.mk
 include tb/eco1_bench.mk
 include tb/eco2_bench.mk
 include tb/g125_bench.mk
+include tb/g125_extra.mk
 include tb/checks.mk
 
 .PHONY: all
@@ -188,7 +189,8 @@ ci-g125: ci-tools sram-views
 	$(MAKE) g125-sources
 	$(SIGNOFF) run signoff/$(G125_ENGINE).toml $(IR_NO_LAYOUT) --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/$(G125_ENGINE).function
 	$(SIGNOFF) run signoff/$(G125_TOP).toml $(IR_NO_LAYOUT) --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/$(G125_TOP).function
-	$(MAKE) bench-g125
+	$(MAKE) bench-g125 bench-extra-g125
+	$(MAKE) -j4 bench-extra-g125-faults
 	$(MAKE) final-engine-g125 abstract-engine-g125 final-top-g125
 	$(MAKE) early-engine-g125 early-top-g125 equiv-engine-g125 equiv-top-g125
 	$(MAKE) -k check-classes-g125 check-floorplan-g125 check-scan-g125 check-slack-g125 check-spares-g125 \

@@ -64,6 +64,33 @@ names  = ["test_mode"]
 reason = "the partition's reset arrives synchronized from the top, whose reset synchronizers take test_mode, and its clock gates are at the top, so nothing inside reads the pin; it stays in the fixed port list of the partition"
 
 # ----------------------------------------------------------------------------
+# Grade bench
+# ----------------------------------------------------------------------------
+# The top's grade bench, with the partition in all four engine positions as
+# in the design's own bench. It checks the registered read selects, the
+# one-hot level and the flag candidates at the top's pins, by cycle.
+
+[[extra_bench]]
+top      = "trg_grade_tb"
+files    = ["build/trg_top_g125/src/rtl/trg_arm_matrix.v", "build/trg_top_g125/src/rtl/trg_axil.v",
+            "build/trg_top_g125/src/rtl/trg_capture.v", "build/trg_top_g125/src/rtl/trg_clock_gate.v",
+            "build/trg_top_g125/src/rtl/trg_edge.v", "build/trg_top_g125/src/rtl/trg_event_hub.v",
+            "build/trg_top_g125/src/rtl/trg_range.v", "build/trg_top_g125/src/rtl/trg_regs.v",
+            "build/trg_top_g125/src/rtl/trg_report.v", "build/trg_top_g125/src/rtl/trg_reset_sync.v",
+            "build/trg_top_g125/src/rtl/trg_sram.v", "build/trg_top_g125/src/rtl/trg_sync.v",
+            "build/trg_top_g125/src/rtl/trg_top.v", "build/trg_top_g125/src/rtl/trg_word.v",
+            "grade/g125/tb/trg_grade_tb.sv"]
+inc      = ["build/trg_top_g125/src/rtl", "grade/g125/tb"]
+plusargs = [
+  "+test=ranges +period_ns=8.0",
+  "+test=edges +period_ns=8.0",
+  "+test=reports +period_ns=8.0",
+  "+test=reads +period_ns=8.0",
+  "+test=limits +period_ns=8.0",
+  "+test=actions +period_ns=8.0",
+]
+
+# ----------------------------------------------------------------------------
 # Macros of the bench
 # ----------------------------------------------------------------------------
 # The partition is tested where it stands, so the top's SRAMs are simulated

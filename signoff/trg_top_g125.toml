@@ -91,6 +91,27 @@ plusargs = [
 ]
 
 # ----------------------------------------------------------------------------
+# Grade bench
+# ----------------------------------------------------------------------------
+# The grade's timing patch splits the range and edge compares over register
+# stages, registers the read selects, holds the level one-hot and computes
+# the flag candidates without the increment. This bench checks those parts
+# at the pins against the specification, by cycle.
+
+[[extra_bench]]
+top      = "trg_grade_tb"
+files    = ["grade/g125/tb/trg_grade_tb.sv"]
+inc      = ["build/trg_top_g125/src/rtl", "grade/g125/tb"]
+plusargs = [
+  "+test=ranges +period_ns=8.0",
+  "+test=edges +period_ns=8.0",
+  "+test=reports +period_ns=8.0",
+  "+test=reads +period_ns=8.0",
+  "+test=limits +period_ns=8.0",
+  "+test=actions +period_ns=8.0",
+]
+
+# ----------------------------------------------------------------------------
 # Mutants
 # ----------------------------------------------------------------------------
 
