@@ -516,3 +516,77 @@ mask list             ``trg_top_b2_eco2/trg_top_b2_eco2_masks.txt``, the
                       layers whose shapes changed against release 1.2, and
                       what was found on li1
 ====================  ========================================================
+
+14 Release 1.4 (speed grade at 125 MHz)
+=======================================
+
+Release 1.4 is the function of release 1.3 at a core clock of 125 MHz
+(specification.rst section 15), built afresh as the levels
+``trg_engine_g125`` and ``trg_top_g125``. The modules keep the names
+``trg_engine`` and ``trg_top``, and the die, pins, pin order, layers,
+supply straps and register map are those of release 1.3, so the grade
+drops into the same package and board. Its views cannot be read into one
+chip netlist together with those of an earlier release.
+
+14.1 Clocks and budgets
+-----------------------
+
+The chip's clock controller delivers ``clk`` at 8.000 ns and ``axi_clk``
+at 16.000 ns, ``clk`` divided by 2 with its rising edges on every second
+rising edge of ``clk`` at the boundary, as in section 4. The port delays
+of section 7.1 stay in ns, so the neighbours keep their budgets, and they
+still count from the mean clock arrival at the subsystem's port registers.
+The time left inside the subsystem after the 0.3 ns setup uncertainty
+falls by 1.26 ns on every ``clk`` port and by 2.52 ns on the AXI4-Lite
+port, as listed below.
+
+================  ==============  ===============  ================
+Ports             Delay           Inside, 108 MHz  Inside, 125 MHz
+================  ==============  ===============  ================
+``samp_*``        3.7 ns in       5.26 ns          4.00 ns
+``trig_*``        4.6 ns out      4.36 ns          3.10 ns
+``arm_*``         5.0 ns in, out  3.96 ns          2.70 ns
+``s_axi_*``       8.3 ns in, out  9.92 ns          7.40 ns
+================  ==============  ===============  ================
+
+Each engine gives the top 4.8 ns of every port in mode ``func`` (60% of
+the period) and 30 ns in mode ``scan``, counted from the mean clock
+arrival at the engine's registers. The table of these budgets is
+``partition_budgets_g125.txt`` in the hand-off, and the budget view
+``trg_engine_g125/trg_engine_g125_ss_budget.lib`` carries them for the
+top's layout. The worst late delay of the top's side, measured flat at
+each position, is in the README.
+
+14.2 What differs from the 108 MHz part
+---------------------------------------
+
+The differences that chip integration sees against release 1.3 are listed
+below.
+
+==================  ==========================================================
+Item                Change
+==================  ==========================================================
+clocks              ``clk`` 8.000 ns, ``axi_clk`` 16.000 ns; every cycle
+                    count at the ports is unchanged, and the AXI4-Lite
+                    response stays within the interface's 12 cycles
+timing views        Liberty of both levels characterized at 8.000 ns, SDC
+                    of both modes at 8.000 ns
+partition           rebuilt with the grade's patch: about 10% more cells, the
+                    same outline, pins and straps
+spare cells         release 1.2's plan at both levels, none used
+scan chains         the top's part of each chain is 438 flops (339 and 99
+                    behind the lockup latch in chain 7), each engine's two
+                    chains 1,601 flops
+power               each SRAM taken at 5.8 mW for the IR drop; the standard
+                    cells draw more in proportion to the clock
+==================  ==========================================================
+
+14.3 Views
+----------
+
+``make handoff`` writes the views of ``trg_engine_g125`` and
+``trg_top_g125`` beside those of the other levels, in the form of the
+second base's views and named after the level
+(``trg_top_g125/trg_top_g125.gds``, ``trg_engine_g125/trg_engine_g125_ss.lib``
+and so on), with ``partition_budgets_g125.txt`` and both levels'
+spare-cell maps.
