@@ -149,3 +149,30 @@ X4b  draft     0.179     n/a       < 1.5    60      12    n/a         eco2_x1.rs
 R11  ac7ee87   0.330     0.123     < 1.5    60      12    124 (124)   signoff_r11.rst
                (+0.463)  (+0.118)
 ===  ========  ========  ========  =======  ======  ====  ==========  ===============
+
+The runs of the 125 MHz speed grade (``trg_engine_g125``, ``trg_top_g125``)
+are listed below. Placed is the worst placed slack over the path classes of
+the level (``flow/classes.tcl``), routed the worst over the same classes on
+the router's extraction of the final layout, flat the flat check's setup at ss and hold at ff
+on the router's extraction, and sign-off the sign-off command's setup and
+hold. Run LK1 tried the lock check with trial rows in ``tb/pending``.
+
+====  =======  ======  ======  ======  ===============  ===============  =================
+Run   Commit   Level   Placed  Routed  Flat             Sign-off         Record
+====  =======  ======  ======  ======  ===============  ===============  =================
+GT1   df88a39  engine  +0.374  -0.073  -0.073 / +0.105  n/a              g125_timing.rst
+GT1   df88a39  top     +0.688  +0.129  as above         n/a              g125_timing.rst
+GT1b  462c373  engine  +0.374  +0.106  n/a              n/a              g125_timing.rst
+GS1   462c373  engine  n/a     n/a     n/a              +0.251 / +0.125  g125_timing.rst
+GS1   462c373  top     n/a     n/a     n/a              antenna fails    g125_timing.rst
+GS2   ae35539  top     n/a     n/a     n/a              antenna passes   g125_timing.rst
+GA1   ae35539  top     +0.810  +0.097  n/a              n/a              g125_timing.rst
+GA2   2a5fe4d  engine  +0.577  +0.128  -0.643 / -0.089  n/a              g125_timing.rst
+GA2   2a5fe4d  top     +0.797  -0.088  as above         n/a              g125_timing.rst
+GA3   71c4c8e  top     +0.797  +0.108  -0.001 / +0.115  n/a              g125_timing.rst
+GA4   2a5fe4d  engine  +0.577  +0.128  +0.128 / +0.113  n/a              g125_timing.rst
+GA4   2a5fe4d  top     +0.797  +0.215  as above         n/a              g125_timing.rst
+GS3   a7c37b5  engine  n/a     n/a     n/a              +0.228 / +0.128  g125_timing.rst
+GS3   a7c37b5  top     n/a     n/a     n/a              +0.121 / +0.113  g125_timing.rst
+LK1   d7cde8e  lock    n/a     n/a     n/a              lock passes      design_review.rst
+====  =======  ======  ======  ======  ===============  ===============  =================
