@@ -91,12 +91,16 @@ xcheck-g125: $(G125_DESIGN) $(G125_ENGINE_BUILD)/place.v $(G125_TOP_BUILD)/place
 # Flat timing
 # ----------------------------------------------------------------------------
 # Both grade levels flat at 8.000 ns, the budgets from the grade's engine
-# constraints (4.8 ns) at all four positions and in the trigger group.
+# constraints (4.8 ns) at all four positions and in the trigger group. The
+# runs on the router's and on the sign-off command's parasitics have pending
+# keys of their own.
+
+G125_FLAT_KEY = $(G125_TOP)_flat_timing$(if $(filter signoff,$(FLAT_PARASITICS)),_signoff)
 
 G125_FLAT := FLAT_NAME=flat_g125 FLAT_TOP_DIR=$(G125_TOP_BUILD) FLAT_TOP_LEVEL=$(G125_TOP) \
              FLAT_ENGINE_DIR=$(G125_ENGINE_BUILD) FLAT_ENGINE_LEVEL=$(G125_ENGINE) \
              FLAT_TOP_SDC=$(G125_TOP_SDC) FLAT_ENGINE_SDC=$(G125_ENGINE_SDC) \
-             FLAT_PENDING_KEY=flat_timing_g125 FLAT_NEW_SINKS='$(ECO1_NEW_SINKS)' \
+             FLAT_PENDING=$(G125_PENDING) FLAT_PENDING_KEY=$(G125_FLAT_KEY) FLAT_NEW_SINKS='$(ECO1_NEW_SINKS)' \
              FLAT_TRIGGER_ENDPOINTS='$(ECO1_STATUS_BITS)' FLAT_SPARES='$(B2_SPARES)'
 
 flat-timing-g125: $(G125_ENGINE_FINAL) $(G125_TOP_FINAL)

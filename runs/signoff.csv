@@ -37,6 +37,25 @@ trg_engine_b2,setup_slack_ns,0.402341
 trg_engine_b2,synth_cells,17424
 trg_engine_b2,timed_endpoints,12564
 trg_engine_b2,wire_length_um,899135
+trg_engine_g125,bench_cycles,81688
+trg_engine_g125,bench_idle_end_ns,85044
+trg_engine_g125,bench_idle_start_ns,340
+trg_engine_g125,bench_latency_cycles,8
+trg_engine_g125,bench_throughput_msps,125
+trg_engine_g125,bench_workload_end_ns,632060
+trg_engine_g125,bench_workload_start_ns,608052
+trg_engine_g125,cell_area_um2,214082
+trg_engine_g125,core_area_um2,353659
+trg_engine_g125,die_area_um2,367500
+trg_engine_g125,excepted_endpoints,0
+trg_engine_g125,exceptions,4
+trg_engine_g125,hold_slack_ns,0.128316
+trg_engine_g125,period_ns,8
+trg_engine_g125,power_mw,1.09513
+trg_engine_g125,setup_slack_ns,0.228245
+trg_engine_g125,synth_cells,21476
+trg_engine_g125,timed_endpoints,12884
+trg_engine_g125,wire_length_um,974711
 trg_top,bench_cycles,81688
 trg_top,bench_idle_end_ns,98428
 trg_top,bench_idle_start_ns,394
@@ -117,3 +136,23 @@ trg_top_eco1,setup_slack_ns,0.723802
 trg_top_eco1,synth_cells,10652
 trg_top_eco1,timed_endpoints,20857
 trg_top_eco1,wire_length_um,2.71301e+06
+trg_top_g125,bench_cycles,81688
+trg_top_g125,bench_idle_end_ns,85044
+trg_top_g125,bench_idle_start_ns,340
+trg_top_g125,bench_latency_cycles,8
+trg_top_g125,bench_throughput_msps,125
+trg_top_g125,bench_workload_end_ns,632060
+trg_top_g125,bench_workload_start_ns,608052
+trg_top_g125,cell_area_um2,246390
+trg_top_g125,core_area_um2,5.90935e+06
+trg_top_g125,die_area_um2,5.96131e+06
+trg_top_g125,excepted_endpoints,4172
+trg_top_g125,exceptions,8
+trg_top_g125,hold_slack_ns,0.112563
+trg_top_g125,max_delays_ns,74
+trg_top_g125,period_ns,8
+trg_top_g125,power_mw,66.9819
+trg_top_g125,setup_slack_ns,0.120736
+trg_top_g125,synth_cells,12069
+trg_top_g125,timed_endpoints,22853
+trg_top_g125,wire_length_um,2.79252e+06
