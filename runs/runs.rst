@@ -104,6 +104,16 @@ R11  ac7ee87            engine b2   sign-off  0.402   n/a     0.089    0        
 R11  ac7ee87            top b2      sign-off  0.787   n/a     0.118    0         0    226,081   signoff_r11.rst
 R11  ac7ee87            ECO 2 top   sign-off  0.463   n/a     0.118    0         0    226,081   signoff_r11.rst
 V5   ac7ee87+, R11      ECO 2 top   release   0.463   n/a     0.118    0         0    226,081   release_1_3.rst
+R12  f8f4cf8            trg_engine  sign-off  0.329   n/a     0.087    0         0    188,645   signoff_r12.rst
+R12  f8f4cf8            trg_top     sign-off  1.089   n/a     0.111    0         0    204,780   signoff_r12.rst
+R12  f8f4cf8            ECO 1 top   sign-off  0.724   n/a     0.111    0         0    205,058   signoff_r12.rst
+R12  f8f4cf8            engine b2   sign-off  0.402   n/a     0.089    0         0    193,913   signoff_r12.rst
+R12  f8f4cf8            top b2      sign-off  0.787   n/a     0.118    0         0    226,081   signoff_r12.rst
+R12  f8f4cf8            ECO 2 top   sign-off  0.463   n/a     0.118    0         0    226,081   signoff_r12.rst
+R12  f8f4cf8            g125 eng.   sign-off  0.228   n/a     0.128    0         0    214,082   signoff_r12.rst
+R12  f8f4cf8            g125 top    sign-off  0.121   n/a     0.113    0         0    246,390   signoff_r12.rst
+V6   f8f4cf8+, R12      g125 eng.   release   0.228   n/a     0.128    0         0    214,082   release_1_4.rst
+V7   f8f4cf8+, R12      g125 top    release   0.121   n/a     0.113    0         0    246,390   release_1_4.rst
 ===  =================  ==========  ========  ======  ======  =======  ========  ===  ========  =================
 
 The ECO runs on the routed 1.0 top are listed below with the size of the
