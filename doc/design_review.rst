@@ -528,7 +528,8 @@ runs/g125_timing.rst.
        empty for the release run. ``tb/pending`` is the only list, since
        the command refuses a project with both ``tb/pending`` and
        ``signoff/pending``.
-     - the lock check in CI, and the release runs at both grade levels
+     - the lock check in CI (run LK1), and the release runs at both
+       grade levels (runs V6, V7)
    * - G3
      - A longer engine read-back would freeze ``eng_rvalid`` behind the
        engine gate. The gate's access window passes engine edges s+2 to
@@ -544,7 +545,7 @@ runs/g125_timing.rst.
        registered selects.
      - the locked bench's register reads of disarmed engines and the
        clock-gate bench at 8.0 ns (``make bench-g125``, and the sign-off
-       command's bench at both grade levels)
+       command's bench at both grade levels, run R12)
    * - G4
      - The locked ECO 2 watch is bound to the register bus's edges of
        release 1.3 (``start``, ``short_access``, the clear strobe and
@@ -571,8 +572,9 @@ runs/g125_timing.rst.
        by the released bench unchanged. The release run judges the locked
        bench alone, and a survivor that only the extra bench catches is
        listed as such.
-     - the mutation check at both grade levels and the draws of the
-       release runs
+     - the mutation check at both grade levels (run R12) and the draws of
+       the release runs (runs V6 and V7; V7 misses the release bar by one
+       mutant, runs/release_1_4.rst)
    * - G6
      - The floorplan check's utilization band left no room for upsizing.
        The check holds utilization within 2 points of 55%, and the second
@@ -582,4 +584,4 @@ runs/g125_timing.rst.
      - risk
      - The floorplan check reports the grade's utilization and holds it
        at 60% at most, which keeps room for routing in the engine column.
-     - the floorplan check at the grade levels
+     - the floorplan check at the grade levels (run R12: 57.38%)

@@ -1398,10 +1398,22 @@ the simulator.
 The project keeps a single pending list, ``tb/pending``, in place of
 ``signoff/pending``. It narrows the locked row ``*`` to rows that name only
 ``trg_engine_g125`` or ``trg_top_g125``, each with its figure and cause,
-and it is empty for the release run (case G2). A mutant that survives on
-the grade's changes gets a test in an extra bench beside the locked one.
-The release run judges the locked bench alone, so a survivor that only the
-extra bench catches is listed in the README (case G5).
+and it is empty for the release run (case G2). A row of a sign-off check is
+keyed ``LEVEL:CHECK``. A row of one of the project's own checks is keyed
+``LEVEL_CHECK`` (``trg_top_g125_flat_timing_signoff``, for example),
+because the sign-off command takes every ``LEVEL:CHECK`` key as one of its
+own checks.
+
+A mutant that survives on the grade's changes gets a test in the grade
+bench beside the locked one (``grade/g125/tb/``, an extra bench of both
+grade levels, ``make bench-extra-g125``). It checks at the pins, against
+this specification, the range and edge compares at every nibble and word,
+report arbitration under contention, every engine register word, the flag
+boundaries and the branch actions. Wrong variants of the grade's RTL in
+``tests/cases/g125/`` show what it catches (``make
+bench-extra-g125-faults``). The release run judges the locked bench alone,
+so a survivor that only the grade bench catches is listed in the README
+(case G5).
 
 15.11 Checks and sign-off
 -------------------------
