@@ -48,7 +48,9 @@ trg_top_g125       SIGNOFF PASS   30      30 of 30, 20 of 20
 Every own check passed at every level but one: flat timing of the grade on
 the sign-off command's extraction, whose clock skew at ss came out at
 0.861 ns against the 0.8 ns limit (section 4). ``make signoff`` therefore
-ended with exit 2. The item is listed in ``tb/pending``.
+ended with exit 2. The item was then listed in ``tb/pending`` (commit
+dc8e32e), whose row the flat check reads under its own key for this
+extraction.
 
 3 Speed grade
 =============
