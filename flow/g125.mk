@@ -160,7 +160,8 @@ $(eval $(call stage,$(G125_TOP),floorplan,flow/$(TOP)/floorplan.tcl,$(G125_TOP_N
 $(eval $(call stage,$(G125_TOP),pdn,flow/$(TOP)/pdn.tcl,$(G125_TOP_BUILD)/floorplan.odb,$(G125_TOP_SETTINGS),,$(G125_TOP_ENV)))
 $(eval $(call stage,$(G125_TOP),spares,flow/spares/insert.tcl,$(G125_TOP_BUILD)/pdn.odb,$(G125_TOP_SETTINGS),$(G125_TOP_BUILD)/spares.odb $(G125_TOP_BUILD)/spares.txt,$(G125_TOP_ENV)))
 $(eval $(call stage,$(G125_TOP),place,flow/$(TOP)/place.tcl,$(G125_TOP_BUILD)/spares.odb,$(G125_TOP_SETTINGS),$(G125_TOP_BUILD)/place.odb $(G125_TOP_BUILD)/place.def $(G125_TOP_BUILD)/place.v $(G125_TOP_BUILD)/scan_chains.txt,$(G125_TOP_ENV)))
-$(eval $(call stage,$(G125_TOP),cts,flow/$(TOP)/cts.tcl,$(G125_TOP_BUILD)/place.odb,$(G125_TOP_ROUTE_SETTINGS),,$(G125_TOP_ENV)))
+$(eval $(call stage,$(G125_TOP),gates,flow/$(G125_TOP)/gates.tcl,$(G125_TOP_BUILD)/place.odb,$(G125_TOP_SETTINGS),,$(G125_TOP_ENV)))
+$(eval $(call stage,$(G125_TOP),cts,flow/$(TOP)/cts.tcl,$(G125_TOP_BUILD)/gates.odb,$(G125_TOP_ROUTE_SETTINGS),,$(G125_TOP_ENV)))
 $(eval $(call stage,$(G125_TOP),groute,flow/$(TOP)/groute.tcl,$(G125_TOP_BUILD)/cts.odb,$(G125_TOP_ROUTE_SETTINGS),,$(G125_TOP_ENV)))
 $(eval $(call stage,$(G125_TOP),route,flow/$(TOP)/route.tcl,$(G125_TOP_BUILD)/groute.odb,$(G125_TOP_ROUTE_SETTINGS),,$(G125_TOP_ENV)))
 $(eval $(call stage,$(G125_TOP),eco,flow/$(TOP)/eco.tcl,$(G125_TOP_BUILD)/route.odb,$(G125_TOP_ROUTE_SETTINGS),,$(G125_TOP_ENV) CORNERS="ss tt ff" ECO_SPEF_PREFIX=$(G125_TOP_BUILD)/route))
@@ -208,7 +209,7 @@ G125_CLASS_SCRIPTS := flow/classes.tcl flow/load.tcl
 
 $(eval $(call stage,$(G125_ENGINE),classes_place,flow/classes.tcl,$(G125_ENGINE_BUILD)/place.odb,$(G125_CLASS_SCRIPTS) flow/$(G125_ENGINE)/classes.txt $(G125_ENGINE_SDC),$(G125_ENGINE_BUILD)/classes_place.txt,$(G125_ENGINE_ENV) CLASS_TABLE=flow/$(G125_ENGINE)/classes.txt CLASS_TARGET=$(G125_CLASS_TARGET)))
 $(eval $(call stage,$(G125_ENGINE),classes_final,flow/classes.tcl,$(G125_ENGINE_FINAL),$(G125_CLASS_SCRIPTS) flow/$(G125_ENGINE)/classes.txt $(G125_ENGINE_SDC) $(G125_ENGINE_BUILD)/final_ss.spef,$(G125_ENGINE_BUILD)/classes_final.txt,$(G125_ENGINE_ENV) CLASS_TABLE=flow/$(G125_ENGINE)/classes.txt CLASS_TARGET=0 STAGE_SPEF=$(G125_ENGINE_BUILD)/final_ss.spef))
-$(eval $(call stage,$(G125_TOP),classes_place,flow/classes.tcl,$(G125_TOP_BUILD)/place.odb,$(G125_CLASS_SCRIPTS) flow/$(G125_TOP)/classes.txt $(G125_TOP_SETTINGS),$(G125_TOP_BUILD)/classes_place.txt,$(G125_TOP_ENV) CLASS_TABLE=flow/$(G125_TOP)/classes.txt CLASS_TARGET=$(G125_CLASS_TARGET)))
+$(eval $(call stage,$(G125_TOP),classes_place,flow/classes.tcl,$(G125_TOP_BUILD)/gates.odb,$(G125_CLASS_SCRIPTS) flow/$(G125_TOP)/classes.txt $(G125_TOP_SETTINGS),$(G125_TOP_BUILD)/classes_place.txt,$(G125_TOP_ENV) CLASS_TABLE=flow/$(G125_TOP)/classes.txt CLASS_TARGET=$(G125_CLASS_TARGET)))
 $(eval $(call stage,$(G125_TOP),classes_final,flow/classes.tcl,$(G125_TOP_FINAL),$(G125_CLASS_SCRIPTS) flow/$(G125_TOP)/classes.txt $(G125_TOP_SETTINGS) $(G125_TOP_BUILD)/final_ss.spef,$(G125_TOP_BUILD)/classes_final.txt,$(G125_TOP_ENV) CLASS_TABLE=flow/$(G125_TOP)/classes.txt CLASS_TARGET=0 STAGE_SPEF=$(G125_TOP_BUILD)/final_ss.spef))
 
 .PHONY: classes-g125 classes-final-g125 check-classes-g125

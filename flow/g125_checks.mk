@@ -114,6 +114,32 @@ flat-timing-faults-g125: $(G125_ENGINE_FINAL) $(G125_TOP_FINAL)
 		FLAT_NAMES_SINK='u_regs.triggered[4]' FLAT_NAMES_ENDPOINT='u_capture.sample[0]'
 
 # ----------------------------------------------------------------------------
+# Clock sinks by branch
+# ----------------------------------------------------------------------------
+# Every clk sink of the flat design with its branch (clock gate or engine),
+# on the router's extraction and on the sign-off command's from its last run
+# of both grade levels, at ss. make clock-sinks-g125 prints the table.
+
+.PHONY: clock-sinks-g125
+G125_SINKS     := $(BUILD)/clock_sinks_g125
+G125_SINK_SPEF_router  = $(G125_TOP_BUILD)/final_ss.spef $(G125_ENGINE_BUILD)/final_ss.spef
+G125_SINK_SPEF_signoff = $(BUILD)/signoff/$(G125_TOP)/parasitics/ss_100C_1v60.spef \
+                         $(BUILD)/signoff/$(G125_ENGINE)/parasitics/ss_100C_1v60.spef
+
+$(G125_SINKS)/%/sinks.txt: flow/$(G125_TOP)/clock_sinks.tcl $(G125_ENGINE_FINAL) $(G125_TOP_FINAL) $(SRAM_LIB) $(SRAM_LEF)
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@FLAT_CORNER=ss FLAT_OUTPUT=$(@D) FLAT_SDC=$(G125_TOP_SDC) \
+	FLAT_TOP_NETLIST=$(G125_TOP_BUILD)/final.v FLAT_ENGINE_NETLIST=$(G125_ENGINE_BUILD)/final.v \
+	FLAT_TOP_SPEF=$(word 1,$(G125_SINK_SPEF_$*)) FLAT_ENGINE_SPEF=$(word 2,$(G125_SINK_SPEF_$*)) \
+	FLAT_SRAM_LEF=$(SRAM_LEF) FLAT_SRAM_LIB=$(SRAM_LIB) \
+	$(FLAT_TIMING_CMD) -log $(@D)/session.log $< > /dev/null 2>&1 \
+		|| { tail -3 $(@D)/session.log; echo "clock sinks: $* session failed"; rm -f $@; exit 1; }
+	@test -s $@ || { echo "clock sinks: $* wrote no sink"; exit 1; }
+
+clock-sinks-g125: $(G125_SINKS)/router/sinks.txt $(G125_SINKS)/signoff/sinks.txt
+	@python3 scripts/clock_sinks.py $^ | tee $(G125_SINKS)/table.txt
+
+# ----------------------------------------------------------------------------
 # Idle power
 # ----------------------------------------------------------------------------
 

@@ -21,3 +21,9 @@ set cts_timing_driven 0
 # repair (run GA3: +0.119 routed, -0.001 final and flat, at an SRAM address
 # pin behind a hold buffer), so the routed repair aims higher.
 set setup_margin 0.15
+
+# ----------------------------------------------------------------------------
+# Bank clock gates
+# ----------------------------------------------------------------------------
+
+set bank_clock_gates {u_gate_table.drive4.u_cell u_gate_recognizer.drive4.u_cell}
