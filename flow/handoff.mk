@@ -71,7 +71,7 @@ pin-order: $(ENGINE_BUILD)/pin_order.txt $(TOP_BUILD)/pin_order.txt
 # and stops when the committed copy is out of date.
 
 BUDGETS     := constraints/partition_budgets.txt
-BUDGETS_CMD := python3 scripts/budgets.py --engine $(ENGINE_SDC)
+BUDGETS_CMD := python3 scripts/budgets.py --engine $(ENGINE_SDC) --name $(notdir $(BUDGETS))
 
 budgets:
 	$(BUDGETS_CMD) > $(BUDGETS).new && mv $(BUDGETS).new $(BUDGETS)
@@ -232,7 +232,7 @@ $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_view,$(ECO2_BUILD)/sdc_$(m
 # and its constraints at 8.000 ns, with the grade's own budget table.
 
 G125_BUDGETS     := constraints/partition_budgets_g125.txt
-G125_BUDGETS_CMD := python3 scripts/budgets.py --engine $(G125_ENGINE_SDC)
+G125_BUDGETS_CMD := python3 scripts/budgets.py --engine $(G125_ENGINE_SDC) --name $(notdir $(G125_BUDGETS))
 
 .PHONY: budgets-g125
 budgets-g125:
