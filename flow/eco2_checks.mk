@@ -93,7 +93,7 @@ eco2-masks-faults: $(TOP_B2_GDS) $(ECO2_CHECK_GDS)
 	done; wait
 	@[ "$$(cat $(ECO2_FAULTS)/masks_met2.status)" -eq 0 ] \
 		|| { echo "mask_diff.py failed a met2 square"; tail -3 $(ECO2_FAULTS)/masks_met2.log; exit 1; }
-	@grep -E '^met2 +69/20 +changed +1\.000 ' $(ECO2_FAULTS)/masks_met2.log
+	@grep -E '^met2 +69/20 +changed +1\.000$$' $(ECO2_FAULTS)/masks_met2.log
 	@[ "$$(cat $(ECO2_FAULTS)/masks_li1_met5.status)" -eq 1 ] \
 		|| { echo "mask_diff.py gave $$(cat $(ECO2_FAULTS)/masks_li1_met5.status) on li1 and met5 squares"; exit 1; }
 	@grep -E '^li1: changed$$' $(ECO2_FAULTS)/masks_li1_met5.log

@@ -161,16 +161,15 @@ def main():
     lines = [f"Mask comparison of {base[1].name}", "",
              f"Base:     {args.base}", f"ECO:      {args.eco}",
              f"Allowed:  {' '.join(args.allow) or 'none'}", "",
-             f"{'Layer':<12} {'GDS':<7}  {'Result':<10} {'XOR area (um2)':>15} {'time (s)':>9}"]
+             f"{'Layer':<12} {'GDS':<7}  {'Result':<10} {'XOR area (um2)':>15}"]
     print("\n".join(lines), flush=True)
     changed, li1 = [], None
     for layer, datatype in sorted(infos):
         number = f"{layer}/{datatype}"
         name = layer_name(layer, datatype)
-        begin = time.time()
         differs, area, texts = compare_layer(store, base, eco, layer, datatype)
         result = "changed" if differs else "unchanged"
-        line = f"{name or '-':<12} {number:<7}  {result:<10} {area:>15.3f} {time.time() - begin:>9.1f}"
+        line = f"{name or '-':<12} {number:<7}  {result:<10} {area:>15.3f}"
         if texts:
             line += "  top cell texts differ"
         print(line, flush=True)
@@ -180,20 +179,21 @@ def main():
         if name == "li1":
             li1 = result
 
-    begin = time.time()
     problems, text = compare_placements(base, eco)
     hierarchy = f"hierarchy: {'unchanged' if not problems else 'changed'}, {text}"
     if problems:
         hierarchy += ": " + "; ".join(problems)
     forbidden = [name for name, number in changed if name not in args.allow and number not in args.allow]
-    summary = ["", f"li1: {li1}", hierarchy + f" ({time.time() - begin:.1f} s)",
+    summary = ["", f"li1: {li1}", hierarchy,
                f"layers changed: {', '.join(name for name, number in changed) or 'none'}",
-               f"layers changed outside the allowed list: {', '.join(forbidden) or 'none'}",
-               f"time: {time.time() - start:.0f} s, reading {read_time:.0f} s"]
+               f"layers changed outside the allowed list: {', '.join(forbidden) or 'none'}"]
     passed = not forbidden and not problems
     reasons = [f"{name} changed" for name in forbidden] + (["placements changed"] if problems else [])
     summary.append("MASK DIFF PASS" if passed else f"MASK DIFF FAIL: {', '.join(reasons)}")
     print("\n".join(summary))
+    # The run time is printed to the log and kept out of the mask list, so
+    # that the list of one layout has the same checksum on every build.
+    print(f"time: {time.time() - start:.0f} s, reading {read_time:.0f} s")
     lines += summary
     if args.output:
         with open(args.output, "w") as stream:
