@@ -20,7 +20,7 @@ G125_PERIOD       := 8.0
 G125_CLOCKS       := --clock clk=$(G125_PERIOD) --clock axi_clk=16.0
 G125_BENCH_ARGS   := --plusarg +period_ns=$(G125_PERIOD)
 
-.PHONY: g125-sources synth-engine-g125 synth-top-g125 place-engine-g125 place-top-g125
+.PHONY: g125-sources g125-released-sources synth-engine-g125 synth-top-g125 place-engine-g125 place-top-g125
 .PHONY: groute-engine-g125 groute-top-g125 final-engine-g125 abstract-engine-g125 final-top-g125
 .PHONY: equiv-engine-g125 equiv-top-g125
 
@@ -28,7 +28,8 @@ G125_BENCH_ARGS   := --plusarg +period_ns=$(G125_PERIOD)
 # Patched sources
 # ----------------------------------------------------------------------------
 # A fresh copy of rtl/ and tb/ takes ECO 1's, ECO 2's and the grade's
-# patches in that order. The bench is the released one, run at the grade's
+# patches in that order. The bench is the released one with the grade's
+# cases added to five of its runs (grade/g125/tb.patch), run at the grade's
 # period (+period_ns in every run of both design descriptions).
 
 G125_DESIGN        := $(G125_TOP_BUILD)/design.json
@@ -50,6 +51,26 @@ $(G125_DESIGN) $(G125_ENGINE_DESIGN) &: $(G125_TOP_BUILD)/sources.stamp
 		--flow flow/g125.mk $(G125_ENGINE_SDC)
 
 g125-sources: $(G125_DESIGN) $(G125_ENGINE_DESIGN)
+
+# The same sources without the grade's bench patch, so that the locked
+# bench still runs as it was released
+G125_BENCH_PATCH      := grade/g125/tb.patch
+G125_RELEASED_PATCHES := $(filter-out $(G125_BENCH_PATCH),$(G125_PATCHES))
+G125_RELEASED_SRC     := $(G125_TOP_BUILD)/released
+G125_RELEASED_DESIGN  := $(G125_RELEASED_SRC)/design.json
+
+$(G125_RELEASED_DESIGN): $(G125_TOP_BUILD)/sources.stamp
+	@echo "[$(G125_TOP)] patched sources without the grade's bench patch"
+	@rm -rf $(G125_RELEASED_SRC) && mkdir -p $(G125_RELEASED_SRC)
+	@cp -r rtl tb $(G125_RELEASED_SRC)/
+	@for file in $(G125_RELEASED_PATCHES); do \
+		patch -p1 --forward --no-backup-if-mismatch -s -d $(G125_RELEASED_SRC) < $$file \
+			|| { echo "$$file does not apply"; exit 1; }; \
+	done
+	@python3 scripts/eco_design.py design.json $(G125_RELEASED_SRC) $@ $(G125_CLOCKS) $(G125_BENCH_ARGS) \
+		--flow flow/g125.mk $(G125_TOP_SDC)
+
+g125-released-sources: $(G125_RELEASED_DESIGN)
 
 G125_RTL        = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(G125_DESIGN)"))["files"]))' 2>/dev/null)
 G125_ENGINE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(G125_ENGINE_DESIGN)"))["files"]))' 2>/dev/null)
