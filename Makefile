@@ -190,7 +190,7 @@ ci-g125: ci-tools sram-views
 	$(MAKE) check-bench-additive-g125 check-bench-additive-g125-faults
 	$(SIGNOFF) run signoff/$(G125_ENGINE).toml $(IR_NO_LAYOUT) --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/$(G125_ENGINE).function
 	$(SIGNOFF) run signoff/$(G125_TOP).toml $(IR_NO_LAYOUT) --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/$(G125_TOP).function
-	$(MAKE) bench-g125 bench-extended-g125 bench-extra-g125
+	$(MAKE) bench-g125 bench-extended-g125 bench-sim-g125 bench-sim-extended-g125 bench-extra-g125
 	$(MAKE) -j4 bench-extra-g125-faults
 	$(MAKE) final-engine-g125 abstract-engine-g125 final-top-g125
 	$(MAKE) early-engine-g125 early-top-g125 equiv-engine-g125 equiv-top-g125
