@@ -35,6 +35,7 @@ FORBIDDEN = [
     (re.compile(r"\$(fopen|fwrite|fdisplay|fstrobe|fmonitor|writememh|writememb|dumpfile|dumpvars)\b"),
      "writes a file"),
     (re.compile(r"\b(force|release)\b\s+[\w.$]"), "forces a signal"),
+    (re.compile(r"^\s*(initial|always\w*|final)\b"), "starts a process of its own beside the released ones"),
     (re.compile(r"\$finish\b|\$stop\b"), "ends the run"),
     (re.compile(r"BENCH PASS"), "prints a verdict"),
     (re.compile(r"\b(pass|finish_run)\s*\("), "calls the released verdict"),
