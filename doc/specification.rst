@@ -1339,8 +1339,9 @@ The timing work ends when the placed setup slack at ss is at least
 (design_review.rst case G1). A floorplan or placement change is made only
 for a cause read in a report, and the run record names it.
 
-The layout differs from the second base's in four settings, each made for
-a cause found in a run (runs/g125_timing.rst), as listed below.
+The layout differs from the second base's in five settings, each made for
+a cause found in a run (runs/g125_timing.rst, runs/g125_skew.rst), as
+listed below.
 
 ====================================  ============================================
 Setting                               Cause
@@ -1356,6 +1357,10 @@ alone                                 clocked the top's registers 0.5 ns after
                                       the engines' (flat skew 0.95 ns, run GA2)
 routed repair of the top with a       the final extraction took 0.12 ns from the
 0.15 ns setup margin                  route stage's repair (run GA3)
+table and recognizer clock gates      placed in the spine, they drove gated trunks
+placed at the centre of their loads   of 1.1 to 1.8 mm across the bank, which the
+before the tree                       sign-off extraction prices up to 0.27 ns
+(``flow/trg_top_g125/gates.tcl``)     slower (flat skew 0.861 ns, run R12)
 ====================================  ============================================
 
 15.9 Floorplan, spares, power and clock
@@ -1429,4 +1434,8 @@ and the SRAM read-data loads. Both grade levels must give SIGNOFF PASS.
 
 A target that three different attempts, each founded on a report, still
 miss stays in ``tb/pending`` with its best figure, the fastest clock at
-which the design closes, and its cause. The result is release 1.4.
+which the design closes, and its cause. Its row then stays at the release
+runs, every other row is gone, the release goes on from the best routed
+layout, and the README states that release 1.4 is not signed off on that
+target (case G11). Otherwise the list is empty at the release runs. The
+result is release 1.4.
