@@ -483,9 +483,12 @@ level.
 
 The plan of the 125 MHz speed grade (specification.rst section 15) raised
 the cases below. Each fix is part of the exit of the timing work, the
-pending list, the grade's RTL patch or the floorplan check, and each is
-covered by a check of the grade levels. The timing runs are recorded in
-runs/g125_timing.rst.
+pending list, the grade's RTL patch, its released bench, its clock tree or
+the floorplan check, and each is covered by a check of the grade levels.
+Cases G7 to G12 were raised after run R12 against its records, the
+grade's flow files and the sign-off command's rules on benches and the
+lock. The timing runs are recorded in runs/g125_timing.rst and
+runs/g125_skew.rst.
 
 .. list-table::
    :header-rows: 1
@@ -574,7 +577,9 @@ runs/g125_timing.rst.
        listed as such.
      - the mutation check at both grade levels (run R12) and the draws of
        the release runs (runs V6 and V7; V7 misses the release bar by one
-       mutant, runs/release_1_4.rst)
+       mutant, runs/release_1_4.rst). Closed by case G7: the grade's
+       released bench carries the grade bench's cases, and the release
+       runs V8 and V9 judge it.
    * - G6
      - The floorplan check's utilization band left no room for upsizing.
        The check holds utilization within 2 points of 55%, and the second
@@ -585,3 +590,88 @@ runs/g125_timing.rst.
      - The floorplan check reports the grade's utilization and holds it
        at 60% at most, which keeps room for routing in the engine column.
      - the floorplan check at the grade levels (run R12: 57.38%)
+   * - G7
+     - The released bench could not see three mutants of the grade's
+       patch. Release run V7 at ``trg_top_g125`` caught 25 of 30 with the
+       released bench against 26. The survivors (one level's term of a
+       pair's counter action, the counter's hold-at-full term and one
+       nibble term of a range compare) lie in the grade's patch, and only
+       the grade bench, which a release does not count, caught them.
+       Neither the design nor the draw may change for a mutant, so the
+       fix of G5 could not meet the bar.
+     - high
+     - The grade levels' released bench is the locked bench with the
+       additive patch ``grade/g125/tb.patch``, applied last, which carries
+       the grade bench's cases into five released runs. The locked bench
+       still runs and passes at both grade levels. Releases 1.0 to 1.3
+       keep their bench.
+     - the release runs at both grade levels (runs V8 and V9), the
+       additivity check with its damaged patches
+       (``make check-bench-additive-g125-faults``), and the locked bench in
+       CI (``make bench-g125``, ``bench-sim-g125``)
+   * - G8
+     - Balancing again with the same extraction rules repeats R12's miss.
+       The route stage already evens out the top's tree on the router's
+       extraction. The sign-off command reads the same rule files, but
+       its extraction prices the long gated trunks up to 0.27 ns slower,
+       so a tree rebuilt the same way reads about 0.66 ns on the router's
+       parasitics and over 0.8 ns on the command's.
+     - high
+     - The trunks behind the bank gates were shortened at their cause
+       (G9), so that the router's skew came to 0.532 ns, the limit less
+       the measured gap. The flat check on both extractions stays the
+       judge.
+     - the sink tables and flat figures on both extractions (run SK1,
+       runs/g125_skew.rst) and the flat check on both extractions in the
+       release run (run R13)
+   * - G9
+     - A driver at the bank's centre leaves the long gated trunks in
+       place. The SRAM ``clk0`` pins and read registers lie behind
+       ``u_gate_table``, and the bank's gates stood in the spine with
+       gated trunks of 1.1 to 1.8 mm below them. A driver near the bank's
+       centre that feeds the gates keeps those trunks and adds a run out
+       and back.
+     - high
+     - The table and recognizer gates are placed at the centre of their
+       loads before the tree (``flow/trg_top_g125/gates.tcl``), so each is
+       the branch point of what it clocks. The clock-gate enable class is
+       judged again after the move.
+     - the sink table by gate before and after, and the enable class at
+       +4.519 ns placed and +0.999 ns routed (run SK1)
+   * - G10
+     - Locking a file that the patch creates breaks the lock or the
+       build. The lock compares files at their project paths. A file that
+       ``grade/g125/tb.patch`` creates exists only inside the patch, so
+       locked at its path it would fail the lock check on every landing,
+       and a project copy would stop the patch from applying.
+     - medium
+     - The patch creates ``tb/trg_tb_grade.svh`` and no copy is committed
+       at that path (the additivity check refuses one). The patch is
+       locked alone, as the ECO patches are. The files that it changes
+       without creating them are the locked ``tb/trg_tb.sv`` and
+       ``tb/bench.json``.
+     - the lock check in CI, and the build of both grade levels from an
+       empty folder (run R13)
+   * - G11
+     - A skew that three attempts miss had no path to the release. The
+       plan kept a thrice-missed skew in the pending list, while the
+       release run asked for an empty list.
+     - medium
+     - The row of a target missed after three attempts stays at the
+       release with its best figure and cause, every other row is gone,
+       and the README states that 1.4 is not signed off on that target
+       (specification.rst section 15.11). The skew met its limit in the
+       first attempt (run SK1), so the list is empty.
+     - the release runs (runs V8 and V9), the pending list at the release
+       commit and the README
+   * - G12
+     - The release runs judge no view and no document. The grade's
+       configurations rebuild no committed view, and the sign-off command
+       reads no document, so a hand-off view or a README from an older
+       layout would pass both release runs.
+     - low
+     - ``make handoff`` and its check judge the views on the release
+       build, and the README takes its figures and commit from that
+       build's ``make signoff`` and release runs.
+     - the hand-off check on the release build (run R13) and the README's
+       figures from R13, V8 and V9

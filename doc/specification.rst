@@ -1394,11 +1394,51 @@ clock-pin slew at tt      150 ps, with 135 ps as the aim
 15.10 Testbench
 ---------------
 
-The testbench of release 1.3 (``tb/`` with the testbench patches of both
-ECOs) is locked and runs unchanged with ``+period_ns=8.0``, which the
-grade's design descriptions add to every run. ``make bench-g125`` and
-``make bench-sim-g125`` run it with the ECO 2 watch in Verilator and in
-the simulator.
+The grade levels have a released bench of their own: the bench of release
+1.3 (``tb/`` with the testbench patches of both ECOs) with the grade's
+cases added by ``grade/g125/tb.patch``. The patch is applied last under
+``build/``, after the grade's RTL patch, and the grade's design
+descriptions name the bench that results. Releases 1.0 to 1.3 keep the
+bench that they were released with. ``make bench-extended-g125`` and
+``make bench-sim-extended-g125`` run it with the ECO 2 watch in Verilator
+and in the simulator, and ``+period_ns=8.0`` is added to every run.
+
+The patch only adds. It creates ``tb/trg_tb_grade.svh``, which exists only
+inside the patch, adds two lines to ``tb/trg_tb.sv`` (the include and a
+call of the added cases before the run's closing task), and appends a
+``+grade`` plusarg to five runs of ``tb/bench.json``. Every released run
+keeps its plusargs as the first part of its entry, runs its stimulus and
+checks as released and before anything added, and ends with the released
+closing task. The twelve runs and their cases are listed below.
+
+=============================================  ==================================================
+Run                                            Cases added after the released test
+=============================================  ==================================================
+``+test=idle +grade=reads``                    every word of the four engine windows and of the
+                                               top's registers, read back with both arming states
+``+test=rearm +grade=ranges,edges``            all range recognizers with bounds that differ in
+                                               every nibble, and every edge channel up and down
+``+test=arm_paths +grade=actions``             every branch of every level, counter and timer
+                                               actions of every pair in all four engines
+``+test=flags +grade=limits``                  every flag of every pair at its boundaries, traced
+                                               on ``arm_out`` each cycle
+``+test=reports,triggered,acknowledge          two to four engines triggering up to four cycles
++grade=reports``                               apart from every arbitration pointer
+the other seven runs                           none
+=============================================  ==================================================
+
+The added cases start each from their own reset, drive through the
+released drivers and are judged by the released model and by their own
+expected values at the pins. ``make check-bench-additive-g125``
+(``scripts/check_bench_additive.py``) applies the patch hunk by hunk to the
+released files and fails on a removed or changed line, a changed run, a
+thirteenth run, an added plusarg that nothing reads, code inside a released
+task, a verdict of its own or a process of its own. Its damaged patches are
+in ``tests/cases/g125_bench/`` (``make check-bench-additive-g125-faults``).
+
+The locked bench, without the patch, still runs and passes at both grade
+levels at 8.0 ns (``make bench-g125`` and ``make bench-sim-g125``, with the
+ECO 2 watch, from ``build/trg_top_g125/released``).
 
 The project keeps a single pending list, ``tb/pending``, in place of
 ``signoff/pending``. It narrows the locked row ``*`` to rows that name only
@@ -1409,16 +1449,11 @@ keyed ``LEVEL:CHECK``. A row of one of the project's own checks is keyed
 because the sign-off command takes every ``LEVEL:CHECK`` key as one of its
 own checks.
 
-A mutant that survives on the grade's changes gets a test in the grade
-bench beside the locked one (``grade/g125/tb/``, an extra bench of both
-grade levels, ``make bench-extra-g125``). It checks at the pins, against
-this specification, the range and edge compares at every nibble and word,
-report arbitration under contention, every engine register word, the flag
-boundaries and the branch actions. Wrong variants of the grade's RTL in
-``tests/cases/g125/`` show what it catches (``make
-bench-extra-g125-faults``). The release run judges the locked bench alone,
-so a survivor that only the grade bench catches is listed in the README
-(case G5).
+The grade bench of the timing work (``grade/g125/tb/``, an extra bench of
+both grade levels, ``make bench-extra-g125``) stays beside the released
+one. Wrong variants of the grade's RTL in ``tests/cases/g125/`` show what
+it catches (``make bench-extra-g125-faults``). A release run counts the
+released bench alone (cases G5 and G7).
 
 15.11 Checks and sign-off
 -------------------------
