@@ -590,3 +590,26 @@ second base's views and named after the level
 (``trg_top_g125/trg_top_g125.gds``, ``trg_engine_g125/trg_engine_g125_ss.lib``
 and so on), with ``partition_budgets_g125.txt`` and both levels'
 spare-cell maps.
+
+14.4 Clock tree
+---------------
+
+The grade's top clocks the bank from two gates placed at the centre of
+their loads: ``u_gate_table`` (the SRAM ``clk0`` pins and read registers)
+and ``u_gate_recognizer`` (the recognizer strips). Each is the branch point
+of its own tree, and the main tree carries ``clk`` to it. The skew across
+both levels stays within 0.8 ns on the sign-off extraction as well as on
+the router's, and the chip's clock controller sees one ``clk`` pin whose
+insertion delay is in the README. The engines' clock pins are driven ahead
+of the top's registers by the partition's own insertion, as in the earlier
+releases.
+
+14.5 Testbench
+--------------
+
+The grade is verified with its own released bench: the bench of release
+1.3 with the grade's cases added by ``grade/g125/tb.patch``, applied after
+both ECO patches. Five runs carry the added cases (``+grade=...``) after
+their released tests, and the twelve runs keep their released plusargs. A
+chip-level environment that reuses the bench of release 1.3 for the grade
+still passes at 8.0 ns. The added cases need no other files.
