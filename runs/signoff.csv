@@ -143,16 +143,16 @@ trg_top_g125,bench_latency_cycles,8
 trg_top_g125,bench_throughput_msps,125
 trg_top_g125,bench_workload_end_ns,632060
 trg_top_g125,bench_workload_start_ns,608052
-trg_top_g125,cell_area_um2,246390
+trg_top_g125,cell_area_um2,246758
 trg_top_g125,core_area_um2,5.90935e+06
 trg_top_g125,die_area_um2,5.96131e+06
-trg_top_g125,excepted_endpoints,4172
+trg_top_g125,excepted_endpoints,4174
 trg_top_g125,exceptions,8
-trg_top_g125,hold_slack_ns,0.112563
+trg_top_g125,hold_slack_ns,0.102355
 trg_top_g125,max_delays_ns,74
 trg_top_g125,period_ns,8
-trg_top_g125,power_mw,66.9819
-trg_top_g125,setup_slack_ns,0.120736
+trg_top_g125,power_mw,67.1297
+trg_top_g125,setup_slack_ns,0.089239
 trg_top_g125,synth_cells,12069
-trg_top_g125,timed_endpoints,22853
-trg_top_g125,wire_length_um,2.79252e+06
+trg_top_g125,timed_endpoints,22854
+trg_top_g125,wire_length_um,2.79154e+06
