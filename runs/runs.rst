@@ -114,6 +114,16 @@ R12  f8f4cf8            g125 eng.   sign-off  0.228   n/a     0.128    0        
 R12  f8f4cf8            g125 top    sign-off  0.121   n/a     0.113    0         0    246,390   signoff_r12.rst
 V6   f8f4cf8+, R12      g125 eng.   release   0.228   n/a     0.128    0         0    214,082   release_1_4.rst
 V7   f8f4cf8+, R12      g125 top    release   0.121   n/a     0.113    0         0    246,390   release_1_4.rst
+R13  c42381c            trg_engine  sign-off  0.329   n/a     0.087    0         0    188,645   signoff_r13.rst
+R13  c42381c            trg_top     sign-off  1.089   n/a     0.111    0         0    204,780   signoff_r13.rst
+R13  c42381c            ECO 1 top   sign-off  0.724   n/a     0.111    0         0    205,058   signoff_r13.rst
+R13  c42381c            engine b2   sign-off  0.402   n/a     0.089    0         0    193,913   signoff_r13.rst
+R13  c42381c            top b2      sign-off  0.787   n/a     0.118    0         0    226,081   signoff_r13.rst
+R13  c42381c            ECO 2 top   sign-off  0.463   n/a     0.118    0         0    226,081   signoff_r13.rst
+R13  c42381c            g125 eng.   sign-off  0.228   n/a     0.128    0         0    214,082   signoff_r13.rst
+R13  c42381c            g125 top    sign-off  0.089   n/a     0.102    0         0    246,758   signoff_r13.rst
+V8   c42381c, R13       g125 eng.   release   0.228   n/a     0.128    0         0    214,082   release_1_4.rst
+V9   f0064a0, R13       g125 top    release   0.089   n/a     0.102    0         0    246,758   release_1_4.rst
 ===  =================  ==========  ========  ======  ======  =======  ========  ===  ========  =================
 
 The ECO runs on the routed 1.0 top are listed below with the size of the
