@@ -1411,21 +1411,26 @@ keeps its plusargs as the first part of its entry, runs its stimulus and
 checks as released and before anything added, and ends with the released
 closing task. The twelve runs and their cases are listed below.
 
-=============================================  ==================================================
-Run                                            Cases added after the released test
-=============================================  ==================================================
-``+test=idle +grade=reads``                    every word of the four engine windows and of the
-                                               top's registers, read back with both arming states
-``+test=rearm +grade=ranges,edges``            all range recognizers with bounds that differ in
-                                               every nibble, and every edge channel up and down
-``+test=arm_paths +grade=actions``             every branch of every level, counter and timer
-                                               actions of every pair in all four engines
-``+test=flags +grade=limits``                  every flag of every pair at its boundaries, traced
-                                               on ``arm_out`` each cycle
-``+test=reports,triggered,acknowledge          two to four engines triggering up to four cycles
-+grade=reports``                               apart from every arbitration pointer
-the other seven runs                           none
-=============================================  ==================================================
+=======================================  =======================  ==========================================
+Released run                             Added plusarg            Cases added after the released test
+=======================================  =======================  ==========================================
+``+test=idle``                           ``+grade=reads``         every word of the four engine windows and
+                                                                  of the top's registers, read back with
+                                                                  both arming states
+``+test=rearm``                          ``+grade=ranges,edges``  all range recognizers with bounds that
+                                                                  differ in every nibble, and every edge
+                                                                  channel up and down
+``+test=arm_paths``                      ``+grade=actions``       every branch of every level, counter and
+                                                                  timer actions of every pair in all four
+                                                                  engines
+``+test=flags``                          ``+grade=limits``        every flag of every pair at its
+                                                                  boundaries, traced on ``arm_out`` each
+                                                                  cycle
+``+test=reports,triggered,acknowledge``  ``+grade=reports``       two to four engines triggering up to four
+                                                                  cycles apart from every arbitration
+                                                                  pointer
+the other seven runs                     none                     none
+=======================================  =======================  ==========================================
 
 The added cases start each from their own reset, drive through the
 released drivers and are judged by the released model and by their own

@@ -17,21 +17,21 @@ clock-sinks-g125``, ``flow/trg_top_g125/clock_sinks.tcl`` and
 ``scripts/clock_sinks.py``). The engines' registers include the partition's
 own insertion. Arrivals at ss in ns:
 
-=========================  =====  ======================  ======================  ===========
-Branch                     Sinks  Router min / mean / max  Sign-off min / mean / max  Gap mean / max
-=========================  =====  ======================  ======================  ===========
-SRAM ``clk0`` pins         8      4.074 / 4.291 / 4.690   4.161 / 4.421 / 4.892   0.130 / 0.202
-top, no gate               593    4.040 / 4.189 / 4.325   4.073 / 4.200 / 4.352   0.011 / 0.049
-top, ``u_gate_edge``       1024   4.267 / 4.294 / 4.320   4.300 / 4.330 / 4.357   0.035 / 0.041
-top, ``u_gate_global``     48     4.236 / 4.240 / 4.245   4.255 / 4.259 / 4.265   0.018 / 0.021
-top, ``u_gate_range``      528    4.039 / 4.084 / 4.152   4.031 / 4.081 / 4.149   -0.003 / 0.004
-top, ``u_gate_recognizer`` 956    4.045 / 4.223 / 4.413   4.140 / 4.344 / 4.503   0.121 / 0.136
-top, ``u_gate_table``      256    4.139 / 4.298 / 4.614   4.192 / 4.417 / 4.806   0.119 / 0.192
-``u_engine0`` registers    3202   4.071 / 4.094 / 4.118   4.080 / 4.101 / 4.123   0.007 / 0.016
-``u_engine1`` registers    3202   4.027 / 4.050 / 4.073   4.031 / 4.052 / 4.075   0.002 / 0.011
-``u_engine2`` registers    3202   4.139 / 4.163 / 4.186   4.185 / 4.206 / 4.228   0.043 / 0.052
-``u_engine3`` registers    3202   4.111 / 4.134 / 4.158   4.158 / 4.179 / 4.201   0.044 / 0.054
-=========================  =====  ======================  ======================  ===========
+==========================  =====  =======================  =========================  ==============
+Branch                      Sinks  Router min / mean / max  Sign-off min / mean / max  Gap mean / max
+==========================  =====  =======================  =========================  ==============
+SRAM ``clk0`` pins          8      4.074 / 4.291 / 4.690    4.161 / 4.421 / 4.892      0.130 / 0.202
+top, no gate                593    4.040 / 4.189 / 4.325    4.073 / 4.200 / 4.352      0.011 / 0.049
+top, ``u_gate_edge``        1024   4.267 / 4.294 / 4.320    4.300 / 4.330 / 4.357      0.035 / 0.041
+top, ``u_gate_global``      48     4.236 / 4.240 / 4.245    4.255 / 4.259 / 4.265      0.018 / 0.021
+top, ``u_gate_range``       528    4.039 / 4.084 / 4.152    4.031 / 4.081 / 4.149      -0.003 / 0.004
+top, ``u_gate_recognizer``  956    4.045 / 4.223 / 4.413    4.140 / 4.344 / 4.503      0.121 / 0.136
+top, ``u_gate_table``       256    4.139 / 4.298 / 4.614    4.192 / 4.417 / 4.806      0.119 / 0.192
+``u_engine0`` registers     3202   4.071 / 4.094 / 4.118    4.080 / 4.101 / 4.123      0.007 / 0.016
+``u_engine1`` registers     3202   4.027 / 4.050 / 4.073    4.031 / 4.052 / 4.075      0.002 / 0.011
+``u_engine2`` registers     3202   4.139 / 4.163 / 4.186    4.185 / 4.206 / 4.228      0.043 / 0.052
+``u_engine3`` registers     3202   4.111 / 4.134 / 4.158    4.158 / 4.179 / 4.201      0.044 / 0.054
+==========================  =====  =======================  =========================  ==============
 
 The spread lies in the two bank branches. Behind ``u_gate_table`` the
 SRAM ``clk0`` pins and the read registers spread by 0.62 ns on the router's
@@ -89,21 +89,21 @@ R12 (unchanged). The sign-off command's extraction of the SK1 top came from
 ``signoff run signoff/trg_top_g125.toml --only timing``, and the
 partition's from R12. The sinks by branch, at ss in ns:
 
-=========================  =====  ======================  ======================  ===========
-Branch                     Sinks  Router min / mean / max  Sign-off min / mean / max  Gap mean / max
-=========================  =====  ======================  ======================  ===========
-SRAM ``clk0`` pins         8      4.442 / 4.509 / 4.647   4.559 / 4.648 / 4.806   0.139 / 0.176
-top, no gate               593    4.304 / 4.457 / 4.544   4.364 / 4.509 / 4.607   0.052 / 0.091
-top, ``u_gate_edge``       1024   4.450 / 4.465 / 4.477   4.493 / 4.512 / 4.533   0.047 / 0.059
-top, ``u_gate_global``     48     4.293 / 4.304 / 4.316   4.338 / 4.350 / 4.362   0.045 / 0.047
-top, ``u_gate_range``      528    4.409 / 4.477 / 4.516   4.457 / 4.518 / 4.552   0.042 / 0.053
-top, ``u_gate_recognizer`` 956    4.436 / 4.573 / 4.695   4.592 / 4.708 / 4.900   0.135 / 0.218
-top, ``u_gate_table``      256    4.446 / 4.538 / 4.642   4.555 / 4.669 / 4.843   0.131 / 0.203
-``u_engine0`` registers    3202   4.297 / 4.321 / 4.344   4.382 / 4.403 / 4.425   0.082 / 0.091
-``u_engine1`` registers    3202   4.280 / 4.304 / 4.327   4.369 / 4.390 / 4.412   0.086 / 0.095
-``u_engine2`` registers    3202   4.163 / 4.187 / 4.210   4.250 / 4.271 / 4.294   0.084 / 0.093
-``u_engine3`` registers    3202   4.332 / 4.356 / 4.379   4.427 / 4.448 / 4.470   0.092 / 0.101
-=========================  =====  ======================  ======================  ===========
+==========================  =====  =======================  =========================  ==============
+Branch                      Sinks  Router min / mean / max  Sign-off min / mean / max  Gap mean / max
+==========================  =====  =======================  =========================  ==============
+SRAM ``clk0`` pins          8      4.442 / 4.509 / 4.647    4.559 / 4.648 / 4.806      0.139 / 0.176
+top, no gate                593    4.304 / 4.457 / 4.544    4.364 / 4.509 / 4.607      0.052 / 0.091
+top, ``u_gate_edge``        1024   4.450 / 4.465 / 4.477    4.493 / 4.512 / 4.533      0.047 / 0.059
+top, ``u_gate_global``      48     4.293 / 4.304 / 4.316    4.338 / 4.350 / 4.362      0.045 / 0.047
+top, ``u_gate_range``       528    4.409 / 4.477 / 4.516    4.457 / 4.518 / 4.552      0.042 / 0.053
+top, ``u_gate_recognizer``  956    4.436 / 4.573 / 4.695    4.592 / 4.708 / 4.900      0.135 / 0.218
+top, ``u_gate_table``       256    4.446 / 4.538 / 4.642    4.555 / 4.669 / 4.843      0.131 / 0.203
+``u_engine0`` registers     3202   4.297 / 4.321 / 4.344    4.382 / 4.403 / 4.425      0.082 / 0.091
+``u_engine1`` registers     3202   4.280 / 4.304 / 4.327    4.369 / 4.390 / 4.412      0.086 / 0.095
+``u_engine2`` registers     3202   4.163 / 4.187 / 4.210    4.250 / 4.271 / 4.294      0.084 / 0.093
+``u_engine3`` registers     3202   4.332 / 4.356 / 4.379    4.427 / 4.448 / 4.470      0.092 / 0.101
+==========================  =====  =======================  =========================  ==============
 
 The bank branches now spread by 0.20 ns (table) and 0.26 ns (recognizer)
 on the router's extraction. The flat check (``make flat-timing-g125``, and
@@ -141,3 +141,4 @@ read the router's extraction, not the sign-off command's. The gap on the
 bank branches (up to 0.22 ns) is the extractors' and remains. One attempt
 met the exit, so no second one was made. The full figures of the release
 layout are in the release run's record.
+
