@@ -531,8 +531,9 @@ runs/g125_skew.rst.
        empty for the release run. ``tb/pending`` is the only list, since
        the command refuses a project with both ``tb/pending`` and
        ``signoff/pending``.
-     - the lock check in CI (run LK1), and the release runs at both
-       grade levels (runs V6, V7)
+     - the lock check in the project folder (run LK1), and the release
+       runs at both grade levels (runs V6 to V9; the list was empty for
+       V8 and V9)
    * - G3
      - A longer engine read-back would freeze ``eng_rvalid`` behind the
        engine gate. The gate's access window passes engine edges s+2 to
@@ -650,8 +651,8 @@ runs/g125_skew.rst.
        locked alone, as the ECO patches are. The files that it changes
        without creating them are the locked ``tb/trg_tb.sv`` and
        ``tb/bench.json``.
-     - the lock check in CI, and the build of both grade levels from an
-       empty folder (run R13)
+     - the lock check of run R13, made in the project folder, and the
+       build of both grade levels from an empty folder in the same run
    * - G11
      - A skew that three attempts miss had no path to the release. The
        plan kept a thrice-missed skew in the pending list, while the
