@@ -124,7 +124,9 @@ clock-pin slew at tt (ps)          113.2              107.1              113.2  
 The router's skew of 0.532 ns is the limit less the largest gap measured
 in R12 (0.27 ns), and the sign-off command's 0.650 ns is within the aim of
 0.70 ns. The command's timing group at the top passed (clocks check
-included; setup +0.089 ns, hold +0.102 ns). The clock-gate enable class,
+included; setup +0.089 ns, hold +0.102 ns), and so did its logic, layout
+and deck groups on the SK1 top (``--only logic,layout,decks,timing``, 22
+checks passed, DRC and LVS among them), before the release run. The clock-gate enable class,
 judged again after the move, places at +4.519 ns with ideal clocks and
 routes at +0.999 ns (+0.215 ns in GA4), since the gates now receive clk
 later. Every other class of the top places above the +0.45 ns bar (least

@@ -196,4 +196,5 @@ GS3   a7c37b5  engine  n/a     n/a     n/a              +0.228 / +0.128  g125_ti
 GS3   a7c37b5  top     n/a     n/a     n/a              +0.121 / +0.113  g125_timing.rst
 LK1   d7cde8e  lock    n/a     n/a     n/a              lock passes      design_review.rst
 SK1   4feb402  top     +0.782  +0.086  +0.128 / +0.110  +0.089 / +0.102  g125_skew.rst
+T5    460b7bc  bench   n/a     n/a     n/a              28/30, 29/30     bench_t5.rst
 ====  =======  ======  ======  ======  ===============  ===============  =================
