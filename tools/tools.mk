@@ -60,6 +60,11 @@ cd $$(realpath $(7)) && $(EQUIV_CMD) job.yaml > equiv.log 2>&1; \
 	if [ $$status -ne 0 ]; then echo "equivalence: exit $$status, not proved"; exit 1; fi
 endef
 
+# The checker's exit status for a difference that it found. A damaged input
+# must end with it, since no answer (2) or a refused input (3 to 5) shows no
+# difference.
+EQUIV_DIFFERENT := 1
+
 # ----------------------------------------------------------------------------
 # Router hooks of the engine
 # ----------------------------------------------------------------------------
