@@ -18,6 +18,7 @@ include flow/b2.mk
 include flow/eco2.mk
 include flow/g125.mk
 include flow/b3_patch.mk
+include flow/b3.mk
 include flow/flat.mk
 include flow/power.mk
 include flow/handoff.mk
