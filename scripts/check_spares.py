@@ -135,6 +135,11 @@ def excluded_boxes(macro_boxes, halo, channel_max):
             if y1 > y0 and 0 < gap <= channel_max:
                 boxes.append((a[2], y0, b[0], y1))
                 channels += 1
+            # Where two channels cross between four macros
+            gap_x, gap_y = b[0] - a[2], b[1] - a[3]
+            if 0 < gap_x <= channel_max and 0 < gap_y <= channel_max:
+                boxes.append((a[2], a[3], b[0], b[1]))
+                channels += 1
     return boxes, channels
 
 
