@@ -94,8 +94,8 @@ Survivors 7 and 10 are the clock-gate terms that only the clock-gate bench
 shows, as in runs V3 to V7. Survivor 6 sits in the term of ECO 2's
 ``SEEN`` flag of engine 3 that an arming or a clear resets. R13's whole
 run proved that mutant equivalent to the design and did not count it,
-while the release run of the same draw left it as a survivor; the
-difference was not looked into further. The three mutants of V7 on the grade's patch were
+while the release run of the same draw left it as a survivor, because its
+proof there ran out of CPU time (``g125_mutant6.rst``). The three mutants of V7 on the grade's patch were
 caught by the released runs ``arm_paths +grade=actions``, ``flags
 +grade=limits`` and ``rearm +grade=ranges,edges``.
 
