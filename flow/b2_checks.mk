@@ -107,13 +107,8 @@ B2_IR_SOURCES   := $(TOP_B2_BUILD)/power_sources.toml
 B2_IR_ENGINE    := $(ENGINE_B2_BUILD)/power_sources.toml
 B2_IR_POSITIONS := $(ENGINE_B2_BUILD)/power_sources
 
-$(B2_IR_SOURCES): $(TOP_B2_BUILD)/final.def scripts/power_sources.py
-	python3 scripts/power_sources.py top $< --layer met5 --edge-um $(IR_EDGE_UM) --output $@
-
-$(B2_IR_ENGINE): $(ENGINE_B2_BUILD)/final.def $(TOP_B2_BUILD)/final.def scripts/power_sources.py
-	@rm -rf $(B2_IR_POSITIONS)
-	python3 scripts/power_sources.py partition $< --top-def $(TOP_B2_BUILD)/final.def --master $(ENGINE) \
-		--layer met4 --top-layer met5 --output $@ --positions $(B2_IR_POSITIONS)
+$(eval $(call ir_sources_top,$(TOP_B2_BUILD)/final.def,$(B2_IR_SOURCES)))
+$(eval $(call ir_sources_engine,$(ENGINE_B2_BUILD)/final.def,$(TOP_B2_BUILD)/final.def,$(B2_IR_ENGINE),$(B2_IR_POSITIONS)))
 
 power-sources-b2: $(B2_IR_SOURCES) $(B2_IR_ENGINE)
 

@@ -114,13 +114,8 @@ ECO1_IR_ENGINE    := $(ECO1_BUILD)/engine_power_sources.toml
 ECO1_IR_POSITIONS := $(ECO1_BUILD)/engine_power_sources
 IR_TOTAL_PCT      := 3.0
 
-$(ECO1_IR_SOURCES): $(ECO1_DEF) scripts/power_sources.py
-	python3 scripts/power_sources.py top $< --layer met5 --edge-um $(IR_EDGE_UM) --output $@
-
-$(ECO1_IR_ENGINE): $(ENGINE_BUILD)/final.def $(ECO1_DEF) scripts/power_sources.py
-	@rm -rf $(ECO1_IR_POSITIONS)
-	python3 scripts/power_sources.py partition $< --top-def $(ECO1_DEF) --master $(ENGINE) \
-		--layer met4 --top-layer met5 --output $@ --positions $(ECO1_IR_POSITIONS)
+$(eval $(call ir_sources_top,$(ECO1_DEF),$(ECO1_IR_SOURCES)))
+$(eval $(call ir_sources_engine,$(ENGINE_BUILD)/final.def,$(ECO1_DEF),$(ECO1_IR_ENGINE),$(ECO1_IR_POSITIONS)))
 
 power-sources-eco1: $(ECO1_IR_SOURCES) $(ECO1_IR_ENGINE)
 

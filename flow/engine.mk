@@ -62,9 +62,11 @@ $(eval $(call stage,$(ENGINE),final,flow/$(ENGINE)/final.tcl,$(ENGINE_BUILD)/rou
 # wires can stop short of them. KLayout copies them to the drawing layers.
 ENGINE_GDS := $(ENGINE_BUILD)/final.gds
 
-$(ENGINE_GDS): $(ENGINE_BUILD)/final.router.gds flow/$(ENGINE)/pin_shapes.py
+$(eval $(call stamp,$(ENGINE_BUILD)/pin_shapes.stamp,$(ENGINE_BUILD)/final.router.gds flow/$(ENGINE)/pin_shapes.py,klayout -b -r))
+
+$(ENGINE_GDS): $(ENGINE_BUILD)/pin_shapes.stamp
 	@echo "[$(ENGINE)] pin shapes"
-	@klayout -b -r flow/$(ENGINE)/pin_shapes.py -rd input=$< -rd output=$@ > $(ENGINE_BUILD)/pin_shapes.log 2>&1 \
+	@klayout -b -r flow/$(ENGINE)/pin_shapes.py -rd input=$(ENGINE_BUILD)/final.router.gds -rd output=$@ > $(ENGINE_BUILD)/pin_shapes.log 2>&1 \
 		|| { cat $(ENGINE_BUILD)/pin_shapes.log; rm -f $@; exit 1; }
 
 cts-engine: $(ENGINE_BUILD)/cts.odb
@@ -83,9 +85,10 @@ final-engine: $(ENGINE_FINAL) $(ENGINE_GDS)
 
 ENGINE_ABSTRACT_SDC := $(ENGINE_BUILD)/abstract.sdc
 
-$(ENGINE_ABSTRACT_SDC): $(ENGINE_SDC)
-	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
+$(eval $(call stamp,$(ENGINE_BUILD)/abstract_sdc.stamp,$(ENGINE_SDC),grep -v set_driving_cell))
+
+$(ENGINE_ABSTRACT_SDC): $(ENGINE_BUILD)/abstract_sdc.stamp
+	grep -v '^set_driving_cell' $(ENGINE_SDC) > $@
 
 $(eval $(call stage,$(ENGINE),abstract,flow/$(ENGINE)/abstract_lef.tcl,$(ENGINE_FINAL),flow/load.tcl $(ENGINE_ABSTRACT_SDC),$(ENGINE_BUILD)/abstract.lef,STAGE_SDC=$(ENGINE_ABSTRACT_SDC)))
 $(foreach corner,ss tt ff,$(eval $(call stage,$(ENGINE),abstract_$(corner),flow/$(ENGINE)/abstract_lib.tcl,$(ENGINE_FINAL),flow/load.tcl $(ENGINE_ABSTRACT_SDC) $(ENGINE_BUILD)/final_$(corner).spef,$(ENGINE_BUILD)/abstract_$(corner).lib,STAGE_SDC=$(ENGINE_ABSTRACT_SDC) STAGE_SPEF=$(ENGINE_BUILD)/final_$(corner).spef CORNERS=$(corner))))
@@ -98,8 +101,10 @@ ENGINE_VIEWS := $(ENGINE_BUILD)/abstract.lef $(foreach corner,ss tt ff,$(ENGINE_
 # ports have the shift budget, which the functional period does not bind.
 ENGINE_BUDGET_LIB := $(ENGINE_BUILD)/budget_ss.lib
 
-$(ENGINE_BUDGET_LIB): scripts/budget_view.py $(ENGINE_BUILD)/abstract_ss.lib $(ENGINE_SDC) constraints/trg_top.sdc
-	python3 $< $(ENGINE_BUILD)/abstract_ss.lib $(ENGINE_SDC) constraints/trg_top.sdc $@ --skip 'scan_.*' test_mode
+$(eval $(call stamp,$(ENGINE_BUILD)/budget_view.stamp,scripts/budget_view.py $(ENGINE_BUILD)/abstract_ss.lib $(ENGINE_SDC) constraints/trg_top.sdc,--skip scan_.* test_mode))
+
+$(ENGINE_BUDGET_LIB): $(ENGINE_BUILD)/budget_view.stamp
+	python3 scripts/budget_view.py $(ENGINE_BUILD)/abstract_ss.lib $(ENGINE_SDC) constraints/trg_top.sdc $@ --skip 'scan_.*' test_mode
 
 abstract-engine: $(ENGINE_VIEWS) $(ENGINE_BUDGET_LIB)
 

@@ -21,7 +21,7 @@ G125_FLAGS       := $(ECO2_FLAGS)
 
 .PHONY: check-floorplan-g125 check-scan-g125 check-slack-g125 check-spares-g125 scan-shift-g125 xcheck-g125
 .PHONY: flat-timing-g125 idle-power-g125 power-sources-g125 ir-positions-g125 ir-sum-g125 sram-nets-g125
-.PHONY: own-checks-g125 g125-checks-faults figures-g125 picture-g125
+.PHONY: own-checks-g125 g125-checks-faults figures-g125 picture-g125 flat-timing-faults-g125
 
 # ----------------------------------------------------------------------------
 # Floorplan, scan chains and slack
@@ -126,15 +126,23 @@ G125_SINK_SPEF_router  = $(G125_TOP_BUILD)/final_ss.spef $(G125_ENGINE_BUILD)/fi
 G125_SINK_SPEF_signoff = $(BUILD)/signoff/$(G125_TOP)/parasitics/ss_100C_1v60.spef \
                          $(BUILD)/signoff/$(G125_ENGINE)/parasitics/ss_100C_1v60.spef
 
-$(G125_SINKS)/%/sinks.txt: flow/$(G125_TOP)/clock_sinks.tcl $(G125_ENGINE_FINAL) $(G125_TOP_FINAL) $(SRAM_LIB) $(SRAM_LEF)
-	@rm -rf $(@D) && mkdir -p $(@D)
-	@FLAT_CORNER=ss FLAT_OUTPUT=$(@D) FLAT_SDC=$(G125_TOP_SDC) \
+# The stamps sit beside the folders, which each session empties first.
+define g125_sinks
+$(call stamp,$(G125_SINKS)/$(1).stamp,flow/$(G125_TOP)/clock_sinks.tcl $(G125_TOP_SDC) $(G125_TOP_BUILD)/final.v \
+	$(G125_ENGINE_BUILD)/final.v $(G125_SINK_SPEF_$(1)) $(SRAM_LIB) $(SRAM_LEF),$(FLAT_TIMING_CMD) ss)
+
+$(G125_SINKS)/$(1)/sinks.txt: $(G125_SINKS)/$(1).stamp
+	@rm -rf $$(@D) && mkdir -p $$(@D)
+	@FLAT_CORNER=ss FLAT_OUTPUT=$$(@D) FLAT_SDC=$(G125_TOP_SDC) \
 	FLAT_TOP_NETLIST=$(G125_TOP_BUILD)/final.v FLAT_ENGINE_NETLIST=$(G125_ENGINE_BUILD)/final.v \
-	FLAT_TOP_SPEF=$(word 1,$(G125_SINK_SPEF_$*)) FLAT_ENGINE_SPEF=$(word 2,$(G125_SINK_SPEF_$*)) \
+	FLAT_TOP_SPEF=$(word 1,$(G125_SINK_SPEF_$(1))) FLAT_ENGINE_SPEF=$(word 2,$(G125_SINK_SPEF_$(1))) \
 	FLAT_SRAM_LEF=$(SRAM_LEF) FLAT_SRAM_LIB=$(SRAM_LIB) \
-	$(FLAT_TIMING_CMD) -log $(@D)/session.log $< > /dev/null 2>&1 \
-		|| { tail -3 $(@D)/session.log; echo "clock sinks: $* session failed"; rm -f $@; exit 1; }
-	@test -s $@ || { echo "clock sinks: $* wrote no sink"; exit 1; }
+	$(FLAT_TIMING_CMD) -log $$(@D)/session.log flow/$(G125_TOP)/clock_sinks.tcl > /dev/null 2>&1 \
+		|| { tail -3 $$(@D)/session.log; echo "clock sinks: $(1) session failed"; rm -f $$@; exit 1; }
+	@test -s $$@ || { echo "clock sinks: $(1) wrote no sink"; exit 1; }
+endef
+
+$(foreach extraction,router signoff,$(eval $(call g125_sinks,$(extraction))))
 
 clock-sinks-g125: $(G125_SINKS)/router/sinks.txt $(G125_SINKS)/signoff/sinks.txt
 	@python3 scripts/clock_sinks.py $^ | tee $(G125_SINKS)/table.txt
@@ -160,13 +168,8 @@ G125_IR_SOURCES   := $(G125_TOP_BUILD)/power_sources.toml
 G125_IR_ENGINE    := $(G125_ENGINE_BUILD)/power_sources.toml
 G125_IR_POSITIONS := $(G125_ENGINE_BUILD)/power_sources
 
-$(G125_IR_SOURCES): $(G125_TOP_BUILD)/final.def scripts/power_sources.py
-	python3 scripts/power_sources.py top $< --layer met5 --edge-um $(IR_EDGE_UM) --output $@
-
-$(G125_IR_ENGINE): $(G125_ENGINE_BUILD)/final.def $(G125_TOP_BUILD)/final.def scripts/power_sources.py
-	@rm -rf $(G125_IR_POSITIONS)
-	python3 scripts/power_sources.py partition $< --top-def $(G125_TOP_BUILD)/final.def --master $(ENGINE) \
-		--layer met4 --top-layer met5 --output $@ --positions $(G125_IR_POSITIONS)
+$(eval $(call ir_sources_top,$(G125_TOP_BUILD)/final.def,$(G125_IR_SOURCES)))
+$(eval $(call ir_sources_engine,$(G125_ENGINE_BUILD)/final.def,$(G125_TOP_BUILD)/final.def,$(G125_IR_ENGINE),$(G125_IR_POSITIONS)))
 
 power-sources-g125: $(G125_IR_SOURCES) $(G125_IR_ENGINE)
 

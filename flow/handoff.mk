@@ -3,6 +3,7 @@
 # ============================================================================
 
 HANDOFF         := $(BUILD)/handoff
+HANDOFF_STAMPS  := $(BUILD)/handoff_stamps
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES   := func scan
 
@@ -18,9 +19,10 @@ HANDOFF_MODES   := func scan
 TOP_ABSTRACT_SDC    := $(TOP_BUILD)/abstract.sdc
 TOP_ABSTRACT_INPUTS := flow/load.tcl $(TOP_ABSTRACT_SDC) $(TOP_VIEWS)
 
-$(TOP_ABSTRACT_SDC): $(TOP_SDC)
-	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
+$(eval $(call stamp,$(TOP_BUILD)/abstract_sdc.stamp,$(TOP_SDC),grep -v set_driving_cell))
+
+$(TOP_ABSTRACT_SDC): $(TOP_BUILD)/abstract_sdc.stamp
+	grep -v '^set_driving_cell' $(TOP_SDC) > $@
 
 $(eval $(call stage,$(TOP),abstract,flow/$(TOP)/abstract_lef.tcl,$(TOP_FINAL),$(TOP_ABSTRACT_INPUTS),$(TOP_BUILD)/abstract.lef,$(TOP_ENV) CORNERS=ss STAGE_SDC=$(TOP_ABSTRACT_SDC)))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call stage,$(TOP),abstract_$(corner),flow/$(TOP)/abstract_lib.tcl,$(TOP_FINAL),$(TOP_ABSTRACT_INPUTS) $(TOP_BUILD)/final_$(corner).spef,$(TOP_BUILD)/abstract_$(corner).lib,$(TOP_ENV) CORNERS=$(corner) STAGE_SDC=$(TOP_ABSTRACT_SDC) STAGE_SPEF=$(TOP_BUILD)/final_$(corner).spef)))
@@ -56,8 +58,10 @@ mode-sdc: $(foreach level,$(ENGINE) $(TOP),$(foreach mode,$(HANDOFF_MODES),$(BUI
 # ----------------------------------------------------------------------------
 
 define pin_order
-$(BUILD)/$(1)/pin_order.txt: $(BUILD)/$(1)/final.def scripts/pin_order.py scripts/defread.py
-	python3 scripts/pin_order.py $$< > $$@.new && mv $$@.new $$@
+$(call stamp,$(BUILD)/$(1)/pin_order.stamp,$(BUILD)/$(1)/final.def scripts/pin_order.py scripts/defread.py,pin_order)
+
+$(BUILD)/$(1)/pin_order.txt: $(BUILD)/$(1)/pin_order.stamp
+	python3 scripts/pin_order.py $(BUILD)/$(1)/final.def > $$@.new && mv $$@.new $$@
 endef
 
 $(foreach level,$(ENGINE) $(TOP),$(eval $(call pin_order,$(level))))
@@ -76,7 +80,9 @@ BUDGETS_CMD := python3 scripts/budgets.py --engine $(ENGINE_SDC) --name $(notdir
 budgets:
 	$(BUDGETS_CMD) > $(BUDGETS).new && mv $(BUDGETS).new $(BUDGETS)
 
-$(HANDOFF)/partition_budgets.txt: scripts/budgets.py $(ENGINE_SDC) $(BUDGETS)
+$(eval $(call stamp,$(HANDOFF_STAMPS)/partition_budgets.txt.stamp,scripts/budgets.py $(ENGINE_SDC) $(BUDGETS),$(BUDGETS_CMD)))
+
+$(HANDOFF)/partition_budgets.txt: $(HANDOFF_STAMPS)/partition_budgets.txt.stamp
 	@mkdir -p $(@D)
 	$(BUDGETS_CMD) > $@.new
 	@cmp -s $@.new $(BUDGETS) || { diff $(BUDGETS) $@.new; rm -f $@.new; \
@@ -87,13 +93,16 @@ $(HANDOFF)/partition_budgets.txt: scripts/budgets.py $(ENGINE_SDC) $(BUDGETS)
 # Hand-off folder
 # ----------------------------------------------------------------------------
 # $(call handoff_view,SOURCE,NAME) copies a view to build/handoff/NAME.
+# The stamps stand outside the folder, which holds the views alone.
 
 HANDOFF_VIEWS := partition_budgets.txt
 
 define handoff_view
-$(HANDOFF)/$(2): $(1)
+$(call stamp,$(HANDOFF_STAMPS)/$(2).stamp,$(1),cp)
+
+$(HANDOFF)/$(2): $(HANDOFF_STAMPS)/$(2).stamp
 	@mkdir -p $$(@D)
-	cp $$< $$@
+	cp $(1) $$@
 
 HANDOFF_VIEWS += $(2)
 endef
@@ -209,7 +218,9 @@ $(eval $(call stage,$(ECO2),final_pg,flow/handoff/pg_netlist.tcl,$(ECO2_FINAL),f
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call stage,$(ECO2),sdc_$(mode),flow/handoff/mode_sdc.tcl,$(ECO2_FINAL),flow/load.tcl $(TOP_SDC) $(TOP_B2_VIEWS) $(ECO2_SPEFS),$(ECO2_BUILD)/sdc_$(mode).sdc,$(B2_TOP_ENV) SIGNOFF_MODE=$(mode) CORNERS="$(HANDOFF_CORNERS)" STAGE_SPEFS="$(ECO2_SPEFS)")))
 $(eval $(call pin_order,$(ECO2)))
 
-$(ECO2_BUILD)/spare_map.txt: $(TOP_B2_BUILD)/spares.txt flow/$(ECO2)/spares_used.txt scripts/spare_map.py
+$(eval $(call stamp,$(ECO2_BUILD)/spare_map.stamp,$(TOP_B2_BUILD)/spares.txt flow/$(ECO2)/spares_used.txt scripts/spare_map.py,spare_map))
+
+$(ECO2_BUILD)/spare_map.txt: $(ECO2_BUILD)/spare_map.stamp
 	python3 scripts/spare_map.py $(TOP_B2_BUILD)/spares.txt flow/$(ECO2)/spares_used.txt $@
 
 $(eval $(call handoff_view,$(ECO2_GDS),$(ECO2)/$(ECO2).gds))
@@ -238,7 +249,9 @@ G125_BUDGETS_CMD := python3 scripts/budgets.py --engine $(G125_ENGINE_SDC) --nam
 budgets-g125:
 	$(G125_BUDGETS_CMD) > $(G125_BUDGETS).new && mv $(G125_BUDGETS).new $(G125_BUDGETS)
 
-$(HANDOFF)/partition_budgets_g125.txt: scripts/budgets.py $(G125_ENGINE_SDC) $(G125_BUDGETS)
+$(eval $(call stamp,$(HANDOFF_STAMPS)/partition_budgets_g125.txt.stamp,scripts/budgets.py $(G125_ENGINE_SDC) $(G125_BUDGETS),$(G125_BUDGETS_CMD)))
+
+$(HANDOFF)/partition_budgets_g125.txt: $(HANDOFF_STAMPS)/partition_budgets_g125.txt.stamp
 	@mkdir -p $(@D)
 	$(G125_BUDGETS_CMD) > $@.new
 	@cmp -s $@.new $(G125_BUDGETS) || { diff $(G125_BUDGETS) $@.new; rm -f $@.new; \
@@ -254,9 +267,10 @@ G125_TOP_SPEFS          := $(foreach corner,$(HANDOFF_CORNERS),$(G125_TOP_BUILD)
 G125_TOP_ABSTRACT_SDC   := $(G125_TOP_BUILD)/abstract.sdc
 G125_TOP_ABSTRACT_INPUTS := flow/load.tcl $(G125_TOP_ABSTRACT_SDC) $(G125_TOP_VIEWS)
 
-$(G125_TOP_ABSTRACT_SDC): $(G125_TOP_SDC)
-	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
+$(eval $(call stamp,$(G125_TOP_BUILD)/abstract_sdc.stamp,$(G125_TOP_SDC),grep -v set_driving_cell))
+
+$(G125_TOP_ABSTRACT_SDC): $(G125_TOP_BUILD)/abstract_sdc.stamp
+	grep -v '^set_driving_cell' $(G125_TOP_SDC) > $@
 
 $(eval $(call stage,$(G125_TOP),abstract,flow/$(TOP)/abstract_lef.tcl,$(G125_TOP_FINAL),$(G125_TOP_ABSTRACT_INPUTS),$(G125_TOP_BUILD)/abstract.lef,$(G125_TOP_HANDOFF_ENV) CORNERS=ss STAGE_SDC=$(G125_TOP_ABSTRACT_SDC)))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call stage,$(G125_TOP),abstract_$(corner),flow/$(TOP)/abstract_lib.tcl,$(G125_TOP_FINAL),$(G125_TOP_ABSTRACT_INPUTS) $(G125_TOP_BUILD)/final_$(corner).spef,$(G125_TOP_BUILD)/abstract_$(corner).lib,$(G125_TOP_HANDOFF_ENV) CORNERS=$(corner) STAGE_SDC=$(G125_TOP_ABSTRACT_SDC) STAGE_SPEF=$(G125_TOP_BUILD)/final_$(corner).spef)))

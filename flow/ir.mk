@@ -18,13 +18,26 @@ IR_NO_LAYOUT         := -D power_sources=signoff/power_sources.none.toml
 # partition is fed where the top's met5 straps via down to its met4 straps,
 # one file for each placed position.
 
-$(IR_SOURCES_TOP): $(TOP_BUILD)/final.def scripts/power_sources.py
-	python3 scripts/power_sources.py top $< --layer met5 --edge-um $(IR_EDGE_UM) --output $@
+# $(call ir_sources_top,DEF,OUTPUT)
+define ir_sources_top
+$(call stamp,$(2).stamp,$(1) scripts/power_sources.py,top --layer met5 --edge-um $(IR_EDGE_UM))
 
-$(IR_SOURCES_ENGINE): $(ENGINE_BUILD)/final.def $(TOP_BUILD)/final.def scripts/power_sources.py
-	@rm -rf $(IR_POSITIONS)
-	python3 scripts/power_sources.py partition $< --top-def $(TOP_BUILD)/final.def --master $(ENGINE) \
-		--layer met4 --top-layer met5 --output $@ --positions $(IR_POSITIONS)
+$(2): $(2).stamp
+	python3 scripts/power_sources.py top $(1) --layer met5 --edge-um $(IR_EDGE_UM) --output $$@
+endef
+
+# $(call ir_sources_engine,ENGINE_DEF,TOP_DEF,OUTPUT,POSITIONS)
+define ir_sources_engine
+$(call stamp,$(3).stamp,$(1) $(2) scripts/power_sources.py,partition --master $(ENGINE) --layer met4 --top-layer met5 $(4))
+
+$(3): $(3).stamp
+	@rm -rf $(4)
+	python3 scripts/power_sources.py partition $(1) --top-def $(2) --master $(ENGINE) \
+		--layer met4 --top-layer met5 --output $$@ --positions $(4)
+endef
+
+$(eval $(call ir_sources_top,$(TOP_BUILD)/final.def,$(IR_SOURCES_TOP)))
+$(eval $(call ir_sources_engine,$(ENGINE_BUILD)/final.def,$(TOP_BUILD)/final.def,$(IR_SOURCES_ENGINE),$(IR_POSITIONS)))
 
 power-sources: $(IR_SOURCES_TOP) $(IR_SOURCES_ENGINE)
 

@@ -37,14 +37,18 @@ POWER_SIM         = $(SIM_NETLIST) $(call sim_random_start,$(TOP),1) $(POWER_INC
 
 .SECONDARY: $(foreach run,$(POWER_RUNS),$(POWER_BUILD)/$(run).window $(POWER_BUILD)/$(run).vcd)
 
-$(POWER_BUILD)/%.window: $(POWER_FILES)
+# The dump runs the netlists again, so its stamp holds them beside the window.
+$(foreach run,$(POWER_RUNS),$(eval $(call stamp,$(POWER_BUILD)/$(run).window.stamp,$(POWER_FILES) scripts/idle_power.py,$(SIM_CMD) $(SIM_OPTIONS) $(POWER_SIM) +test=$(run))))
+$(foreach run,$(POWER_RUNS),$(eval $(call stamp,$(POWER_BUILD)/$(run).vcd.stamp,$(POWER_BUILD)/$(run).window $(POWER_FILES) scripts/idle_power.py,$(SIM_CMD) $(SIM_OPTIONS) $(POWER_SIM) +test=$(run))))
+
+$(POWER_BUILD)/%.window: $(POWER_BUILD)/%.window.stamp
 	@$(call run_simulation,power_window,$(POWER_FILES),$(POWER_SIM) +test=$*,$(POWER_BUILD)/$*.window.log,BENCH PASS)
 	python3 scripts/idle_power.py window $* $(POWER_BUILD)/$*.window.log > $@
 
-$(POWER_BUILD)/%.vcd: $(POWER_BUILD)/%.window
-	@rm -f $@ $@.part; read -r from to < $<; \
+$(POWER_BUILD)/%.vcd: $(POWER_BUILD)/%.vcd.stamp
+	@rm -f $@ $@.part; read -r from to < $(POWER_BUILD)/$*.window; \
 	$(call run_simulation,power_window,$(POWER_FILES),$(POWER_SIM) +test=$* +dump_file=$@.part +dump_from_ns=$$from +dump_to_ns=$$to,$(POWER_BUILD)/$*.dump.log,BENCH PASS)
-	python3 scripts/idle_power.py trim $* $(POWER_BUILD)/$*.dump.log $< $@.part
+	python3 scripts/idle_power.py trim $* $(POWER_BUILD)/$*.dump.log $(POWER_BUILD)/$*.window $@.part
 	mv $@.part $@
 
 # ----------------------------------------------------------------------------
@@ -55,11 +59,12 @@ $(POWER_BUILD)/%.vcd: $(POWER_BUILD)/%.window
 
 POWER_VIEWS := $(SRAM_LEF) $(SRAM_LIB) $(POWER_TOP_DIR)/final_tt.spef $(POWER_ENGINE_DIR)/final_tt.spef
 
-$(POWER_BUILD)/%.groups.json $(POWER_BUILD)/%.instances.json $(POWER_BUILD)/%.annotation.txt: \
-		$(POWER_BUILD)/%.vcd $(POWER_NETLISTS) $(POWER_VIEWS) $(POWER_SDC) flow/power.tcl
+$(foreach run,$(POWER_RUNS),$(eval $(call stamp,$(POWER_BUILD)/$(run).power.stamp,$(POWER_BUILD)/$(run).vcd $(POWER_NETLISTS) $(POWER_VIEWS) $(POWER_SDC) flow/power.tcl,$(PNR_CMD) func $(TOP))))
+
+$(POWER_BUILD)/%.groups.json $(POWER_BUILD)/%.instances.json $(POWER_BUILD)/%.annotation.txt: $(POWER_BUILD)/%.power.stamp
 	@echo "[power] $*"
 	@start=$$(date +%s); \
-	SIGNOFF_MODE=func POWER_OUTPUT=$(POWER_BUILD)/$* POWER_VCD=$< POWER_SCOPE=power_window/bench/dut \
+	SIGNOFF_MODE=func POWER_OUTPUT=$(POWER_BUILD)/$* POWER_VCD=$(POWER_BUILD)/$*.vcd POWER_SCOPE=power_window/bench/dut \
 	POWER_TOP=$(TOP) POWER_NETLISTS="$(POWER_NETLISTS)" POWER_LEFS=$(SRAM_LEF) POWER_LIBS=$(SRAM_LIB) \
 	POWER_SDC=$(POWER_SDC) POWER_TOP_SPEF=$(POWER_TOP_DIR)/final_tt.spef \
 	POWER_PARTITION_SPEF=$(POWER_ENGINE_DIR)/final_tt.spef \

@@ -24,8 +24,10 @@ SRAM_KIT  := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_LIB  := $(TOP_BUILD)/views/$(SRAM)_TT_1p8V_25C.lib
 SRAM_LEF  := $(TOP_BUILD)/views/$(SRAM).lef
 
-$(SRAM_LIB) $(SRAM_LEF) &: flow/$(TOP)/sram_views.tcl $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib $(SRAM_KIT)/lef/$(SRAM).lef
-	tclsh $< $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib $(SRAM_KIT)/lef/$(SRAM).lef $(SRAM_LIB) $(SRAM_LEF)
+$(eval $(call stamp,$(TOP_BUILD)/views/sram_views.stamp,flow/$(TOP)/sram_views.tcl $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib $(SRAM_KIT)/lef/$(SRAM).lef,tclsh))
+
+$(SRAM_LIB) $(SRAM_LEF) &: $(TOP_BUILD)/views/sram_views.stamp
+	tclsh flow/$(TOP)/sram_views.tcl $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib $(SRAM_KIT)/lef/$(SRAM).lef $(SRAM_LIB) $(SRAM_LEF)
 
 sram-views: $(SRAM_LIB) $(SRAM_LEF)
 
@@ -123,9 +125,11 @@ $(eval $(call stage,$(TOP),route,flow/$(TOP)/route.tcl,$(TOP_BUILD)/groute.odb,$
 $(eval $(call stage,$(TOP),eco,flow/$(TOP)/eco.tcl,$(TOP_BUILD)/route.odb,$(TOP_ROUTE_SETTINGS),,$(TOP_ENV) CORNERS="ss tt ff" ECO_SPEF_PREFIX=$(TOP_BUILD)/route))
 $(eval $(call stage,$(TOP),final,flow/$(TOP)/finish.tcl,$(TOP_BUILD)/eco.odb,$(TOP_ROUTE_SETTINGS) $(TOP_GDS_CELLS),$(TOP_FINAL_OUTPUTS),$(TOP_ENV) TOP_GDS_CELLS="$(TOP_GDS_CELLS)"))
 
-$(TOP_GDS): $(TOP_BUILD)/final.router.gds flow/trg_engine/pin_shapes.py
+$(eval $(call stamp,$(TOP_BUILD)/pin_shapes.stamp,$(TOP_BUILD)/final.router.gds flow/trg_engine/pin_shapes.py,klayout -b -r))
+
+$(TOP_GDS): $(TOP_BUILD)/pin_shapes.stamp
 	@echo "[$(TOP)] pin shapes"
-	@klayout -b -r flow/trg_engine/pin_shapes.py -rd input=$< -rd output=$@ > $(TOP_BUILD)/pin_shapes.log 2>&1 \
+	@klayout -b -r flow/trg_engine/pin_shapes.py -rd input=$(TOP_BUILD)/final.router.gds -rd output=$@ > $(TOP_BUILD)/pin_shapes.log 2>&1 \
 		|| { cat $(TOP_BUILD)/pin_shapes.log; rm -f $@; exit 1; }
 
 # SRAM read-data nets on the routed design, with their wires and extracted
