@@ -2,6 +2,8 @@
 # bench.mk: testbench runs in Verilator and in the simulator
 # ============================================================================
 
+include flow/stage.mk
+
 BENCH_DIR    := $(BUILD)/bench
 BENCH_PERIOD := 9.259
 BENCH_JSON   := tb/bench.json
@@ -53,15 +55,19 @@ endef
 # Verilator
 # ----------------------------------------------------------------------------
 
-$(BENCH_BIN): $(BENCH_JSON) $(BENCH_FILES) $(BENCH_MODELS) $(wildcard tb/*.svh) $(wildcard rtl/*.vh)
-	mkdir -p $(BENCH_DIR)
+BENCH_SOURCES := $(BENCH_JSON) $(BENCH_FILES) $(BENCH_MODELS) $(wildcard tb/*.svh) $(wildcard rtl/*.vh)
+GATE_SOURCES  := $(BENCH_JSON) $(GATE_FILES) $(BENCH_MODELS) $(wildcard tb/*.svh) $(wildcard rtl/*.vh)
+
+$(eval $(call stamp,$(BENCH_DIR)/verilator.stamp,$(BENCH_SOURCES),verilator --top-module trg_tb $(BENCH_INCS)))
+$(eval $(call stamp,$(BENCH_DIR)/verilator-gates.stamp,$(GATE_SOURCES),verilator --top-module trg_gate_tb $(BENCH_INCS)))
+
+$(BENCH_BIN): $(BENCH_DIR)/verilator.stamp
 	verilator --binary --timing -j $(THREADS) --top-module trg_tb $(BENCH_INCS) \
 		-Wno-fatal -Wno-lint -Wno-style -Mdir $(BENCH_DIR)/verilator -o trg_tb \
 		$(BENCH_MODELS) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
 		|| { tail -30 $(BENCH_DIR)/build.log; exit 1; }
 
-$(GATE_BIN): $(BENCH_JSON) $(GATE_FILES) $(BENCH_MODELS) $(wildcard tb/*.svh) $(wildcard rtl/*.vh)
-	mkdir -p $(BENCH_DIR)
+$(GATE_BIN): $(BENCH_DIR)/verilator-gates.stamp
 	verilator --binary --timing -j $(THREADS) --top-module trg_gate_tb $(BENCH_INCS) \
 		-Wno-fatal -Wno-lint -Wno-style -Mdir $(BENCH_DIR)/verilator-gates -o trg_gate_tb \
 		$(BENCH_MODELS) $(GATE_FILES) > $(BENCH_DIR)/build-gates.log 2>&1 \
@@ -81,12 +87,14 @@ bench: $(BENCH_BIN) $(GATE_BIN)
 # the clk domain's reset synchronizer low, which resets the core at once,
 # so seed 2 is taken to leave the core in its random state.
 
-$(BENCH_LIST): $(BENCH_JSON)
-	mkdir -p $(BENCH_DIR)
+# The lists' own text is their stamp's setting.
+$(eval $(call stamp,$(BENCH_DIR)/files.stamp,$(BENCH_JSON),$(BENCH_MODELS) $(BENCH_FILES)))
+$(eval $(call stamp,$(BENCH_DIR)/files-gates.stamp,$(BENCH_JSON),$(BENCH_MODELS) $(GATE_FILES)))
+
+$(BENCH_LIST): $(BENCH_DIR)/files.stamp
 	printf '%s\n' $(BENCH_MODELS) $(BENCH_FILES) > $@
 
-$(GATE_LIST): $(BENCH_JSON)
-	mkdir -p $(BENCH_DIR)
+$(GATE_LIST): $(BENCH_DIR)/files-gates.stamp
 	printf '%s\n' $(BENCH_MODELS) $(GATE_FILES) > $@
 
 bench-sim: $(BENCH_LIST) $(GATE_LIST)

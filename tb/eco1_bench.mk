@@ -21,15 +21,20 @@ ECO1_BENCH_RUNS  = python3 -c 'import json; print("\n".join(json.load(open("$(EC
 # sign-off command's bench cannot do because it refuses a bench that reaches
 # inside the design. +status_watch makes a run fail where no watch is bound.
 
-$(ECO1_BENCH_BIN): $(ECO1_DESIGN) $(BENCH_MODELS)
-	mkdir -p $(ECO1_BENCH_DIR)
+# The patched sources follow from the content of sources.stamp, so it
+# stands for them in the bench stamps.
+ECO1_BENCH_SOURCES := $(ECO1_BUILD)/sources.stamp $(ECO1_DESIGN) $(BENCH_MODELS)
+
+$(eval $(call stamp,$(ECO1_BENCH_DIR)/verilator.stamp,$(ECO1_BENCH_SOURCES),verilator --top-module trg_status_tb $(ECO1_BENCH_INCS)))
+$(eval $(call stamp,$(ECO1_BENCH_DIR)/files.stamp,$(ECO1_BENCH_SOURCES),files))
+
+$(ECO1_BENCH_BIN): $(ECO1_BENCH_DIR)/verilator.stamp
 	verilator --binary --timing -j $(THREADS) --top-module trg_status_tb $(ECO1_BENCH_INCS) \
 		-Wno-fatal -Wno-lint -Wno-style -Mdir $(ECO1_BENCH_DIR)/verilator -o trg_status_tb \
 		$(BENCH_MODELS) $(ECO1_BENCH_FILES) $(ECO1_WATCH_FILES) > $(ECO1_BENCH_DIR)/build.log 2>&1 \
 		|| { tail -30 $(ECO1_BENCH_DIR)/build.log; exit 1; }
 
-$(ECO1_BENCH_LIST): $(ECO1_DESIGN)
-	mkdir -p $(ECO1_BENCH_DIR)
+$(ECO1_BENCH_LIST): $(ECO1_BENCH_DIR)/files.stamp
 	printf '%s\n' $(BENCH_MODELS) $(ECO1_BENCH_FILES) $(ECO1_WATCH_FILES) > $@
 
 bench-eco1: $(ECO1_BENCH_BIN)
@@ -95,15 +100,16 @@ ECO1_GATE_FILES  = $(ECO1_BENCH_FILES) $(shell python3 -c 'import json; print(" 
 
 .PHONY: bench-seeds-eco1 bench-seeds-ci-eco1
 
-$(ECO1_MAIN_BIN): $(ECO1_DESIGN) $(BENCH_MODELS)
-	mkdir -p $(ECO1_SEEDS_DIR)
+$(eval $(call stamp,$(ECO1_SEEDS_DIR)/verilator.stamp,$(ECO1_BENCH_SOURCES),verilator --top-module trg_tb $(ECO1_BENCH_INCS)))
+$(eval $(call stamp,$(ECO1_SEEDS_DIR)/verilator-gates.stamp,$(ECO1_BENCH_SOURCES),verilator --top-module trg_gate_tb $(ECO1_BENCH_INCS)))
+
+$(ECO1_MAIN_BIN): $(ECO1_SEEDS_DIR)/verilator.stamp
 	verilator --binary --timing -j $(THREADS) --top-module trg_tb $(ECO1_BENCH_INCS) \
 		-Wno-fatal -Wno-lint -Wno-style -Mdir $(ECO1_SEEDS_DIR)/verilator -o trg_tb \
 		$(BENCH_MODELS) $(ECO1_BENCH_FILES) > $(ECO1_SEEDS_DIR)/build.log 2>&1 \
 		|| { tail -30 $(ECO1_SEEDS_DIR)/build.log; exit 1; }
 
-$(ECO1_GATE_BIN): $(ECO1_DESIGN) $(BENCH_MODELS)
-	mkdir -p $(ECO1_SEEDS_DIR)
+$(ECO1_GATE_BIN): $(ECO1_SEEDS_DIR)/verilator-gates.stamp
 	verilator --binary --timing -j $(THREADS) --top-module trg_gate_tb $(ECO1_BENCH_INCS) \
 		-Wno-fatal -Wno-lint -Wno-style -Mdir $(ECO1_SEEDS_DIR)/verilator-gates -o trg_gate_tb \
 		$(BENCH_MODELS) $(ECO1_GATE_FILES) > $(ECO1_SEEDS_DIR)/build-gates.log 2>&1 \

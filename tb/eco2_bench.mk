@@ -21,15 +21,18 @@ ECO2_BENCH_RUNS  = python3 -c 'import json; print("\n".join(json.load(open("$(EC
 # events in every cycle. +status_watch makes a run fail where no watch is
 # bound.
 
-$(ECO2_BENCH_BIN): $(ECO2_DESIGN) $(BENCH_MODELS)
-	mkdir -p $(ECO2_BENCH_DIR)
+ECO2_BENCH_SOURCES := $(ECO2_BUILD)/sources.stamp $(ECO2_DESIGN) $(BENCH_MODELS)
+
+$(eval $(call stamp,$(ECO2_BENCH_DIR)/verilator.stamp,$(ECO2_BENCH_SOURCES),verilator --top-module trg_status_tb $(ECO2_BENCH_INCS)))
+$(eval $(call stamp,$(ECO2_BENCH_DIR)/files.stamp,$(ECO2_BENCH_SOURCES),files))
+
+$(ECO2_BENCH_BIN): $(ECO2_BENCH_DIR)/verilator.stamp
 	verilator --binary --timing -j $(THREADS) --top-module trg_status_tb $(ECO2_BENCH_INCS) \
 		-Wno-fatal -Wno-lint -Wno-style -Mdir $(ECO2_BENCH_DIR)/verilator -o trg_status_tb \
 		$(BENCH_MODELS) $(ECO2_BENCH_FILES) $(ECO2_WATCH_FILES) > $(ECO2_BENCH_DIR)/build.log 2>&1 \
 		|| { tail -30 $(ECO2_BENCH_DIR)/build.log; exit 1; }
 
-$(ECO2_BENCH_LIST): $(ECO2_DESIGN)
-	mkdir -p $(ECO2_BENCH_DIR)
+$(ECO2_BENCH_LIST): $(ECO2_BENCH_DIR)/files.stamp
 	printf '%s\n' $(BENCH_MODELS) $(ECO2_BENCH_FILES) $(ECO2_WATCH_FILES) > $@
 
 bench-eco2: $(ECO2_BENCH_BIN)

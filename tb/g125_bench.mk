@@ -34,10 +34,17 @@ G125_BENCH_DIR  := $(G125_TOP_BUILD)/bench
 G125_BENCH_BIN  := $(G125_BENCH_DIR)/verilator/trg_status_tb
 G125_BENCH_LIST := $(G125_BENCH_DIR)/files.f
 
-$(G125_BENCH_BIN): $(G125_RELEASED_DESIGN) $(BENCH_MODELS)
+# Both source trees follow from the content of the grade's sources.stamp,
+# so it stands for them in the bench stamps.
+G125_BENCH_SOURCES := $(G125_TOP_BUILD)/sources.stamp $(G125_RELEASED_DESIGN) $(BENCH_MODELS)
+
+$(eval $(call stamp,$(G125_BENCH_DIR)/verilator.stamp,$(G125_BENCH_SOURCES),verilator --top-module trg_status_tb))
+$(eval $(call stamp,$(G125_BENCH_DIR)/files.stamp,$(G125_BENCH_SOURCES),files))
+
+$(G125_BENCH_BIN): $(G125_BENCH_DIR)/verilator.stamp
 	$(call g125_bench_build,$(G125_RELEASED_SRC),$(G125_RELEASED_DESIGN),$(G125_BENCH_DIR))
 
-$(G125_BENCH_LIST): $(G125_RELEASED_DESIGN)
+$(G125_BENCH_LIST): $(G125_BENCH_DIR)/files.stamp
 	$(call g125_bench_list,$(G125_RELEASED_SRC),$(G125_RELEASED_DESIGN),$@)
 
 bench-g125: $(G125_BENCH_BIN)
@@ -63,10 +70,15 @@ G125_EXTENDED_DIR  := $(G125_TOP_BUILD)/bench-extended
 G125_EXTENDED_BIN  := $(G125_EXTENDED_DIR)/verilator/trg_status_tb
 G125_EXTENDED_LIST := $(G125_EXTENDED_DIR)/files.f
 
-$(G125_EXTENDED_BIN): $(G125_DESIGN) $(BENCH_MODELS)
+G125_EXTENDED_SOURCES := $(G125_TOP_BUILD)/sources.stamp $(G125_DESIGN) $(BENCH_MODELS)
+
+$(eval $(call stamp,$(G125_EXTENDED_DIR)/verilator.stamp,$(G125_EXTENDED_SOURCES),verilator --top-module trg_status_tb))
+$(eval $(call stamp,$(G125_EXTENDED_DIR)/files.stamp,$(G125_EXTENDED_SOURCES),files))
+
+$(G125_EXTENDED_BIN): $(G125_EXTENDED_DIR)/verilator.stamp
 	$(call g125_bench_build,$(G125_SRC),$(G125_DESIGN),$(G125_EXTENDED_DIR))
 
-$(G125_EXTENDED_LIST): $(G125_DESIGN)
+$(G125_EXTENDED_LIST): $(G125_EXTENDED_DIR)/files.stamp
 	$(call g125_bench_list,$(G125_SRC),$(G125_DESIGN),$@)
 
 bench-extended-g125: $(G125_EXTENDED_BIN)

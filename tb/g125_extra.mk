@@ -34,8 +34,9 @@ endef
 # Every run of the grade bench on the grade's patched sources
 # ----------------------------------------------------------------------------
 
-$(G125_EXTRA_BIN): $(G125_DESIGN) $(G125_EXTRA_DEPS) $(BENCH_MODELS)
-	mkdir -p $(G125_EXTRA_DIR)
+$(eval $(call stamp,$(G125_EXTRA_DIR)/verilator.stamp,$(G125_TOP_BUILD)/sources.stamp $(G125_DESIGN) $(G125_EXTRA_DEPS) $(BENCH_MODELS),verilator --top-module trg_grade_tb))
+
+$(G125_EXTRA_BIN): $(G125_EXTRA_DIR)/verilator.stamp
 	$(call g125_extra_build,$(G125_SRC)/rtl,$(G125_RTL),$(G125_EXTRA_DIR))
 
 bench-extra-g125: $(G125_EXTRA_BIN)
