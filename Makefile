@@ -83,6 +83,27 @@ check-slack: $(BUILD)/trg_engine/final.odb $(BUILD)/trg_top/final.odb
 	python3 scripts/check_slack.py trg_top $(BUILD)/trg_top/final.summary.txt
 
 # ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# The stamp of flow/stage.mk on a two-step chain: a touched input must
+# rebuild nothing, and an input rewritten to the same first line must not
+# rebuild the copy. The faults target runs the same steps on a chain that
+# goes by modification time, which must fail at the touch.
+
+STAMP_CHECK := $(MAKE) --no-print-directory -f tests/cases/stamp/Makefile check
+
+.PHONY: check-stamps check-stamps-faults
+
+check-stamps:
+	@$(STAMP_CHECK) STAMP_WORK=$(BUILD)/stamp_case
+
+check-stamps-faults:
+	@mkdir -p $(BUILD)/faults
+	@if $(STAMP_CHECK) STAMP_WORK=$(BUILD)/faults/stamp_case STAMP_RULE=date > $(BUILD)/faults/stamps.log 2>&1; then \
+		echo "the stamp case passed a chain that goes by date"; exit 1; fi
+	@grep -F "FAIL  stamp case, input touched: ran 'first copy', expected ''" $(BUILD)/faults/stamps.log
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 # The function checks and the layout flow are independent, so .ci/run lets
