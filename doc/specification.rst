@@ -1371,6 +1371,12 @@ reports the utilization by the measure of section 7.1, and it must be at
 most 60% for the grade. The band around 55% that the bases were held to
 would leave no room for upsizing (case G6).
 
+The top is checked on its placement after the gates stage, from a DEF of
+that stage's database (``gates.def``), because the stage moves the two
+bank clock gates and legalizes the cells around them, which the keep-out
+and utilization items read. The partition is checked on its placed DEF,
+since its ports stage only locks the port buffers where they stand.
+
 Both levels take release 1.2's spare plan, with its mix, count, places,
 tie-off, protection and coverage within 200 um (section 13), and reuse
 ``flow/trg_engine_b2/spare_groups.txt`` and ``flow/trg_top_b2/spare_groups.txt``,

@@ -27,15 +27,21 @@ G125_FLAGS       := $(ECO2_FLAGS)
 # Floorplan, scan chains and slack
 # ----------------------------------------------------------------------------
 # Utilization by the plan's measure is held at 60% at most, spares counted.
+# The top is read after its gates stage, which moves the bank clock gates
+# and legalizes the cells around them, from a DEF of that stage's database.
+
+G125_TOP_GATES_DEF := $(G125_TOP_BUILD)/gates.def
+
+$(eval $(call stage,$(G125_TOP),gates_def,flow/write_def.tcl,$(G125_TOP_BUILD)/gates.odb,,$(G125_TOP_GATES_DEF)))
 
 G125_FLOORPLAN_TOP = python3 scripts/check_floorplan.py --level top --def $(1) \
 	$(foreach lef,$(G125_LEFS_TOP),--lef $(lef)) --engine-def $(G125_ENGINE_BUILD)/place.def \
 	$(foreach file,$(wildcard flow/$(TOP)/*.tcl),--settings $(file)) --spares '$(B2_SPARES)' --utilization-max $(2)
 
-check-floorplan-g125: $(G125_ENGINE_BUILD)/place.def $(G125_TOP_BUILD)/place.def
+check-floorplan-g125: $(G125_ENGINE_BUILD)/place.def $(G125_TOP_GATES_DEF)
 	python3 scripts/check_floorplan.py --level engine --def $(G125_ENGINE_BUILD)/place.def \
 		$(foreach lef,$(ENGINE_LEFS),--lef $(lef)) $(foreach file,$(wildcard flow/$(ENGINE)/*.tcl),--settings $(file))
-	$(call G125_FLOORPLAN_TOP,$(G125_TOP_BUILD)/place.def,$(G125_UTILIZATION_MAX))
+	$(call G125_FLOORPLAN_TOP,$(G125_TOP_GATES_DEF),$(G125_UTILIZATION_MAX))
 
 G125_SCAN_TOP = python3 scripts/check_scan.py --netlist $(1) --chains 8 \
 	--partition $(G125_ENGINE_BUILD)/place.v --partition-chains 2 \
@@ -228,11 +234,11 @@ own-checks-g125:
 # Damaged inputs
 # ----------------------------------------------------------------------------
 # The floorplan check must fail the grade's top against a bound below its
-# utilization, the class check a bar above every class and a table cut
-# short, and flat timing the damaged cases of release 1.0 on the grade's
-# layouts.
+# utilization and with the table clock gate moved into an SRAM keep-out,
+# the class check a bar above every class and a table cut short, and flat
+# timing the damaged cases of release 1.0 on the grade's layouts.
 
-g125-checks-faults: $(G125_ENGINE_BUILD)/place.def $(G125_TOP_BUILD)/place.def \
+g125-checks-faults: $(G125_ENGINE_BUILD)/place.def $(G125_TOP_GATES_DEF) \
 		$(G125_ENGINE_BUILD)/classes_place.txt $(G125_TOP_BUILD)/classes_place.txt
 	@mkdir -p $(G125_CHECKS)/faults
 	@if python3 scripts/check_classes.py $(G125_ENGINE_BUILD)/classes_place.txt --target 5.0 \
@@ -242,7 +248,11 @@ g125-checks-faults: $(G125_ENGINE_BUILD)/place.def $(G125_TOP_BUILD)/place.def \
 	@if python3 scripts/check_classes.py $(G125_CHECKS)/faults/classes_cut.txt --target 0 \
 		> $(G125_CHECKS)/faults/classes_cut.log 2>&1; then echo "check_classes.py passed a line it cannot read"; exit 1; fi
 	@grep -F 'line not understood' $(G125_CHECKS)/faults/classes_cut.log
-	@if $(call G125_FLOORPLAN_TOP,$(G125_TOP_BUILD)/place.def,50) > $(G125_CHECKS)/faults/utilization.log 2>&1; then \
+	@if $(call G125_FLOORPLAN_TOP,$(G125_TOP_GATES_DEF),50) > $(G125_CHECKS)/faults/utilization.log 2>&1; then \
 		echo "check_floorplan.py passed a utilization over 50%"; exit 1; fi
 	@grep -E '^FAIL  floorplan_utilization: utilization [0-9.]+% against at most 50' $(G125_CHECKS)/faults/utilization.log
+	python3 tests/cases/gate_keepout_fault.py $(G125_TOP_GATES_DEF) $(G125_CHECKS)/faults/gates.def u_gate_table.drive4.u_cell
+	@if $(call G125_FLOORPLAN_TOP,$(G125_CHECKS)/faults/gates.def,$(G125_UTILIZATION_MAX)) > $(G125_CHECKS)/faults/keepout.log 2>&1; then \
+		echo "check_floorplan.py passed a clock gate inside a macro keep-out"; exit 1; fi
+	@grep -E '^FAIL  floorplan_keepout: .*u_gate_table.drive4.u_cell' $(G125_CHECKS)/faults/keepout.log
 	@$(MAKE) --no-print-directory flat-timing-faults-g125
