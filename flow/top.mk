@@ -24,10 +24,17 @@ SRAM_KIT  := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_LIB  := $(TOP_BUILD)/views/$(SRAM)_TT_1p8V_25C.lib
 SRAM_LEF  := $(TOP_BUILD)/views/$(SRAM).lef
 
-$(eval $(call stamp,$(TOP_BUILD)/views/sram_views.stamp,flow/$(TOP)/sram_views.tcl $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib $(SRAM_KIT)/lef/$(SRAM).lef,tclsh))
+SRAM_VIEW_INPUTS := flow/$(TOP)/sram_views.tcl $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib $(SRAM_KIT)/lef/$(SRAM).lef
+
+# Every lane of CI reads these views from a make of its own, so their stamp
+# is written through a file named after the writing shell. Two makes that
+# hash at once then never remove or move each other's file.
+$(TOP_BUILD)/views/sram_views.stamp: $(SRAM_VIEW_INPUTS) FORCE
+	@mkdir -p $(@D); new=$@.$$$$; { echo tclsh; sha256sum $(SRAM_VIEW_INPUTS); } > $$new; \
+	if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
 
 $(SRAM_LIB) $(SRAM_LEF) &: $(TOP_BUILD)/views/sram_views.stamp
-	tclsh flow/$(TOP)/sram_views.tcl $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib $(SRAM_KIT)/lef/$(SRAM).lef $(SRAM_LIB) $(SRAM_LEF)
+	tclsh $(SRAM_VIEW_INPUTS) $(SRAM_LIB) $(SRAM_LEF)
 
 sram-views: $(SRAM_LIB) $(SRAM_LEF)
 
