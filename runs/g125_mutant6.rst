@@ -68,14 +68,16 @@ draw ``all``                   30 of 30 caught, 2 proved  27 of 30 caught, 1 pro
                                equivalent                 equivalent
 =============================  =========================  ==========================
 
-The two prover runs on mutant 6 part at their first printed frame (frame
-9 at 0.53 s in R13, frame 11 at 0.40 s in V9), although the model that both
+The two prover runs on mutant 6 part at their first printed frame (frame 9
+at 0.53 s in R13, frame 11 at 0.40 s in V9), although the model that both
 start from was written with the same log hash (``spread.log``: ``Logfile
 hash: c322ea5a26``). The command does not keep the mutant's own model
-(``spread6.blif``), so the reports do not show why the two searches
-differ. V9 also ran slower on identical work: the shared model took 16.01
-s against 11.77 s, and mutant 16's proof reached the same invariant
-(``Invariant F[5] : 106 clauses``) in 8.70 s against 6.13 s.
+(``spread6.blif``), so the reports do not show why the two searches differ.
+V9 started at 23:01:56, while R13's ``make handoff`` was still writing
+views (until 23:04:40), and it ran slower on identical work: the model
+common to all mutants took 16.01 s against 11.77 s, and mutant 16's proof
+reached the same invariant (``Invariant F[5] : 106 clauses``) in 8.70 s
+against 6.13 s.
 
 3 What follows
 ==============
@@ -86,10 +88,10 @@ the release verdict (27 of 30 against the 26 that a release takes), and
 release 1.4 stays signed off.
 
 Because the prover alone took 21.83 s of its 35 s of CPU time on mutant 6
-in R13, a later release run of the grade top can count it
-either way. The top's release draw is one mutant above its bar, so a
-release run should be made with no other build on the machine, and a
-survivor on that line of ``trg_regs.v`` read as this record reads it.
+in R13, a later release run of the grade top can count it either way. The
+top's release draw is one mutant above its bar, so a release run should be
+made with no other build on the machine, and a survivor on that line of
+``trg_regs.v`` read as this record reads it.
 
 4 Not checked
 =============
