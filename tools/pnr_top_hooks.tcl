@@ -54,6 +54,13 @@ proc pnr_top_even_clock_tree {max_skew max_slew route_args extract_args} {
         -route_args $route_args -extract_args $extract_args
 }
 
+# The same, with each round judged by skew alone and rounds that some clock
+# loses made again.
+proc pnr_top_even_clock_tree_by_skew {max_skew max_slew rounds route_args extract_args} {
+    repair_clock_tree -max_skew $max_skew -max_slew $max_slew -judge_by skew \
+        -rounds $rounds -more_rounds -route_args $route_args -extract_args $extract_args
+}
+
 # Repairs setup, hold and limits on extracted parasitics, routing and
 # extracting each round again; rounds that lose are taken back.
 proc pnr_top_repair_routed {setup_margin hold_margin route_args extract_args} {
