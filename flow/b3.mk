@@ -157,9 +157,10 @@ $(eval $(call stage,$(B3_TOP),spares,flow/spares/insert.tcl,$(B3_TOP_BUILD)/pdn.
 $(eval $(call stage,$(B3_TOP),place,flow/$(B3_TOP)/place.tcl,$(B3_TOP_BUILD)/spares.odb,$(B3_TOP_SETTINGS),$(B3_TOP_BUILD)/place.odb $(B3_TOP_BUILD)/place.def $(B3_TOP_BUILD)/place.v $(B3_TOP_BUILD)/scan_chains.txt,$(B3_TOP_ENV)))
 $(eval $(call stage,$(B3_TOP),gates,flow/$(G125_TOP)/gates.tcl,$(B3_TOP_BUILD)/place.odb,$(B3_TOP_SETTINGS),,$(B3_TOP_ENV)))
 $(eval $(call stage,$(B3_TOP),cts,flow/$(TOP)/cts.tcl,$(B3_TOP_BUILD)/gates.odb,$(B3_TOP_ROUTE_SETTINGS),,$(B3_TOP_ENV)))
-$(eval $(call stage,$(B3_TOP),groute,flow/$(TOP)/groute.tcl,$(B3_TOP_BUILD)/cts.odb,$(B3_TOP_ROUTE_SETTINGS),,$(B3_TOP_ENV)))
-$(eval $(call stage,$(B3_TOP),route,flow/$(TOP)/route.tcl,$(B3_TOP_BUILD)/groute.odb,$(B3_TOP_ROUTE_SETTINGS),,$(B3_TOP_ENV)))
-$(eval $(call stage,$(B3_TOP),eco,flow/$(TOP)/eco.tcl,$(B3_TOP_BUILD)/route.odb,$(B3_TOP_ROUTE_SETTINGS),,$(B3_TOP_ENV) CORNERS="ss tt ff" ECO_SPEF_PREFIX=$(B3_TOP_BUILD)/route))
+$(eval $(call stage,$(B3_TOP),clock_pins,flow/$(B3_TOP)/clock_pins.tcl,$(B3_TOP_BUILD)/cts.odb,$(B3_TOP_ROUTE_SETTINGS),,$(B3_TOP_ENV) CORNERS="ss tt ff"))
+$(eval $(call stage,$(B3_TOP),groute,flow/$(TOP)/groute.tcl,$(B3_TOP_BUILD)/clock_pins.odb,$(B3_TOP_ROUTE_SETTINGS),,$(B3_TOP_ENV)))
+$(eval $(call stage,$(B3_TOP),route,flow/$(B3_TOP)/route.tcl,$(B3_TOP_BUILD)/groute.odb,$(B3_TOP_ROUTE_SETTINGS),,$(B3_TOP_ENV)))
+$(eval $(call stage,$(B3_TOP),eco,flow/$(B3_TOP)/eco.tcl,$(B3_TOP_BUILD)/route.odb,$(B3_TOP_ROUTE_SETTINGS),,$(B3_TOP_ENV) CORNERS="ss tt ff" ECO_SPEF_PREFIX=$(B3_TOP_BUILD)/route))
 
 B3_TOP_FINAL         := $(B3_TOP_BUILD)/final.odb
 B3_TOP_FINAL_OUTPUTS := $(B3_TOP_FINAL) $(B3_TOP_BUILD)/final.def $(B3_TOP_BUILD)/final.v \
@@ -207,3 +208,28 @@ spare-plan-b3: $(B3_ENGINE_BUILD)/final.def $(B3_TOP_BUILD)/place.def $(B3_ENGIN
 	$(SPARE_PLAN) --level $(B3_TOP) --def $(B3_TOP_BUILD)/place.def --lef $(SRAM_LEF) --lef $(B3_ENGINE_VIEW_LEF) \
 		--regfile u_regs. --regfile-radius 100 --edge-keepout 5 --macro-clearance 10 --target spare-plan-b3 \
 		--source "the placed trial layout of the third base" --output flow/$(B3_TOP)/spare_groups.txt
+
+# ----------------------------------------------------------------------------
+# Setup slack by path class
+# ----------------------------------------------------------------------------
+# Placed databases against the trial's exit bar (B3_CLASS_TARGET, with the
+# placement's wire estimate), routed ones against zero with their
+# parasitics. The top's table adds the reset ports to the grade's classes.
+
+B3_CLASS_TARGET := 0.45
+
+$(eval $(call stage,$(B3_ENGINE),classes_place,flow/classes.tcl,$(B3_ENGINE_BUILD)/place.odb,$(G125_CLASS_SCRIPTS) flow/$(B3_ENGINE)/classes.txt $(ENGINE_SDC),$(B3_ENGINE_BUILD)/classes_place.txt,$(B3_ENGINE_ENV) STAGE_SDC=$(ENGINE_SDC) CLASS_TABLE=flow/$(B3_ENGINE)/classes.txt CLASS_TARGET=$(B3_CLASS_TARGET)))
+$(eval $(call stage,$(B3_ENGINE),classes_final,flow/classes.tcl,$(B3_ENGINE_FINAL),$(G125_CLASS_SCRIPTS) flow/$(B3_ENGINE)/classes.txt $(ENGINE_SDC) $(B3_ENGINE_BUILD)/final_ss.spef,$(B3_ENGINE_BUILD)/classes_final.txt,$(B3_ENGINE_ENV) STAGE_SDC=$(ENGINE_SDC) CLASS_TABLE=flow/$(B3_ENGINE)/classes.txt CLASS_TARGET=0 STAGE_SPEF=$(B3_ENGINE_BUILD)/final_ss.spef))
+$(eval $(call stage,$(B3_TOP),classes_place,flow/classes.tcl,$(B3_TOP_BUILD)/gates.odb,$(G125_CLASS_SCRIPTS) flow/$(B3_TOP)/classes.txt $(B3_TOP_SETTINGS),$(B3_TOP_BUILD)/classes_place.txt,$(B3_TOP_ENV) CLASS_TABLE=flow/$(B3_TOP)/classes.txt CLASS_TARGET=$(B3_CLASS_TARGET)))
+$(eval $(call stage,$(B3_TOP),classes_final,flow/classes.tcl,$(B3_TOP_FINAL),$(G125_CLASS_SCRIPTS) flow/$(B3_TOP)/classes.txt $(B3_TOP_SETTINGS) $(B3_TOP_BUILD)/final_ss.spef,$(B3_TOP_BUILD)/classes_final.txt,$(B3_TOP_ENV) CLASS_TABLE=flow/$(B3_TOP)/classes.txt CLASS_TARGET=0 STAGE_SPEF=$(B3_TOP_BUILD)/final_ss.spef))
+
+.PHONY: classes-b3 classes-final-b3 check-classes-b3
+classes-b3: $(B3_ENGINE_BUILD)/classes_place.txt $(B3_TOP_BUILD)/classes_place.txt
+	@cat $^
+
+# The trial's exit bar, on the placed tables of both levels
+check-classes-b3: $(B3_ENGINE_BUILD)/classes_place.txt $(B3_TOP_BUILD)/classes_place.txt
+	python3 scripts/check_classes.py $^ --target $(B3_CLASS_TARGET)
+
+classes-final-b3: $(B3_ENGINE_BUILD)/classes_final.txt $(B3_TOP_BUILD)/classes_final.txt
+	@cat $^

@@ -8,10 +8,11 @@ source flow/trg_engine_b2/settings.tcl
 # Floorplan
 # ----------------------------------------------------------------------------
 # Four engines and three channels of at most 40 um share the core height of
-# the smaller die, so the outline is 450 um tall. Its width makes the core
-# about 64% full with the second base's cells, spares and taps.
+# the smaller die, so the outline is 450 um tall. Its width leaves the top's
+# spine the room that its vertical nets need, which makes the core about
+# 67% full with the second base's cells, spares and taps.
 
-set die_width      704.0
+set die_width      670.0
 set die_height     450.0
 
 # ----------------------------------------------------------------------------
@@ -30,6 +31,12 @@ set pin_groups {
     {scan_en test_mode scan_in[*] scan_out[*]}      left     9  33
     {eng_trigger}                                   right  211 234
 }
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density  0.70
 
 # ----------------------------------------------------------------------------
 # Spare groups

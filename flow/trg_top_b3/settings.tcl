@@ -13,7 +13,7 @@ source flow/trg_top_b2/settings.tcl
 
 set die_width           2582.0
 set die_height          1936.0
-set strip_shares        {0.12 0.18 0.40 0.18 0.12}
+set strip_shares        {0.12 0.17 0.42 0.17 0.12}
 
 set west_strip          95.0
 set east_strip          95.0
@@ -45,3 +45,23 @@ set spare_macro_clearance 10.0
 # ----------------------------------------------------------------------------
 
 set bank_clock_gates    {u_gate_table.drive4.u_cell u_gate_recognizer.drive4.u_cell}
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+# Rounds of the routed clock tree's evening out
+set even_rounds         4
+
+# ----------------------------------------------------------------------------
+# ECO on the routed database
+# ----------------------------------------------------------------------------
+
+# Buffer for a clock pin whose driver is already the largest clock cell,
+# and the placed estimate of slew at tt above which a clock gate's pin gets
+# one before routing
+set eco_clock_buffer    sky130_fd_sc_hd__clkbuf_16
+set clock_pin_slew      0.120
+
+# Most delay buffers ahead of an engine's clock pin
+set engine_delay_max    3

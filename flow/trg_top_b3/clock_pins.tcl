@@ -1,0 +1,49 @@
+# ============================================================================
+# clock_pins.tcl: trg_top_b3 buffers for far clock-gate pins before routing
+# ============================================================================
+
+set ::clock_tree_built 1
+source flow/load.tcl
+source flow/$level/settings.tcl
+source flow/$level/clocks.tcl
+source $::env(TOP_PNR_HOOKS)
+
+set_propagated_clock [all_clocks]
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+estimate_parasitics -placement
+
+# The tree builder drives the bank's clock gates, which stand at the centre
+# of their loads, from leaves up to a millimetre away, and the largest
+# clock buffer then leaves 190 to 220 ps of slew at their clock pins at tt
+# (run B3T). Each such pin gets a buffer halfway along its wire before
+# routing, so that the routed tree is balanced with it.
+set gates [get_cells -quiet -filter "ref_name =~ *dlclkp*" *]
+set buffered 0
+foreach pin [get_pins -of_objects $gates -filter "name == CLK"] {
+    with_output_to_variable text { report_slews -corner tt -digits 4 $pin }
+    if {![regexp {\^ ([-0-9.]+):([-0-9.]+)} $text -> low slew]} {
+        error "clock_pins: no slew at [get_full_name $pin] in: $text"
+    }
+    if {$slew <= $clock_pin_slew} continue
+    set net [get_nets -of_objects $pin]
+    set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found load_x load_y
+    lassign [[sta::sta_to_db_inst $driver] getLocation] driver_x driver_y
+    set middle [list [expr {($load_x + $driver_x) / 2000.0}] [expr {($load_y + $driver_y) / 2000.0}]]
+    # Gates that hold an always-enabled clock are dont_touch and stay as
+    # they are.
+    if {[catch {insert_buffer -load_pins [list [get_full_name $pin]] -buffer_cell $eco_clock_buffer \
+                    -location $middle -buffer_name gate_clock -net_name gate_clock} message]} {
+        puts [format "clock_pins: %s at %.1f ps, left: %s" [get_full_name $pin] [expr {$slew * 1000}] $message]
+        continue
+    }
+    puts [format "clock_pins: %s at %.1f ps, buffered halfway at %.1f %.1f" [get_full_name $pin] \
+        [expr {$slew * 1000}] {*}$middle]
+    incr buffered
+}
+puts "clock_pins: $buffered clock-gate pins buffered"
+
+detailed_placement
+check_placement -verbose
+
+write_db $::env(STAGE_OUTPUT).odb
