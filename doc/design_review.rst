@@ -676,3 +676,63 @@ runs/g125_skew.rst.
        build's ``make signoff`` and release runs.
      - the hand-off check on the release build (run R13) and the README's
        figures from R13, V8 and V9
+
+7 Findings of the third base
+============================
+
+The plan of the third base (specification.rst section 16) raised the cases
+below against the 5.00 mm2 outline's arithmetic. Each is covered by the
+trial of run B3T and by the third base's own checks. The trial is recorded
+in runs/b3_trial.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The bank's strips cannot carry the released bank's crossings. At
+       5.00 mm2 the five strips share 257 um, about 52 um each against
+       87.6 um, and the middle strip alone carries about 180 nets with the
+       released ``trg_word``, which sends every read-data register to the
+       spine.
+     - high
+     - ``base/b3/rtl.patch`` ANDs the match words and selects the port 0
+       read-back per strip, combinationally between the existing
+       registers, with ``keep`` on the strip words so that synthesis does
+       not regroup them. The strip words are placed in their strips. The
+       strip heights were first set from a count of nets against tracks
+       and then from the router's overflow by region.
+     - the table of nets against tracks and the overflow by region of run
+       B3T, the patch's proof in CI (``make equiv-patch-b3`` and its
+       faults), and the released bench with its mutants at ``trg_top_b3``
+   * - C2
+     - A 5.00 mm2 die cannot be at the specification's 55% starting
+       utilization. The second base's cells and the SRAMs come to
+       3.278 mm2, which is 66.2% of the 4.95 mm2 core.
+     - high
+     - The outline rule of specification.rst section 7.1 is the base
+       die's. The third base has its own rule (section 16.3): 4:3, at most
+       5.00 mm2, fixed after the routed trial, with its utilization
+       reported. The README says that the third base departs from 55% on
+       purpose.
+     - the floorplan check of ``trg_top_b3`` (aspect, die, utilization
+       reported), the sign-off command's die goal, and the README
+   * - C3
+     - The spine and the north pins do not fit the outline's arithmetic.
+       The spine came out at about 225 um, below the released 300 um
+       floor, and the north pins at the released pitch span about 450 um,
+       twice the spine, so about 30 of them would lie over an engine.
+     - medium
+     - The spine is set by its vertical routes. At 221 um it overflowed by
+       2,651 tracks and at 285 um it fits, so the engine core is filled to
+       67.2%, and the west and east strips are 95 um, the narrowest that
+       holds a spare group. The north pins run from the engine column's
+       edge less 10 um westward over the spine and the bank's north strip
+       at 4.0 um, and the south pins lie over the spine.
+     - the spine cuts of the track table, the overflow by region of run
+       B3T, and the floorplan check's pin sides and spans

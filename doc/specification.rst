@@ -1485,3 +1485,227 @@ runs, every other row is gone, the release goes on from the best routed
 layout, and the README states that release 1.4 is not signed off on that
 target (case G11). Otherwise the list is empty at the release runs. The
 result is release 1.4.
+
+16 Third base on a smaller die (release 1.5)
+============================================
+
+16.1 Design
+-----------
+
+Release 1.5 is the volume part of the board family. It has the function,
+clocks, pins by edge and order, memories and register map of release 1.3,
+with ECO 1 and ECO 2 synthesized, at 108 MHz, on a die of at most
+5.00 mm2 in place of the base die's 5.961 mm2. The smaller die lowers the
+part's die cost. Both levels are built afresh from the RTL, as the second
+base and the speed grade were.
+
+16.2 Levels and sources
+-----------------------
+
+The levels are ``trg_engine_b3`` (module ``trg_engine``, placed four times)
+and ``trg_top_b3`` (module ``trg_top``), built by ``flow/b3.mk`` and
+configured in ``signoff/trg_engine_b3.toml`` and ``signoff/trg_top_b3.toml``,
+which include the locked limits of the same names. The RTL is ``rtl/`` with
+``eco/eco1/rtl.patch``, ``eco/eco2/rtl.patch`` and then the third base's
+own ``base/b3/rtl.patch`` applied under ``build/trg_top_b3/src``.
+``NUM_PAIRS`` stays 10, the constraints are the released
+``constraints/trg_engine.sdc`` and ``constraints/trg_top.sdc``, and the
+testbench is the released one with both ECO testbench patches, at
+9.259 ns. The files of releases 1.0 to 1.4 are locked and their builds are
+not changed.
+
+16.3 Outline rule
+-----------------
+
+The outline rule of section 7.1 (a 4:3 rectangle at 55% starting
+utilization, under 6 mm2) belongs to the base die, and releases 1.0 to 1.4
+keep it. The third base has a rule of its own. Its die is a 4:3 rectangle
+of at most 5.00 mm2, fixed once after the routed trial of section 16.6, and
+its starting utilization follows from the die. The die limit is the
+specification's (``die_area_um2`` at ``trg_top_b3``). The third base
+departs from the base die's 55% on purpose, because the volume part is
+priced by die area. Every other target of the specification holds
+unchanged.
+
+The starting utilization by the measure of section 7.1 is derived below
+from the placed trial (run B3T).
+
+====================================  ======================================
+Quantity                              Value
+====================================  ======================================
+die                                   2582.00 x 1936.00 um = 4.999 mm2
+core, whole rows and sites            2571.86 x 1923.04 um = 4.946 mm2
+standard cells, top (taps, spares)    0.223 mm2
+standard cells, 4 engines             4 x 0.194 = 0.776 mm2
+SRAM macros                           8 x 0.2845 = 2.276 mm2
+starting utilization                  3.275 / 4.946 = 66.2%
+====================================  ======================================
+
+16.4 Strip words
+----------------
+
+At 1923 um of core height the four macro rows leave 257 um for the five
+bank strips, against 439 um on the base die. Every wire between the west
+strip and the spine crosses the bank in a strip, on met1 and met3, since
+the macros block met1, met2 and nearly all of met3. The released bank
+sends every read-data register's output to the spine, 128 nets out of each
+inner strip. The third base's only RTL change, ``base/b3/rtl.patch`` in
+``trg_word``, reduces them in the strip where the registers stand.
+
+===========  ==============================  ==========================
+Strip        Registers                       Words leaving the strip
+===========  ==============================  ==========================
+0 (south)    port 0 of macros 0 and 1        match word, read-back word
+1            port 1 of macros 0 to 3         match word
+2            port 0 of macros 2 to 5         match word, read-back word
+3            port 1 of macros 4 to 7         match word
+4 (north)    port 0 of macros 6 and 7        match word, read-back word
+===========  ==============================  ==========================
+
+Each strip's match word is the AND of its registers, and ``match`` is the
+AND of the five words. Each port 0 strip selects its read-back word by
+``table_address`` bit 11 (and bit 13 in strip 2), and
+``table_read_data`` selects one of the three words by bits 13 and 12. All
+of it is combinational between the existing read-data registers and their
+loads, so the latency stays 8 cycles and the function is unchanged. The
+strip words carry the ``keep`` attribute, because synthesis otherwise
+regroups the AND across strips (it kept 64 of the 160 match bits as
+strip words). ``make equiv-patch-b3`` proves the synthesized patched
+``trg_word`` equal to the unpatched RTL with the equivalence checker, and
+``make equiv-patch-b3-faults`` shows a read-back taken from the wrong strip
+and a register left out of a strip word refuted, and a patch that touches
+another file refused. ``make strip-groups-b3`` counts the strip words in a
+netlist.
+
+The placement puts the gates of each word in the middle rows of its strip,
+under the registers that they read, and holds them there through global
+placement, as it holds the read-data registers beside the macro pins.
+
+16.5 Floorplan
+--------------
+
+The die, macros and regions of the third base are listed below. The macro
+rows keep their tops 0.8 um above a multiple of 6.9 um (section 7.3), and
+the rows alternate R0 and MX as on the base die.
+
+=========================  ==========================================
+Item                       Value
+=========================  ==========================================
+west strip                 95 um
+SRAM bank                  2 x 683.1 + 60 um column gap = 1426.2 um
+spine                      285.2 um
+engine column              670 um
+east strip                 95.4 um
+strips 0 to 4, south up    34.2, 38.9, 107.9, 45.8, 30.2 um
+engine outline             670 x 450 um, core 658.96 x 439.12 um
+engine channels            39.6 um
+=========================  ==========================================
+
+The strip heights, the spine and the engine share the core as follows.
+
+* The strips share 1923.04 - 4 x 416.54 = 256.9 um. The table of nets
+  against tracks (``scripts/track_table.py``, run on the floorplan before
+  placement) counts for each strip the wires that cross the bank, the
+  strip's words and the spine's wires to the macro pins that face it, and
+  for each spine cut and engine channel the nets that reach fixed pins on
+  both sides. The count put the edge strips near their tracks, but the
+  global routes of the trial carried them with little overflow and found
+  the middle strip the busiest, because the recognizers' logic is placed
+  about the die's middle and its wires to the west strip use strip 2. The
+  heights were therefore set from the router's overflow by region
+  (``scripts/congestion_regions.py``), with the count as the first
+  estimate (run B3T).
+* The spine takes what the strips, bank and engine leave. At 221 um (the
+  engine at 64% of its core) the spine's vertical routes overflowed by
+  2,651 tracks, and at 285 um they fit, so the engine core is filled to
+  67.2%.
+* The west and east strips are 95 um, the narrowest that holds a spare
+  group between the die-edge keep-out and the macro clearance. At 70 and
+  60 um the spine gained 80 um but logic in those strips lay more than
+  200 um from any place for a group.
+* Four engines of 450 um and three channels of 39.6 um fill 1918.8 um of
+  the 1923.04 um core height.
+
+The pins keep release 1.0's edges, layers and order along each edge. The
+spans are listed below.
+
+=======  =====  =============================  ==============================
+Edge     Pins   Span (um)                      Over
+=======  =====  =============================  ==============================
+west     129    25.4 to 1908.5, 14.6 apart     west strip
+east     51     486.2 to 1447.7, 18.9 apart    east strip
+north    122    1313.5 to 1801.5, 4.0 apart    bank's north strip and spine
+south    28     1556.9 to 1780.9, 8.0 apart    spine
+=======  =====  =============================  ==============================
+
+The north and south groups end 10 um short of the engine column, so that
+no pin lies over a partition. The engine's pin groups keep their edges and
+order, with the spans of release 1.0 scaled to the 450 um west edge.
+
+16.6 Trial and exit
+-------------------
+
+The trial builds both levels at the first outline with scan flops, spares,
+clock gates, OCV and uncertainty in, and its exit is the following.
+
+* No global-route overflow in any region at the released routing reserves.
+* Placed setup slack at ss of at least +0.45 ns in every path class at
+  both levels (``make classes-b3``, ``make check-classes-b3``). The classes
+  are the grade's, with the reset ports added at the top.
+* The record lists utilization by the measure of section 7.1 and by
+  region, overflow by region, slack by class and the picture.
+
+The trial then goes through the tree and detailed routing, and the die is
+fixed from that routed result at the smallest 4:3 outline at or under
+5.00 mm2 that routes and times. The trial at 2582 x 1936 um routed with no
+router violation, so the die is fixed there (run B3T).
+
+16.7 Clock tree
+---------------
+
+The bank's clock gates stand at the centre of their loads before the tree
+is built (the grade's gates stage). The tree builder then drove the table,
+recognizer and edge gates over up to 1 mm of wire, with 190 to 230 ps of
+slew at their clock pins at tt. A stage between the tree and global
+routing (``flow/trg_top_b3/clock_pins.tcl``) puts a buffer halfway along
+each wire whose placed estimate is over 120 ps, so that the routed tree is
+balanced with it. The routed tree is evened out with each round judged by
+skew. The repair stage on the routed database then takes buffers off the
+``axi_clk`` delay chain, which is set on global routes whose clk wires are
+about 0.3 ns slower than the routed extraction, and puts delay buffers
+ahead of each engine's clock pin by its gap to the top registers' mean
+latency. The limits are those of section 8 at 108 MHz: insertion 6.8 ns
+and skew 0.8 ns across both levels on both extractions, and clock-pin slew
+at tt 150 ps with 135 ps as the aim.
+
+16.8 Spares
+-----------
+
+Both levels take release 1.2's spare plan, with its mix, share, tie-off,
+protection and coverage within 200 um (section 13), at places planned
+from the third base's own trial layouts (``make spare-plan-b3``, which
+writes ``flow/trg_engine_b3/spare_groups.txt`` and
+``flow/trg_top_b3/spare_groups.txt``). The top's strips at the south and
+north die edges are 30 to 34 um high and hold read-data registers and
+strip words, so the top's groups keep 5 um from the die edge and 10 um,
+the halo, from the macros, in place of 15 um and 15 um. The crossing of
+two channels between four macros counts as a channel, in the plan and in
+the check alike, since a group cannot stand there. On the second base no
+such crossing exists, so its plans and checks are unchanged.
+
+16.9 Checks and sign-off
+------------------------
+
+Every own check of the second base runs at both third-base levels (section
+15.11), with the floorplan check holding the third base's outline rule of
+section 16.3: a 4:3 die of at most 5.00 mm2, channels between engines of
+at most 40 um, the pins on their edges and the north and south pins over
+the spine and the bank's strips only, the layers, and utilization
+reported. Both levels must give SIGNOFF PASS. The released bench, as
+locked, is the bench of the release runs, and the mutant bars are 85% and
+70% at both levels. ``tb/pending`` narrows the locked row ``*`` to rows
+that name only ``trg_engine_b3`` or ``trg_top_b3``, each with its figure
+and cause, and it is empty for the release run. If 5.00 mm2 cannot be met
+after three different, well-founded attempts, the smallest outline that
+closes is released with its own row, figure and cause. The result is
+release 1.5.
