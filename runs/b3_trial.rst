@@ -1,0 +1,164 @@
+.. ============================================================================
+.. b3_trial.rst: third base trial at 5.00 mm2, run B3T
+.. ============================================================================
+
+==================================================
+Run B3T: trial of the third base at 2582 x 1936 um
+==================================================
+
+1 Setting
+=========
+
+Run B3T is the trial of specification.rst section 16.6 at the first
+outline, 2582.00 x 1936.00 um (4.999 mm2), with scan flops, spares, clock
+gates, OCV and uncertainty in. Each step below is a layout of the top from
+its floorplan to global routing, about 90 s on four threads, judged by the
+router's overflow over the released reserves (met1 0.15, met2 0.10, met3
+0.05, met4 0.05) by region (``scripts/congestion_regions.py``). The
+partition was laid out first at 704 x 450 um (64.2% of its core) and
+routed with +0.284 ns at ss.
+
+2 Count before placement
+========================
+
+The table of nets against tracks (``scripts/track_table.py`` on the first
+floorplan, unpatched, strips 41 to 60 um) put the middle strip at 130% and
+the edge strips at 107 to 131% of their tracks. With the strip words of
+``base/b3/rtl.patch`` the inner strips' read-out fell from 132 to 36 nets
+(strips 1 and 3) and from 137 to 81 (strip 2), but only once the strip
+words carried ``keep``: without it synthesis rebuilt each match bit as one
+16-input AND grouped by port, and only 64 of the 160 strip match bits
+existed as nets (``make strip-groups-b3``). The table at the fixed floorplan
+is below.
+
+===========  =======  ========  ======  =======  ======================================
+Region       Size um  Nets      Tracks  Use      Detail
+===========  =======  ========  ======  =======  ======================================
+strip 0      34.2     143       132     108%     crossing 31, read-out 70, to pins 42
+strip 1      38.9     68        151     45%      crossing 29, read-out 36, to pins 3
+strip 2      107.9    210       420     50%      crossing 82, read-out 81, to pins 47
+strip 3      45.8     68        178     38%      crossing 28, read-out 40
+strip 4      30.2     150       117     129%     crossing 38, read-out 71, to pins 41
+spine cuts   285.2    206-430   824     25-52%   worst at 1227.7 um
+channel 1-2  39.6     85        154     55%      the other two 21% and 27%
+===========  =======  ========  ======  =======  ======================================
+
+The routes disagreed with the count at the edge strips, which the router
+carried with almost no overflow, and agreed on the middle strip, which the
+recognizers' wires to the west strip load beyond the count. The heights
+were therefore set from the routes.
+
+3 Steps
+=======
+
+Overflow in tracks over the reserves, from the router's congestion report.
+
+====  ==============================================================================  =======  =======  ========  =====
+No.   Change                                                                          Strips   Spine    Total     Kept
+====  ==============================================================================  =======  =======  ========  =====
+1     unpatched, strips 41/60/53/60/44, spine 222                                     6,970    4,504    14,949    no
+2     patched with keep, strip words held, strips 55/39/73/39/51                      12,558   2,808    21,158    no
+3     recognizer registers fenced in the west strip                                   15,967   64,005   355,322   no
+4     patched, strips 41/60/53/60/44                                                  9,028    2,651    13,942    yes
+5     west and east strips 70 and 60 um, spine 312                                    3,628    101      3,786     yes
+6     strips 34/53/87/53/30                                                           2,104    56       2,354     yes
+7     strip blockages lifted after global placement                                   908      206      983       yes
+8     strips 34/46/101/46/30                                                          318      19       354       yes
+9     west and east strips 95 um (spares), spine 252                                  443      421      868       yes
+10    with the planned spares                                                         612      604      1,221     yes
+11    engine 670 x 450 um, spine 285, strips 34/39/108/46/30, spares planned again    10       31       43        yes
+====  ==============================================================================  =======  =======  ========  =====
+
+Step 3 tore the recognizers' logic apart, since only their registers could
+be fenced, and was dropped. Step 7 found the main cause in the strips: the
+strips' soft blockages kept global placement out, but the buffers that
+repair put on the strip words' nets and the read-data registers' nets were
+legalized out of the strips with them, up to the west strip 700 um away
+(``rebuffer1876`` at 63 um for an AND gate at 718 um). The blockages are
+lifted after global placement, so that repair and legalization use the
+strips. Step 9 widened the west and east strips again, because at 70 and
+60 um no spare group fits beside the die-edge keep-out and logic there lay
+over 200 um from any group. Step 11 took the engine to 67.2% of its core
+to give the spine the width that its vertical routes need.
+
+Two larger dies were laid out to bracket the die. At 2700 x 2025 um
+(5.47 mm2, step 4's settings) the overflow was 871 tracks, and at
+2608 x 1956 um (5.10 mm2, step 8's settings) 261 tracks, so the overflow
+follows the floorplan's balance more than the die.
+
+4 Exit
+======
+
+At step 11 every edge that the router counts over the reserves has free
+tracks ("44 gcell edges exceed the adjusted capacity by 44 tracks; all have
+free tracks"), 10 of them in the strips and 31 in the spine. Release 1.3's
+second-base top ended global routing with 63 such edges (65 tracks) and
+the grade top with 74 (75 tracks), and their records count those as no
+overflow. The third base's overflow over the reserves is not zero, so this
+item of the exit is not met and stands in ``tb/pending``.
+
+Placed setup slack at ss by class (``make classes-b3``), endpoints below
++0.45 ns:
+
+The partition:
+
+================  ========  =====
+Class             WNS ns    Below
+================  ========  =====
+level_loop        +0.770    0
+flag_precompute   +0.702    0
+read_back         +0.812    0
+register_bus      +1.950    0
+inputs            +2.061    0
+outputs           +0.940    0
+================  ========  =====
+
+The top:
+
+================  ========  =====
+Class             WNS ns    Below
+================  ========  =====
+read_back         +1.414    0
+range_compares    +1.350    0
+seen_decode       +1.787    0
+table_access      +2.177    0
+sram_read         +2.970    0
+event_hub         +1.447    0
+event_crossing    +3.719    0
+register_bus      +1.398    0
+trigger_report    +1.133    0
+arming            +1.113    0
+ports_in          +2.064    0
+ports_out         +1.403    0
+clock_gates       +4.936    0
+resets            +6.276    0
+================  ========  =====
+
+Every class clears +0.45 ns at both levels. The place stage's own summary
+shows +0.264 ns on ``rst_n`` to ``u_engine0/rst_n`` through the test-mode
+reset bypass, a path that function mode's case analysis disables and that
+scan mode times at 50 ns.
+
+Utilization by the measure of section 7.1 is 66.2% (section 16.3). By
+region, cells (taps and spares in) over the region's area: west strip
+7.5%, spine 26.9%, east strip 10.9%, strips 0 to 4 12.1, 12.4, 8.4, 11.1
+and 13.4%, engine core 67.2%.
+
+5 Route and die
+===============
+
+The trial went on through the tree, detailed routing, the repair stage and
+the final views. Both levels routed with no router violation and no
+antenna violation. The top's routed setup slack at ss on the router's
+extraction is +0.733 ns and hold at ff +0.077 ns, and the partition's
++0.286 and +0.081 ns. The die is therefore fixed at 2582 x 1936 um, the
+first outline, and not changed afterwards.
+
+On the routes the tree needed three changes, each a stage of its own
+(section 16.7): buffers halfway to the table, recognizer, edge and global
+gates, whose pins had 190 to 230 ps of slew at tt, the routed tree evened
+by skew, and the repair stage's ``axi_clk`` chain (one of 21 buffers taken
+off) and engine delay buffers (7 in all). The top's clock table on the
+router's extraction went from a skew of 0.725 to 0.650 ns and the largest
+clock-pin slew at tt is 135.2 ps (``u_gate_engine3``). Flat timing and the
+sign-off runs are recorded in runs/signoff_b3.rst.
