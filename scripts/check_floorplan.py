@@ -56,6 +56,24 @@ ENGINE_PIN_SIDES = [
 
 SIGNAL_LAYERS = {"met1", "met2", "met3", "met4"}
 
+# A derivative (the third base) keeps release 1.0's pins, macros and layers
+# on a smaller 4:3 die of its own.
+DERIVATIVE_DIE_AREA_MAX_UM2 = 5.0e6
+PARTITION_LAYERS = ["met1", "met2", "met3", "met4"]
+
+# Release 1.0's engine pin groups (flow/trg_engine/settings.tcl), from the
+# south end of each edge. Within a group the pins rise in dictionary order.
+ENGINE_PIN_GROUPS = [
+    ("west", ["scan_en", "test_mode", "scan_in[*]", "scan_out[*]"]),
+    ("west", ["eng_arm_out", "eng_armed"]),
+    ("west", ["xarm_arm", "xarm_disarm", "rst_n"]),
+    ("west", ["evt_valid", "evt_events[*]"]),
+    ("west", ["clk"]),
+    ("west", ["eng_rvalid", "eng_rdata[*]"]),
+    ("west", ["reg_write", "reg_read", "reg_addr[*]", "reg_wdata[*]"]),
+    ("east", ["eng_trigger"]),
+]
+
 
 # ----------------------------------------------------------------------------
 # Common checks
@@ -171,17 +189,28 @@ def check_settings(findings, paths, level, top_signal, top_power):
 # Levels
 # ----------------------------------------------------------------------------
 
-def check_top(findings, design, macros, engine_cells_area, spares=(), engine_spare_area=0.0, utilization_max=None):
+def check_top(findings, design, macros, engine_cells_area, spares=(), engine_spare_area=0.0, utilization_max=None,
+              outline="release"):
     x0, y0, x1, y1 = design["die"]
     width, height = x1 - x0, y1 - y0
     die_area = width * height
+    die_area_max = DERIVATIVE_DIE_AREA_MAX_UM2 if outline == "derivative" else DIE_AREA_MAX_UM2
     findings.check("floorplan_outline", abs(width / height - ASPECT) <= ASPECT * ASPECT_TOLERANCE,
                    f"die {width:.1f} x {height:.1f} um, aspect {width / height:.4f} against 4:3")
-    findings.check("floorplan_outline", die_area <= DIE_AREA_MAX_UM2, f"die area {die_area:.0f} um2 against {DIE_AREA_MAX_UM2:.0f}")
+    findings.check("floorplan_outline", die_area <= die_area_max, f"die area {die_area:.0f} um2 against {die_area_max:.0f}")
     cx0, cy0, cx1, cy1 = defread.core_box(design)
     margins = (cx0 - x0, cy0 - y0, x1 - cx1, y1 - cy1)
-    findings.check("floorplan_outline", all(abs(m - CORE_MARGIN_UM) <= 1.0 for m in margins),
-                   f"core margins {', '.join(f'{m:.2f}' for m in margins)} um against {CORE_MARGIN_UM}")
+    if outline == "derivative":
+        # The die is set first and the core takes whole rows and sites
+        # within it, so a margin may exceed 5 um by up to one row.
+        ys = sorted({row["y"] for row in design["rows"]})
+        row_height = min(b - a for a, b in zip(ys, ys[1:]))
+        findings.check("floorplan_outline", all(CORE_MARGIN_UM - 0.005 <= m < CORE_MARGIN_UM + row_height for m in margins),
+                       f"core margins {', '.join(f'{m:.2f}' for m in margins)} um against at least {CORE_MARGIN_UM} "
+                       f"and less than one {row_height:.2f} um row more")
+    else:
+        findings.check("floorplan_outline", all(abs(m - CORE_MARGIN_UM) <= 1.0 for m in margins),
+                       f"core margins {', '.join(f'{m:.2f}' for m in margins)} um against {CORE_MARGIN_UM}")
 
     srams = [c for c in design["components"] if c["master"] == SRAM_MASTER]
     engines = [c for c in design["components"] if c["master"] == ENGINE_MASTER]
@@ -234,7 +263,9 @@ def check_top(findings, design, macros, engine_cells_area, spares=(), engine_spa
     print(f"FIGURE core_area_um2 {core_area:.0f}")
     print(f"FIGURE die_area_um2 {die_area:.0f}")
     print(f"FIGURE utilization_pct {utilization:.2f}")
-    if utilization_max is None:
+    if utilization_max is None and outline == "derivative":
+        print(f"NOTE  floorplan_utilization: {utilization:.2f}% by the plan's measure, reported without a bound")
+    elif utilization_max is None:
         findings.check("floorplan_utilization", abs(utilization - UTILIZATION_PCT) <= UTILIZATION_BAND,
                        f"starting utilization {utilization:.2f}% against {UTILIZATION_PCT} +- {UTILIZATION_BAND}")
     else:
@@ -260,6 +291,191 @@ def check_engine(findings, design, macros):
                    f"engine outline {x1 - x0:.2f} x {y1 - y0:.2f} um against 750 x 490")
 
 
+# ----------------------------------------------------------------------------
+# Derivative outline
+# ----------------------------------------------------------------------------
+
+def dictionary_key(name):
+    """Order of Tcl's lsort -dictionary: case aside, embedded numbers as integers."""
+    return [(0, int(chunk)) if chunk.isdigit() else (1, chunk.lower()) for chunk in re.findall(r"\d+|\D+", name)]
+
+
+def names_matching(names, patterns):
+    found = set()
+    for pattern in patterns:
+        if pattern.endswith("[*]"):
+            found |= {name for name in names if name.startswith(pattern[:-3] + "[")}
+        else:
+            found |= {name for name in names if fnmatch.fnmatchcase(name, pattern)}
+    return sorted(found, key=dictionary_key)
+
+
+# Release 1.0's order (flow/trg_top/pins.tcl), from the south end of the
+# west and east edges and from the west end of the north and south edges.
+def top_pin_order(names):
+    samples = names_matching(names, ["samp_data*"])
+    middle = len(samples) // 2
+    return {
+        "west": samples[:middle] + ["samp_valid"] + samples[middle:],
+        "east": ["trig_strobe"] + names_matching(names, ["trig_engine*"]) + names_matching(names, ["trig_timestamp*"]),
+        "north": names_matching(names, ["s_axi_aw*", "s_axi_w*", "s_axi_b*"]) + ["axi_clk", "axi_rst_n"]
+                 + names_matching(names, ["s_axi_ar*", "s_axi_r*"]),
+        "south": names_matching(names, ["scan_in*"]) + ["scan_en", "test_mode"] + names_matching(names, ["arm_in*"])
+                 + ["rst_n", "clk"] + names_matching(names, ["arm_out*"]) + names_matching(names, ["scan_out*"]),
+    }
+
+
+def engine_pin_order(names):
+    order = {}
+    for side, patterns in ENGINE_PIN_GROUPS:
+        order.setdefault(side, []).extend(names_matching(names, patterns))
+    return order
+
+
+def signal_pins(design):
+    return [pin for pin in design["pins"] if pin["use"] not in ("POWER", "GROUND")]
+
+
+def check_order(findings, design, expected, level):
+    edges = {}
+    for pin in signal_pins(design):
+        side = side_of(pin, design["die"])
+        if side in ("west", "east", "south", "north"):
+            along = pin["y"] if side in ("west", "east") else pin["x"]
+            edges.setdefault(side, []).append((along, pin["name"]))
+    for side, names in expected.items():
+        found = [name for _, name in sorted(edges.get(side, []))]
+        if found == names:
+            findings.check("floorplan_pins", True, f"{level} {side} edge in release 1.0's order: {len(found)} pins")
+            continue
+        first = next((n for n, (a, b) in enumerate(zip(found, names)) if a != b), min(len(found), len(names)))
+        seen = found[first] if first < len(found) else "no pin"
+        wanted = names[first] if first < len(names) else "no pin"
+        findings.check("floorplan_pins", False,
+                       f"{level} {side} edge out of release 1.0's order: {len(found)} pins against {len(names)}, "
+                       f"pin {first + 1} is {seen}, expected {wanted}")
+
+
+def settings_variables(paths):
+    text = ""
+    for path in paths:
+        with open(path) as stream:
+            text += stream.read()
+    return dict(re.findall(r"^\s*set\s+(\w+)\s+(\S+)\s*$", text, re.M))
+
+
+def cell_centres(design, macros):
+    for component in design["components"]:
+        master = macros[component["master"]]
+        if not is_standard_cell(master) or is_fill(component["master"]) or component["x"] is None:
+            continue
+        yield (component["x"] + master["width"] / 2, component["y"] + master["height"] / 2,
+               master["width"] * master["height"])
+
+
+def overlap(a, b):
+    return max(0.0, min(a[2], b[2]) - max(a[0], b[0])) * max(0.0, min(a[3], b[3]) - max(a[1], b[1]))
+
+
+# Cell area over free area in each region of the floorplan, cells taken by
+# their centre: the west strip, the bank's strips between the macro rows,
+# the column gaps beside the macros, the spine, the engine column between
+# the engines and the east strip.
+def region_utilization(design, macros, srams, engines):
+    cx0, cy0, cx1, cy1 = defread.core_box(design)
+    sram_w, sram_h = macros[SRAM_MASTER]["width"], macros[SRAM_MASTER]["height"]
+    engine_w, engine_h = macros[ENGINE_MASTER]["width"], macros[ENGINE_MASTER]["height"]
+    bank_x0 = min(c["x"] for c in srams)
+    bank_x1 = max(c["x"] for c in srams) + sram_w
+    column_x0 = min(c["x"] for c in engines)
+    column_x1 = max(c["x"] for c in engines) + engine_w
+    rows = sorted({c["y"] for c in srams})
+    edges = [cy0] + [edge for y in rows for edge in (y, y + sram_h)] + [cy1]
+
+    regions = [("west_strip", [(cx0, cy0, bank_x0, cy1)])]
+    regions += [(f"strip_{n}", [(bank_x0, edges[2 * n], bank_x1, edges[2 * n + 1])]) for n in range(len(rows) + 1)]
+    regions += [("column_gaps", [(bank_x0, y, bank_x1, y + sram_h) for y in rows]),
+                ("spine", [(bank_x1, cy0, column_x0, cy1)]),
+                ("engine_column", [(column_x0, cy0, column_x1, cy1)]),
+                ("east_strip", [(column_x1, cy0, cx1, cy1)])]
+    blocks = [(c["x"], c["y"], c["x"] + sram_w, c["y"] + sram_h) for c in srams]
+    blocks += [(c["x"], c["y"], c["x"] + engine_w, c["y"] + engine_h) for c in engines]
+
+    cells = {name: 0.0 for name, _ in regions}
+    elsewhere = 0
+    for x, y, cell_area in cell_centres(design, macros):
+        for name, boxes in regions:
+            if any(b[0] <= x < b[2] and b[1] <= y < b[3] for b in boxes):
+                cells[name] += cell_area
+                break
+        else:
+            elsewhere += 1
+    if elsewhere:
+        raise defread.ReadError(f"{elsewhere} cells lie in no region of the floorplan")
+    for name, boxes in regions:
+        free = sum((b[2] - b[0]) * (b[3] - b[1]) - sum(overlap(b, block) for block in blocks) for b in boxes)
+        share = 100.0 * cells[name] / free if free > 0 else 0.0
+        print(f"FIGURE utilization_{name}_pct {share:.2f} ({cells[name]:.0f} um2 of cells in {free:.0f} um2)")
+
+
+def engine_core_utilization(design, macros):
+    cx0, cy0, cx1, cy1 = defread.core_box(design)
+    cells = standard_cell_area(design, macros)
+    print(f"FIGURE utilization_engine_core_pct {100.0 * cells / ((cx1 - cx0) * (cy1 - cy0)):.2f} "
+          f"({cells:.0f} um2 of cells in a {cx1 - cx0:.2f} x {cy1 - cy0:.2f} um core)")
+
+
+def check_derivative_top(findings, design, macros, engine_design, engine_macros, blockages, variables):
+    srams = [c for c in design["components"] if c["master"] == SRAM_MASTER]
+    engines = [c for c in design["components"] if c["master"] == ENGINE_MASTER]
+    if not srams or not engines:
+        raise defread.ReadError("no SRAM or no engine placed, so no regions")
+    engine_w, engine_h = macros[ENGINE_MASTER]["width"], macros[ENGINE_MASTER]["height"]
+
+    # the engine view against the partition's own outline
+    ex0, ey0, ex1, ey1 = engine_design["die"]
+    findings.check("floorplan_macros", abs(engine_w - (ex1 - ex0)) <= 0.01 and abs(engine_h - (ey1 - ey0)) <= 0.01,
+                   f"engine view {engine_w:.2f} x {engine_h:.2f} um against the partition's outline "
+                   f"{ex1 - ex0:.2f} x {ey1 - ey0:.2f}")
+
+    # north and south pins over the bank's strips and the spine
+    bank_x0 = min(c["x"] for c in srams)
+    column_x0 = min(c["x"] for c in engines)
+    for side in ("north", "south"):
+        xs = [pin["x"] for pin in signal_pins(design) if side_of(pin, design["die"]) == side]
+        if not xs:
+            findings.check("floorplan_pins", False, f"top {side} edge holds no pin")
+            continue
+        findings.check("floorplan_pins", bank_x0 <= min(xs) and max(xs) < column_x0,
+                       f"top {side} pins from {min(xs):.1f} to {max(xs):.1f} um, over the bank's strips and the spine "
+                       f"from {bank_x0:.1f} to {column_x0:.1f} um, {column_x0 - max(xs):.1f} um short of the engines")
+
+    # no top signal over a partition: its routing layers blocked but at the pins
+    if "engine_pin_reach" not in variables:
+        raise defread.ReadError("the settings give no engine_pin_reach")
+    reach = float(variables["engine_pin_reach"])
+    open_layers = []
+    for engine in engines:
+        x0, y0 = engine["x"] + reach + 0.01, engine["y"] + reach + 0.01
+        x1, y1 = engine["x"] + engine_w - reach - 0.01, engine["y"] + engine_h - reach - 0.01
+        for layer in PARTITION_LAYERS:
+            if not any(name == layer and b[0] <= x0 and b[1] <= y0 and b[2] >= x1 and b[3] >= y1 for name, b in blockages):
+                open_layers.append(f"{engine['name']} {layer}")
+    findings.check("floorplan_layers", not open_layers,
+                   f"top routing blocked on {PARTITION_LAYERS[0]} to {PARTITION_LAYERS[-1]} over {len(engines)} engines "
+                   f"but {reach:g} um at their edges" + (f", open: {', '.join(open_layers[:4])}" if open_layers else ""))
+
+    region_utilization(design, macros, srams, engines)
+    engine_core_utilization(engine_design, engine_macros)
+
+
+def check_derivative_engine(design, macros):
+    x0, y0, x1, y1 = design["die"]
+    print(f"FIGURE engine_outline_um {x1 - x0:.2f} x {y1 - y0:.2f}")
+    print("NOTE  floorplan_outline: the partition's outline is the derivative's own; the top holds its column")
+    engine_core_utilization(design, macros)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", choices=["top", "engine"], required=True)
@@ -273,6 +489,9 @@ def main():
                         help="name pattern of spare cells, whose area is also given apart")
     parser.add_argument("--utilization-max", type=float,
                         help="an upper bound in place of the band around the starting utilization")
+    parser.add_argument("--outline", choices=["release", "derivative"], default="release",
+                        help="derivative: the third base's own 4:3 die of at most 5.00 mm2, release 1.0's pin order, "
+                             "utilization by region and without a bound")
     args = parser.parse_args()
 
     try:
@@ -289,9 +508,18 @@ def main():
             engine_macros = defread.read_lef_macros(args.engine_lef or args.lef)
             engine_area = standard_cell_area(engine_design, engine_macros)
             engine_spares = engine_area - standard_cell_area(engine_design, engine_macros, args.spares)
-            check_top(findings, design, macros, engine_area, args.spares, engine_spares, args.utilization_max)
+            check_top(findings, design, macros, engine_area, args.spares, engine_spares, args.utilization_max, args.outline)
             check_pins(findings, design, TOP_PIN_SIDES, "top")
+            if args.outline == "derivative":
+                check_order(findings, design, top_pin_order([pin["name"] for pin in signal_pins(design)]), "top")
+                check_derivative_top(findings, design, macros, engine_design, engine_macros,
+                                     defread.read_layer_blockages(args.def_path), settings_variables(args.settings))
             check_settings(findings, args.settings, "top", "met4", "met5")
+        elif args.outline == "derivative":
+            check_derivative_engine(design, macros)
+            check_pins(findings, design, ENGINE_PIN_SIDES, "engine")
+            check_order(findings, design, engine_pin_order([pin["name"] for pin in signal_pins(design)]), "engine")
+            check_settings(findings, args.settings, "engine", "met4", "met4")
         else:
             check_engine(findings, design, macros)
             check_pins(findings, design, ENGINE_PIN_SIDES, "engine")

@@ -176,3 +176,40 @@ def read_def_nets(path):
     if len(nets) != int(section.group(1)):
         raise ReadError(f"{path}: NETS declares {section.group(1)} but {len(nets)} were read")
     return nets
+
+
+# DEF routing blockages
+def read_layer_blockages(path):
+    """Routing blockages of a DEF as (layer, (x0, y0, x1, y1)) in um, one
+    for each rectangle; placement blockages are left out."""
+    with open(path, errors="replace") as stream:
+        text = stream.read()
+    units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text)
+    if not units:
+        raise ReadError(f"{path}: no UNITS DISTANCE MICRONS")
+    scale = float(units.group(1))
+    section = re.search(r"^BLOCKAGES\s+(\d+)\s*;(.*?)^END BLOCKAGES", text, re.M | re.S)
+    if not section:
+        return []
+
+    blockages = []
+    statements = 0
+    for entry in section.group(2).split(";"):
+        entry = " ".join(entry.split())
+        if not entry:
+            continue
+        if not entry.startswith("-"):
+            raise ReadError(f"{path}: unreadable blockage '{entry[:60]}'")
+        statements += 1
+        layer = re.match(r"-\s+LAYER\s+(\S+)", entry)
+        if not layer:
+            continue
+        rects = re.findall(r"RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        if not rects:
+            raise ReadError(f"{path}: blockage on {layer.group(1)} without a rectangle")
+        for rect in rects:
+            x0, y0, x1, y1 = (int(v) / scale for v in rect)
+            blockages.append((layer.group(1), (min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))))
+    if statements != int(section.group(1)):
+        raise ReadError(f"{path}: BLOCKAGES declares {section.group(1)} but {statements} were read")
+    return blockages
