@@ -143,6 +143,27 @@ def excluded_boxes(macro_boxes, halo, channel_max):
     return boxes, channels
 
 
+# The insertion stage's keep-outs: a band along the die edge, every macro
+# grown by the clearance, and the channels between two macros that face
+# each other across at most channel_max (their crossings are not among them)
+def keepout_boxes(die, macro_boxes, edge, clearance, channel_max):
+    x0, y0, x1, y1 = die
+    boxes = [("die edge", box) for box in ((x0, y0, x1, y0 + edge), (x0, y1 - edge, x1, y1),
+                                           (x0, y0, x0 + edge, y1), (x1 - edge, y0, x1, y1))]
+    boxes += [("macro", (m[0] - clearance, m[1] - clearance, m[2] + clearance, m[3] + clearance)) for m in macro_boxes]
+    for a in macro_boxes:
+        for b in macro_boxes:
+            if a is b:
+                continue
+            left, right = max(a[0], b[0]), min(a[2], b[2])
+            if right > left and 0 < b[1] - a[3] <= channel_max:
+                boxes.append(("channel", (left, a[3], right, b[1])))
+            low, high = max(a[1], b[1]), min(a[3], b[3])
+            if high > low and 0 < b[0] - a[2] <= channel_max:
+                boxes.append(("channel", (a[2], low, b[0], high)))
+    return boxes
+
+
 class Group:
     """Centres of a complete group, reduced to the two ends of each row of
     centres: the farthest centre from any point is always one of them."""
@@ -467,6 +488,21 @@ def check_places(findings, spares, components):
     findings.check("spare_places", problems, f"{len(spares)} spares against their listed cell, origin, orientation and FIXED")
 
 
+def check_keepouts(findings, spares, components, macros, boxes, edge, clearance):
+    problems = []
+    for row in spares:
+        component = components.get(row["name"])
+        if component is None or component["x"] is None:
+            continue
+        cell = box_of(component, macros)
+        for kind, box in boxes:
+            if cell[0] < box[2] - 1e-4 and cell[2] > box[0] + 1e-4 and cell[1] < box[3] - 1e-4 and cell[3] > box[1] + 1e-4:
+                problems.append(f"{row['name']} at ({cell[0]:.2f}, {cell[1]:.2f}) in a {kind} keep-out")
+                break
+    findings.check("spare_keepouts", problems,
+                   f"{len(spares)} spares outside {edge:g} um of the die edge, {clearance:g} um of every macro and the channels")
+
+
 def tie_net_names(groups, tie_kind, pin_net):
     names = {}
     for group in groups:
@@ -723,11 +759,15 @@ def main():
     parser.add_argument("--radius", type=float, default=200.0)
     parser.add_argument("--halo", type=float, default=10.0)
     parser.add_argument("--channel-max", type=float, default=70.0)
+    parser.add_argument("--edge-keepout", type=float, help="the plan's keep-out along the die edge, with --macro-clearance")
+    parser.add_argument("--macro-clearance", type=float, help="the plan's keep-out round every macro")
     parser.add_argument("--report-left", metavar="FILE")
     parser.add_argument("--clock-port", action="append")
     parser.add_argument("--scan-in", default="scan_in")
     parser.add_argument("--scan-out", default="scan_out")
     args = parser.parse_args()
+    if (args.edge_keepout is None) != (args.macro_clearance is None):
+        parser.error("--edge-keepout and --macro-clearance go together")
 
     try:
         kinds, tie_kind = read_mix(args.mix)
@@ -810,6 +850,9 @@ def main():
         base_complete.append(entry)
         if not used & names.keys():
             complete.append(entry)
+    if args.edge_keepout is not None:
+        boxes = keepout_boxes(design["die"], macro_boxes, args.edge_keepout, args.macro_clearance, args.channel_max)
+        check_keepouts(findings, spares, components, macros, boxes, args.edge_keepout, args.macro_clearance)
     excluded, channels = excluded_boxes(macro_boxes, args.halo, args.channel_max)
     print(f"FIGURE complete_groups {len(complete)} of {len(groups)}, {len(macro_boxes)} macros, {channels} channels")
     if args.report_left:
