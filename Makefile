@@ -314,3 +314,4 @@ include flow/eco1_checks.mk
 include flow/b2_checks.mk
 include flow/eco2_checks.mk
 include flow/g125_checks.mk
+include flow/b3_checks.mk
