@@ -120,7 +120,7 @@ CI_TOOLS    := $(SIGNOFF) $(SYNTH) $(PNR) $(SIM) $(EQUIV) verilator openroad
 .PHONY: ci-function-b2 ci-flow-b2 ci-eco2-sources ci-function-eco2 ci-mutants-eco2 ci-flow-eco2 ci-g125
 
 ci: ci-function ci-mutants ci-flow ci-function-eco1 ci-mutants-eco1 ci-flow-eco1 ci-function-b2 ci-flow-b2 \
-	ci-function-eco2 ci-mutants-eco2 ci-flow-eco2 ci-g125
+	ci-function-eco2 ci-mutants-eco2 ci-flow-eco2 ci-g125 ci-b3
 
 ci-tools:
 	@for tool in $(CI_TOOLS); do \
@@ -241,8 +241,8 @@ runs-picture: picture-top
 # then on the top, and the project's own scripts for what the command does
 # not measure. The ECO top follows in the same order once the 1.0 levels are
 # done, since it starts from the routed 1.0 top, then the second base, since
-# it starts from the ECO's patched sources, ECO 2 on the second base, and
-# the speed grade last. When a layout cannot be
+# it starts from the ECO's patched sources, ECO 2 on the second base, the
+# speed grade, and the third base last. When a layout cannot be
 # built, nothing of it is judged and the run fails. One whole sign-off runs
 # at a time.
 
@@ -297,6 +297,7 @@ signoff: final-engine abstract-engine final-top power-sources
 	else \
 		echo "signoff: the speed grade was not built, so it is not judged"; status=1; \
 	fi; \
+	$(MAKE) signoff-b3 || status=1; \
 	exit $$status
 
 own-checks: final-engine abstract-engine final-top

@@ -371,7 +371,7 @@ signoff-b3:
 	if $(MAKE) b3-sources final-engine-b3 abstract-engine-b3 final-top-b3 power-sources-b3; then \
 		$(SIGNOFF) run signoff/$(B3_ENGINE).toml $(SIGNOFF_FLAGS) --out $(B3_SIGNOFF_ENGINE) || status=1; \
 		$(SIGNOFF) run signoff/$(B3_TOP).toml $(SIGNOFF_FLAGS) --out $(B3_SIGNOFF_TOP) || status=1; \
-		$(MAKE) own-checks-b3 || status=1; \
+		$(MAKE) own-checks-b3 check-classes-b3 || status=1; \
 		$(MAKE) flat-timing-b3 FLAT_PARASITICS=signoff || status=1; \
 		$(MAKE) ir-positions-b3 || status=1; \
 		$(MAKE) ir-sum-b3 || status=1; \
