@@ -162,3 +162,31 @@ off) and engine delay buffers (7 in all). The top's clock table on the
 router's extraction went from a skew of 0.725 to 0.650 ns and the largest
 clock-pin slew at tt is 135.2 ps (``u_gate_engine3``). Flat timing and the
 sign-off runs are recorded in runs/signoff_b3.rst.
+
+6 Sign-off trial
+================
+
+Run BS1 ran the sign-off command on run B3T's layouts in the development
+build, each level with its own ``--out`` and without ``--record``. Every
+check of the partition passed but the record, which holds no row for the
+new level until a run with ``--record``:
+
+.. code-block:: text
+
+   SIGNOFF FAIL trg_engine_b3 (not signed off): 27 passed; failed: record; not applicable: frozen, macros, rebuilt, levels, goals, faults
+
+The top passed every check but the record and the two that follow from
+the partition's run having failed on its record:
+
+.. code-block:: text
+
+   ERROR lvs          11 of 12 items passed, 443 s
+           error inside/trg_engine: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail trg_engine: no run of its own has judged this GDS; see 'signoff help levels'
+   SIGNOFF FAIL trg_top_b3 (not signed off): 28 passed; failed: lvs, levels, record; not applicable: frozen, rebuilt, faults
+
+Setup and hold on the command's extraction were +0.228 and +0.098 ns at the
+partition and +0.618 and +0.076 ns at the top. The released bench alone
+caught 93.3% of all mutants and 95.0% of the control mutants at the top.
+The die goal read 4.9988e+06 um2 against its 5,000,000.

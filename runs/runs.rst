@@ -198,3 +198,20 @@ LK1   d7cde8e  lock    n/a     n/a     n/a              lock passes      design_
 SK1   4feb402  top     +0.782  +0.086  +0.128 / +0.110  +0.089 / +0.102  g125_skew.rst
 T5    460b7bc  bench   n/a     n/a     n/a              28/30, 29/30     bench_t5.rst
 ====  =======  ======  ======  ======  ===============  ===============  =================
+
+The runs of the third base (``trg_engine_b3``, ``trg_top_b3``) are listed
+below. Placed is the worst placed slack over the path classes of the level,
+routed the stage's own setup and hold at the end of the final stage on the
+router's extraction, overflow the tracks over the released reserves at
+global routing, and sign-off the sign-off command's setup and hold. Run BS1
+is the sign-off command on run B3T's layouts in the development build,
+without ``--record``.
+
+====  =======  ======  ======  ===============  ========  ===============  ==============
+Run   Commit   Level   Placed  Routed           Overflow  Sign-off         Record
+====  =======  ======  ======  ===============  ========  ===============  ==============
+B3T   6d6e0bc  engine  +0.702  +0.286 / +0.081  0         n/a              b3_trial.rst
+B3T   6d6e0bc  top     +1.113  +0.733 / +0.077  44        n/a              b3_trial.rst
+BS1   6d6e0bc  engine  n/a     n/a              n/a       +0.228 / +0.098  b3_trial.rst
+BS1   6d6e0bc  top     n/a     n/a              n/a       +0.618 / +0.076  b3_trial.rst
+====  =======  ======  ======  ===============  ========  ===============  ==============
