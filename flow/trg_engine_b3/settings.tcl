@@ -10,9 +10,9 @@ source flow/trg_engine_b2/settings.tcl
 # Four engines and three channels of at most 40 um share the core height of
 # the smaller die, so the outline is 450 um tall. Its width leaves the top's
 # spine the room that its vertical nets need, which makes the core about
-# 67% full with the second base's cells, spares and taps.
+# 68% full with the second base's cells, spares and taps.
 
-set die_width      670.0
+set die_width      660.0
 set die_height     450.0
 
 # ----------------------------------------------------------------------------

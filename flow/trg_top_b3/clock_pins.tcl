@@ -30,12 +30,21 @@ foreach pin [get_pins -of_objects $gates -filter "name == CLK"] {
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] found load_x load_y
     lassign [[sta::sta_to_db_inst $driver] getLocation] driver_x driver_y
     set middle [list [expr {($load_x + $driver_x) / 2000.0}] [expr {($load_y + $driver_y) / 2000.0}]]
-    # Gates that hold an always-enabled clock are dont_touch and stay as
-    # they are.
-    if {[catch {insert_buffer -load_pins [list [get_full_name $pin]] -buffer_cell $eco_clock_buffer \
-                    -location $middle -buffer_name gate_clock -net_name gate_clock} message]} {
-        puts [format "clock_pins: %s at %.1f ps, left: %s" [get_full_name $pin] [expr {$slew * 1000}] $message]
-        continue
+    # The engines' gates are dont_touch so that the tree builder keeps their
+    # drive. The mark is lifted for the buffer ahead of the gate and set
+    # again.
+    set gate [get_cells -of_objects $pin]
+    set held [string match u_gate_engine* [get_full_name $gate]]
+    if {$held} {
+        unset_dont_touch $gate
+    }
+    set failed [catch {insert_buffer -load_pins [list [get_full_name $pin]] -buffer_cell $eco_clock_buffer \
+                           -location $middle -buffer_name gate_clock -net_name gate_clock} message]
+    if {$held} {
+        set_dont_touch $gate
+    }
+    if {$failed} {
+        error "clock_pins: no buffer ahead of [get_full_name $pin]: $message"
     }
     puts [format "clock_pins: %s at %.1f ps, buffered halfway at %.1f %.1f" [get_full_name $pin] \
         [expr {$slew * 1000}] {*}$middle]

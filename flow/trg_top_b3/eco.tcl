@@ -168,8 +168,23 @@ if {[llength $chain_cut] || $engine_buffers || [llength $slow_pins] || $setup < 
                 lassign [$load getAvgXY] found load_x load_y
                 lassign [[sta::sta_to_db_inst $cell] getLocation] driver_x driver_y
                 set middle [list [expr {($load_x + $driver_x) / 2000.0}] [expr {($load_y + $driver_y) / 2000.0}]]
-                insert_buffer -load_pins [list [get_full_name [lindex $entry 0]]] -buffer_cell $eco_clock_buffer \
-                    -location $middle -buffer_name eco_clock -net_name eco_clock
+                # The engines' gates are dont_touch, which is lifted for the
+                # buffer and set again.
+                set gate [get_cells -of_objects [lindex $entry 0]]
+                set held [string match u_gate_engine* [get_full_name $gate]]
+                if {$held} {
+                    unset_dont_touch $gate
+                }
+                set failed [catch {insert_buffer -load_pins [list [get_full_name [lindex $entry 0]]] \
+                                       -buffer_cell $eco_clock_buffer -location $middle \
+                                       -buffer_name eco_clock -net_name eco_clock} message]
+                if {$held} {
+                    set_dont_touch $gate
+                }
+                if {$failed} {
+                    puts $changes "left: [get_full_name [lindex $entry 0]] behind $name ($master): $message"
+                    continue
+                }
                 puts $changes "buffered: [get_full_name [lindex $entry 0]] behind $name ($master), halfway at $middle"
                 continue
             }

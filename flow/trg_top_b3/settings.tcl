@@ -13,7 +13,7 @@ source flow/trg_top_b2/settings.tcl
 
 set die_width           2582.0
 set die_height          1936.0
-set strip_shares        {0.12 0.17 0.42 0.17 0.12}
+set strip_shares        {0.12 0.17 0.44 0.15 0.12}
 
 set west_strip          95.0
 set east_strip          95.0
