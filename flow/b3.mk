@@ -208,3 +208,25 @@ spare-plan-b3: $(B3_ENGINE_BUILD)/final.def $(B3_TOP_BUILD)/place.def $(B3_ENGIN
 	$(SPARE_PLAN) --level $(B3_TOP) --def $(B3_TOP_BUILD)/place.def --lef $(SRAM_LEF) --lef $(B3_ENGINE_VIEW_LEF) \
 		--regfile u_regs. --regfile-radius 100 --edge-keepout 5 --macro-clearance 10 --target spare-plan-b3 \
 		--source "the placed trial layout of the third base" --output flow/$(B3_TOP)/spare_groups.txt
+
+# ----------------------------------------------------------------------------
+# Nets against tracks and overflow by region
+# ----------------------------------------------------------------------------
+# The count before placement, from the floorplan, at the released routing
+# reserves, and the router's overflow over the same reserves by region.
+
+B3_REGION_LEFS := --lef $(SRAM_LEF) --lef $(B3_ENGINE_VIEW_LEF)
+
+.PHONY: track-table-b3 overflow-b3
+track-table-b3: $(B3_TOP_BUILD)/floorplan.def $(B3_ENGINE_VIEW_LEF)
+	python3 scripts/track_table.py --def $< --lef $(KIT_CELL_LEF) $(B3_REGION_LEFS) \
+		--reserve met1=0.15 --reserve met2=0.10 --reserve met3=0.05 --reserve met4=0.05
+
+overflow-b3: $(B3_TOP_BUILD)/groute.odb
+	@if [ -f $(B3_TOP_BUILD)/groute.congestion.rpt ]; then \
+		python3 scripts/congestion_regions.py $(B3_TOP_BUILD)/groute.congestion.rpt \
+			--def $(B3_TOP_BUILD)/place.def $(B3_REGION_LEFS); \
+	else \
+		echo "overflow-b3: the router wrote no congestion report, so no edge is over the reserves"; \
+	fi
+	@grep -A9 'GRT-0096' $(B3_TOP_BUILD)/groute.log | grep '^Total' || { echo "overflow-b3: no final congestion report in the log"; exit 1; }
