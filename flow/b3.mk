@@ -140,12 +140,26 @@ abstract-engine-b3: $(B3_ENGINE_VIEW_LEF) $(B3_ENGINE_VIEW_LIBS) $(B3_ENGINE_BUD
 # the grade's clock-gate stage, which puts the bank's gates at the centre of
 # their loads before the tree.
 
-B3_TOP_VIEWS    := $(SRAM_LIB) $(SRAM_LEF) $(B3_ENGINE_VIEW_LEF) $(B3_ENGINE_VIEW_LIBS) $(B3_ENGINE_BUDGET_LIB)
+# The top's router reads the partition's view with each pin's gate area
+# for any layer. The view gives it for met4 only, where the pins reach the
+# gates inside, so the router's antenna check at the top saw no gate behind
+# the met3 wires that end on the pins, while the sign-off command found
+# them up to 3.2 times over the ratio limit (run BS2).
+B3_ENGINE_ROUTE_LEF := $(B3_ENGINE_BUILD)/abstract_route.lef
+
+$(eval $(call stamp,$(B3_ENGINE_BUILD)/abstract_route.stamp,$(B3_ENGINE_VIEW_LEF),sed ANTENNAGATEAREA))
+
+$(B3_ENGINE_ROUTE_LEF): $(B3_ENGINE_BUILD)/abstract_route.stamp
+	sed -E 's/^( *ANTENNAGATEAREA +[0-9.]+) +LAYER +[a-z0-9]+ *;/\1 ;/' $(B3_ENGINE_VIEW_LEF) > $@.new
+	@grep -q 'ANTENNAGATEAREA' $@.new || { echo "$@: no gate area in the view"; rm -f $@.new; exit 1; }
+	mv $@.new $@
+
+B3_TOP_VIEWS    := $(SRAM_LIB) $(SRAM_LEF) $(B3_ENGINE_ROUTE_LEF) $(B3_ENGINE_VIEW_LIBS) $(B3_ENGINE_BUDGET_LIB)
 B3_TOP_SETTINGS := flow/$(B3_TOP)/settings.tcl flow/$(TOP_B2)/settings.tcl flow/$(TOP)/settings.tcl flow/load.tcl \
                    $(TOP_SDC) $(B3_TOP_VIEWS) flow/scan/swap.tcl flow/scan/stitch.tcl \
                    flow/$(B3_TOP)/spare_groups.txt $(SPARE_SCRIPTS)
 B3_TOP_ENV      := STAGE_DESIGN=$(TOP) STAGE_SDC=$(TOP_SDC) \
-                   STAGE_LEFS="$(SRAM_LEF) $(B3_ENGINE_VIEW_LEF)" \
+                   STAGE_LEFS="$(SRAM_LEF) $(B3_ENGINE_ROUTE_LEF)" \
                    STAGE_LIBS_ss="$(SRAM_LIB) $(B3_ENGINE_BUDGET_LIB)" \
                    STAGE_LIBS_tt="$(SRAM_LIB) $(B3_ENGINE_VIEW_LIB_tt)" \
                    STAGE_LIBS_ff="$(SRAM_LIB) $(B3_ENGINE_VIEW_LIB_ff)"
