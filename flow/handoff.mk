@@ -305,6 +305,52 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(G125_TOP_BUILD)
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(G125_TOP_BUILD)/abstract_$(corner).lib,$(G125_TOP)/$(G125_TOP)_$(corner).lib)))
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_view,$(G125_TOP_BUILD)/sdc_$(mode).sdc,$(G125_TOP)/$(G125_TOP)_$(mode).sdc)))
 
+# ----------------------------------------------------------------------------
+# Third base
+# ----------------------------------------------------------------------------
+# Written as the second base's views are, from the third base's routed
+# databases and the released constraints, whose budget table
+# (partition_budgets.txt) it shares.
+
+B3_ENGINE_HANDOFF_ENV := LEVEL=$(ENGINE)
+B3_TOP_HANDOFF_ENV    := $(B3_TOP_ENV) LEVEL=$(TOP)
+B3_ENGINE_SPEFS       := $(foreach corner,$(HANDOFF_CORNERS),$(B3_ENGINE_BUILD)/final_$(corner).spef)
+B3_TOP_SPEFS          := $(foreach corner,$(HANDOFF_CORNERS),$(B3_TOP_BUILD)/final_$(corner).spef)
+B3_TOP_ABSTRACT_INPUTS := flow/load.tcl $(TOP_ABSTRACT_SDC) $(B3_TOP_VIEWS)
+
+$(eval $(call stage,$(B3_TOP),abstract,flow/$(TOP)/abstract_lef.tcl,$(B3_TOP_FINAL),$(B3_TOP_ABSTRACT_INPUTS),$(B3_TOP_BUILD)/abstract.lef,$(B3_TOP_HANDOFF_ENV) CORNERS=ss STAGE_SDC=$(TOP_ABSTRACT_SDC)))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call stage,$(B3_TOP),abstract_$(corner),flow/$(TOP)/abstract_lib.tcl,$(B3_TOP_FINAL),$(B3_TOP_ABSTRACT_INPUTS) $(B3_TOP_BUILD)/final_$(corner).spef,$(B3_TOP_BUILD)/abstract_$(corner).lib,$(B3_TOP_HANDOFF_ENV) CORNERS=$(corner) STAGE_SDC=$(TOP_ABSTRACT_SDC) STAGE_SPEF=$(B3_TOP_BUILD)/final_$(corner).spef)))
+$(eval $(call stage,$(B3_ENGINE),final_pg,flow/handoff/pg_netlist.tcl,$(B3_ENGINE_FINAL),flow/$(ENGINE)/settings.tcl,$(B3_ENGINE_BUILD)/final_pg.v,LEVEL=$(ENGINE)))
+$(eval $(call stage,$(B3_TOP),final_pg,flow/handoff/pg_netlist.tcl,$(B3_TOP_FINAL),flow/$(TOP)/settings.tcl,$(B3_TOP_BUILD)/final_pg.v,LEVEL=$(TOP)))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call stage,$(B3_ENGINE),sdc_$(mode),flow/handoff/mode_sdc.tcl,$(B3_ENGINE_FINAL),flow/load.tcl $(ENGINE_SDC) $(B3_ENGINE_SPEFS),$(B3_ENGINE_BUILD)/sdc_$(mode).sdc,$(B3_ENGINE_HANDOFF_ENV) SIGNOFF_MODE=$(mode) CORNERS="$(HANDOFF_CORNERS)" STAGE_SPEFS="$(B3_ENGINE_SPEFS)")))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call stage,$(B3_TOP),sdc_$(mode),flow/handoff/mode_sdc.tcl,$(B3_TOP_FINAL),flow/load.tcl $(TOP_SDC) $(B3_TOP_VIEWS) $(B3_TOP_SPEFS),$(B3_TOP_BUILD)/sdc_$(mode).sdc,$(B3_TOP_HANDOFF_ENV) SIGNOFF_MODE=$(mode) CORNERS="$(HANDOFF_CORNERS)" STAGE_SPEFS="$(B3_TOP_SPEFS)")))
+$(eval $(call pin_order,$(B3_ENGINE)))
+$(eval $(call pin_order,$(B3_TOP)))
+
+# trg_engine_b3
+$(eval $(call handoff_view,$(B3_ENGINE_GDS),$(B3_ENGINE)/$(B3_ENGINE).gds))
+$(eval $(call handoff_view,$(B3_ENGINE_BUILD)/final.v,$(B3_ENGINE)/$(B3_ENGINE).v))
+$(eval $(call handoff_view,$(B3_ENGINE_BUILD)/final_pg.v,$(B3_ENGINE)/$(B3_ENGINE).pg.v))
+$(eval $(call handoff_view,$(B3_ENGINE_VIEW_LEF),$(B3_ENGINE)/$(B3_ENGINE).lef))
+$(eval $(call handoff_view,$(B3_ENGINE_BUILD)/pin_order.txt,$(B3_ENGINE)/$(B3_ENGINE)_pins.txt))
+$(eval $(call handoff_view,$(B3_ENGINE_BUILD)/spares.txt,$(B3_ENGINE)/$(B3_ENGINE)_spares.txt))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(B3_ENGINE_BUILD)/final_$(corner).spef,$(B3_ENGINE)/$(B3_ENGINE)_$(corner).spef)))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(B3_ENGINE_BUILD)/abstract_$(corner).lib,$(B3_ENGINE)/$(B3_ENGINE)_$(corner).lib)))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_view,$(B3_ENGINE_BUILD)/sdc_$(mode).sdc,$(B3_ENGINE)/$(B3_ENGINE)_$(mode).sdc)))
+$(eval $(call handoff_view,$(B3_ENGINE_BUDGET_LIB),$(B3_ENGINE)/$(B3_ENGINE)_ss_budget.lib))
+
+# trg_top_b3
+$(eval $(call handoff_view,$(B3_TOP_GDS),$(B3_TOP)/$(B3_TOP).gds))
+$(eval $(call handoff_view,$(B3_TOP_BUILD)/final.v,$(B3_TOP)/$(B3_TOP).v))
+$(eval $(call handoff_view,$(B3_TOP_BUILD)/final_pg.v,$(B3_TOP)/$(B3_TOP).pg.v))
+$(eval $(call handoff_view,$(B3_TOP_BUILD)/final.def,$(B3_TOP)/$(B3_TOP).def))
+$(eval $(call handoff_view,$(B3_TOP_BUILD)/abstract.lef,$(B3_TOP)/$(B3_TOP).lef))
+$(eval $(call handoff_view,$(B3_TOP_BUILD)/pin_order.txt,$(B3_TOP)/$(B3_TOP)_pins.txt))
+$(eval $(call handoff_view,$(B3_TOP_BUILD)/spares.txt,$(B3_TOP)/$(B3_TOP)_spares.txt))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(B3_TOP_BUILD)/final_$(corner).spef,$(B3_TOP)/$(B3_TOP)_$(corner).spef)))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(B3_TOP_BUILD)/abstract_$(corner).lib,$(B3_TOP)/$(B3_TOP)_$(corner).lib)))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_view,$(B3_TOP_BUILD)/sdc_$(mode).sdc,$(B3_TOP)/$(B3_TOP)_$(mode).sdc)))
+
 handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
 	python3 scripts/check_handoff.py $(HANDOFF) $(HANDOFF_VIEWS)
 	cd $(HANDOFF) && sha256sum $(HANDOFF_VIEWS) > SHA256SUMS
