@@ -1,0 +1,4 @@
+library (trg_engine_ss) {
+  cell (trg_engine) {
+  }
+}

@@ -1,0 +1,4 @@
+library (trg_engine_tt) {
+  cell (trg_engine) {
+  }
+}
