@@ -613,3 +613,83 @@ both ECO patches. Five runs carry the added cases (``+grade=...``) after
 their released tests, and the twelve runs keep their released plusargs. A
 chip-level environment that reuses the bench of release 1.3 for the grade
 still passes at 8.0 ns. The added cases need no other files.
+
+15 Release 1.5 (third base on a smaller die)
+============================================
+
+Release 1.5 is the function of release 1.3 at 108 MHz on a die of
+2582.00 x 1936.00 um (4.999 mm2) in place of 2817.04 x 2116.16 um
+(specification.rst section 16), built as the levels ``trg_engine_b3`` and
+``trg_top_b3``. The modules keep the names ``trg_engine`` and ``trg_top``.
+Clocks, port delays, register map, memories, layers and the pin order along
+each edge are those of release 1.3, so the board sees the same interface.
+The package needs its own land pattern, because the die and the pin
+positions along each edge differ. Its views cannot be read into one chip
+netlist together with those of an earlier release.
+
+15.1 Outline and pins
+---------------------
+
+The outline and the spans of the pins along each edge are listed below,
+in um from the die's lower left corner. The layers are those of release
+1.0 (met3 on the west and east edges, met2 on the north and south edges).
+
+======================  ==================================================
+Item                    Release 1.5
+======================  ==================================================
+die                     2582.00 x 1936.00 um, core 5 um inside
+SRAM bank               rows of two macros, tops on the 6.9 um grid, bank
+                        from x = 100.3 to 1526.3 um
+engines                 660 x 450 um outlines at x = 1821.6 um, y = 5.44,
+                        495.04, 984.64 and 1474.24 um, channels 39.6 um
+west pins               129 from y = 25.4 to 1908.5 um, 14.6 um apart
+east pins               51 from y = 486.2 to 1447.7 um, 18.9 um apart
+north pins              122 from x = 1325.5 to 1809.4 um, 4.0 um apart,
+                        over the spine and the bank's north strip
+south pins              28 from x = 1566.1 to 1781.8 um, 8.0 um apart, over
+                        the spine
+======================  ==================================================
+
+15.2 Partition
+--------------
+
+The partition ``trg_engine_b3`` has a new outline of 660 x 450 um, and its
+pin groups keep their edges and order with the spans of release 1.0
+scaled to the 450 um west edge (the partition's ``_pins.txt`` view lists
+every pin). Its budgets are those of release 1.0: the top's side has
+5.5 ns of every port in mode ``func`` and 30 ns in mode ``scan``, counted
+from the mean clock arrival at the engine's registers, with the trigger to
+``STATUS`` group of its own (``partition_budgets.txt``). The worst late
+delay of the top's side at each of the four positions, measured flat, is in
+the README.
+
+15.3 What differs from release 1.3
+----------------------------------
+
+The differences that chip integration sees are listed below.
+
+==================  ==========================================================
+Item                Change
+==================  ==========================================================
+die and pins        the outline and spans of section 15.1
+RTL                 ``trg_word`` builds the match and read-back words per
+                    routing strip (``base/b3/rtl.patch``), proved equal to
+                    the unpatched RTL, so the function, latency and register
+                    map are unchanged
+partition           rebuilt in a 660 x 450 um outline, 68% of its core
+utilization         66.2% of the core by specification.rst section 7.1's
+                    measure, against 55% on the base die
+clock tree          buffers ahead of far clock-gate pins, an ``axi_clk``
+                    delay chain and delay buffers ahead of the engines'
+                    clock pins, set on the routed design
+spare cells         release 1.2's plan with places of its own, none used
+==================  ==========================================================
+
+15.4 Views
+----------
+
+``make handoff`` writes the views of ``trg_engine_b3`` and ``trg_top_b3``
+beside those of the other levels, in the form of the second base's views
+and named after the level (``trg_top_b3/trg_top_b3.gds``,
+``trg_engine_b3/trg_engine_b3_ss.lib`` and so on), with both levels'
+spare-cell maps.
