@@ -729,8 +729,8 @@ in runs/b3_trial.rst.
        twice the spine, so about 30 of them would lie over an engine.
      - medium
      - The spine is set by its vertical routes. At 221 um it overflowed by
-       2,651 tracks and at 285 um it fits, so the engine core is filled to
-       67.2%, and the west and east strips are 95 um, the narrowest that
+       2,651 tracks and at 295 um it fits, so the engine core is filled to
+       68.25%, and the west and east strips are 95 um, the narrowest that
        holds a spare group. The north pins run from the engine column's
        edge less 10 um westward over the spine and the bank's north strip
        at 4.0 um, and the south pins lie over the spine.

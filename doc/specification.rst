@@ -1536,9 +1536,9 @@ Quantity                              Value
 die                                   2582.00 x 1936.00 um = 4.999 mm2
 core, whole rows and sites            2571.86 x 1923.04 um = 4.946 mm2
 standard cells, top (taps, spares)    0.223 mm2
-standard cells, 4 engines             4 x 0.194 = 0.776 mm2
+standard cells, 4 engines             4 x 0.194 = 0.775 mm2
 SRAM macros                           8 x 0.2845 = 2.276 mm2
-starting utilization                  3.275 / 4.946 = 66.2%
+starting utilization                  3.275 / 4.946 = 66.22%
 ====================================  ======================================
 
 16.4 Strip words
@@ -1593,11 +1593,11 @@ Item                       Value
 =========================  ==========================================
 west strip                 95 um
 SRAM bank                  2 x 683.1 + 60 um column gap = 1426.2 um
-spine                      285.2 um
-engine column              670 um
-east strip                 95.4 um
-strips 0 to 4, south up    34.2, 38.9, 107.9, 45.8, 30.2 um
-engine outline             670 x 450 um, core 658.96 x 439.12 um
+spine                      295.3 um
+engine column              660 um
+east strip                 95.2 um
+strips 0 to 4, south up    34.2, 38.9, 114.8, 38.9, 30.2 um
+engine outline             660 x 450 um, core 648.60 x 437.92 um
 engine channels            39.6 um
 =========================  ==========================================
 
@@ -1617,8 +1617,9 @@ The strip heights, the spine and the engine share the core as follows.
   estimate (run B3T).
 * The spine takes what the strips, bank and engine leave. At 221 um (the
   engine at 64% of its core) the spine's vertical routes overflowed by
-  2,651 tracks, and at 285 um they fit, so the engine core is filled to
-  67.2%.
+  2,651 tracks, at 285 um 31 tracks over the reserves were left, and at
+  295 um none, so the engine core is filled to 68.25%. At 650 um the
+  engine's own routes overflowed by one track.
 * The west and east strips are 95 um, the narrowest that holds a spare
   group between the die-edge keep-out and the macro clearance. At 70 and
   60 um the spine gained 80 um but logic in those strips lay more than
@@ -1634,8 +1635,8 @@ Edge     Pins   Span (um)                      Over
 =======  =====  =============================  ==============================
 west     129    25.4 to 1908.5, 14.6 apart     west strip
 east     51     486.2 to 1447.7, 18.9 apart    east strip
-north    122    1313.5 to 1801.5, 4.0 apart    bank's north strip and spine
-south    28     1556.9 to 1780.9, 8.0 apart    spine
+north    122    1325.5 to 1809.4, 4.0 apart    bank's north strip and spine
+south    28     1566.1 to 1781.8, 8.0 apart    spine
 =======  =====  =============================  ==============================
 
 The north and south groups end 10 um short of the engine column, so that

@@ -36,10 +36,10 @@ Region       Size um  Nets      Tracks  Use      Detail
 ===========  =======  ========  ======  =======  ======================================
 strip 0      34.2     143       132     108%     crossing 31, read-out 70, to pins 42
 strip 1      38.9     68        151     45%      crossing 29, read-out 36, to pins 3
-strip 2      107.9    210       420     50%      crossing 82, read-out 81, to pins 47
-strip 3      45.8     68        178     38%      crossing 28, read-out 40
+strip 2      114.8    211       446     47%      crossing 83, read-out 81, to pins 47
+strip 3      38.9     67        151     44%      crossing 27, read-out 40
 strip 4      30.2     150       117     129%     crossing 38, read-out 71, to pins 41
-spine cuts   285.2    206-430   824     25-52%   worst at 1227.7 um
+spine cuts   295.3    206-423   852     24-50%   worst at 1234.6 um
 channel 1-2  39.6     85        154     55%      the other two 21% and 27%
 ===========  =======  ========  ======  =======  ======================================
 
@@ -86,31 +86,43 @@ Two larger dies were laid out to bracket the die. At 2700 x 2025 um
 2608 x 1956 um (5.10 mm2, step 8's settings) 261 tracks, so the overflow
 follows the floorplan's balance more than the die.
 
+Step 12 took the engine to 660 um (68.3% of its core, routed at +0.257 ns
+on the router's extraction against +0.286 ns at 670 um; at 650 um it left
+one track of its own overflow) and moved 7 um from strip 3 to strip 2. The
+tracks in the table are counts over the whole strip. Over the column gap
+and near the macro edges the router has fewer, which is why the count and
+the routes part at the edge strips. The table at the fixed floorplan
+(``make track-table-b3``) is in section 2.
+
 4 Exit
 ======
 
-At step 11 every edge that the router counts over the reserves has free
-tracks ("44 gcell edges exceed the adjusted capacity by 44 tracks; all have
-free tracks"), 10 of them in the strips and 31 in the spine. Release 1.3's
-second-base top ended global routing with 63 such edges (65 tracks) and
-the grade top with 74 (75 tracks), and their records count those as no
-overflow. The third base's overflow over the reserves is not zero, so this
-item of the exit is not met and stands in ``tb/pending``.
+At step 12 (commit d62191b) the global route ends with no overflow over the
+reserves in any region: the router's final congestion report reads
 
-Placed setup slack at ss by class (``make classes-b3``), endpoints below
-+0.45 ns:
+.. code-block:: text
 
-The partition:
+   Total          1368018        349925           25.58%             0 /  0 /  0
+
+The repair after it reroutes its changes incrementally, and that leaves 4
+gcell edges one track over the reserves, each with free tracks ("4 gcell
+edges exceed the adjusted capacity by 4 tracks; all have free tracks"),
+all 4 in strip 3 (``make overflow-b3``). Release 1.3's
+second-base top ended its groute stage with 60 such edges and the grade
+top with 54.
+
+Placed setup slack at ss by class at step 12 (``make classes-b3``), endpoints below
++0.45 ns. The partition:
 
 ================  ========  =====
 Class             WNS ns    Below
 ================  ========  =====
-level_loop        +0.770    0
-flag_precompute   +0.702    0
-read_back         +0.812    0
-register_bus      +1.950    0
-inputs            +2.061    0
-outputs           +0.940    0
+level_loop        +1.037    0
+flag_precompute   +0.853    0
+read_back         +0.979    0
+register_bus      +2.171    0
+inputs            +2.360    0
+outputs           +1.191    0
 ================  ========  =====
 
 The top:
@@ -118,50 +130,59 @@ The top:
 ================  ========  =====
 Class             WNS ns    Below
 ================  ========  =====
-read_back         +1.414    0
-range_compares    +1.350    0
-seen_decode       +1.787    0
-table_access      +2.177    0
-sram_read         +2.970    0
-event_hub         +1.447    0
-event_crossing    +3.719    0
-register_bus      +1.398    0
-trigger_report    +1.133    0
-arming            +1.113    0
-ports_in          +2.064    0
-ports_out         +1.403    0
-clock_gates       +4.936    0
-resets            +6.276    0
+read_back         +1.185    0
+range_compares    +1.090    0
+seen_decode       +1.954    0
+table_access      +1.750    0
+sram_read         +2.931    0
+event_hub         +1.448    0
+event_crossing    +3.735    0
+register_bus      +1.321    0
+trigger_report    +1.069    0
+arming            +1.146    0
+ports_in          +2.234    0
+ports_out         +2.267    0
+clock_gates       +5.024    0
+resets            +7.773    0
 ================  ========  =====
 
-Every class clears +0.45 ns at both levels. The place stage's own summary
-shows +0.264 ns on ``rst_n`` to ``u_engine0/rst_n`` through the test-mode
-reset bypass, a path that function mode's case analysis disables and that
-scan mode times at 50 ns.
+Every class clears +0.45 ns at both levels. At step 11 the place stage's
+own summary showed +0.264 ns on ``rst_n`` to ``u_engine0/rst_n`` through
+the test-mode reset bypass, a path that function mode's case analysis
+disables and that scan mode times at 50 ns.
 
-Utilization by the measure of section 7.1 is 66.2% (section 16.3). By
-region, cells (taps and spares in) over the region's area: west strip
-7.5%, spine 26.9%, east strip 10.9%, strips 0 to 4 12.1, 12.4, 8.4, 11.1
-and 13.4%, engine core 67.2%.
+Utilization by the measure of section 7.1 is 66.22% at step 12 (the
+floorplan check's figure; section 16.3 of the specification derives it).
+By region, cells (taps and spares in) over the region's area: west strip
+7.9%, spine 26.0%, east strip 10.6%, strips 0 to 4 12.1, 12.1, 8.2, 12.5
+and 13.6%, engine core 68.25%.
 
 5 Route and die
 ===============
 
 The trial went on through the tree, detailed routing, the repair stage and
-the final views. Both levels routed with no router violation and no
-antenna violation. The top's routed setup slack at ss on the router's
-extraction is +0.733 ns and hold at ff +0.077 ns, and the partition's
-+0.286 and +0.081 ns. The die is therefore fixed at 2582 x 1936 um, the
-first outline, and not changed afterwards.
+the final views, first at step 11 and then at step 12. Both levels routed
+with no router violation and no antenna violation each time. At step 12
+the top's routed setup slack at ss on the router's extraction is
++0.500 ns and hold at ff +0.109 ns, and the partition's +0.257 and
++0.085 ns. The die is therefore fixed at 2582 x 1936 um, the first outline,
+and not changed afterwards.
 
 On the routes the tree needed three changes, each a stage of its own
-(section 16.7): buffers halfway to the table, recognizer, edge and global
-gates, whose pins had 190 to 230 ps of slew at tt, the routed tree evened
-by skew, and the repair stage's ``axi_clk`` chain (one of 21 buffers taken
-off) and engine delay buffers (7 in all). The top's clock table on the
-router's extraction went from a skew of 0.725 to 0.650 ns and the largest
-clock-pin slew at tt is 135.2 ps (``u_gate_engine3``). Flat timing and the
-sign-off runs are recorded in runs/signoff_b3.rst.
+(section 16.7 of the specification). At step 11 the tree builder drove the
+table, recognizer and edge gates over up to 1 mm of wire, with 190 to
+230 ps of slew at their clock pins at tt, and the routed ``axi_clk`` chain
+came out 0.38 ns late and the engines' registers 0.4 ns early. Buffers
+halfway to the far gates before routing, the routed tree evened by skew,
+and the repair stage's ``axi_clk`` chain and engine delay buffers took the
+top's clock table from a skew of 0.725 to 0.650 ns. At step 12 the engines'
+own clock gates, which are dont_touch, had 216 ps at their pins, and they
+get their buffers too, with the mark lifted and set again. Five gates are
+buffered, the repair adds one delay buffer ahead of ``u_engine3`` and
+takes nothing off the chain, and flat timing on the router's extraction
+gives setup +0.257 ns, hold +0.106 ns, insertion 5.356 ns, skew 0.422 ns
+and a largest clock-pin slew at tt of 115.0 ps. Flat timing and the
+sign-off runs of the release build are recorded in runs/signoff_r14.rst.
 
 6 Sign-off trial
 ================
