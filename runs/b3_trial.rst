@@ -211,3 +211,31 @@ Setup and hold on the command's extraction were +0.228 and +0.098 ns at the
 partition and +0.618 and +0.076 ns at the top. The released bench alone
 caught 93.3% of all mutants and 95.0% of the control mutants at the top.
 The die goal read 4.9988e+06 um2 against its 5,000,000.
+
+7 Antenna
+=========
+
+Run BS2 is the sign-off command's antenna check (``--only antenna``) on
+the layouts of step 12 (commit d62191b). It failed at the top on four nets
+that end on the partition's pins on met3:
+
+.. code-block:: text
+
+   FAIL  antenna      0 of 1 items passed, 46 s
+           fail nets: 4 nets break an antenna rule: _00693_ on met3 at u_engine0/reg_wdata[8] (ratio 1281.99, at most 400.00), net213 on met3 at u_engine2/scan_in[1] (ratio 469.45, at most 400.00), net217 on met3 at u_engine3/scan_in[1] (ratio 628.62, at most 400.00) and 1 more
+
+The router's own check at the top had found none of them. The partition's
+view gives each input pin's gate area for met4 (``ANTENNAGATEAREA 0.1965
+LAYER met4``), the layer on which the pin's wire inside reaches its gate,
+so the top's router counted no gate behind the met3 wires that end on the
+pin. The CI lane's first run on the 704 um engine of commit 6982cae failed
+in the same way on eight nets (worst 890.7 at ``u_engine1/reg_addr[4]``),
+and run BS1 at 670 um passed by chance of the routes.
+
+The top's stages now read a copy of the view in which each pin's gate area
+holds for any layer (``abstract_route.lef``, commit 130b432). The router
+then found 386 violations at global routing and mended them with 110
+diodes, and 9 jumpers and 12 more diodes after detailed routing. The
+sign-off command's antenna check passed on the result, every own check
+passed again, and the routed slack was unchanged (+0.500 and +0.109 ns).
+The hand-off and the sign-off command keep the partition's own view.

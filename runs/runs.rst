@@ -214,4 +214,6 @@ B3T   6d6e0bc  engine  +0.702  +0.286 / +0.081  0         n/a              b3_tr
 B3T   6d6e0bc  top     +1.113  +0.733 / +0.077  44        n/a              b3_trial.rst
 BS1   6d6e0bc  engine  n/a     n/a              n/a       +0.228 / +0.098  b3_trial.rst
 BS1   6d6e0bc  top     n/a     n/a              n/a       +0.618 / +0.076  b3_trial.rst
+BS2   d62191b  top     n/a     n/a              n/a       antenna fails    b3_trial.rst
+BS2   130b432  top     n/a     +0.500 / +0.109  0         antenna passes   b3_trial.rst
 ====  =======  ======  ======  ===============  ========  ===============  ==============
