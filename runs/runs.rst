@@ -212,6 +212,8 @@ Run   Commit   Level   Placed  Routed           Overflow  Sign-off         Recor
 ====  =======  ======  ======  ===============  ========  ===============  ==============
 B3T   6d6e0bc  engine  +0.702  +0.286 / +0.081  0         n/a              b3_trial.rst
 B3T   6d6e0bc  top     +1.113  +0.733 / +0.077  44        n/a              b3_trial.rst
+B3T   d62191b  engine  +0.853  +0.257 / +0.085  0         n/a              b3_trial.rst
+B3T   d62191b  top     +1.069  +0.500 / +0.109  0         n/a              b3_trial.rst
 BS1   6d6e0bc  engine  n/a     n/a              n/a       +0.228 / +0.098  b3_trial.rst
 BS1   6d6e0bc  top     n/a     n/a              n/a       +0.618 / +0.076  b3_trial.rst
 BS2   d62191b  top     n/a     n/a              n/a       antenna fails    b3_trial.rst
