@@ -37,6 +37,25 @@ trg_engine_b2,setup_slack_ns,0.402341
 trg_engine_b2,synth_cells,17424
 trg_engine_b2,timed_endpoints,12564
 trg_engine_b2,wire_length_um,899135
+trg_engine_b3,bench_cycles,81688
+trg_engine_b3,bench_idle_end_ns,98428
+trg_engine_b3,bench_idle_start_ns,394
+trg_engine_b3,bench_latency_cycles,8
+trg_engine_b3,bench_throughput_msps,108
+trg_engine_b3,bench_workload_end_ns,731530
+trg_engine_b3,bench_workload_start_ns,703744
+trg_engine_b3,cell_area_um2,193547
+trg_engine_b3,core_area_um2,284035
+trg_engine_b3,die_area_um2,297000
+trg_engine_b3,excepted_endpoints,0
+trg_engine_b3,exceptions,4
+trg_engine_b3,hold_slack_ns,0.098836
+trg_engine_b3,period_ns,9.259
+trg_engine_b3,power_mw,0.891853
+trg_engine_b3,setup_slack_ns,0.468447
+trg_engine_b3,synth_cells,17424
+trg_engine_b3,timed_endpoints,12564
+trg_engine_b3,wire_length_um,809144
 trg_engine_g125,bench_cycles,81688
 trg_engine_g125,bench_idle_end_ns,85044
 trg_engine_g125,bench_idle_start_ns,340
@@ -116,6 +135,26 @@ trg_top_b2_eco2,setup_slack_ns,0.46301
 trg_top_b2_eco2,synth_cells,10705
 trg_top_b2_eco2,timed_endpoints,20907
 trg_top_b2_eco2,wire_length_um,2.77122e+06
+trg_top_b3,bench_cycles,81688
+trg_top_b3,bench_idle_end_ns,98428
+trg_top_b3,bench_idle_start_ns,394
+trg_top_b3,bench_latency_cycles,8
+trg_top_b3,bench_throughput_msps,108
+trg_top_b3,bench_workload_end_ns,731530
+trg_top_b3,bench_workload_start_ns,703744
+trg_top_b3,cell_area_um2,220480
+trg_top_b3,core_area_um2,4.94579e+06
+trg_top_b3,die_area_um2,4.99875e+06
+trg_top_b3,excepted_endpoints,4164
+trg_top_b3,exceptions,8
+trg_top_b3,hold_slack_ns,0.101881
+trg_top_b3,max_delays_ns,77.777
+trg_top_b3,period_ns,9.259
+trg_top_b3,power_mw,56.9472
+trg_top_b3,setup_slack_ns,0.562986
+trg_top_b3,synth_cells,10850
+trg_top_b3,timed_endpoints,20907
+trg_top_b3,wire_length_um,2.43455e+06
 trg_top_eco1,bench_cycles,81688
 trg_top_eco1,bench_idle_end_ns,98428
 trg_top_eco1,bench_idle_start_ns,394
