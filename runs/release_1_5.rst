@@ -1,0 +1,57 @@
+.. ============================================================================
+.. release_1_5.rst: release runs of the third base, runs V10 and V11
+.. ============================================================================
+
+=========================================
+Runs V10 and V11: release runs of 1.5
+=========================================
+
+1 Runs
+======
+
+On the build of run R14 (the third base from commit 130b432), in the
+project folder so that the lock is compared, the sign-off command ran with
+``--release`` at ``trg_engine_b3`` (run V10) and at ``trg_top_b3`` (run
+V11), each into a folder of its own (``build/signoff/release_trg_engine_b3``,
+``build/signoff/release_trg_top_b3``), with R14's rows of ``signoff.csv``
+in the working tree. V10 started once R14 had judged the partition and V11
+once it had judged the top. The verdict lines are in
+``release_1_5/v10_trg_engine_b3.txt`` and ``v11_trg_top_b3.txt``. The
+pending list was empty.
+
+===============  =============  ======  ================================================
+Level            Verdict        Time    Checks
+===============  =============  ======  ================================================
+trg_engine_b3    SIGNOFF PASS   8.3 m   28 passed, the record among them
+trg_top_b3       SIGNOFF PASS   14.8 m  31 passed, the record, levels and mutants among
+                                        them
+===============  =============  ======  ================================================
+
+2 Mutants
+=========
+
+The release runs judge the released bench alone, as locked, at 9.259 ns.
+At the partition it caught 29 of 30 (96.7%) and 20 of 20; the survivor is
+``!disarm_request`` in the arming term of ``trg_engine_seq.v``, which the
+top never reaches (``signoff_r7.rst``). At the top it caught 28 of 30
+(93.3%) and 19 of 20 (95.0%), against the bars of 85% and 70%::
+
+    PASS  mutants      2 of 2 items passed, 569 s
+            note: survivor 8 (all): trg_top.v:138: u_capture.started stuck at 0 in '!started', in the logic of engine_enable
+            note: survivor 12 (all): trg_clock_gate.v:16: u_engine0.scan_en inverted at pin SCE of u_gate_engine0.drive4.u_cell
+            note: survivor 107 (control): trg_range.v:68: u_arm_matrix.recognizer_enable inverted as the condition of 'if (recognizer_enable) begin', in the logic of u_range.recognizer[0].hit
+
+Survivors 8 and 12 are the clock-gate terms that only the clock-gate bench
+shows, as in runs V3 to V9. Survivor 107 inverts the load condition of
+range recognizer 0's hit register; the whole run R14, whose mutation check
+also runs the clock-gate bench, caught it, and why the released bench
+alone does not was not looked into.
+
+3 Hand-off
+==========
+
+``make handoff`` then wrote the 151 hand-off views from the R14 build in
+7 min 26 s, beside the release runs, and its check passed. The 121 views
+of releases 1.0 to 1.4 have the checksums of run R13's hand-off. The third
+base adds 30 views: those of a partition and a top and both spare maps; it
+shares the released budget table.
