@@ -97,6 +97,11 @@ if [ $$status -ne 0 ]; then exit 1; fi; \
 grep -q '$(5)' $(4) || { echo "$(1): no pass line in the log"; exit 1; }
 endef
 
+# $(call sim_fixed_start,MODULE,VALUE)
+# MODULE and everything below it start with every bit at VALUE (0 or 1)
+# instead of X. sim_random_start in activity.mk draws the bits instead.
+sim_fixed_start = --two-state=$(2) --two-state-module $(1) --two-state-fast
+
 # ----------------------------------------------------------------------------
 # Router hooks of the top level
 # ----------------------------------------------------------------------------
