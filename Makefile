@@ -28,6 +28,7 @@ include tb/eco2_bench.mk
 include tb/g125_bench.mk
 include tb/g125_extra.mk
 include tb/checks.mk
+include tb/range_unit.mk
 
 .PHONY: all
 all: place-top

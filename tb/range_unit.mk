@@ -1,0 +1,32 @@
+# ============================================================================
+# range_unit.mk: unit testbench of the range recognizers
+# ============================================================================
+
+RANGE_UNIT_BUILD := $(BUILD)/range_unit
+RANGE_UNIT_BENCH := tb/range_unit_tb.sv
+RANGE_UNIT_GATE  := rtl/trg_clock_gate.v tb/models/sky130_fd_sc_hd__sdlclkp.v
+
+# RTL under test, replaceable from the command line
+RANGE_UNIT_RTL   ?= rtl/trg_range.v
+
+# Start states of trg_range. Draws 2 and 3 power up hit_e3[0] at 1 and at 0.
+RANGE_UNIT_STARTS        := x zero one random2 random3
+RANGE_UNIT_START_x       :=
+RANGE_UNIT_START_zero    := $(call sim_fixed_start,trg_range,0)
+RANGE_UNIT_START_one     := $(call sim_fixed_start,trg_range,1)
+RANGE_UNIT_START_random2 := $(call sim_random_start,trg_range,2)
+RANGE_UNIT_START_random3 := $(call sim_random_start,trg_range,3)
+
+RANGE_UNIT_TARGETS := $(addprefix range-unit-,$(RANGE_UNIT_STARTS))
+
+.PHONY: range-unit $(RANGE_UNIT_TARGETS)
+
+# ----------------------------------------------------------------------------
+# Range recognizers against the bench's model
+# ----------------------------------------------------------------------------
+# One run from each start. The runs are short and always run again.
+
+$(RANGE_UNIT_TARGETS): range-unit-%:
+	@$(call run_simulation,range_unit_tb,$(RANGE_UNIT_RTL) $(RANGE_UNIT_GATE) $(RANGE_UNIT_BENCH),$(RANGE_UNIT_START_$*),$(RANGE_UNIT_BUILD)/$*.log,BENCH PASS)
+
+range-unit: $(RANGE_UNIT_TARGETS)
