@@ -19,7 +19,7 @@ RANGE_UNIT_START_random3 := $(call sim_random_start,trg_range,3)
 
 RANGE_UNIT_TARGETS := $(addprefix range-unit-,$(RANGE_UNIT_STARTS))
 
-.PHONY: range-unit $(RANGE_UNIT_TARGETS)
+.PHONY: range-unit range-unit-faults $(RANGE_UNIT_TARGETS)
 
 # ----------------------------------------------------------------------------
 # Range recognizers against the bench's model
@@ -30,3 +30,30 @@ $(RANGE_UNIT_TARGETS): range-unit-%:
 	@$(call run_simulation,range_unit_tb,$(RANGE_UNIT_RTL) $(RANGE_UNIT_GATE) $(RANGE_UNIT_BENCH),$(RANGE_UNIT_START_$*),$(RANGE_UNIT_BUILD)/$*.log,BENCH PASS)
 
 range-unit: $(RANGE_UNIT_TARGETS)
+
+# ----------------------------------------------------------------------------
+# Damaged RTL
+# ----------------------------------------------------------------------------
+# Recognizer 0 with its load condition inverted keeps its power-up hit_e3,
+# which the system bench sees only for some draws. Every start must fail on
+# recognizer 0.
+
+RANGE_UNIT_FAULTS := $(RANGE_UNIT_BUILD)/faults
+RANGE_UNIT_EXPECT := BENCH FAIL recognizer 0: hit_e3
+
+# $(call range_unit_fault,START)
+define range_unit_fault
+@if ( $(call run_simulation,range_unit_tb,$(RANGE_UNIT_FAULTS)/trg_range.v $(RANGE_UNIT_GATE) $(RANGE_UNIT_BENCH),$(RANGE_UNIT_START_$(1)),$(RANGE_UNIT_FAULTS)/$(1).log,BENCH PASS) ) \
+	> $(RANGE_UNIT_FAULTS)/$(1).out 2>&1; then \
+	echo "the range unit bench passed an inverted enable of recognizer 0 from start $(1)"; exit 1; fi
+@grep -H "$(RANGE_UNIT_EXPECT)" $(RANGE_UNIT_FAULTS)/$(1).log \
+	|| { tail -5 $(RANGE_UNIT_FAULTS)/$(1).out; echo "start $(1) failed, but not on recognizer 0"; exit 1; }
+
+endef
+
+range-unit-faults:
+	@mkdir -p $(RANGE_UNIT_FAULTS)
+	@rm -f $(RANGE_UNIT_FAULTS)/trg_range.v
+	patch -s -r - -o - rtl/trg_range.v < tests/cases/range_enable_inverted.patch > $(RANGE_UNIT_FAULTS)/trg_range.v
+	@! cmp -s rtl/trg_range.v $(RANGE_UNIT_FAULTS)/trg_range.v || { echo "range_enable_inverted.patch left rtl/trg_range.v as it is"; exit 1; }
+	$(foreach start,$(RANGE_UNIT_STARTS),$(call range_unit_fault,$(start)))
