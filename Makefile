@@ -132,6 +132,7 @@ ci-function: ci-tools sram-views
 	$(SIGNOFF) run signoff/trg_top.toml $(IR_NO_LAYOUT) --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/trg_top.function
 	$(SIGNOFF) run signoff/trg_engine.toml $(IR_NO_LAYOUT) --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/trg_engine.function
 	$(MAKE) bench-seeds-ci
+	$(MAKE) range-unit range-unit-faults
 
 ci-mutants: ci-function
 	$(SIGNOFF) run signoff/trg_engine.toml $(IR_NO_LAYOUT) --only mutants --out $(SIGNOFF_OUT)/trg_engine.mutants
