@@ -560,6 +560,41 @@ register word reads its reset value. The measured figures are recorded in runs/ 
 with the run that produced it. A limit that is not met yet is listed in
 ``signoff/pending`` with its figure.
 
+The range recognizers also have a unit testbench, ``tb/range_unit_tb.sv``
+(``make range-unit``). It drives ``trg_range`` through the recognizer and
+range clock gates as the top does, with ``recognizer_enable`` as a register
+on ``clk``, and compares ``hit_e3`` in every cycle with a model in which each
+edge of the gated recognizer clock loads the hit with LOW <= v <= HIGH of the
+selected group and ``hit_e3`` with the previous hit. The bench writes and
+reads back every register word of the eight recognizers, and drives each
+recognizer's LOW-1, LOW, HIGH and HIGH+1 in every channel group, with
+single-value, inverted and full-range bounds, in enable windows of 1 to 21
+cycles with the gate closed between them. A run passes only when every
+recognizer has shown ``hit_e3`` at 1 and at 0 and has held both with the
+gate closed. The bench runs from the five start states of ``trg_range``
+listed below.
+
+=====================  ====================================================
+Start                  State of ``trg_range`` at time 0
+=====================  ====================================================
+``x``                  unknown, in four states
+``zero``, ``one``      every bit at 0, every bit at 1
+``random2``,           two-state draws 2 and 3, which power ``hit_e3[0]``
+``random3``            up at 1 and at 0
+=====================  ====================================================
+
+The bench covers survivor 107 of the release draw at ``trg_top_b3`` (run
+V11), which inverts ``recognizer_enable`` as the load condition of
+recognizer 0's hit.
+Behind the gate, ``recognizer_enable`` is 1 at every edge of the recognizer
+clock, so the hit registers of that recognizer never load and ``hit_e3[0]``
+keeps its power-up value. The top's bench can only see this where that value
+differs from the one that its test expects, and the mutant survived run V11
+while run R14 caught it. The unit bench fails on it from every start
+(``make range-unit-faults``, case ``range_enable_inverted.patch``). Each
+target takes about 3 s, most of it in reading the make files, and both run
+in the function lane of CI.
+
 11 Parameter NUM_PAIRS
 ======================
 
