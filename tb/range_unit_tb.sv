@@ -182,10 +182,11 @@ module range_unit_tb;
     // Output and read checks
     // ------------------------------------------------------------------------
 
-    int unsigned cycle = 0;
+    int unsigned cycle         = 0;
     int unsigned reads_checked = 0;
-    int unsigned hit_cycles   [RECOGNIZERS][2];
-    int unsigned held_cycles  [RECOGNIZERS][2];
+    int unsigned hit_cycles    [RECOGNIZERS][2];
+    int unsigned held_cycles   [RECOGNIZERS][2];
+    string       gate_state    [2] = '{"gate closed", "gate open"};
 
     task automatic fail(input string reason);
         $display("BENCH FAIL %s", reason);
@@ -207,7 +208,7 @@ module range_unit_tb;
                 if (hit_e3[recognizer] !== model_delay[recognizer]) begin
                     fail($sformatf("recognizer %0d: hit_e3 %b, expected %b at cycle %0d (%s)",
                                    recognizer, hit_e3[recognizer], model_delay[recognizer], cycle,
-                                   last_edge_gated ? "gate open" : "gate closed"));
+                                   gate_state[last_edge_gated]));
                 end
                 hit_cycles[recognizer][model_delay[recognizer]]++;
                 if (!last_edge_gated) begin
