@@ -29,6 +29,7 @@ include tb/g125_bench.mk
 include tb/g125_extra.mk
 include tb/checks.mk
 include tb/range_unit.mk
+include tb/engine_unit.mk
 
 .PHONY: all
 all: place-top
