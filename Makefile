@@ -138,6 +138,7 @@ ci-function: ci-tools sram-views
 ci-mutants: ci-function
 	$(SIGNOFF) run signoff/trg_engine.toml $(IR_NO_LAYOUT) --only mutants --out $(SIGNOFF_OUT)/trg_engine.mutants
 	$(SIGNOFF) run signoff/trg_top.toml $(IR_NO_LAYOUT) --only mutants --out $(SIGNOFF_OUT)/trg_top.mutants
+	$(MAKE) engine-unit engine-unit-faults
 
 ci-flow: ci-tools sram-views
 	$(MAKE) final-engine abstract-engine final-top
