@@ -506,8 +506,9 @@ The design is signed off in two levels, ``trg_engine`` and ``trg_top``, in
 the modes ``func`` and ``scan``. The sign-off command is configured in
 ``signoff/trg_engine.toml`` and ``signoff/trg_top.toml``, which include the
 locked limits in ``signoff/trg_engine.limits.toml`` and
-``signoff/trg_top.limits.toml``. The engine has no testbench of its own and
-is tested where it stands, by the top's testbench.
+``signoff/trg_top.limits.toml``. The engine is tested where it stands, by
+the top's testbench, and its arming also at its own pins, by the unit
+testbench described at the end of this section.
 
 The testbench checks the design against a reference model written from
 interface.rst, and prints two figures from its workload run, listed below.
@@ -594,6 +595,51 @@ while run R14 caught it. The unit bench fails on it from every start
 (``make range-unit-faults``, case ``range_enable_inverted.patch``). Each
 target takes about 3 s, most of it in reading the make files, and both run
 in the function lane of CI.
+
+The engine has a unit testbench too, ``tb/engine_unit_tb.sv``
+(``make engine-unit``). It drives ``trg_engine`` alone at its pins, with
+``scan_en`` and ``test_mode`` at 0, and reads each pair's ``COUNT``,
+``TIME`` and ``PAIR_STATUS`` words and ``ENGINE_STATUS`` through the
+register port. In its armed run, level 0 starts every counter and timer,
+each pair counts its own word event, and pulses on events 44 and 45 stop
+the timers one at a time. Every pair then holds its own nonzero count and
+time, and the last timer is still running at the disarm. Every word read
+is compared with the value that the bench's plan gives, and ``eng_armed``,
+``eng_rvalid`` and the zero read data outside the valid cycle are checked
+in every cycle, with a request at the pins in cycle c taking effect at edge
+c+2 (interface.rst section 7.4). The steps after reset and programming are
+listed below.
+
+===============  ==========================================  ==========================================
+Step             Requests at the pins                        Result
+===============  ==========================================  ==========================================
+armed run        ``xarm_arm``, later ``xarm_disarm`` alone   planned counts, times, running states and
+                                                             flags, held while events arrive
+joint request    ``xarm_arm`` and ``xarm_disarm`` together   engine stays disarmed and every word is
+                 for 1 cycle and for 4 cycles, and           unchanged
+                 ``xarm_disarm`` for 2 cycles with
+                 ``xarm_arm`` in the second
+plain arm        ``xarm_arm``, then ``xarm_disarm`` in the   armed for 1 cycle, counters, timers,
+                 next cycle                                  running states and level at 0, flags at
+                                                             their values for a zero count
+armed            a lone ``xarm_arm`` (ignored), then both    disarmed at the second edge, and no count
+                 together                                    in the cycle of the disarm
+===============  ==========================================  ==========================================
+
+The bench covers the survivor that the partition's mutation check has left
+since run R7, ``!disarm_request`` in the arming term of
+``rtl/trg_engine_seq.v`` (line 129). The top cannot reach it, because the
+arm matrix drops an arm request in the cycle of a ``DISARM`` write for the
+same engine and registers both together, so no engine sees the two requests
+in one cycle. Without the term, a joint request leaves the engine disarmed
+but clears every pair. The unit bench fails on it at ``COUNT_LO`` of pair 0
+(``make engine-unit-faults``, case ``engine_arm_with_disarm.patch``), and
+its plain arm shows that the bench sees a real clear. It runs from X only,
+because every register of the partition is reset or loaded in every cycle
+before it is read. Each target takes about 3 s, most of it in reading the
+make files, and both run at the end of the mutation lane of CI. The sign-off
+command's mutation check runs the top's testbench, so it still counts the
+mutant as a survivor.
 
 11 Parameter NUM_PAIRS
 ======================
