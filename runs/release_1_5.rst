@@ -1,10 +1,10 @@
 .. ============================================================================
-.. release_1_5.rst: release runs of the third base, runs V10 and V11
+.. release_1_5.rst: release runs of the third base, runs V10 to V13
 .. ============================================================================
 
-=========================================
-Runs V10 and V11: release runs of 1.5
-=========================================
+================================================
+Runs V10 to V13: release runs of 1.5
+================================================
 
 1 Runs
 ======
@@ -43,9 +43,15 @@ top never reaches (``signoff_r7.rst``). At the top it caught 28 of 30
 
 Survivors 8 and 12 are the clock-gate terms that only the clock-gate bench
 shows, as in runs V3 to V9. Survivor 107 inverts the load condition of
-range recognizer 0's hit register; the whole run R14, whose mutation check
-also runs the clock-gate bench, caught it, and why the released bench
-alone does not was not looked into.
+range recognizer 0's hit register. Behind the recognizer clock gate,
+``recognizer_enable`` is 1 at every clock edge, so the register never loads
+and keeps its power-up value. The released bench sees that only where the
+simulator's random start gives the register a value that a test does not
+expect. At ``trg_top`` the same mutant fails ``+test=axi_reset
++start=port`` at cycle 203 (no trigger where the model has one), and at
+``trg_top_b3`` that run passes with it, because the start draw differs
+between the two designs. The range unit bench (``make range-unit``,
+specification section 10) fails on the same change from every start.
 
 3 Hand-off
 ==========
@@ -55,3 +61,29 @@ alone does not was not looked into.
 of releases 1.0 to 1.4 have the checksums of run R13's hand-off. The third
 base adds 30 views: those of a partition and a top and both spare maps; it
 shares the released budget table.
+
+4 Runs V12 and V13 on the one-call build
+========================================
+
+Run R15 signed off all ten levels in one make call (``signoff_r15.rst``).
+On its build, in the project folder so that the lock is compared, the
+sign-off command ran again with ``--release`` at ``trg_engine_b3`` (run
+V12, from 11:16) and at ``trg_top_b3`` (run V13, from 11:31), each into its
+own folder as before, with the record rows in the working tree. The
+verdict lines are in ``release_1_5/v12_trg_engine_b3.txt`` and
+``v13_trg_top_b3.txt``. The pending list was empty.
+
+===============  =============  ======  ================================================
+Level            Verdict        Time    Checks
+===============  =============  ======  ================================================
+trg_engine_b3    SIGNOFF PASS   8.2 m   28 passed, the record among them
+trg_top_b3       SIGNOFF PASS   13.5 m  31 passed, the record, levels and mutants among
+                                        them
+===============  =============  ======  ================================================
+
+The mutation draws gave the figures of V10 and V11: 29 of 30 and 20 of 20
+at the partition, 28 of 30 and 19 of 20 at the top, with the same
+survivors. ``make handoff`` on the R15 build wrote the 151 views in 3 min
+29 s, and its check passed. All 151 have the checksums of the R14 build's
+hand-off, so the 121 views of releases 1.0 to 1.4 still have those of run
+R13.

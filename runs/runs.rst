@@ -136,6 +136,18 @@ R14  130b432            engine b3   sign-off  0.468   n/a     0.099    0        
 R14  130b432            top b3      sign-off  0.563   n/a     0.102    0         0    220,480   signoff_r14.rst
 V10  130b432, R14       engine b3   release   0.468   n/a     0.099    0         0    193,547   release_1_5.rst
 V11  130b432, R14       top b3      release   0.563   n/a     0.102    0         0    220,480   release_1_5.rst
+R15  d4a4f0c            trg_engine  sign-off  0.329   n/a     0.087    0         0    188,645   signoff_r15.rst
+R15  d4a4f0c            trg_top     sign-off  1.089   n/a     0.111    0         0    204,780   signoff_r15.rst
+R15  d4a4f0c            ECO 1 top   sign-off  0.724   n/a     0.111    0         0    205,058   signoff_r15.rst
+R15  d4a4f0c            engine b2   sign-off  0.402   n/a     0.089    0         0    193,913   signoff_r15.rst
+R15  d4a4f0c            top b2      sign-off  0.787   n/a     0.118    0         0    226,081   signoff_r15.rst
+R15  d4a4f0c            ECO 2 top   sign-off  0.463   n/a     0.118    0         0    226,081   signoff_r15.rst
+R15  d4a4f0c            g125 eng.   sign-off  0.228   n/a     0.128    0         0    214,082   signoff_r15.rst
+R15  d4a4f0c            g125 top    sign-off  0.089   n/a     0.102    0         0    246,758   signoff_r15.rst
+R15  d4a4f0c            engine b3   sign-off  0.468   n/a     0.099    0         0    193,547   signoff_r15.rst
+R15  d4a4f0c            top b3      sign-off  0.563   n/a     0.102    0         0    220,480   signoff_r15.rst
+V12  d4a4f0c, R15       engine b3   release   0.468   n/a     0.099    0         0    193,547   release_1_5.rst
+V13  d4a4f0c, R15       top b3      release   0.563   n/a     0.102    0         0    220,480   release_1_5.rst
 ===  =================  ==========  ========  ======  ======  =======  ========  ===  ========  =================
 
 The ECO runs on the routed 1.0 top are listed below with the size of the
