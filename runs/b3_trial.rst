@@ -182,7 +182,8 @@ buffered, the repair adds one delay buffer ahead of ``u_engine3`` and
 takes nothing off the chain, and flat timing on the router's extraction
 gives setup +0.257 ns, hold +0.106 ns, insertion 5.356 ns, skew 0.422 ns
 and a largest clock-pin slew at tt of 115.0 ps. Flat timing and the
-sign-off runs of the release build are recorded in runs/signoff_r14.rst.
+sign-off runs of the release build are recorded in runs/signoff_r14.rst,
+and its repeat in one make call in runs/signoff_r15.rst.
 
 6 Sign-off trial
 ================
