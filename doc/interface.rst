@@ -119,10 +119,11 @@ synchronous system. There is no asynchronous clock.
 synchronizer in each clock domain. It clears both domains: every configuration
 register reads 0 afterwards, every engine is disarmed at level 0, the report
 unit holds no pending report, the ``TRIGGERED`` flags (release 1.1) are 0,
-no flag is marked as read (``SEEN``, release 1.3) and the timestamp is 0. The
-SRAM tables are not cleared. Because the assertion clears both domains at
-once, an access in progress is abandoned without a response. The minimum
-length is 16 ``clk`` cycles (8 ``axi_clk`` cycles) with both clocks running.
+no flag is marked as read (``SEEN``, release 1.3) and the timestamp and
+``TIME_HI`` are 0. The SRAM tables are not cleared. Because the assertion
+clears both domains at once, an access in progress is abandoned without a
+response. The minimum length is 16 ``clk`` cycles (8 ``axi_clk`` cycles)
+with both clocks running.
 
 While ``rst_n`` is low, ``s_axi_awready``, ``s_axi_wready`` and
 ``s_axi_arready`` are 0, ``s_axi_bvalid`` and ``s_axi_rvalid`` are 0, and
@@ -208,15 +209,20 @@ minimum lengths, from an unknown start      ``make xcheck-eco1``), which reads e
 -------------
 
 The slave handles one access at a time and has no outstanding transaction
-while a response waits.
+while a response waits. A request presented to an idle slave is accepted
+within 2 ``axi_clk`` cycles.
 
 * Write: ``s_axi_awready`` and ``s_axi_wready`` are raised together for one
   ``axi_clk`` cycle once both ``s_axi_awvalid`` and ``s_axi_wvalid`` are high
   and the slave is idle.
 * Read: ``s_axi_arready`` is raised for one cycle once ``s_axi_arvalid`` is
-  high, the slave is idle, and no write is waiting.
-* If a write and a read are waiting in the same cycle, the write is taken
-  first, so the read returns the value after the write.
+  high, the slave is idle, and no write is waiting. A write is waiting while
+  ``s_axi_awvalid`` or ``s_axi_wvalid`` is high.
+* The slave chooses at the ``axi_clk`` edge at which it raises a ready. If a
+  write and a read are both waiting at that edge, the write is taken first,
+  so the read returns the value after the write. A read whose
+  ``s_axi_arready`` is already high is taken even if a write arrives in that
+  cycle.
 * ``s_axi_bvalid`` and ``s_axi_rvalid`` stay high until the master takes the
   response. The slave takes the next request only after that.
 * ``s_axi_rdata``, ``s_axi_rresp`` and ``s_axi_bresp`` keep the values of the
@@ -230,17 +236,22 @@ words; every other register is written whole.
 
 The slave hands each access to the ``clk`` domain, where the register bus
 executes it, and returns the response when the ``clk`` domain reports it
-done. The response time is not fixed. An access takes at most 12 ``axi_clk``
-cycles from its handshake to its response.
+done. The response time is not fixed. A write to ``ARM_SOURCE`` or an engine
+register takes effect at one ``clk`` edge after its handshake and no later
+than the edge that raises its response, and a read returns the value of one
+cycle in that span. Which edge is free. An access takes at most 12
+``axi_clk`` cycles from its handshake to its response.
 
 5.2 Responses
 -------------
 
 Every access gets OKAY, with one exception: a table read or table write
 while any engine is armed, or while an arm request is being delivered to an
-engine, is refused with SLVERR. A refused write changes nothing and a refused
-read returns 0. Addresses that hold no register read 0 and ignore writes with
-OKAY.
+engine, is refused with SLVERR. A table access that meets an arm request may
+be refused or executed. An executed access is done before the first sample
+that the arming makes eligible (section 7.5) is looked up. A refused write
+changes nothing and a refused read returns 0. Addresses that hold no
+register read 0 and ignore writes with OKAY.
 
 6 Register map
 ==============
@@ -269,7 +280,7 @@ Offset       Name            Acc   Bits
 0x0000       ``ID``          RO    0x54524701
 0x0004       ``PARAM``       RO    [3:0] ``NUM_PAIRS``, [7:4] number of engines (4)
 0x0010       ``ARM``         WO    [k] 1 requests arming of engine k; reads 0
-0x0014       ``DISARM``      WO    [k] 1 disarms engine k; reads 0
+0x0014       ``DISARM``      WO    [k] 1 disarms engine k (section 7.4); reads 0
 0x0018       ``STATUS``      RW1C  [3:0] engine armed, [7:4] report pending, [11:8]
                                    ``TRIGGERED`` (from release 1.1) for engine k, write 1
                                    to clear (from release 1.3)
@@ -367,7 +378,9 @@ read has returned, no write clears the flag.
 Range recognizer i (0 to 7) has three registers at 0x0100 + 16i, listed
 below. Its event is 1 for a valid sample whose channel group value v
 (channels 32g to 32g+31, channel 32g as bit 0) satisfies LOW <= v <= HIGH,
-unsigned. A write takes effect for samples captured two or more edges later.
+unsigned. A write is used for the samples captured from the second edge after
+its response is raised, and may be used for samples captured from its
+handshake on.
 
 ========  ===========  ====  ======================================
 Offset    Name         Acc   Bits
@@ -519,8 +532,8 @@ the request.
 ==========================================  ======================================
 Source                                      Request cycle R
 ==========================================  ======================================
-``ARM`` write, bit k                        the cycle in which the register bus
-                                            executes the write
+``ARM`` write, bit k                        the cycle that begins at the sixth
+                                            ``clk`` edge after the write handshake
 ``arm_in[j]``, ``ARM_SOURCE[k]`` bit j      the cycle that follows the edge at
                                             which the pin is seen high
 engine j arm output, ``ARM_SOURCE[k]``      the cycle in which ``eng_arm_out`` of
@@ -554,13 +567,19 @@ decision is registered at edge A+1, so a trigger on constant 1 at level 0
 raises ``eng_trigger`` in cycle A+1 and ``trig_strobe`` in cycle A+2. An
 ``xarm_arm`` pulse that reaches an armed engine is ignored.
 
-A ``DISARM`` write with bit k set in cycle R gives a pulse on ``xarm_disarm``
-in cycle R+1, and the engine is disarmed at edge R+3. At that edge nothing
-else changes: the decision of the cycle is dropped, with no level change,
-action, count, trigger or arm output. Disarm wins over an arm pulse in the
-same cycle. A trigger disarms the engine at the edge that registers it.
-Running states are kept through a trigger or disarm and cleared by the next
-arming.
+A ``DISARM`` write with bit k set in cycle R, counted as for an ``ARM``
+write, gives a pulse on ``xarm_disarm`` in cycle R+1, and the engine is
+disarmed at edge R+3. At that edge nothing else changes: the decision of the
+cycle is dropped, with no level change, action, count, trigger or arm
+output. Disarm wins over an arm pulse in the same cycle. A trigger disarms
+the engine at the edge that registers it. Running states are kept through a
+trigger or disarm and cleared by the next arming.
+
+A ``DISARM`` write acts only on a request of cycle R and on a held request.
+A later request, such as one from an arm output in cycles R to R+2 or from
+an ``arm_in`` pin that stays high, is judged as above and can arm the
+engine again. To stop engines that arm themselves or each other, clear their
+``ARM_SOURCE`` registers first and then write ``DISARM``.
 
 Arming latencies, from the source to ``eng_trigger`` of a constant-1 branch,
 are therefore:
