@@ -122,6 +122,10 @@ Reset           Alone                                              Minimum lengt
                 timestamp keep running and keep their values
 ==============  =================================================  ====================
 
+The register port's master must be reset with ``rst_n``, or have no access
+outstanding when it falls, because that access is abandoned without a
+response.
+
 The release timing, the first transfer after a reset and the fate of an
 access in flight are given in interface.rst sections 4.2 to 4.4. In mode
 ``scan``, ``test_mode`` bypasses the reset synchronizers.
