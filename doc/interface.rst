@@ -576,9 +576,9 @@ the engine at the edge that registers it. Running states are kept through a
 trigger or disarm and cleared by the next arming.
 
 A ``DISARM`` write acts only on a request of cycle R and on a held request.
-A later request, such as one from an arm output in cycles R to R+2 or from
-an ``arm_in`` pin that stays high, is judged as above and can arm the
-engine again. To stop engines that arm themselves or each other, clear their
+A later request, such as one from an arm output after cycle R or from an
+``arm_in`` pin that stays high, is judged as above and can arm the engine
+again. To stop engines that arm themselves or each other, clear their
 ``ARM_SOURCE`` registers first and then write ``DISARM``.
 
 Arming latencies, from the source to ``eng_trigger`` of a constant-1 branch,
