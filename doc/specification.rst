@@ -114,6 +114,10 @@ data on different edges, which would turn a write into a write of a
 corrupted address or value. An access already handed to the ``clk`` domain
 completes and only its response is lost.
 
+No register that ``rst_n`` clears asynchronously may drive a write-port pin
+of a macro or the enable of a clock gate that clocks a macro, so that a reset
+never changes a macro's inputs inside its setup and hold window.
+
 The behaviour at the ports, the release timing and the minimum length of
 each reset are given in interface.rst section 4.
 
