@@ -19,6 +19,7 @@ include flow/eco2.mk
 include flow/g125.mk
 include flow/b3_patch.mk
 include flow/b3.mk
+include flow/macro_reset.mk
 include flow/flat.mk
 include flow/power.mk
 include flow/handoff.mk
