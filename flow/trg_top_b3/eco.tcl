@@ -97,23 +97,29 @@ if {$chain_step > 0 && $gap < -$chain_step / 2} {
     set chain_cut [lmap entry [lrange $chain end-[expr {$count - 1}] end] { lindex $entry 0 }]
 }
 
+set slow_pins [slow_clock_pins $eco_clock_slew]
+set slow_names [lmap entry $slow_pins { get_full_name [lindex $entry 0] }]
+
 # The engines' registers came out 0.4 ns ahead of the top's on the routes
 # (run B3T), so each engine's clock pin gets delay buffers by its gap to
 # the top registers' mean latency, each worth an axi_clk chain buffer.
+# An engine whose gate has a slow clock pin gets none, because the buffer
+# that the pin takes below already delays it, and both together put
+# u_engine1 0.45 ns behind the top's registers (run RM1).
 set top_latency [mean_register_latency clk ss]
 set engine_delays {}
 foreach cell [get_cells -quiet -filter "ref_name == $engine_master" *] {
     set pin [get_pins -of_objects $cell -filter "name == clk"]
     set inside [clock_report::block_delay $engine_master ss [get_property $pin slew_max_rise]]
     set latency [expr {[clock_report::arrival $pin ss clk] + $inside}]
+    set gate_slow [llength [lsearch -all -glob $slow_names "u_gate_[string range [get_full_name $cell] 2 end].*/CLK"]]
     set count 0
-    if {$chain_step > 0} {
+    if {$chain_step > 0 && !$gate_slow} {
         set count [expr {max(0, min($engine_delay_max, round(($top_latency - $latency) / $chain_step)))}]
     }
     lappend engine_delays [list [get_full_name $pin] $latency $count]
 }
 
-set slow_pins [slow_clock_pins $eco_clock_slew]
 set setup [worst_slack ss max]
 set hold  [worst_slack ff min]
 set before [masters]
