@@ -259,7 +259,7 @@ figures-b3:
 own-checks-b3:
 	@status=0; \
 	$(MAKE) -k check-floorplan-b3 check-scan-b3 check-slack-b3 check-spares-b3 scan-shift-b3 xcheck-b3 \
-		sram-nets-b3 || status=1; \
+		sram-nets-b3 check-macro-reset-b3 || status=1; \
 	$(MAKE) flat-timing-b3 || status=1; \
 	$(MAKE) idle-power-b3 || status=1; \
 	exit $$status
@@ -350,7 +350,7 @@ ci-b3: ci-tools sram-views
 	$(MAKE) final-engine-b3 abstract-engine-b3 final-top-b3
 	$(MAKE) early-engine-b3 early-top-b3 equiv-engine-b3 equiv-top-b3
 	$(MAKE) -k check-floorplan-b3 check-scan-b3 check-slack-b3 check-spares-b3 scan-shift-b3 xcheck-b3 \
-		b3-checks-faults
+		b3-checks-faults check-macro-reset-b3 check-macro-reset-faults
 	$(MAKE) flat-timing-b3
 	$(MAKE) idle-power-b3
 	$(MAKE) power-sources-b3
