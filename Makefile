@@ -291,6 +291,13 @@ signoff: final-engine abstract-engine final-top power-sources
 	else \
 		echo "signoff: the $(ECO2) layout was not built, so it is not judged"; status=1; \
 	fi; \
+	$(MAKE) signoff-g125 || status=1; \
+	$(MAKE) signoff-b3 || status=1; \
+	exit $$status
+
+.PHONY: signoff-g125
+signoff-g125:
+	@status=0; \
 	if $(MAKE) g125-sources final-engine-g125 abstract-engine-g125 final-top-g125 power-sources-g125; then \
 		$(SIGNOFF) run signoff/$(G125_ENGINE).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(G125_ENGINE) || status=1; \
 		$(SIGNOFF) run signoff/$(G125_TOP).toml $(SIGNOFF_FLAGS) --out $(G125_SIGNOFF_TOP) || status=1; \
@@ -302,7 +309,6 @@ signoff: final-engine abstract-engine final-top power-sources
 	else \
 		echo "signoff: the speed grade was not built, so it is not judged"; status=1; \
 	fi; \
-	$(MAKE) signoff-b3 || status=1; \
 	exit $$status
 
 own-checks: final-engine abstract-engine final-top
