@@ -736,3 +736,37 @@ in runs/b3_trial.rst.
        at 4.0 um, and the south pins lie over the spine.
      - the spine cuts of the track table, the overflow by region of run
        B3T, and the floorplan check's pin sides and spans
+
+8 Findings of the reset patch
+=============================
+
+The case below was found against the released RTL after release 1.5. It
+holds at every level, and the reset patch (specification.rst sections 3.2,
+15.2 and 16.2) mends it at the speed grade and the third base.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RP1
+     - ``rst_n`` falls during a table write so that the asynchronous clear
+       of ``table_strobe``, ``table_write``, ``table_window`` and
+       ``recognizer_enable`` reaches port 0 of the macro inside its setup
+       or hold window at the write edge. ``addr0`` then switches towards
+       the lookup address through other gates than ``web0`` and ``csb0``,
+       so the macro can write the data into a word that software never
+       addressed, and the table gate can give a runt pulse. The word keeps
+       the wrong value after the reset, which leaves the tables alone.
+     - high
+     - The four registers are cleared on a ``clk`` edge of the
+       synchronized reset (``grade/g125/rtl_reset.patch`` and
+       ``base/b3/rtl_reset.patch``). Releases 1.0 to 1.3 keep the hazard,
+       because their layouts are ECO scripts on frozen databases.
+     - ``make check-macro-reset-b3`` and ``check-macro-reset-g125`` on the
+       hand-off netlists, ``check-macro-reset-faults``, the released
+       bench at both levels, and run R16
