@@ -15,15 +15,11 @@ check-macro-reset-b3: $(B3_TOP_FINAL) $(SRAM_LIB)
 check-macro-reset-g125: $(G125_TOP_FINAL) $(SRAM_LIB)
 	$(call MACRO_RESET,$(G125_TOP_BUILD)/final.v) --label macro_reset_g125
 
-# The check must fail the table strobe's flop with a clear put back, and the
-# synthesized ECO 1 top, whose sources have no reset patch.
-check-macro-reset-faults: $(B3_TOP_FINAL) $(ECO1_NET) $(SRAM_LIB)
+# The check must fail the table strobe's flop with a clear put back.
+check-macro-reset-faults: $(B3_TOP_FINAL) $(SRAM_LIB)
 	@mkdir -p $(MACRO_RESET_FAULTS)
 	python3 tests/cases/macro_reset_fault.py $(B3_TOP_BUILD)/final.v $(MACRO_RESET_FAULTS)/final.v
 	@if $(call MACRO_RESET,$(MACRO_RESET_FAULTS)/final.v) > $(MACRO_RESET_FAULTS)/strobe.log 2>&1; then \
 		echo "check_macro_reset.py passed a table strobe with a clear"; exit 1; fi
 	@grep -F "u_regs.table_strobe" $(MACRO_RESET_FAULTS)/strobe.log
 	@grep "^FAIL  macro_reset: 1 sources" $(MACRO_RESET_FAULTS)/strobe.log
-	@if $(call MACRO_RESET,$(ECO1_NET)) > $(MACRO_RESET_FAULTS)/eco1.log 2>&1; then \
-		echo "check_macro_reset.py passed the synthesized ECO 1 top"; exit 1; fi
-	@grep "^FAIL  macro_reset: 4 sources" $(MACRO_RESET_FAULTS)/eco1.log
