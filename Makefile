@@ -49,7 +49,7 @@ FLOORPLAN_TOP = python3 scripts/check_floorplan.py --level top --def $(1) \
 	$(foreach lef,$(TOP_LEFS),--lef $(lef)) --engine-def $(BUILD)/trg_engine/place.def \
 	$(foreach file,$(wildcard flow/trg_top/*.tcl),--settings $(file))
 SCAN_TOP = python3 scripts/check_scan.py --netlist $(1) --chains 8 \
-	--partition $(BUILD)/trg_engine/place.v --partition-chains 2 \
+	--partition $(ENGINE_BUILD)/final.v --partition-chains 2 \
 	$(foreach pattern,$(SYNC_FIRST),--sync-first '$(pattern)') \
 	$(foreach lef,$(KIT_CELL_LEF) $(SRAM_LEF) $(ENGINE_VIEW_LEF),--lef $(lef))
 
@@ -59,19 +59,20 @@ check-floorplan: $(ENGINE_PLACE) $(TOP_PLACE)
 	$(call FLOORPLAN_ENGINE,$(BUILD)/trg_engine/place.def)
 	$(call FLOORPLAN_TOP,$(BUILD)/trg_top/place.def)
 
-check-scan: $(ENGINE_PLACE) $(TOP_PLACE)
-	python3 scripts/check_scan.py --netlist $(BUILD)/trg_engine/place.v --chains 2 --lef $(KIT_CELL_LEF)
-	$(call SCAN_TOP,$(BUILD)/trg_top/place.v)
+# The routed netlists that the hand-off copies
+check-scan: $(ENGINE_BUILD)/final.v $(TOP_BUILD)/final.v
+	python3 scripts/check_scan.py --netlist $(ENGINE_BUILD)/final.v --chains 2 --lef $(KIT_CELL_LEF)
+	$(call SCAN_TOP,$(TOP_BUILD)/final.v)
 
 # Each own check must fail on a deliberately damaged copy
-check-faults: $(ENGINE_PLACE) $(TOP_PLACE)
+check-faults: $(ENGINE_PLACE) $(TOP_PLACE) $(ENGINE_BUILD)/final.v $(TOP_BUILD)/final.v
 	@mkdir -p $(BUILD)/faults
 	python3 tests/cases/floorplan_fault.py $(BUILD)/trg_top/place.def $(BUILD)/faults/place.def
 	@if $(call FLOORPLAN_TOP,$(BUILD)/faults/place.def) > $(BUILD)/faults/floorplan.log 2>&1; then \
 		echo "check_floorplan.py passed a damaged floorplan"; exit 1; fi
 	@grep FAIL $(BUILD)/faults/floorplan.log
-	python3 tests/cases/scan_fault.py $(BUILD)/trg_top/place.v $(BUILD)/faults/place.v
-	@if $(call SCAN_TOP,$(BUILD)/faults/place.v) > $(BUILD)/faults/scan.log 2>&1; then \
+	python3 tests/cases/scan_fault.py $(TOP_BUILD)/final.v $(BUILD)/faults/final.v
+	@if $(call SCAN_TOP,$(BUILD)/faults/final.v) > $(BUILD)/faults/scan.log 2>&1; then \
 		echo "check_scan.py passed a broken chain"; exit 1; fi
 	@grep -i "fault\|error\|no chain\|broken" $(BUILD)/faults/scan.log | head -3
 	sed -E 's/^(setup WNS ss \(ns\) +).*/\1-0.100/' $(BUILD)/trg_engine/place.summary.txt > $(BUILD)/faults/place.summary.txt

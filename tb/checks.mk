@@ -7,9 +7,11 @@ CHECKS_CELLS          := $(addprefix $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_h
 CHECKS_SRAM           := tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
 CHECKS_GATE           := tb/models/sky130_fd_sc_hd__sdlclkp.v
 
-# Netlists and RTL under test, replaceable from the command line
-CHECKS_ENGINE_NETLIST ?= $(BUILD)/trg_engine/place.v
-CHECKS_TOP_NETLIST    ?= $(BUILD)/trg_top/place.v
+# Netlists and RTL under test, replaceable from the command line. The
+# netlists are the routed ones that the hand-off copies, because the clock
+# tree, routing and ECO stages still change cells after placement.
+CHECKS_ENGINE_NETLIST ?= $(ENGINE_BUILD)/final.v
+CHECKS_TOP_NETLIST    ?= $(TOP_BUILD)/final.v
 CHECKS_ENGINE_CHAINS  ?= $(BUILD)/trg_engine/scan_chains.txt
 CHECKS_TOP_CHAINS     ?= $(BUILD)/trg_top/scan_chains.txt
 CHECKS_ENGINE_RTL     ?= $(ENGINE_RTL)
@@ -17,6 +19,12 @@ CHECKS_TOP_RTL        ?= $(TOP_RTL)
 
 # -DXCHECK_OUTPUTS_ONLY leaves the register reads out of the top's reset check
 CHECKS_XCHECK_TOP     ?=
+
+# The release 1.0 netlists that the targets below depend on. A call that
+# checks other netlists passes CHECKS_KEEP, so that it rebuilds no 1.0 stage.
+CHECKS_FINAL_ENGINE   := $(ENGINE_BUILD)/final.v
+CHECKS_FINAL_TOP      := $(TOP_BUILD)/final.v
+CHECKS_KEEP           := -o $(CHECKS_FINAL_ENGINE) -o $(CHECKS_FINAL_TOP)
 
 .PHONY: scan-shift scan-shift-engine scan-shift-top
 .PHONY: xcheck xcheck-rtl xcheck-netlist checks-faults
@@ -30,11 +38,11 @@ CHECKS_XCHECK_TOP     ?=
 
 scan-shift: scan-shift-engine scan-shift-top
 
-scan-shift-engine: $(ENGINE_PLACE)
+scan-shift-engine: $(CHECKS_FINAL_ENGINE)
 	@lengths=$$(python3 scripts/scan_lengths.py $(CHECKS_ENGINE_CHAINS) --chains 2) || exit 1; \
 	$(call run_simulation,scan_shift_tb,$(CHECKS_CELLS) $(CHECKS_ENGINE_NETLIST) tb/scan_shift_tb.sv,$(SIM_NETLIST) $$lengths,$(CHECKS_BUILD)/scan_shift_engine.log,scan shift: PASS)
 
-scan-shift-top: $(ENGINE_PLACE) $(TOP_PLACE)
+scan-shift-top: $(CHECKS_FINAL_ENGINE) $(CHECKS_FINAL_TOP)
 	@lengths=$$(python3 scripts/scan_lengths.py $(CHECKS_TOP_CHAINS) --chains 8 --partition $(CHECKS_ENGINE_CHAINS)) || exit 1; \
 	$(call run_simulation,scan_shift_tb,$(CHECKS_CELLS) $(CHECKS_ENGINE_NETLIST) $(CHECKS_TOP_NETLIST) $(CHECKS_SRAM) tb/scan_shift_tb.sv,$(SIM_NETLIST) -DSCAN_TOP $$lengths,$(CHECKS_BUILD)/scan_shift_top.log,scan shift: PASS)
 
@@ -53,7 +61,7 @@ xcheck-rtl:
 	@$(call run_simulation,xcheck_tb,-I $(RTL_INCLUDE) $(CHECKS_ENGINE_RTL) tb/xcheck_tb.sv,-DXCHECK_ENGINE,$(CHECKS_BUILD)/xcheck_engine_rtl.log,xcheck: PASS)
 	@$(call run_simulation,xcheck_tb,-I $(RTL_INCLUDE) $(CHECKS_TOP_RTL) $(CHECKS_GATE) $(CHECKS_SRAM) tb/xcheck_tb.sv,$(CHECKS_XCHECK_TOP),$(CHECKS_BUILD)/xcheck_top_rtl.log,xcheck: PASS)
 
-xcheck-netlist: $(ENGINE_PLACE) $(TOP_PLACE)
+xcheck-netlist: $(CHECKS_FINAL_ENGINE) $(CHECKS_FINAL_TOP)
 	@$(call run_simulation,xcheck_tb,$(CHECKS_CELLS) $(CHECKS_ENGINE_NETLIST) tb/xcheck_tb.sv,$(SIM_NETLIST) -DXCHECK_ENGINE,$(CHECKS_BUILD)/xcheck_engine_netlist.log,xcheck: PASS)
 	@$(call run_simulation,xcheck_tb,$(CHECKS_CELLS) $(CHECKS_ENGINE_NETLIST) $(CHECKS_TOP_NETLIST) $(CHECKS_SRAM) -I $(RTL_INCLUDE) tb/xcheck_tb.sv,$(SIM_NETLIST) $(CHECKS_XCHECK_TOP),$(CHECKS_BUILD)/xcheck_top_netlist.log,xcheck: PASS)
 
@@ -67,11 +75,11 @@ xcheck-netlist: $(ENGINE_PLACE) $(TOP_PLACE)
 
 CHECKS_FAULTS := $(CHECKS_BUILD)/faults
 
-checks-faults: $(ENGINE_PLACE) $(TOP_PLACE)
+checks-faults: $(CHECKS_FINAL_ENGINE) $(CHECKS_FINAL_TOP)
 	@mkdir -p $(CHECKS_FAULTS)
 	python3 tests/cases/scan_fault.py $(CHECKS_TOP_NETLIST) $(CHECKS_FAULTS)/trg_top.v
 	@if $(MAKE) --no-print-directory scan-shift-top CHECKS_TOP_NETLIST=$(CHECKS_FAULTS)/trg_top.v \
-		CHECKS_BUILD=$(CHECKS_FAULTS) -o $(ENGINE_PLACE) -o $(TOP_PLACE) > $(CHECKS_FAULTS)/scan_shift.log 2>&1; then \
+		CHECKS_BUILD=$(CHECKS_FAULTS) $(CHECKS_KEEP) > $(CHECKS_FAULTS)/scan_shift.log 2>&1; then \
 		echo "scan shift passed a broken chain"; exit 1; fi
 	@grep "chains of trg_top failed" $(CHECKS_FAULTS)/scan_shift.log
 	sed '/^ *trig_strobe *<= *1.b0;/d' rtl/trg_report.v > $(CHECKS_FAULTS)/trg_report.v
