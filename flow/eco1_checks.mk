@@ -40,16 +40,17 @@ ECO1_STATUS_BITS := u_engine0:u_regs.response_data[8] u_engine1:u_regs.response_
 check-floorplan-eco1: $(ECO1_DEF) $(ENGINE_PLACE)
 	$(call FLOORPLAN_TOP,$(ECO1_DEF))
 
-check-scan-eco1: $(ECO1_NETLIST) $(ECO1_CHAINS) $(ENGINE_PLACE) $(TOP_PLACE)
+check-scan-eco1: $(ECO1_NETLIST) $(ECO1_CHAINS) $(CHECKS_FINAL_ENGINE) $(TOP_BUILD)/scan_chains.txt
 	$(call SCAN_TOP,$(ECO1_NETLIST)) --report $(ECO1_CHAINS) --reference $(TOP_BUILD)/scan_chains.txt --max-change 1
 
 # ----------------------------------------------------------------------------
 # Scan shift and reset X check
 # ----------------------------------------------------------------------------
-# The shift runs the 1.0 target on the ECO netlist and chain report. The
-# reset check runs the patched bench on the patched RTL and on the ECO
-# netlist, register reads included. A watcher bound into the bench must also
-# find the triggered flags known from the end of the rst_n minimum length on.
+# The shift runs the 1.0 target on the ECO netlist and chain report, with
+# the routed 1.0 partition. The reset check runs the patched bench on the
+# patched RTL and on the ECO netlist, register reads included. A watcher
+# bound into the bench must also find the triggered flags known from the end
+# of the rst_n minimum length on.
 
 ECO1_XCHECK_BENCH := $(ECO1_SRC)/tb/xcheck_tb.sv
 ECO1_XCHECK_RTL    = -I $(ECO1_SRC)/rtl $(ECO1_RTL) $(ECO1_SRC)/tb/models/sky130_fd_sc_hd__sdlclkp.v $(ECO1_SRC)/$(CHECKS_SRAM)
@@ -58,11 +59,11 @@ ECO1_XCHECK_GATES  = -I $(ECO1_SRC)/rtl $(CHECKS_CELLS) $(CHECKS_ENGINE_NETLIST)
 # $(call expect_line,LOG,TEXT) fails unless the log holds the line
 expect_line = grep -F '$(2)' $(1) || { echo "$(1): no line '$(2)'"; exit 1; }
 
-scan-shift-eco1: $(ECO1_NETLIST) $(ECO1_CHAINS)
-	@$(MAKE) --no-print-directory scan-shift-top CHECKS_BUILD=$(ECO1_CHECKS) \
+scan-shift-eco1: $(ECO1_NETLIST) $(ECO1_CHAINS) $(CHECKS_FINAL_ENGINE) $(CHECKS_FINAL_TOP)
+	@$(MAKE) --no-print-directory scan-shift-top CHECKS_BUILD=$(ECO1_CHECKS) $(CHECKS_KEEP) \
 		CHECKS_TOP_NETLIST=$(ECO1_NETLIST) CHECKS_TOP_CHAINS=$(ECO1_CHAINS)
 
-xcheck-eco1: $(ECO1_DESIGN) $(ECO1_NETLIST) $(ENGINE_PLACE)
+xcheck-eco1: $(ECO1_DESIGN) $(ECO1_NETLIST) $(CHECKS_FINAL_ENGINE)
 	@mkdir -p $(ECO1_CHECKS)
 	python3 scripts/flag_watch.py $(ECO1_FLAGS) $(words $(ECO1_FLAG_BITS)) $(ECO1_CHECKS)/flags_rtl.sv
 	@$(call run_simulation,xcheck_tb,$(ECO1_XCHECK_RTL) $(ECO1_XCHECK_BENCH) $(ECO1_CHECKS)/flags_rtl.sv,,$(ECO1_CHECKS)/xcheck_top_rtl.log,xcheck: PASS)
@@ -190,7 +191,7 @@ ECO1_FAULTS := $(ECO1_CHECKS)/faults
 ECO1_FAULT_RANGE_RTL = -I $(ECO1_SRC)/rtl $(filter-out %/trg_range.v,$(ECO1_RTL)) $(ECO1_FAULTS)/trg_range.v \
 	$(ECO1_SRC)/tb/models/sky130_fd_sc_hd__sdlclkp.v $(ECO1_SRC)/$(CHECKS_SRAM) $(ECO1_XCHECK_BENCH)
 
-eco1-checks-faults: $(ECO1_DESIGN) $(ECO1_NETLIST) $(ECO1_CHAINS) $(ENGINE_PLACE) $(TOP_PLACE)
+eco1-checks-faults: $(ECO1_DESIGN) $(ECO1_NETLIST) $(ECO1_CHAINS) $(CHECKS_FINAL_ENGINE) $(CHECKS_FINAL_TOP)
 	@mkdir -p $(ECO1_FAULTS)
 	awk '$$1 == "6" { $$2 += 2 } 1' $(ECO1_CHAINS) > $(ECO1_FAULTS)/scan_chains.txt
 	@! cmp -s $(ECO1_CHAINS) $(ECO1_FAULTS)/scan_chains.txt || { echo "no chain 6 in $(ECO1_CHAINS)"; exit 1; }
