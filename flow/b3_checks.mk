@@ -59,14 +59,14 @@ check-floorplan-b3: $(B3_ENGINE_BUILD)/place.def $(B3_TOP_GATES_DEF) $(B3_ENGINE
 	$(call B3_FLOORPLAN_TOP,$(B3_TOP_GATES_DEF),$(B3_ENGINE_BUILD)/place.def)
 
 B3_SCAN_TOP = python3 scripts/check_scan.py --netlist $(1) --chains 8 \
-	--partition $(B3_ENGINE_BUILD)/place.v --partition-chains 2 \
+	--partition $(B3_ENGINE_BUILD)/final.v --partition-chains 2 \
 	$(foreach pattern,$(SYNC_FIRST),--sync-first '$(pattern)') \
 	$(foreach lef,$(KIT_CELL_LEF) $(SRAM_LEF) $(B3_ENGINE_VIEW_LEF),--lef $(lef)) --exclude '$(B2_SPARES)'
 
-check-scan-b3: $(B3_ENGINE_BUILD)/place.v $(B3_TOP_BUILD)/place.v $(B3_ENGINE_VIEW_LEF)
-	python3 scripts/check_scan.py --netlist $(B3_ENGINE_BUILD)/place.v --chains 2 --lef $(KIT_CELL_LEF) \
+check-scan-b3: $(B3_ENGINE_BUILD)/final.v $(B3_TOP_BUILD)/final.v $(B3_ENGINE_VIEW_LEF)
+	python3 scripts/check_scan.py --netlist $(B3_ENGINE_BUILD)/final.v --chains 2 --lef $(KIT_CELL_LEF) \
 		--exclude '$(B2_SPARES)' --report $(B3_ENGINE_BUILD)/scan_chains.txt
-	$(call B3_SCAN_TOP,$(B3_TOP_BUILD)/place.v) --report $(B3_TOP_BUILD)/scan_chains.txt
+	$(call B3_SCAN_TOP,$(B3_TOP_BUILD)/final.v) --report $(B3_TOP_BUILD)/scan_chains.txt
 
 check-slack-b3: $(B3_ENGINE_FINAL) $(B3_TOP_FINAL)
 	python3 scripts/check_slack.py $(B3_ENGINE) $(B3_ENGINE_BUILD)/final.summary.txt $(B3_PENDING)
@@ -101,25 +101,25 @@ check-spares-b3: $(B3_ENGINE_FINAL) $(B3_TOP_FINAL) $(B3_ENGINE_VIEW_LEF)
 # Scan shift and reset X check
 # ----------------------------------------------------------------------------
 # The reset check runs the patched bench, register reads included, on the
-# third base's RTL and on both stitched netlists, with the triggered flags,
+# third base's RTL and on both routed netlists, with the triggered flags,
 # the clear strobe and SEEN watched as at the ECO 2 top.
 
 B3_XCHECK_BENCH := $(B3_SRC)/tb/xcheck_tb.sv
 B3_XCHECK_RTL    = -I $(B3_SRC)/rtl $(B3_RTL) $(B3_SRC)/tb/models/sky130_fd_sc_hd__sdlclkp.v $(B3_SRC)/$(CHECKS_SRAM)
-B3_XCHECK_GATES  = -I $(B3_SRC)/rtl $(CHECKS_CELLS) $(B3_ENGINE_BUILD)/place.v $(B3_TOP_BUILD)/place.v $(B3_SRC)/$(CHECKS_SRAM)
+B3_XCHECK_GATES  = -I $(B3_SRC)/rtl $(CHECKS_CELLS) $(B3_ENGINE_BUILD)/final.v $(B3_TOP_BUILD)/final.v $(B3_SRC)/$(CHECKS_SRAM)
 
-scan-shift-b3: $(B3_ENGINE_BUILD)/place.v $(B3_TOP_BUILD)/place.v
-	@$(MAKE) --no-print-directory scan-shift CHECKS_BUILD=$(B3_CHECKS) -o $(ENGINE_PLACE) -o $(TOP_PLACE) \
-		CHECKS_ENGINE_NETLIST=$(B3_ENGINE_BUILD)/place.v CHECKS_TOP_NETLIST=$(B3_TOP_BUILD)/place.v \
+scan-shift-b3: $(B3_ENGINE_BUILD)/final.v $(B3_TOP_BUILD)/final.v
+	@$(MAKE) --no-print-directory scan-shift CHECKS_BUILD=$(B3_CHECKS) $(CHECKS_KEEP) \
+		CHECKS_ENGINE_NETLIST=$(B3_ENGINE_BUILD)/final.v CHECKS_TOP_NETLIST=$(B3_TOP_BUILD)/final.v \
 		CHECKS_ENGINE_CHAINS=$(B3_ENGINE_BUILD)/scan_chains.txt CHECKS_TOP_CHAINS=$(B3_TOP_BUILD)/scan_chains.txt
 
-xcheck-b3: $(B3_DESIGN) $(B3_ENGINE_BUILD)/place.v $(B3_TOP_BUILD)/place.v
+xcheck-b3: $(B3_DESIGN) $(B3_ENGINE_BUILD)/final.v $(B3_TOP_BUILD)/final.v
 	@mkdir -p $(B3_CHECKS)
-	@$(call run_simulation,xcheck_tb,$(CHECKS_CELLS) $(B3_ENGINE_BUILD)/place.v $(B3_XCHECK_BENCH),$(SIM_NETLIST) -DXCHECK_ENGINE,$(B3_CHECKS)/xcheck_engine_netlist.log,xcheck: PASS)
+	@$(call run_simulation,xcheck_tb,$(CHECKS_CELLS) $(B3_ENGINE_BUILD)/final.v $(B3_XCHECK_BENCH),$(SIM_NETLIST) -DXCHECK_ENGINE,$(B3_CHECKS)/xcheck_engine_netlist.log,xcheck: PASS)
 	python3 scripts/flag_watch.py $(B3_FLAGS) $(words $(ECO1_FLAG_BITS)) $(B3_CHECKS)/flags_rtl.sv
 	@$(call run_simulation,xcheck_tb,$(B3_XCHECK_RTL) $(B3_XCHECK_BENCH) $(B3_CHECKS)/flags_rtl.sv,,$(B3_CHECKS)/xcheck_top_rtl.log,xcheck: PASS)
 	@$(call expect_line,$(B3_CHECKS)/xcheck_top_rtl.log,flags: PASS)
-	python3 scripts/flag_watch.py $(B3_FLAGS) $(words $(ECO1_FLAG_BITS)) $(B3_CHECKS)/flags_netlist.sv --netlist $(B3_TOP_BUILD)/place.v
+	python3 scripts/flag_watch.py $(B3_FLAGS) $(words $(ECO1_FLAG_BITS)) $(B3_CHECKS)/flags_netlist.sv --netlist $(B3_TOP_BUILD)/final.v
 	@$(call run_simulation,xcheck_tb,$(B3_XCHECK_GATES) $(B3_XCHECK_BENCH) $(B3_CHECKS)/flags_netlist.sv,$(SIM_NETLIST),$(B3_CHECKS)/xcheck_top_netlist.log,xcheck: PASS)
 	@$(call expect_line,$(B3_CHECKS)/xcheck_top_netlist.log,flags: PASS)
 
@@ -285,6 +285,7 @@ B3_FLOORPLAN_FAULTS := outline:'^FAIL  floorplan_outline: die area [0-9]+ um2 ag
 	blockage:'^FAIL  floorplan_layers: top routing blocked on met1 to met4 .*, open: u_engine1 met3'
 
 b3-checks-faults: $(B3_ENGINE_BUILD)/place.def $(B3_TOP_GATES_DEF) $(B3_ENGINE_FINAL) $(B3_TOP_FINAL) \
+		$(B3_ENGINE_BUILD)/final.v $(B3_TOP_BUILD)/final.v \
 		$(B3_ENGINE_BUILD)/classes_place.txt $(B3_TOP_BUILD)/classes_place.txt $(B3_DESIGN)
 	@mkdir -p $(B3_FAULTS)
 	@for case in $(B3_FLOORPLAN_FAULTS); do \
@@ -303,7 +304,7 @@ b3-checks-faults: $(B3_ENGINE_BUILD)/place.def $(B3_TOP_GATES_DEF) $(B3_ENGINE_F
 	@if $(call b3_spares,$(B3_TOP),$(B3_FAULTS)/spare_edge.def,$(B3_TOP_BUILD)/spares.txt,$(KIT_CELL_LEF) $(SRAM_LEF) $(B3_ENGINE_VIEW_LEF)) \
 		> $(B3_FAULTS)/spare_edge.log 2>&1; then echo "check_spares.py passed a spare in the die-edge keep-out"; exit 1; fi
 	@grep -E '^FAIL  spare_keepouts: .*spare_g1_a21o0 at \(1\.00, .*\) in a die edge keep-out' $(B3_FAULTS)/spare_edge.log | cut -c1-160
-	@if python3 scripts/check_scan.py --netlist $(B3_ENGINE_BUILD)/place.v --chains 2 --lef $(KIT_CELL_LEF) \
+	@if python3 scripts/check_scan.py --netlist $(B3_ENGINE_BUILD)/final.v --chains 2 --lef $(KIT_CELL_LEF) \
 		> $(B3_FAULTS)/scan.log 2>&1; then echo "check_scan.py passed the spare flops"; exit 1; fi
 	@grep -E "flops on no chain, such as spare_" $(B3_FAULTS)/scan.log
 	@sed -E 's/^(setup WNS ss \(ns\) +).*/\1-0.100/' $(B3_TOP_BUILD)/final.summary.txt > $(B3_FAULTS)/final.summary.txt
@@ -317,9 +318,9 @@ b3-checks-faults: $(B3_ENGINE_BUILD)/place.def $(B3_TOP_GATES_DEF) $(B3_ENGINE_F
 	@if python3 scripts/check_classes.py $(B3_FAULTS)/classes_cut.txt --target 0 \
 		> $(B3_FAULTS)/classes_cut.log 2>&1; then echo "check_classes.py passed a line it cannot read"; exit 1; fi
 	@grep -F 'line not understood' $(B3_FAULTS)/classes_cut.log | cut -c1-160
-	python3 tests/cases/scan_fault.py $(B3_TOP_BUILD)/place.v $(B3_FAULTS)/place.v
-	@if $(MAKE) --no-print-directory scan-shift-top CHECKS_BUILD=$(B3_FAULTS) -o $(ENGINE_PLACE) -o $(TOP_PLACE) \
-		CHECKS_ENGINE_NETLIST=$(B3_ENGINE_BUILD)/place.v CHECKS_TOP_NETLIST=$(B3_FAULTS)/place.v \
+	python3 tests/cases/scan_fault.py $(B3_TOP_BUILD)/final.v $(B3_FAULTS)/final.v
+	@if $(MAKE) --no-print-directory scan-shift-top CHECKS_BUILD=$(B3_FAULTS) $(CHECKS_KEEP) \
+		CHECKS_ENGINE_NETLIST=$(B3_ENGINE_BUILD)/final.v CHECKS_TOP_NETLIST=$(B3_FAULTS)/final.v \
 		CHECKS_ENGINE_CHAINS=$(B3_ENGINE_BUILD)/scan_chains.txt CHECKS_TOP_CHAINS=$(B3_TOP_BUILD)/scan_chains.txt \
 		> $(B3_FAULTS)/scan_shift.log 2>&1; then echo "scan shift passed a broken chain"; exit 1; fi
 	@grep "chains of trg_top failed" $(B3_FAULTS)/scan_shift.log
