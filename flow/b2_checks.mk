@@ -35,14 +35,14 @@ check-floorplan-b2: $(ENGINE_B2_BUILD)/place.def $(TOP_B2_BUILD)/place.def
 		$(foreach file,$(wildcard flow/$(TOP)/*.tcl),--settings $(file)) --spares '$(B2_SPARES)'
 
 B2_SCAN_TOP = python3 scripts/check_scan.py --netlist $(1) --chains 8 \
-	--partition $(ENGINE_B2_BUILD)/place.v --partition-chains 2 \
+	--partition $(ENGINE_B2_BUILD)/final.v --partition-chains 2 \
 	$(foreach pattern,$(SYNC_FIRST),--sync-first '$(pattern)') \
 	$(foreach lef,$(KIT_CELL_LEF) $(SRAM_LEF) $(ENGINE_B2_VIEW_LEF),--lef $(lef)) --exclude '$(B2_SPARES)'
 
-check-scan-b2: $(ENGINE_B2_BUILD)/place.v $(TOP_B2_BUILD)/place.v
-	python3 scripts/check_scan.py --netlist $(ENGINE_B2_BUILD)/place.v --chains 2 --lef $(KIT_CELL_LEF) \
+check-scan-b2: $(ENGINE_B2_BUILD)/final.v $(TOP_B2_BUILD)/final.v
+	python3 scripts/check_scan.py --netlist $(ENGINE_B2_BUILD)/final.v --chains 2 --lef $(KIT_CELL_LEF) \
 		--exclude '$(B2_SPARES)' --report $(ENGINE_B2_BUILD)/scan_chains.txt
-	$(call B2_SCAN_TOP,$(TOP_B2_BUILD)/place.v) --report $(TOP_B2_BUILD)/scan_chains.txt
+	$(call B2_SCAN_TOP,$(TOP_B2_BUILD)/final.v) --report $(TOP_B2_BUILD)/scan_chains.txt
 
 check-slack-b2: $(ENGINE_B2_FINAL) $(TOP_B2_FINAL)
 	python3 scripts/check_slack.py trg_engine $(ENGINE_B2_BUILD)/final.summary.txt
@@ -51,24 +51,24 @@ check-slack-b2: $(ENGINE_B2_FINAL) $(TOP_B2_FINAL)
 # ----------------------------------------------------------------------------
 # Scan shift and reset X check
 # ----------------------------------------------------------------------------
-# The 1.0 targets on the second base's stitched netlists. The reset check
+# The 1.0 targets on the second base's routed netlists. The reset check
 # runs the patched bench, register reads included, on the patched RTL and on
 # both netlists, with the triggered flags watched as at the ECO top.
 
-B2_XCHECK_GATES = -I $(ECO1_SRC)/rtl $(CHECKS_CELLS) $(ENGINE_B2_BUILD)/place.v $(TOP_B2_BUILD)/place.v $(ECO1_SRC)/$(CHECKS_SRAM)
+B2_XCHECK_GATES = -I $(ECO1_SRC)/rtl $(CHECKS_CELLS) $(ENGINE_B2_BUILD)/final.v $(TOP_B2_BUILD)/final.v $(ECO1_SRC)/$(CHECKS_SRAM)
 
-scan-shift-b2: $(ENGINE_B2_BUILD)/place.v $(TOP_B2_BUILD)/place.v
-	@$(MAKE) --no-print-directory scan-shift CHECKS_BUILD=$(B2_CHECKS) -o $(ENGINE_PLACE) -o $(TOP_PLACE) \
-		CHECKS_ENGINE_NETLIST=$(ENGINE_B2_BUILD)/place.v CHECKS_TOP_NETLIST=$(TOP_B2_BUILD)/place.v \
+scan-shift-b2: $(ENGINE_B2_BUILD)/final.v $(TOP_B2_BUILD)/final.v
+	@$(MAKE) --no-print-directory scan-shift CHECKS_BUILD=$(B2_CHECKS) $(CHECKS_KEEP) \
+		CHECKS_ENGINE_NETLIST=$(ENGINE_B2_BUILD)/final.v CHECKS_TOP_NETLIST=$(TOP_B2_BUILD)/final.v \
 		CHECKS_ENGINE_CHAINS=$(ENGINE_B2_BUILD)/scan_chains.txt CHECKS_TOP_CHAINS=$(TOP_B2_BUILD)/scan_chains.txt
 
-xcheck-b2: $(ECO1_DESIGN) $(ENGINE_B2_BUILD)/place.v $(TOP_B2_BUILD)/place.v
+xcheck-b2: $(ECO1_DESIGN) $(ENGINE_B2_BUILD)/final.v $(TOP_B2_BUILD)/final.v
 	@mkdir -p $(B2_CHECKS)
-	@$(call run_simulation,xcheck_tb,$(CHECKS_CELLS) $(ENGINE_B2_BUILD)/place.v $(ECO1_XCHECK_BENCH),$(SIM_NETLIST) -DXCHECK_ENGINE,$(B2_CHECKS)/xcheck_engine_netlist.log,xcheck: PASS)
+	@$(call run_simulation,xcheck_tb,$(CHECKS_CELLS) $(ENGINE_B2_BUILD)/final.v $(ECO1_XCHECK_BENCH),$(SIM_NETLIST) -DXCHECK_ENGINE,$(B2_CHECKS)/xcheck_engine_netlist.log,xcheck: PASS)
 	python3 scripts/flag_watch.py $(B2_FLAGS) $(words $(B2_FLAG_BITS)) $(B2_CHECKS)/flags_rtl.sv
 	@$(call run_simulation,xcheck_tb,$(ECO1_XCHECK_RTL) $(ECO1_XCHECK_BENCH) $(B2_CHECKS)/flags_rtl.sv,,$(B2_CHECKS)/xcheck_top_rtl.log,xcheck: PASS)
 	@$(call expect_line,$(B2_CHECKS)/xcheck_top_rtl.log,flags: PASS)
-	python3 scripts/flag_watch.py $(B2_FLAGS) $(words $(B2_FLAG_BITS)) $(B2_CHECKS)/flags_netlist.sv --netlist $(TOP_B2_BUILD)/place.v
+	python3 scripts/flag_watch.py $(B2_FLAGS) $(words $(B2_FLAG_BITS)) $(B2_CHECKS)/flags_netlist.sv --netlist $(TOP_B2_BUILD)/final.v
 	@$(call run_simulation,xcheck_tb,$(B2_XCHECK_GATES) $(ECO1_XCHECK_BENCH) $(B2_CHECKS)/flags_netlist.sv,$(SIM_NETLIST),$(B2_CHECKS)/xcheck_top_netlist.log,xcheck: PASS)
 	@$(call expect_line,$(B2_CHECKS)/xcheck_top_netlist.log,flags: PASS)
 
@@ -200,7 +200,7 @@ B2_SPARE_FAULTS := remove:'^FAIL  spare_groups: .*spare_g[0-9]*_nand21 missing f
 	drive:'^FAIL  spare_outputs: .*spare_g[0-9]*_inv0 Y drives ' \
 	move:'^FAIL  spare_places: .*spare_g[0-9]*_nor20 at (.*), listed at '
 
-b2-checks-faults: $(ENGINE_B2_FINAL) $(TOP_B2_FINAL)
+b2-checks-faults: $(ENGINE_B2_FINAL) $(TOP_B2_FINAL) $(ENGINE_B2_BUILD)/final.v
 	@mkdir -p $(B2_FAULTS)
 	@for case in $(B2_SPARE_FAULTS); do \
 		kind=$${case%%:*}; pattern=$${case#*:}; \
@@ -210,7 +210,7 @@ b2-checks-faults: $(ENGINE_B2_FINAL) $(TOP_B2_FINAL)
 		[ $$status -eq 1 ] || { echo "check_spares.py gave $$status on the $$kind case"; exit 1; }; \
 		grep -E "$$pattern" $(B2_FAULTS)/$$kind.log | head -1 || { echo "no failure line for the $$kind case"; exit 1; }; \
 	done
-	@if python3 scripts/check_scan.py --netlist $(ENGINE_B2_BUILD)/place.v --chains 2 --lef $(KIT_CELL_LEF) \
+	@if python3 scripts/check_scan.py --netlist $(ENGINE_B2_BUILD)/final.v --chains 2 --lef $(KIT_CELL_LEF) \
 		> $(B2_FAULTS)/scan.log 2>&1; then echo "check_scan.py passed the spare flops"; exit 1; fi
 	@grep -E "flops on no chain, such as spare_" $(B2_FAULTS)/scan.log
 	@$(MAKE) --no-print-directory b2-flat-fault $(B2_FLAT) FLAT_SPARES=
