@@ -161,25 +161,25 @@ check-floorplan-eco2: $(ECO2_DEF) $(ENGINE_B2_BUILD)/place.def
 		$(foreach lef,$(B2_LEFS_TOP),--lef $(lef)) --engine-def $(ENGINE_B2_BUILD)/place.def \
 		$(foreach file,$(wildcard flow/$(TOP)/*.tcl),--settings $(file)) --spares '$(B2_SPARES)'
 
-check-scan-eco2: $(ECO2_NETLIST) $(ECO2_CHAINS) $(ENGINE_B2_BUILD)/place.v
+check-scan-eco2: $(ECO2_NETLIST) $(ECO2_CHAINS) $(ENGINE_B2_BUILD)/final.v $(TOP_B2_BUILD)/scan_chains.txt
 	$(call B2_SCAN_TOP,$(ECO2_NETLIST)) --used $(ECO2_USED) --report $(ECO2_CHAINS) \
 		--reference $(TOP_B2_BUILD)/scan_chains.txt --max-change 1
 
 check-slack-eco2: $(ECO2_FINAL)
 	python3 scripts/check_slack.py trg_top $(ECO2_BUILD)/final.summary.txt
 
-scan-shift-eco2: $(ECO2_NETLIST) $(ECO2_CHAINS) $(ENGINE_B2_BUILD)/place.v
-	@$(MAKE) --no-print-directory scan-shift CHECKS_BUILD=$(ECO2_CHECKS) -o $(ENGINE_PLACE) -o $(TOP_PLACE) \
-		CHECKS_ENGINE_NETLIST=$(ENGINE_B2_BUILD)/place.v CHECKS_TOP_NETLIST=$(ECO2_NETLIST) \
+scan-shift-eco2: $(ECO2_NETLIST) $(ECO2_CHAINS) $(ENGINE_B2_BUILD)/final.v
+	@$(MAKE) --no-print-directory scan-shift CHECKS_BUILD=$(ECO2_CHECKS) $(CHECKS_KEEP) \
+		CHECKS_ENGINE_NETLIST=$(ENGINE_B2_BUILD)/final.v CHECKS_TOP_NETLIST=$(ECO2_NETLIST) \
 		CHECKS_ENGINE_CHAINS=$(ENGINE_B2_BUILD)/scan_chains.txt CHECKS_TOP_CHAINS=$(ECO2_CHAINS)
 
 # The patched reset check on the patched RTL and on the ECO netlist with the
-# partition's stitched netlist, register reads included
+# partition's routed netlist, register reads included
 ECO2_XCHECK_BENCH := $(ECO2_SRC)/tb/xcheck_tb.sv
 ECO2_XCHECK_RTL    = -I $(ECO2_SRC)/rtl $(ECO2_RTL) $(ECO2_SRC)/tb/models/sky130_fd_sc_hd__sdlclkp.v $(ECO2_SRC)/$(CHECKS_SRAM)
-ECO2_XCHECK_GATES  = -I $(ECO2_SRC)/rtl $(CHECKS_CELLS) $(ENGINE_B2_BUILD)/place.v $(ECO2_NETLIST) $(ECO2_SRC)/$(CHECKS_SRAM)
+ECO2_XCHECK_GATES  = -I $(ECO2_SRC)/rtl $(CHECKS_CELLS) $(ENGINE_B2_BUILD)/final.v $(ECO2_NETLIST) $(ECO2_SRC)/$(CHECKS_SRAM)
 
-xcheck-eco2: $(ECO2_DESIGN) $(ECO2_NETLIST) $(ENGINE_B2_BUILD)/place.v
+xcheck-eco2: $(ECO2_DESIGN) $(ECO2_NETLIST) $(ENGINE_B2_BUILD)/final.v
 	@mkdir -p $(ECO2_CHECKS)
 	python3 scripts/flag_watch.py $(ECO2_FLAGS) $(words $(ECO1_FLAG_BITS)) $(ECO2_CHECKS)/flags_rtl.sv
 	@$(call run_simulation,xcheck_tb,$(ECO2_XCHECK_RTL) $(ECO2_XCHECK_BENCH) $(ECO2_CHECKS)/flags_rtl.sv,,$(ECO2_CHECKS)/xcheck_top_rtl.log,xcheck: PASS)
