@@ -48,8 +48,9 @@ FLOORPLAN_ENGINE = python3 scripts/check_floorplan.py --level engine --def $(1) 
 FLOORPLAN_TOP = python3 scripts/check_floorplan.py --level top --def $(1) \
 	$(foreach lef,$(TOP_LEFS),--lef $(lef)) --engine-def $(BUILD)/trg_engine/place.def \
 	$(foreach file,$(wildcard flow/trg_top/*.tcl),--settings $(file))
+# $(call SCAN_TOP,NETLIST[,PARTITION_NETLIST])
 SCAN_TOP = python3 scripts/check_scan.py --netlist $(1) --chains 8 \
-	--partition $(ENGINE_BUILD)/final.v --partition-chains 2 \
+	--partition $(or $(2),$(ENGINE_BUILD)/final.v) --partition-chains 2 \
 	$(foreach pattern,$(SYNC_FIRST),--sync-first '$(pattern)') \
 	$(foreach lef,$(KIT_CELL_LEF) $(SRAM_LEF) $(ENGINE_VIEW_LEF),--lef $(lef))
 
@@ -75,6 +76,10 @@ check-faults: $(ENGINE_PLACE) $(TOP_PLACE) $(ENGINE_BUILD)/final.v $(TOP_BUILD)/
 	@if $(call SCAN_TOP,$(BUILD)/faults/final.v) > $(BUILD)/faults/scan.log 2>&1; then \
 		echo "check_scan.py passed a broken chain"; exit 1; fi
 	@grep -i "fault\|error\|no chain\|broken" $(BUILD)/faults/scan.log | head -3
+	python3 tests/cases/scan_fault.py $(ENGINE_BUILD)/final.v $(BUILD)/faults/trg_engine_final.v
+	@if $(call SCAN_TOP,$(TOP_BUILD)/final.v,$(BUILD)/faults/trg_engine_final.v) > $(BUILD)/faults/scan_partition.log 2>&1; then \
+		echo "check_scan.py passed a broken chain in the partition"; exit 1; fi
+	@grep -E "^FAIL  trg_engine: chain [01] broken" $(BUILD)/faults/scan_partition.log
 	sed -E 's/^(setup WNS ss \(ns\) +).*/\1-0.100/' $(BUILD)/trg_engine/place.summary.txt > $(BUILD)/faults/place.summary.txt
 	@if python3 scripts/check_slack.py trg_engine $(BUILD)/faults/place.summary.txt > $(BUILD)/faults/slack.log 2>&1; then \
 		echo "check_slack.py passed a negative slack"; exit 1; fi

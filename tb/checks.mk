@@ -68,10 +68,11 @@ xcheck-netlist: $(CHECKS_FINAL_ENGINE) $(CHECKS_FINAL_TOP)
 # ----------------------------------------------------------------------------
 # Damaged inputs
 # ----------------------------------------------------------------------------
-# Each check must fail on a damaged copy: a top netlist with one scan data
-# input tied low, and RTL copies that leave trig_strobe or eng_rvalid out of
-# their reset. The register reads must fail on a copy without the reset of
-# one LOW register of a range recognizer, which the output check alone passes.
+# Each check must fail on a damaged copy: a top and a partition netlist,
+# each with one scan data input tied low, and RTL copies that leave
+# trig_strobe or eng_rvalid out of their reset. The register reads must fail
+# on a copy without the reset of one LOW register of a range recognizer,
+# which the output check alone passes.
 
 CHECKS_FAULTS := $(CHECKS_BUILD)/faults
 
@@ -82,6 +83,11 @@ checks-faults: $(CHECKS_FINAL_ENGINE) $(CHECKS_FINAL_TOP)
 		CHECKS_BUILD=$(CHECKS_FAULTS) $(CHECKS_KEEP) > $(CHECKS_FAULTS)/scan_shift.log 2>&1; then \
 		echo "scan shift passed a broken chain"; exit 1; fi
 	@grep "chains of trg_top failed" $(CHECKS_FAULTS)/scan_shift.log
+	python3 tests/cases/scan_fault.py $(CHECKS_ENGINE_NETLIST) $(CHECKS_FAULTS)/trg_engine_final.v
+	@if $(MAKE) --no-print-directory scan-shift-engine CHECKS_ENGINE_NETLIST=$(CHECKS_FAULTS)/trg_engine_final.v \
+		CHECKS_BUILD=$(CHECKS_FAULTS) $(CHECKS_KEEP) > $(CHECKS_FAULTS)/scan_shift_partition.log 2>&1; then \
+		echo "scan shift passed a broken chain in the partition"; exit 1; fi
+	@grep "chains of trg_engine failed" $(CHECKS_FAULTS)/scan_shift_partition.log
 	sed '/^ *trig_strobe *<= *1.b0;/d' rtl/trg_report.v > $(CHECKS_FAULTS)/trg_report.v
 	@! cmp -s rtl/trg_report.v $(CHECKS_FAULTS)/trg_report.v || { echo "no trig_strobe reset found in rtl/trg_report.v"; exit 1; }
 	@if $(MAKE) --no-print-directory xcheck-rtl CHECKS_BUILD=$(CHECKS_FAULTS) \
