@@ -44,14 +44,14 @@ check-floorplan-g125: $(G125_ENGINE_BUILD)/place.def $(G125_TOP_GATES_DEF)
 	$(call G125_FLOORPLAN_TOP,$(G125_TOP_GATES_DEF),$(G125_UTILIZATION_MAX))
 
 G125_SCAN_TOP = python3 scripts/check_scan.py --netlist $(1) --chains 8 \
-	--partition $(G125_ENGINE_BUILD)/place.v --partition-chains 2 \
+	--partition $(G125_ENGINE_BUILD)/final.v --partition-chains 2 \
 	$(foreach pattern,$(SYNC_FIRST),--sync-first '$(pattern)') \
 	$(foreach lef,$(KIT_CELL_LEF) $(SRAM_LEF) $(G125_ENGINE_VIEW_LEF),--lef $(lef)) --exclude '$(B2_SPARES)'
 
-check-scan-g125: $(G125_ENGINE_BUILD)/place.v $(G125_TOP_BUILD)/place.v
-	python3 scripts/check_scan.py --netlist $(G125_ENGINE_BUILD)/place.v --chains 2 --lef $(KIT_CELL_LEF) \
+check-scan-g125: $(G125_ENGINE_BUILD)/final.v $(G125_TOP_BUILD)/final.v
+	python3 scripts/check_scan.py --netlist $(G125_ENGINE_BUILD)/final.v --chains 2 --lef $(KIT_CELL_LEF) \
 		--exclude '$(B2_SPARES)' --report $(G125_ENGINE_BUILD)/scan_chains.txt
-	$(call G125_SCAN_TOP,$(G125_TOP_BUILD)/place.v) --report $(G125_TOP_BUILD)/scan_chains.txt
+	$(call G125_SCAN_TOP,$(G125_TOP_BUILD)/final.v) --report $(G125_TOP_BUILD)/scan_chains.txt
 
 check-slack-g125: $(G125_ENGINE_FINAL) $(G125_TOP_FINAL)
 	python3 scripts/check_slack.py $(G125_ENGINE) $(G125_ENGINE_BUILD)/final.summary.txt $(G125_PENDING)
@@ -71,25 +71,25 @@ check-spares-g125: $(G125_ENGINE_FINAL) $(G125_TOP_FINAL)
 # Scan shift and reset X check
 # ----------------------------------------------------------------------------
 # The reset check runs the released bench, register reads included, on the
-# grade's RTL and on both stitched netlists, with the triggered flags, the
+# grade's RTL and on both routed netlists, with the triggered flags, the
 # clear strobe and SEEN watched.
 
 G125_XCHECK_BENCH := $(G125_SRC)/tb/xcheck_tb.sv
 G125_XCHECK_RTL    = -I $(G125_SRC)/rtl $(G125_RTL) $(G125_SRC)/tb/models/sky130_fd_sc_hd__sdlclkp.v $(G125_SRC)/$(CHECKS_SRAM)
-G125_XCHECK_GATES  = -I $(G125_SRC)/rtl $(CHECKS_CELLS) $(G125_ENGINE_BUILD)/place.v $(G125_TOP_BUILD)/place.v $(G125_SRC)/$(CHECKS_SRAM)
+G125_XCHECK_GATES  = -I $(G125_SRC)/rtl $(CHECKS_CELLS) $(G125_ENGINE_BUILD)/final.v $(G125_TOP_BUILD)/final.v $(G125_SRC)/$(CHECKS_SRAM)
 
-scan-shift-g125: $(G125_ENGINE_BUILD)/place.v $(G125_TOP_BUILD)/place.v
-	@$(MAKE) --no-print-directory scan-shift CHECKS_BUILD=$(G125_CHECKS) -o $(ENGINE_PLACE) -o $(TOP_PLACE) \
-		CHECKS_ENGINE_NETLIST=$(G125_ENGINE_BUILD)/place.v CHECKS_TOP_NETLIST=$(G125_TOP_BUILD)/place.v \
+scan-shift-g125: $(G125_ENGINE_BUILD)/final.v $(G125_TOP_BUILD)/final.v
+	@$(MAKE) --no-print-directory scan-shift CHECKS_BUILD=$(G125_CHECKS) $(CHECKS_KEEP) \
+		CHECKS_ENGINE_NETLIST=$(G125_ENGINE_BUILD)/final.v CHECKS_TOP_NETLIST=$(G125_TOP_BUILD)/final.v \
 		CHECKS_ENGINE_CHAINS=$(G125_ENGINE_BUILD)/scan_chains.txt CHECKS_TOP_CHAINS=$(G125_TOP_BUILD)/scan_chains.txt
 
-xcheck-g125: $(G125_DESIGN) $(G125_ENGINE_BUILD)/place.v $(G125_TOP_BUILD)/place.v
+xcheck-g125: $(G125_DESIGN) $(G125_ENGINE_BUILD)/final.v $(G125_TOP_BUILD)/final.v
 	@mkdir -p $(G125_CHECKS)
-	@$(call run_simulation,xcheck_tb,$(CHECKS_CELLS) $(G125_ENGINE_BUILD)/place.v $(G125_XCHECK_BENCH),$(SIM_NETLIST) -DXCHECK_ENGINE,$(G125_CHECKS)/xcheck_engine_netlist.log,xcheck: PASS)
+	@$(call run_simulation,xcheck_tb,$(CHECKS_CELLS) $(G125_ENGINE_BUILD)/final.v $(G125_XCHECK_BENCH),$(SIM_NETLIST) -DXCHECK_ENGINE,$(G125_CHECKS)/xcheck_engine_netlist.log,xcheck: PASS)
 	python3 scripts/flag_watch.py $(G125_FLAGS) $(words $(ECO1_FLAG_BITS)) $(G125_CHECKS)/flags_rtl.sv
 	@$(call run_simulation,xcheck_tb,$(G125_XCHECK_RTL) $(G125_XCHECK_BENCH) $(G125_CHECKS)/flags_rtl.sv,,$(G125_CHECKS)/xcheck_top_rtl.log,xcheck: PASS)
 	@$(call expect_line,$(G125_CHECKS)/xcheck_top_rtl.log,flags: PASS)
-	python3 scripts/flag_watch.py $(G125_FLAGS) $(words $(ECO1_FLAG_BITS)) $(G125_CHECKS)/flags_netlist.sv --netlist $(G125_TOP_BUILD)/place.v
+	python3 scripts/flag_watch.py $(G125_FLAGS) $(words $(ECO1_FLAG_BITS)) $(G125_CHECKS)/flags_netlist.sv --netlist $(G125_TOP_BUILD)/final.v
 	@$(call run_simulation,xcheck_tb,$(G125_XCHECK_GATES) $(G125_XCHECK_BENCH) $(G125_CHECKS)/flags_netlist.sv,$(SIM_NETLIST),$(G125_CHECKS)/xcheck_top_netlist.log,xcheck: PASS)
 	@$(call expect_line,$(G125_CHECKS)/xcheck_top_netlist.log,flags: PASS)
 
