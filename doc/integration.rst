@@ -295,7 +295,8 @@ Chain     Flops         Top flops    Sections
 
 The lockup latch is open while ``clk`` is low, so the ``axi_clk`` section
 takes the bit half a cycle later. No chain ends on the first stage of a
-synchronizer.
+synchronizer. The project's scan check traces the chains, and its scan shift
+simulation shifts through them, in the routed netlists that are handed off.
 
 10 Estimates and open items
 ===========================

@@ -557,8 +557,13 @@ utilization, clock insertion delay and skew across both levels, flat timing
 across the hierarchy, the idle power ratio, a scan shift simulation through
 every chain, and a four-state simulation from an unknown start with both resets
 held from time 0, in which no control output is unknown after reset and every
-register word reads its reset value. The measured figures are recorded in runs/ and the README, each
-with the run that produced it. A limit that is not met yet is listed in
+register word reads its reset value. The scan chain check, the scan shift and
+the four-state simulation of the netlists read each level's routed netlist
+(``final.v``), which is the one handed off, and take the top together with
+the partition's routed netlist. The clock tree, the repair stages and the ECO
+stages change cells after placement, so these checks do not read the placed
+netlist. The measured figures are recorded in runs/ and the README, each with
+the run that produced it. A limit that is not met yet is listed in
 ``signoff/pending`` with its figure.
 
 The range recognizers also have a unit testbench, ``tb/range_unit_tb.sv``
