@@ -229,7 +229,7 @@ ci-g125: ci-tools sram-views
 	$(MAKE) final-engine-g125 abstract-engine-g125 final-top-g125
 	$(MAKE) early-engine-g125 early-top-g125 equiv-engine-g125 equiv-top-g125
 	$(MAKE) -k check-classes-g125 check-floorplan-g125 check-scan-g125 check-slack-g125 check-spares-g125 \
-		scan-shift-g125 xcheck-g125 sram-nets-g125 g125-checks-faults check-macro-reset-g125
+		scan-shift-g125 xcheck-g125 sram-nets-g125 g125-checks-faults
 	$(MAKE) flat-timing-g125
 	$(MAKE) idle-power-g125
 	$(MAKE) power-sources-g125

@@ -741,8 +741,8 @@ in runs/b3_trial.rst.
 =============================
 
 The case below was found against the released RTL after release 1.5. It
-holds at every level, and the reset patch (specification.rst sections 3.2,
-15.2 and 16.2) mends it at the speed grade and the third base.
+holds at every level, and the reset patch (specification.rst sections 3.2
+and 16.2) mends it at the third base.
 
 .. list-table::
    :header-rows: 1
@@ -764,9 +764,8 @@ holds at every level, and the reset patch (specification.rst sections 3.2,
        the wrong value after the reset, which leaves the tables alone.
      - high
      - The four registers are cleared on a ``clk`` edge of the
-       synchronized reset (``grade/g125/rtl_reset.patch`` and
-       ``base/b3/rtl_reset.patch``). Releases 1.0 to 1.3 keep the hazard,
-       because their layouts are ECO scripts on frozen databases.
-     - ``make check-macro-reset-b3`` and ``check-macro-reset-g125`` on the
-       hand-off netlists, ``check-macro-reset-faults``, the released
-       bench at both levels, and run R16
+       synchronized reset (``base/b3/rtl_reset.patch``). Releases 1.0 to
+       1.4 keep the hazard, because their flows and ECO scripts are locked
+       (README, open items).
+     - ``make check-macro-reset-b3`` on the hand-off netlist,
+       ``check-macro-reset-faults``, the released bench, and run R16

@@ -1284,8 +1284,7 @@ times) and ``trg_top_g125`` (module ``trg_top``), built by
 ``flow/g125.mk``. They are configured in ``signoff/trg_engine_g125.toml``
 and ``signoff/trg_top_g125.toml``, which include the locked limits of the
 same names. The RTL is ``rtl/`` with ``eco/eco1/rtl.patch``,
-``eco/eco2/rtl.patch``, ``grade/g125/rtl.patch`` and then the reset patch
-``grade/g125/rtl_reset.patch`` (section 3.2) applied under
+``eco/eco2/rtl.patch`` and then ``grade/g125/rtl.patch`` applied under
 ``build/trg_top_g125/src``. ``NUM_PAIRS`` stays 10. The files of releases
 1.0 to 1.3 are locked and their builds are not changed, so their layouts
 stay byte for byte as signed off.
@@ -1565,8 +1564,7 @@ floorplan check with utilization, the scan chain check and scan shift,
 routed slack, flat timing in every mode and corner with the budgets at all
 four positions and the trigger group, the clock figures, the four-state
 reset check with its register reads, idle power, IR drop, the spare check
-and the SRAM read-data loads, and the macro reset check of section 3.2 runs
-on the top's hand-off netlist. Both grade levels must give SIGNOFF PASS.
+and the SRAM read-data loads. Both grade levels must give SIGNOFF PASS.
 ``make signoff`` builds and signs them off after the released levels, and
 ``make handoff`` writes their views beside the others (integration.rst).
 
@@ -1604,8 +1602,8 @@ The reset patch ``base/b3/rtl_reset.patch`` follows (section 3.2).
 ``NUM_PAIRS`` stays 10, the constraints are the released
 ``constraints/trg_engine.sdc`` and ``constraints/trg_top.sdc``, and the
 testbench is the released one with both ECO testbench patches, at
-9.259 ns. The files of releases 1.0 to 1.4 are locked, and the builds of
-releases 1.0 to 1.3 are not changed.
+9.259 ns. The files of releases 1.0 to 1.4 are locked and their builds are
+not changed.
 
 16.3 Outline rule
 -----------------

@@ -225,7 +225,7 @@ figures-g125:
 own-checks-g125:
 	@status=0; \
 	$(MAKE) -k check-floorplan-g125 check-scan-g125 check-slack-g125 check-spares-g125 scan-shift-g125 xcheck-g125 \
-		sram-nets-g125 check-macro-reset-g125 || status=1; \
+		sram-nets-g125 || status=1; \
 	$(MAKE) flat-timing-g125 || status=1; \
 	$(MAKE) idle-power-g125 || status=1; \
 	exit $$status

@@ -6,14 +6,11 @@ MACRO_RESET_FAULTS := $(BUILD)/faults/macro_reset
 MACRO_RESET = python3 scripts/check_macro_reset.py --netlist $(1) --macros 8 \
 	--macro $(SRAM) --liberty $(KIT_LIB_ss) --liberty $(SRAM_LIB)
 
-.PHONY: check-macro-reset-b3 check-macro-reset-g125 check-macro-reset-faults
+.PHONY: check-macro-reset-b3 check-macro-reset-faults
 
-# Hand-off netlists of the levels that take the reset patch
+# Hand-off netlist of the third base, which takes the reset patch
 check-macro-reset-b3: $(B3_TOP_FINAL) $(SRAM_LIB)
 	$(call MACRO_RESET,$(B3_TOP_BUILD)/final.v) --label macro_reset_b3
-
-check-macro-reset-g125: $(G125_TOP_FINAL) $(SRAM_LIB)
-	$(call MACRO_RESET,$(G125_TOP_BUILD)/final.v) --label macro_reset_g125
 
 # The check must fail the table strobe's flop with a clear put back.
 check-macro-reset-faults: $(B3_TOP_FINAL) $(SRAM_LIB)
