@@ -1,9 +1,9 @@
 .. ============================================================================
-.. release_1_5.rst: release runs of the third base, runs V10 to V13
+.. release_1_5.rst: release runs of the third base, runs V10 to V14
 .. ============================================================================
 
 ================================================
-Runs V10 to V13: release runs of 1.5
+Runs V10 to V14: release runs of 1.5 and 1.5.1
 ================================================
 
 1 Runs
@@ -87,3 +87,36 @@ survivors. ``make handoff`` on the R15 build wrote the 151 views in 3 min
 29 s, and its check passed. All 151 have the checksums of the R14 build's
 hand-off, so the 121 views of releases 1.0 to 1.4 still have those of run
 R13.
+
+5 Run V14: release run of 1.5.1
+===============================
+
+Release 1.5.1 is the third base with the reset patch (``signoff_r16.rst``).
+On the R16 build at commit 588199b, in the project folder so that the lock
+is compared, the sign-off command ran with ``--release`` at ``trg_top_b3``
+from 22:11 to 22:34, into ``build/signoff/release_trg_top_b3_v14``, with
+R16's record rows in the working tree and the pending list empty, as a
+release run takes it. The verdict lines are in
+``release_1_5/v14_trg_top_b3.txt``. The partition did not change, so run
+V12 stands for it.
+
+===============  =============  ======  ================================================
+Level            Verdict        Time    Checks
+===============  =============  ======  ================================================
+trg_top_b3       SIGNOFF PASS   23.0 m  31 passed, the record, coverage and mutants
+                                        among them
+===============  =============  ======  ================================================
+
+A release run judges the released bench alone, so the clock-gate bench,
+whose reset rule the patch breaks, is not part of it. The released bench
+caught 28 of 30 and 19 of 20 mutants, with the survivors of runs V11 and
+V13 (8, 12 and 107)::
+
+    PASS  mutants      2 of 2 items passed, 818 s
+            note: survivor 8 (all): trg_top.v:138: u_capture.started stuck at 0 in '!started', in the logic of engine_enable
+            note: survivor 12 (all): trg_clock_gate.v:16: u_engine0.scan_en inverted at pin SCE of u_gate_engine0.drive4.u_cell
+            note: survivor 107 (control): trg_range.v:68: u_arm_matrix.recognizer_enable inverted as the condition of 'if (recognizer_enable) begin', in the logic of u_range.recognizer[0].hit
+
+The release run passes where the sign-off run of R16 stays open on the
+clock-gate bench, so release 1.5.1 meets the release bars but is not
+signed off by the sign-off run (README, status).

@@ -148,6 +148,9 @@ R15  d4a4f0c            engine b3   sign-off  0.468   n/a     0.099    0        
 R15  d4a4f0c            top b3      sign-off  0.563   n/a     0.102    0         0    220,480   signoff_r15.rst
 V12  d4a4f0c, R15       engine b3   release   0.468   n/a     0.099    0         0    193,547   release_1_5.rst
 V13  d4a4f0c, R15       top b3      release   0.563   n/a     0.102    0         0    220,480   release_1_5.rst
+R16  104ada4            engine b3   sign-off  0.468   n/a     0.099    0         0    193,547   signoff_r16.rst
+R16  104ada4            top b3      sign-off  0.791   n/a     0.085    0         0    214,946   signoff_r16.rst
+V14  588199b, R16       top b3      release   0.791   n/a     0.085    0         0    214,946   release_1_5.rst
 ===  =================  ==========  ========  ======  ======  =======  ========  ===  ========  =================
 
 The ECO runs on the routed 1.0 top are listed below with the size of the
@@ -229,7 +232,9 @@ routed the stage's own setup and hold at the end of the final stage on the
 router's extraction, overflow the tracks over the released reserves at
 global routing, and sign-off the sign-off command's setup and hold. Run BS1
 is the sign-off command on run B3T's layouts in the development build,
-without ``--record``.
+without ``--record``. Runs RM1 and RM2 lay out the tops with the reset
+patch, the grade's top (g125) among them in RM1; RM1's sign-off figures
+are from ``--only slack,electrical`` and RM2's are those of run R16.
 
 ====  =======  ======  ======  ===============  ========  ===============  ==============
 Run   Commit   Level   Placed  Routed           Overflow  Sign-off         Record
@@ -242,4 +247,7 @@ BS1   6d6e0bc  engine  n/a     n/a              n/a       +0.228 / +0.098  b3_tr
 BS1   6d6e0bc  top     n/a     n/a              n/a       +0.618 / +0.076  b3_trial.rst
 BS2   d62191b  top     n/a     n/a              n/a       antenna fails    b3_trial.rst
 BS2   130b432  top     n/a     +0.500 / +0.109  0         antenna passes   b3_trial.rst
+RM1   d90e6c8  top     +1.011  +0.199 / +0.064  11        +0.791 / +0.073  signoff_r16.rst
+RM1   d90e6c8  g125    +0.201  -0.000 / +0.118  n/a       +0.051 / +0.080  signoff_r16.rst
+RM2   104ada4  top     +1.011  +0.577 / +0.064  11        +0.791 / +0.085  signoff_r16.rst
 ====  =======  ======  ======  ===============  ========  ===============  ==============

@@ -142,19 +142,19 @@ trg_top_b3,bench_latency_cycles,8
 trg_top_b3,bench_throughput_msps,108
 trg_top_b3,bench_workload_end_ns,731530
 trg_top_b3,bench_workload_start_ns,703744
-trg_top_b3,cell_area_um2,220480
+trg_top_b3,cell_area_um2,214946
 trg_top_b3,core_area_um2,4.94579e+06
 trg_top_b3,die_area_um2,4.99875e+06
 trg_top_b3,excepted_endpoints,4164
 trg_top_b3,exceptions,8
-trg_top_b3,hold_slack_ns,0.101881
+trg_top_b3,hold_slack_ns,0.08526
 trg_top_b3,max_delays_ns,77.777
 trg_top_b3,period_ns,9.259
-trg_top_b3,power_mw,56.9472
-trg_top_b3,setup_slack_ns,0.562986
-trg_top_b3,synth_cells,10850
-trg_top_b3,timed_endpoints,20907
-trg_top_b3,wire_length_um,2.43455e+06
+trg_top_b3,power_mw,56.243
+trg_top_b3,setup_slack_ns,0.79064
+trg_top_b3,synth_cells,10888
+trg_top_b3,timed_endpoints,20897
+trg_top_b3,wire_length_um,2.35902e+06
 trg_top_eco1,bench_cycles,81688
 trg_top_eco1,bench_idle_end_ns,98428
 trg_top_eco1,bench_idle_start_ns,394
