@@ -126,6 +126,12 @@ The register port's master must be reset with ``rst_n``, or have no access
 outstanding when it falls, because that access is abandoned without a
 response.
 
+In releases 1.0 to 1.4, a ``rst_n`` that falls during a table write can
+write the data into another word of the same table (design review case
+RP1), so software that may reset them during a table write must load the
+tables again afterwards. Release 1.5.1 clears the table strobes on a
+``clk`` edge and leaves every other table word unchanged.
+
 The release timing, the first transfer after a reset and the fate of an
 access in flight are given in interface.rst sections 4.2 to 4.4. In mode
 ``scan``, ``test_mode`` bypasses the reset synchronizers.
@@ -698,3 +704,14 @@ beside those of the other levels, in the form of the second base's views
 and named after the level (``trg_top_b3/trg_top_b3.gds``,
 ``trg_engine_b3/trg_engine_b3_ss.lib`` and so on), with both levels'
 spare-cell maps.
+
+15.5 Release 1.5.1
+------------------
+
+Release 1.5.1 is release 1.5 with the reset patch of specification.rst
+section 3.2. Its pins, outline, partition, constraints and register map are
+those of release 1.5, and its top's views are written from the new layout
+of run R16. Only the reset of the table strobes and the recognizer enable
+differs, which chip integration sees as the table behaviour of section 5.
+The views of ``trg_top_b3`` are now those of release 1.5.1, and release
+1.5's own views are built from commit d4a4f0c.
