@@ -57,16 +57,16 @@ tops afresh from the patched RTL. The partitions' netlists did not change,
 so their layouts stayed byte for byte. The patch moved the placement of
 both tops.
 
-* Third base: the routed setup fell from +0.563 to +0.199 ns and the flat
-  skew at ss rose to 0.862 ns against the 0.8 ns limit. ``u_engine1``'s
-  registers came out at 5.602 to 5.680 ns against 4.818 to 5.323 ns for
-  the top's. The top's ECO stage had found the clock pins of
-  ``u_gate_engine1`` and ``u_gate_engine2`` slow (175 ps at tt), put a
-  clock buffer halfway to each, and also gave ``u_engine1`` a delay buffer
-  by its gap to the top's latency, which was measured before the halfway
-  buffer delayed it. The stage now gives no delay buffer to an engine whose
-  gate takes a halfway buffer (commit 104ada4), and in run RM2 the skew is
-  0.505 ns with ``u_engine1`` at 5.242 to 5.320 ns.
+* Third base: the routed setup on the router's extraction fell from +0.500
+  to +0.199 ns and the flat skew at ss rose to 0.862 ns against the 0.8 ns
+  limit. ``u_engine1``'s registers came out at 5.602 to 5.680 ns against
+  4.818 to 5.323 ns for the top's. The top's ECO stage had found the clock
+  pins of ``u_gate_engine1`` and ``u_gate_engine2`` slow (175 ps at tt),
+  put a clock buffer halfway to each, and also gave ``u_engine1`` a delay
+  buffer by its gap to the top's latency, which was measured before the
+  halfway buffer delayed it. The stage now gives no delay buffer to an
+  engine whose gate takes a halfway buffer (commit 104ada4), and in run RM2
+  the skew is 0.505 ns with ``u_engine1`` at 5.242 to 5.320 ns.
 * Speed grade: the routed setup was -0.000 ns on the router's extraction
   and +0.051 ns on the sign-off command's, and the class check at
   placement failed the read-back class at +0.201 ns against its +0.45 ns
