@@ -392,6 +392,7 @@ module trg_tb;
         axi_monitor();
       if (gates_watched && checking && core_known)
         gate_phase();
+      bank_rst_n_last = rst_n;
 
       model.step(rst_n !== 1'b1, samp_valid === 1'b1, samp_data, arm_in);
       if (rst_n !== 1'b1)
@@ -583,6 +584,7 @@ module trg_tb;
     bit     armed_all [4][3];
     bit     active_any [6];
     bit     active_all [6];
+    bit     bank_rst_n_last;
     longint gate_free_until [GATES];
     longint gate_open_checks [GATES];
     longint gate_closed_checks [GATES];
@@ -631,7 +633,7 @@ module trg_tb;
     endtask
 
     task gate_phase();
-      bit running, any_high, all_high;
+      bit running, bank_running, any_high, all_high;
       int free_gate, unused;
 
       // every gate has exactly one tap
@@ -654,14 +656,21 @@ module trg_tb;
 
       // history of the model's engine state
       running = rst_n === 1'b1;
+
+      // rst_n clears the bank gate enables on a clk edge (specification
+      // section 3.2), so in the cycle in which it falls they still hold the
+      // value of the edge before
+      bank_running = running || bank_rst_n_last === 1'b1;
+      if (!running && bank_running)
+        gate_free_until[trg_gate_pkg::TABLE] = cycle;
       for (int k = 0; k < 4; k++)
         for (int j = 2; j > 0; j--) begin
           armed_any[k][j] = running && armed_any[k][j - 1];
           armed_all[k][j] = running && armed_all[k][j - 1];
         end
       for (int j = 5; j > 0; j--) begin
-        active_any[j] = running && active_any[j - 1];
-        active_all[j] = running && active_all[j - 1];
+        active_any[j] = bank_running && active_any[j - 1];
+        active_all[j] = bank_running && active_all[j - 1];
       end
       active_any[0] = 1'b0;
       active_all[0] = 1'b1;
@@ -978,6 +987,7 @@ module trg_tb;
         active_any[j] = 1'b0;
         active_all[j] = 1'b0;
       end
+      bank_rst_n_last = 1'b0;
       for (int k = 0; k < 4; k++)
         for (int j = 0; j < 3; j++) begin
           armed_any[k][j] = 1'b0;
