@@ -17,6 +17,7 @@ include flow/eco1.mk
 include flow/b2.mk
 include flow/eco2.mk
 include flow/g125.mk
+include flow/eco3.mk
 include flow/b3_patch.mk
 include flow/b3.mk
 include flow/macro_reset.mk
@@ -333,3 +334,4 @@ include flow/b2_checks.mk
 include flow/eco2_checks.mk
 include flow/g125_checks.mk
 include flow/b3_checks.mk
+include flow/eco3_checks.mk
