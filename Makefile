@@ -130,7 +130,7 @@ CI_TOOLS    := $(SIGNOFF) $(SYNTH) $(PNR) $(SIM) $(EQUIV) verilator openroad
 .PHONY: ci-function-b2 ci-flow-b2 ci-eco2-sources ci-function-eco2 ci-mutants-eco2 ci-flow-eco2 ci-g125
 
 ci: ci-function ci-mutants ci-flow ci-function-eco1 ci-mutants-eco1 ci-flow-eco1 ci-function-b2 ci-flow-b2 \
-	ci-function-eco2 ci-mutants-eco2 ci-flow-eco2 ci-g125 ci-b3
+	ci-function-eco2 ci-mutants-eco2 ci-flow-eco2 ci-g125 ci-b3 ci-function-eco3 ci-flow-eco3
 
 ci-tools:
 	@for tool in $(CI_TOOLS); do \
@@ -254,9 +254,9 @@ runs-picture: picture-top
 # not measure. The ECO top follows in the same order once the 1.0 levels are
 # done, since it starts from the routed 1.0 top, then the second base, since
 # it starts from the ECO's patched sources, ECO 2 on the second base, the
-# speed grade, and the third base last. When a layout cannot be
-# built, nothing of it is judged and the run fails. One whole sign-off runs
-# at a time.
+# speed grade, ECO 3 on the ECO 2 and grade tops, and the third base last.
+# When a layout cannot be built, nothing of it is judged and the run fails.
+# One whole sign-off runs at a time.
 
 .PHONY: signoff own-checks
 signoff: final-engine abstract-engine final-top power-sources
@@ -299,6 +299,7 @@ signoff: final-engine abstract-engine final-top power-sources
 		echo "signoff: the $(ECO2) layout was not built, so it is not judged"; status=1; \
 	fi; \
 	$(MAKE) signoff-g125 || status=1; \
+	$(MAKE) signoff-eco3 || status=1; \
 	$(MAKE) signoff-b3 || status=1; \
 	exit $$status
 

@@ -258,3 +258,28 @@ signoff-eco3:
 		echo "signoff: the $(E3G) layout was not built, so it is not judged"; status=1; \
 	fi; \
 	exit $$status
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+# The function checks of both ECO 3 tops run from their own sources once the
+# views exist. Their layouts start from the routed ECO 2 and grade tops, so
+# the layout lane follows those lanes.
+
+.PHONY: ci-function-eco3 ci-flow-eco3
+
+ci-function-eco3: ci-tools sram-views
+	$(MAKE) e3b-sources synth-e3b e3g-sources synth-e3g
+	$(SIGNOFF) run signoff/$(E3B).toml $(IR_NO_LAYOUT) --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/$(E3B).function
+	$(SIGNOFF) run signoff/$(E3G).toml $(IR_NO_LAYOUT) --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/$(E3G).function
+
+ci-flow-eco3: ci-flow-eco2 ci-g125 ci-function-eco3
+	$(MAKE) final-e3b final-e3g
+	$(MAKE) equiv-e3b equiv-e3g power-sources-e3b power-sources-e3g
+	$(MAKE) -k check-floorplan-e3b check-scan-e3b check-slack-e3b check-spares-e3b e3b-masks scan-shift-e3b \
+		xcheck-e3b check-macro-reset-e3b e3b-checks-faults
+	$(MAKE) -k check-floorplan-e3g check-scan-e3g check-slack-e3g check-spares-e3g e3g-masks scan-shift-e3g \
+		xcheck-e3g check-macro-reset-e3g e3g-checks-faults
+	$(MAKE) flat-timing-e3b flat-timing-e3g
+	$(SIGNOFF) run signoff/$(E3B).toml --only frozen,macros,grid,routing,antenna --out $(SIGNOFF_OUT)/$(E3B).layout
+	$(SIGNOFF) run signoff/$(E3G).toml --only frozen,macros,grid,routing,antenna --out $(SIGNOFF_OUT)/$(E3G).layout

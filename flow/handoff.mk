@@ -351,6 +351,66 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(B3_TOP_BUILD)/f
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(B3_TOP_BUILD)/abstract_$(corner).lib,$(B3_TOP)/$(B3_TOP)_$(corner).lib)))
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_view,$(B3_TOP_BUILD)/sdc_$(mode).sdc,$(B3_TOP)/$(B3_TOP)_$(mode).sdc)))
 
+# ----------------------------------------------------------------------------
+# ECO 3 tops
+# ----------------------------------------------------------------------------
+# Each is written as its base's top views are, from its routed database and
+# its base's constraints. The spare-cell map marks each used spare with its
+# function, and the change list and mask list give the metal-only revision
+# against the base.
+
+E3B_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(E3B_BUILD)/final_$(corner).spef)
+
+$(eval $(call stage,$(E3B),abstract,flow/$(TOP)/abstract_lef.tcl,$(E3B_FINAL),$(ECO2_ABSTRACT_INPUTS),$(E3B_BUILD)/abstract.lef,$(B2_TOP_ENV) CORNERS=ss STAGE_SDC=$(TOP_ABSTRACT_SDC)))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call stage,$(E3B),abstract_$(corner),flow/$(TOP)/abstract_lib.tcl,$(E3B_FINAL),$(ECO2_ABSTRACT_INPUTS) $(E3B_BUILD)/final_$(corner).spef,$(E3B_BUILD)/abstract_$(corner).lib,$(B2_TOP_ENV) CORNERS=$(corner) STAGE_SDC=$(TOP_ABSTRACT_SDC) STAGE_SPEF=$(E3B_BUILD)/final_$(corner).spef)))
+$(eval $(call stage,$(E3B),final_pg,flow/handoff/pg_netlist.tcl,$(E3B_FINAL),flow/$(TOP)/settings.tcl,$(E3B_BUILD)/final_pg.v,LEVEL=$(TOP)))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call stage,$(E3B),sdc_$(mode),flow/handoff/mode_sdc.tcl,$(E3B_FINAL),flow/load.tcl $(TOP_SDC) $(TOP_B2_VIEWS) $(E3B_SPEFS),$(E3B_BUILD)/sdc_$(mode).sdc,$(B2_TOP_ENV) SIGNOFF_MODE=$(mode) CORNERS="$(HANDOFF_CORNERS)" STAGE_SPEFS="$(E3B_SPEFS)")))
+$(eval $(call pin_order,$(E3B)))
+
+$(eval $(call stamp,$(E3B_BUILD)/spare_map.stamp,$(TOP_B2_BUILD)/spares.txt flow/$(E3B)/spares_used.txt scripts/spare_map.py,spare_map))
+
+$(E3B_BUILD)/spare_map.txt: $(E3B_BUILD)/spare_map.stamp
+	python3 scripts/spare_map.py $(TOP_B2_BUILD)/spares.txt flow/$(E3B)/spares_used.txt $@
+
+$(eval $(call handoff_view,$(E3B_GDS),$(E3B)/$(E3B).gds))
+$(eval $(call handoff_view,$(E3B_BUILD)/final.v,$(E3B)/$(E3B).v))
+$(eval $(call handoff_view,$(E3B_BUILD)/final_pg.v,$(E3B)/$(E3B).pg.v))
+$(eval $(call handoff_view,$(E3B_BUILD)/final.def,$(E3B)/$(E3B).def))
+$(eval $(call handoff_view,$(E3B_BUILD)/abstract.lef,$(E3B)/$(E3B).lef))
+$(eval $(call handoff_view,$(E3B_BUILD)/pin_order.txt,$(E3B)/$(E3B)_pins.txt))
+$(eval $(call handoff_view,$(E3B_BUILD)/spare_map.txt,$(E3B)/$(E3B)_spares.txt))
+$(eval $(call handoff_view,$(E3B_BUILD)/eco.changes.txt,$(E3B)/$(E3B)_changes.txt))
+$(eval $(call handoff_view,$(E3B_BUILD)/masks.txt,$(E3B)/$(E3B)_masks.txt))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(E3B_BUILD)/final_$(corner).spef,$(E3B)/$(E3B)_$(corner).spef)))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(E3B_BUILD)/abstract_$(corner).lib,$(E3B)/$(E3B)_$(corner).lib)))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_view,$(E3B_BUILD)/sdc_$(mode).sdc,$(E3B)/$(E3B)_$(mode).sdc)))
+
+E3G_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(E3G_BUILD)/final_$(corner).spef)
+
+$(eval $(call stage,$(E3G),abstract,flow/$(TOP)/abstract_lef.tcl,$(E3G_FINAL),$(G125_TOP_ABSTRACT_INPUTS),$(E3G_BUILD)/abstract.lef,$(G125_TOP_HANDOFF_ENV) CORNERS=ss STAGE_SDC=$(G125_TOP_ABSTRACT_SDC)))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call stage,$(E3G),abstract_$(corner),flow/$(TOP)/abstract_lib.tcl,$(E3G_FINAL),$(G125_TOP_ABSTRACT_INPUTS) $(E3G_BUILD)/final_$(corner).spef,$(E3G_BUILD)/abstract_$(corner).lib,$(G125_TOP_HANDOFF_ENV) CORNERS=$(corner) STAGE_SDC=$(G125_TOP_ABSTRACT_SDC) STAGE_SPEF=$(E3G_BUILD)/final_$(corner).spef)))
+$(eval $(call stage,$(E3G),final_pg,flow/handoff/pg_netlist.tcl,$(E3G_FINAL),flow/$(TOP)/settings.tcl,$(E3G_BUILD)/final_pg.v,LEVEL=$(TOP)))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call stage,$(E3G),sdc_$(mode),flow/handoff/mode_sdc.tcl,$(E3G_FINAL),flow/load.tcl $(G125_TOP_SDC) $(G125_TOP_VIEWS) $(E3G_SPEFS),$(E3G_BUILD)/sdc_$(mode).sdc,$(G125_TOP_HANDOFF_ENV) SIGNOFF_MODE=$(mode) CORNERS="$(HANDOFF_CORNERS)" STAGE_SPEFS="$(E3G_SPEFS)")))
+$(eval $(call pin_order,$(E3G)))
+
+$(eval $(call stamp,$(E3G_BUILD)/spare_map.stamp,$(G125_TOP_BUILD)/spares.txt flow/$(E3G)/spares_used.txt scripts/spare_map.py,spare_map))
+
+$(E3G_BUILD)/spare_map.txt: $(E3G_BUILD)/spare_map.stamp
+	python3 scripts/spare_map.py $(G125_TOP_BUILD)/spares.txt flow/$(E3G)/spares_used.txt $@
+
+$(eval $(call handoff_view,$(E3G_GDS),$(E3G)/$(E3G).gds))
+$(eval $(call handoff_view,$(E3G_BUILD)/final.v,$(E3G)/$(E3G).v))
+$(eval $(call handoff_view,$(E3G_BUILD)/final_pg.v,$(E3G)/$(E3G).pg.v))
+$(eval $(call handoff_view,$(E3G_BUILD)/final.def,$(E3G)/$(E3G).def))
+$(eval $(call handoff_view,$(E3G_BUILD)/abstract.lef,$(E3G)/$(E3G).lef))
+$(eval $(call handoff_view,$(E3G_BUILD)/pin_order.txt,$(E3G)/$(E3G)_pins.txt))
+$(eval $(call handoff_view,$(E3G_BUILD)/spare_map.txt,$(E3G)/$(E3G)_spares.txt))
+$(eval $(call handoff_view,$(E3G_BUILD)/eco.changes.txt,$(E3G)/$(E3G)_changes.txt))
+$(eval $(call handoff_view,$(E3G_BUILD)/masks.txt,$(E3G)/$(E3G)_masks.txt))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(E3G_BUILD)/final_$(corner).spef,$(E3G)/$(E3G)_$(corner).spef)))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(E3G_BUILD)/abstract_$(corner).lib,$(E3G)/$(E3G)_$(corner).lib)))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_view,$(E3G_BUILD)/sdc_$(mode).sdc,$(E3G)/$(E3G)_$(mode).sdc)))
+
 handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
 	python3 scripts/check_handoff.py $(HANDOFF) $(HANDOFF_VIEWS)
 	cd $(HANDOFF) && sha256sum $(HANDOFF_VIEWS) > SHA256SUMS

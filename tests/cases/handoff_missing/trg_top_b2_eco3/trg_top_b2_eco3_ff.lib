@@ -1,0 +1,4 @@
+library (trg_top_ff) {
+  cell (trg_top) {
+  }
+}

@@ -1,0 +1,4 @@
+library (trg_top_ss) {
+  cell (trg_top) {
+  }
+}

@@ -1,0 +1,4 @@
+library (trg_top_tt) {
+  cell (trg_top) {
+  }
+}
