@@ -741,8 +741,10 @@ in runs/b3_trial.rst.
 =============================
 
 The case below was found against the released RTL after release 1.5. It
-holds at every level, and the reset patch (specification.rst sections 3.2
-and 16.2) mends it at the third base.
+holds at every level of releases 1.0 to 1.5. The reset patch
+(specification.rst sections 3.2 and 16.2) mends it at the third base, and
+ECO 3 (specification.rst section 17) at the ECO 2 top and the speed
+grade's top.
 
 .. list-table::
    :header-rows: 1
@@ -764,8 +766,15 @@ and 16.2) mends it at the third base.
        the wrong value after the reset, which leaves the tables alone.
      - high
      - The four registers are cleared on a ``clk`` edge of the
-       synchronized reset (``base/b3/rtl_reset.patch``). Releases 1.0 to
-       1.4 keep the hazard, because their flows and ECO scripts are locked
-       (README, open items).
-     - ``make check-macro-reset-b3`` on the hand-off netlist,
-       ``check-macro-reset-faults``, the released bench, and run R16
+       synchronized reset: ``base/b3/rtl_reset.patch`` at the third base
+       (release 1.5.1), and ECO 3 (``eco/eco3/rtl.patch``, spare cells)
+       at ``trg_top_b2_eco3`` (release 1.3.1) and ``trg_top_g125_eco3``
+       (release 1.4.1). Releases 1.0 to 1.2, which release 1.3.1
+       supersedes, keep the hazard (README, open items).
+     - ``make check-macro-reset-b3``, ``check-macro-reset-e3b`` and
+       ``check-macro-reset-e3g`` on the hand-off netlists, the last two
+       also failing the base netlists on the four registers; the damaged
+       cases ``check-macro-reset-faults``, ``e3b-checks-faults`` and
+       ``e3g-checks-faults``; the released benches with the clock-gate
+       bench, whose reset rule lets an enable clear on the next ``clk``
+       edge; runs R16 and R17

@@ -126,11 +126,13 @@ The register port's master must be reset with ``rst_n``, or have no access
 outstanding when it falls, because that access is abandoned without a
 response.
 
-In releases 1.0 to 1.4, a ``rst_n`` that falls during a table write can
-write the data into another word of the same table (design review case
+Releases 1.3.1, 1.4.1 and 1.5.1 clear the table strobes on a ``clk``
+edge, so a ``rst_n`` that falls during a table write leaves every other
+table word unchanged; they replace releases 1.3, 1.4 and 1.5. In releases
+1.0 to 1.2, which release 1.3.1 supersedes on the same die, such a reset
+can write the data into another word of the same table (design review case
 RP1), so software that may reset them during a table write must load the
-tables again afterwards. Release 1.5.1 clears the table strobes on a
-``clk`` edge and leaves every other table word unchanged.
+tables again afterwards.
 
 The release timing, the first transfer after a reset and the fate of an
 access in flight are given in interface.rst sections 4.2 to 4.4. In mode
@@ -715,3 +717,55 @@ of run R16. Only the reset of the table strobes and the recognizer enable
 differs, which chip integration sees as the table behaviour of section 5.
 The views of ``trg_top_b3`` are now those of release 1.5.1, and release
 1.5's own views are built from commit d4a4f0c.
+
+16 Releases 1.3.1 and 1.4.1 (ECO 3)
+===================================
+
+Release 1.3.1 is release 1.3 and release 1.4.1 is release 1.4, each with
+ECO 3 (specification.rst section 17): the table strobes and the recognizer
+enable are cleared on a ``clk`` edge of the synchronized reset, so the
+tables behave as section 5 states. Each is made on its release's routed
+top from spare cells with metal alone and delivered as a level of its own,
+whose module keeps the name ``trg_top``.
+
+==================  ======================  ==========================
+Release             Top                     Partition
+==================  ======================  ==========================
+1.3.1               ``trg_top_b2_eco3``     ``trg_engine_b2`` (1.2)
+1.4.1               ``trg_top_g125_eco3``   ``trg_engine_g125`` (1.4)
+==================  ======================  ==========================
+
+16.1 Changes against releases 1.3 and 1.4
+-----------------------------------------
+
+==================  ==========================================================
+Item                Change
+==================  ==========================================================
+pins, outline,      none: the LEF abstract, pin shapes, pin order, layers,
+layers              keep-outs and outline are those of the base release
+partition           none: the base release's partition and its views
+supply              none: the met5 straps and their vias of the base release
+resets              ``rst_n`` clears the four table and recognizer registers
+                    on a ``clk`` edge; its minimum length and interface.rst
+                    section 4.2 are unchanged
+registers           none
+spare cells         the spares used by ECO 3, the tie cells that hold the
+                    clear pins off among them, are connected and marked in
+                    the spare-cell map
+scan chains         unchanged: ECO 3 takes no flop
+masks               only mcon, met1 to met4 and the vias between them may
+                    change (section 13.3)
+timing              port budgets, clocks and constraints are those of the
+                    base release; the figures of each level are in the
+                    README and in runs/
+==================  ==========================================================
+
+16.2 Views
+----------
+
+``make handoff`` writes the views of ``trg_top_b2_eco3`` and
+``trg_top_g125_eco3`` beside those of the other levels, in the form of the
+ECO 2 top's views and named after the level, with a spare-cell map, a
+change list and a mask list against the base release
+(``trg_top_b2_eco3/trg_top_b2_eco3_masks.txt`` and so on). The partition's
+views are those of the base release.

@@ -1802,3 +1802,79 @@ and cause, and it is empty for the release run. If 5.00 mm2 cannot be met
 after three different, well-founded attempts, the smallest outline that
 closes is released with its own row, figure and cause. The result is
 release 1.5.
+
+17 ECO 3 (releases 1.3.1 and 1.4.1)
+===================================
+
+17.1 Change
+-----------
+
+ECO 3 makes releases 1.3 and 1.4 meet the reset rule of section 3.2. In
+their RTL ``rst_n`` clears ``table_strobe``, ``table_write`` and
+``table_window`` in ``trg_regs`` and ``recognizer_enable`` in
+``trg_arm_matrix`` asynchronously, and these four registers drive port 0
+of the macros and the enables of the table and recognizer clock gates
+(design_review.rst section 8, case RP1). ECO 3 clears them on a ``clk``
+edge of the synchronized reset instead, as the third base's reset patch
+does, and changes nothing else: the registers keep their next-state
+functions, and interface.rst section 4.2 and the minimum reset length of 16
+``clk`` cycles hold unchanged. The RTL change is ``eco/eco3/rtl.patch``,
+applied after the patches of the level's base.
+
+17.2 Levels
+-----------
+
+=======================  =========  ============================  ================================
+Level                    Release    Base layout                   Sources
+=======================  =========  ============================  ================================
+``trg_top_b2_eco3``      1.3.1      routed ``trg_top_b2_eco2``    ``rtl/`` with ECO 1's, ECO 2's
+                                                                  and ECO 3's patches
+``trg_top_g125_eco3``    1.4.1      routed ``trg_top_g125``       the grade's sources (section 15)
+                                                                  with ECO 3's patch
+=======================  =========  ============================  ================================
+
+Both keep the module name ``trg_top``, the constraints, clocks and pins of
+their base, and their base's partition (``trg_engine_b2`` and
+``trg_engine_g125``), which ECO 3 does not touch. Each has its own sign-off
+configuration with the locked limits of its name, which are its base's,
+and a frozen table against its base's routed layout. Their make files are
+``flow/eco3.mk`` and ``flow/eco3_checks.mk``.
+
+17.3 Implementation
+-------------------
+
+The change is drawn from the base's spare cells with metal alone, by the
+stage scripts of ``flow/eco3/`` with the settings of each level
+(``flow/LEVEL/settings.tcl``). For each of the four flops:
+
+* its ``RESET_B`` pin leaves the reset tree for the tie-high net of a
+  spare group, which holds the clear off;
+* its ``D`` pin takes the AND of its old next state and the synchronized
+  reset net that fed its ``RESET_B``: a spare ``nand2`` and ``inv`` of one
+  group within 150 um of the flop, the inverter driving the flop, or where
+  no such pair is free a spare ``and3`` or ``and4`` with its extra inputs on
+  the reset;
+* the flop keeps its cell, place, clock and scan link.
+
+No cell is added, removed, moved or resized, no clock net changes, and
+only the nets whose pins change are routed again, on met1 to met4 in a
+scratch layout in which every other net is held, as for ECO 2 (section
+14.5). The tie cell of each group that gives a tie-high is listed as used,
+with the gates, in ``flow/LEVEL/spares_used.txt``; at ``trg_top_b2_eco3``
+that list holds ECO 2's spares too.
+
+17.4 Checks and sign-off
+------------------------
+
+Each level runs the own checks of its base with its own layout, DEF and
+netlists (``make own-checks-e3b``, ``own-checks-e3g``): floorplan, scan
+chains against the base's chain report, routed slack, the spare check
+with the used list, the mask comparison against the base's GDS, scan
+shift, the four-state reset check with the flags watched, flat timing and
+idle power. The macro reset check of section 3.2 must fail the base's
+hand-off netlist with exactly the four registers as its sources and pass
+the ECO's (``check-macro-reset-e3b``, ``check-macro-reset-e3g``), and must
+fail the ECO's netlist with the table strobe's clear pin put back
+(``e3b-checks-faults``, ``e3g-checks-faults``). Both levels must give
+SIGNOFF PASS with the released benches of their bases, the clock-gate
+bench included.

@@ -232,3 +232,25 @@ $(E3G_USED_BUILT): $(E3G_BUILD)/eco.spares_used.txt
 
 e3g-spare-list: $(E3G_USED_BUILT)
 	cp $< flow/$(E3G)/spares_used.txt
+
+# ============================================================================
+# Pictures
+# ============================================================================
+# The used spares and the changed nets of each ECO 3 top, drawn by ECO 2's
+# picture script; make e3b-picture and e3g-picture also write the small
+# copies in runs/.
+
+# $(call eco3_picture,BUILD,LEFS,PNG)
+define eco3_picture
+PICTURE_LEFS="$(2)" PICTURE_DEF=$(1)/final.def PICTURE_SPARES=$(1)/eco.spares_used.txt PICTURE_NETS=$(1)/eco.nets.txt \
+PICTURE_MARGIN=60 PICTURE_RESOLUTION=0.15 PICTURE_PNG=$(1)/change.png \
+QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init -threads $(THREADS) flow/$(ECO2)/picture.tcl \
+	> $(1)/picture.log 2>&1 || { tail -20 $(1)/picture.log; exit 1; }
+convert $(1)/change.png -resize 800x -colors 64 $(3)
+endef
+
+e3b-picture: $(E3B_BUILD)/final.def
+	$(call eco3_picture,$(E3B_BUILD),$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(SRAM_LEF) $(ENGINE_B2_VIEW_LEF),runs/$(E3B)_change.png)
+
+e3g-picture: $(E3G_BUILD)/final.def
+	$(call eco3_picture,$(E3G_BUILD),$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(SRAM_LEF) $(G125_ENGINE_VIEW_LEF),runs/$(E3G)_change.png)
