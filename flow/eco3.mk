@@ -98,7 +98,12 @@ $(E3B_GDS): $(E3B_BUILD)/final.router.gds flow/$(ENGINE)/pin_shapes.py
 
 E3B_USED_BUILT := $(E3B_BUILD)/spares_used.txt
 
-final-e3b: $(E3B_FINAL) $(E3B_GDS) $(E3B_USED_BUILT)
+# ECO 3 takes no flop, so the chains are ECO 2's; the scan check holds the
+# ECO netlist to this copy of its report.
+$(E3B_BUILD)/scan_chains.txt: $(ECO2_BUILD)/scan_chains.txt
+	cp $< $@
+
+final-e3b: $(E3B_FINAL) $(E3B_GDS) $(E3B_USED_BUILT) $(E3B_BUILD)/scan_chains.txt
 
 # The ECO netlist against the patched RTL, scan held off as for the top
 equiv-e3b: private RTL_INCLUDE := $(E3B_SRC)/rtl
@@ -208,7 +213,10 @@ $(E3G_GDS): $(E3G_BUILD)/final.router.gds flow/$(ENGINE)/pin_shapes.py
 
 E3G_USED_BUILT := $(E3G_BUILD)/spares_used.txt
 
-final-e3g: $(E3G_FINAL) $(E3G_GDS) $(E3G_USED_BUILT)
+$(E3G_BUILD)/scan_chains.txt: $(G125_TOP_BUILD)/scan_chains.txt
+	cp $< $@
+
+final-e3g: $(E3G_FINAL) $(E3G_GDS) $(E3G_USED_BUILT) $(E3G_BUILD)/scan_chains.txt
 
 equiv-e3g: private RTL_INCLUDE := $(E3G_SRC)/rtl
 equiv-e3g: $(E3G_FINAL) $(E3G_NET) $(SRAM_LIB)

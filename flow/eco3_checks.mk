@@ -42,8 +42,8 @@ E3B_NETLIST  := $(E3B_BUILD)/final.v
 E3B_DEF      := $(E3B_BUILD)/final.def
 E3B_USED     := flow/$(E3B)/spares_used.txt
 E3B_SIGNOFF  := $(SIGNOFF_OUT)/$(E3B)
-# The chains are ECO 2's: ECO 3 takes no flop.
-E3B_CHAINS   := $(ECO2_BUILD)/scan_chains.txt
+# The chains are ECO 2's, copied: ECO 3 takes no flop.
+E3B_CHAINS   := $(E3B_BUILD)/scan_chains.txt
 
 .PHONY: check-floorplan-e3b check-scan-e3b check-slack-e3b check-spares-e3b e3b-masks scan-shift-e3b xcheck-e3b
 .PHONY: check-macro-reset-e3b flat-timing-e3b idle-power-e3b ir-positions-e3b ir-sum-e3b figures-e3b
@@ -140,7 +140,7 @@ E3G_NETLIST  := $(E3G_BUILD)/final.v
 E3G_DEF      := $(E3G_BUILD)/final.def
 E3G_USED     := flow/$(E3G)/spares_used.txt
 E3G_SIGNOFF  := $(SIGNOFF_OUT)/$(E3G)
-E3G_CHAINS   := $(G125_TOP_BUILD)/scan_chains.txt
+E3G_CHAINS   := $(E3G_BUILD)/scan_chains.txt
 E3G_PENDING  := tb/pending
 
 .PHONY: check-floorplan-e3g check-scan-e3g check-slack-e3g check-spares-e3g e3g-masks scan-shift-e3g xcheck-e3g
@@ -231,13 +231,17 @@ e3g-checks-faults: $(E3G_NETLIST) $(SRAM_LIB)
 # ============================================================================
 # The sign-off command on each ECO top, then its own checks, flat timing on
 # the command's extraction, IR drop and the figures. The partitions are the
-# bases' and keep their verdicts. When a layout cannot be built, nothing of
-# it is judged and the run fails.
+# bases' and keep their verdicts; the command's LVS check at a top reads its
+# partition's sign-off report, so a partition without one in this build is
+# signed off first. When a layout cannot be built, nothing of it is judged
+# and the run fails.
 
 .PHONY: signoff-eco3
 signoff-eco3:
 	@status=0; \
 	if $(MAKE) e3b-sources synth-e3b final-e3b equiv-e3b power-sources-e3b; then \
+		test -f $(B2_SIGNOFF_ENGINE)/report.json \
+			|| $(SIGNOFF) run signoff/$(ENGINE_B2).toml $(SIGNOFF_FLAGS) --out $(B2_SIGNOFF_ENGINE) || status=1; \
 		$(SIGNOFF) run signoff/$(E3B).toml $(SIGNOFF_FLAGS) --out $(E3B_SIGNOFF) || status=1; \
 		$(MAKE) own-checks-e3b || status=1; \
 		$(MAKE) flat-timing-e3b FLAT_PARASITICS=signoff || status=1; \
@@ -248,6 +252,8 @@ signoff-eco3:
 		echo "signoff: the $(E3B) layout was not built, so it is not judged"; status=1; \
 	fi; \
 	if $(MAKE) e3g-sources synth-e3g final-e3g equiv-e3g power-sources-e3g; then \
+		test -f $(SIGNOFF_OUT)/$(G125_ENGINE)/report.json \
+			|| $(SIGNOFF) run signoff/$(G125_ENGINE).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(G125_ENGINE) || status=1; \
 		$(SIGNOFF) run signoff/$(E3G).toml $(SIGNOFF_FLAGS) --out $(E3G_SIGNOFF) || status=1; \
 		$(MAKE) own-checks-e3g || status=1; \
 		$(MAKE) flat-timing-e3g FLAT_PARASITICS=signoff || status=1; \
