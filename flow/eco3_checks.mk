@@ -189,12 +189,13 @@ check-macro-reset-e3g: $(E3G_NETLIST) $(G125_TOP_FINAL) $(SRAM_LIB)
 
 E3G_FLAT_KEY = $(E3G)_flat_timing$(if $(filter signoff,$(FLAT_PARASITICS)),_signoff)
 
+# No spare flop is used at the grade's top, so every spare clock pin must be
+# free, as at the grade; the used list holds gates and tie cells alone.
 E3G_FLAT := FLAT_NAME=flat_e3g FLAT_TOP_DIR=$(E3G_BUILD) FLAT_TOP_LEVEL=$(E3G) \
             FLAT_ENGINE_DIR=$(G125_ENGINE_BUILD) FLAT_ENGINE_LEVEL=$(G125_ENGINE) \
             FLAT_TOP_SDC=$(G125_TOP_SDC) FLAT_ENGINE_SDC=$(G125_ENGINE_SDC) \
             FLAT_PENDING=$(E3G_PENDING) FLAT_PENDING_KEY=$(E3G_FLAT_KEY) FLAT_NEW_SINKS='$(ECO1_NEW_SINKS)' \
-            FLAT_TRIGGER_ENDPOINTS='$(ECO1_STATUS_BITS)' FLAT_SPARES='$(B2_SPARES)' \
-            FLAT_SPARES_USED=$(E3G_USED)
+            FLAT_TRIGGER_ENDPOINTS='$(ECO1_STATUS_BITS)' FLAT_SPARES='$(B2_SPARES)'
 
 flat-timing-e3g: $(E3G_NETLIST) $(foreach corner,$(FLAT_CORNERS),$(E3G_BUILD)/final_$(corner).spef)
 	@$(MAKE) --no-print-directory flat-timing $(E3G_FLAT)
