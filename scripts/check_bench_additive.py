@@ -134,6 +134,21 @@ def read_patch(path):
 # Applying it, line by line, to the released files
 # ----------------------------------------------------------------------------
 
+# The line at which a hunk's released lines (context and removals) stand:
+# the line that its header gives, moved by the offset of the hunks before
+# it, or else the nearest line at or after the previous hunk where they all
+# stand, as patch takes it. None where they stand nowhere.
+def locate(old_lines, hunk, start, position):
+    expected = [text for tag, text, _ in hunk["body"] if tag != "+"]
+    for delta in sorted(range(-len(old_lines), len(old_lines) + 1), key=lambda d: (abs(d), d)):
+        at = start + delta
+        if at < position or at + len(expected) > len(old_lines):
+            continue
+        if old_lines[at:at + len(expected)] == expected:
+            return at
+    return None
+
+
 # Returns the new lines and the insertions, each as (old line index before
 # which the lines go, [(text, patch line)]), and the removals as
 # (old line index, text, patch line, the line that replaces it or None).
@@ -142,10 +157,15 @@ def apply(old_lines, hunks, name):
     insertions = []
     removals = []
     position = 0
+    offset = 0
     for hunk in hunks:
-        start = hunk["old_start"] - 1 if hunk["old_count"] > 0 else hunk["old_start"]
+        start = (hunk["old_start"] - 1 if hunk["old_count"] > 0 else hunk["old_start"]) + offset
         if start < position or start > len(old_lines):
             raise PatchError(f"{name}: hunk at patch line {hunk['line']} is out of order or past the end")
+        found = locate(old_lines, hunk, start, position)
+        if found is not None:
+            offset += found - start
+            start = found
         result.extend(old_lines[position:start])
         position = start
         added = []
