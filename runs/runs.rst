@@ -19,7 +19,10 @@ the sign-off trials on the run SB1 build, which failed the design check
 yet (``b2_sb1.rst`` section 4). Runs ST2 are the sign-off trials with
 ``--only`` on the run X4 layout of the ECO 2 top: the frozen check failed on
 the clock tree's eight new sinks until they were excepted, and every other
-check that ran passed (``eco2_x1.rst`` section 4).
+check that ran passed (``eco2_x1.rst`` section 4). Runs RE1 and RE2 are
+the ECO 3 stages on the routed ECO 2 top (top b2 E3) and the grade's top
+(g125 E3), RE1 from the working tree after commit 1506b32; their slack is
+the final stage's on the router's extraction (``signoff_r17.rst``).
 
 ===  =================  ==========  ========  ======  ======  =======  ========  ===  ========  =================
 Run  Commit             Level       Stage     WNS ns  TNS ns  Hold ns  Overflow  DRC  Area um2  Record
@@ -151,6 +154,18 @@ V13  d4a4f0c, R15       top b3      release   0.563   n/a     0.102    0        
 R16  104ada4            engine b3   sign-off  0.468   n/a     0.099    0         0    193,547   signoff_r16.rst
 R16  104ada4            top b3      sign-off  0.791   n/a     0.085    0         0    214,946   signoff_r16.rst
 V14  588199b, R16       top b3      release   0.791   n/a     0.085    0         0    214,946   release_1_5.rst
+RE1  1506b32 + tree     top b2 E3   route     0.325   0.000   0.123    n/a       0    226,081   signoff_r17.rst
+RE1  1506b32 + tree     g125 E3     route     -0.016  -0.016  0.113    n/a       0    246,758   signoff_r17.rst
+RE2  a055494            top b2 E3   route     0.326   0.000   0.123    n/a       0    226,081   signoff_r17.rst
+RE2  a055494            g125 E3     route     0.086   0.000   0.113    n/a       0    246,758   signoff_r17.rst
+R17  104ada4            engine b3   sign-off  0.468   n/a     0.099    0         0    193,547   signoff_r17.rst
+R17  104ada4            top b3      sign-off  0.791   n/a     0.085    0         0    214,946   signoff_r17.rst
+R17  d4a4f0c            engine b2   sign-off  0.402   n/a     0.089    0         0    193,913   signoff_r17.rst
+R17  d4a4f0c            g125 eng.   sign-off  0.228   n/a     0.128    0         0    214,082   signoff_r17.rst
+R17  a055494            top b2 E3   sign-off  0.459   n/a     0.118    0         0    226,081   signoff_r17.rst
+R17  a055494            g125 E3     sign-off  0.089   n/a     0.102    0         0    246,758   signoff_r17.rst
+V15  b68a6f1, R17       top b2 E3   release   0.459   n/a     0.118    0         0    226,081   signoff_r17.rst
+V16  b68a6f1, R17       g125 E3     release   0.089   n/a     0.102    0         0    246,758   signoff_r17.rst
 ===  =================  ==========  ========  ======  ======  =======  ========  ===  ========  =================
 
 The ECO runs on the routed 1.0 top are listed below with the size of the

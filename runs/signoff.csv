@@ -135,6 +135,26 @@ trg_top_b2_eco2,setup_slack_ns,0.46301
 trg_top_b2_eco2,synth_cells,10705
 trg_top_b2_eco2,timed_endpoints,20907
 trg_top_b2_eco2,wire_length_um,2.77122e+06
+trg_top_b2_eco3,bench_cycles,81688
+trg_top_b2_eco3,bench_idle_end_ns,98428
+trg_top_b2_eco3,bench_idle_start_ns,394
+trg_top_b2_eco3,bench_latency_cycles,8
+trg_top_b2_eco3,bench_throughput_msps,108
+trg_top_b2_eco3,bench_workload_end_ns,731530
+trg_top_b2_eco3,bench_workload_start_ns,703744
+trg_top_b2_eco3,cell_area_um2,226081
+trg_top_b2_eco3,core_area_um2,5.90935e+06
+trg_top_b2_eco3,die_area_um2,5.96131e+06
+trg_top_b2_eco3,excepted_endpoints,4164
+trg_top_b2_eco3,exceptions,8
+trg_top_b2_eco3,hold_slack_ns,0.117573
+trg_top_b2_eco3,max_delays_ns,77.777
+trg_top_b2_eco3,period_ns,9.259
+trg_top_b2_eco3,power_mw,57.6254
+trg_top_b2_eco3,setup_slack_ns,0.458727
+trg_top_b2_eco3,synth_cells,10707
+trg_top_b2_eco3,timed_endpoints,20899
+trg_top_b2_eco3,wire_length_um,2.77217e+06
 trg_top_b3,bench_cycles,81688
 trg_top_b3,bench_idle_end_ns,98428
 trg_top_b3,bench_idle_start_ns,394
@@ -195,3 +215,23 @@ trg_top_g125,setup_slack_ns,0.089239
 trg_top_g125,synth_cells,12069
 trg_top_g125,timed_endpoints,22854
 trg_top_g125,wire_length_um,2.79154e+06
+trg_top_g125_eco3,bench_cycles,81688
+trg_top_g125_eco3,bench_idle_end_ns,85044
+trg_top_g125_eco3,bench_idle_start_ns,340
+trg_top_g125_eco3,bench_latency_cycles,8
+trg_top_g125_eco3,bench_throughput_msps,125
+trg_top_g125_eco3,bench_workload_end_ns,632060
+trg_top_g125_eco3,bench_workload_start_ns,608052
+trg_top_g125_eco3,cell_area_um2,246758
+trg_top_g125_eco3,core_area_um2,5.90935e+06
+trg_top_g125_eco3,die_area_um2,5.96131e+06
+trg_top_g125_eco3,excepted_endpoints,4174
+trg_top_g125_eco3,exceptions,8
+trg_top_g125_eco3,hold_slack_ns,0.102355
+trg_top_g125_eco3,max_delays_ns,74
+trg_top_g125_eco3,period_ns,8
+trg_top_g125_eco3,power_mw,67.1343
+trg_top_g125_eco3,setup_slack_ns,0.089239
+trg_top_g125_eco3,synth_cells,12003
+trg_top_g125_eco3,timed_endpoints,22846
+trg_top_g125_eco3,wire_length_um,2.79278e+06
