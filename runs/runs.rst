@@ -22,7 +22,10 @@ the clock tree's eight new sinks until they were excepted, and every other
 check that ran passed (``eco2_x1.rst`` section 4). Runs RE1 and RE2 are
 the ECO 3 stages on the routed ECO 2 top (top b2 E3) and the grade's top
 (g125 E3), RE1 from the working tree after commit 1506b32; their slack is
-the final stage's on the router's extraction (``signoff_r17.rst``).
+the final stage's on the router's extraction (``signoff_r17.rst``). The
+first call of run R17 at top b2 E3 gave SIGNOFF FAIL on the LVS and levels
+checks alone, because the build held no sign-off report of its partition;
+the second call passed.
 
 ===  =================  ==========  ========  ======  ======  =======  ========  ===  ========  =================
 Run  Commit             Level       Stage     WNS ns  TNS ns  Hold ns  Overflow  DRC  Area um2  Record
@@ -162,6 +165,7 @@ R17  104ada4            engine b3   sign-off  0.468   n/a     0.099    0        
 R17  104ada4            top b3      sign-off  0.791   n/a     0.085    0         0    214,946   signoff_r17.rst
 R17  d4a4f0c            engine b2   sign-off  0.402   n/a     0.089    0         0    193,913   signoff_r17.rst
 R17  d4a4f0c            g125 eng.   sign-off  0.228   n/a     0.128    0         0    214,082   signoff_r17.rst
+R17  a055494, 1st call  top b2 E3   sign-off  0.459   n/a     0.118    0         0    226,081   signoff_r17.rst
 R17  a055494            top b2 E3   sign-off  0.459   n/a     0.118    0         0    226,081   signoff_r17.rst
 R17  a055494            g125 E3     sign-off  0.089   n/a     0.102    0         0    246,758   signoff_r17.rst
 V15  b68a6f1, R17       top b2 E3   release   0.459   n/a     0.118    0         0    226,081   signoff_r17.rst
